@@ -1,0 +1,146 @@
+Design review
+=============
+
+The plan was reviewed before any design work by reviewers who had no part in
+it and got only the requirements and the plan. A second reading of the plan
+and the requirements added the cases S1 to S4. Each row gives the failing case,
+its severity, the fix now in the specification, and the bench run
+(``+test=NAME``) or flow run that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - With a two-stage synchronizer on ``rst_fab_n`` the fabric logic leaves
+       reset two edges late, so a NONSEQ in the first cycle after the release
+       is lost and completes OKAY.
+     - high
+     - Each reset is used directly in its own domain, its release timed by
+       recovery and removal. The other domain sees it through a synchronizer.
+     - ``reset_fab`` (write and read-back in the first ``clk_fab`` cycle after
+       the release), ``reset_smp`` (strobe in the first cycle), sign-off
+       recovery and removal slack
+   * - R2
+     - The address-phase register behind a bus root gate misses the first
+       transfer out of idle, and a status event in bus idle never reaches
+       ``irq``.
+     - high
+     - Address phase, response, read data, ``irq`` and status capture sit on
+       fine gates with combinational qualifiers.
+     - ``registers`` (first transfer after a long idle, interrupt during bus
+       idle)
+   * - R3
+     - One-way toggles tear configuration written 20 ns after a commit, lose
+       two status events one sample clock apart, and re-arm after a sample
+       reset following an odd number of commits.
+     - high
+     - Request and acknowledge toggles both ways, held words, ``COMMIT_BUSY``
+       wait states, sticky events, edge detectors loaded from the
+       synchronizer after reset.
+     - ``commit``
+   * - R4
+     - A table write issued just after ``seq_start`` reaches the sample side
+       mid-run, and a coefficient write after arming races the preload.
+     - high
+     - The sample domain decides every request and refuses with ERROR while
+       running, in the cycle of an accepted start, and for the coefficient
+       tables in every state but idle.
+     - ``tables`` (a write in every cycle around arming and around a start)
+   * - R5
+     - A fabric reset clears the held address and data while the request is in
+       the sample synchronizer, and an asynchronous sample reset cuts a write.
+     - high
+     - Held address and data have no reset, SRAM control flops reset
+       synchronously, and the sample reset asserts through a shift register.
+     - ``reset_smp``, ``reset_fab`` (each reset in each cycle of a table write,
+       table read back)
+   * - R6
+     - The envelope phase accumulator behind the impulse gate freezes in idle,
+       so a start after idle is out of mains phase.
+     - high
+     - The accumulator and its clear run on the ungated branch.
+     - ``envelope``
+   * - R7
+     - Scanning the Markov row when the dwell ends stretches dwells by
+       destination, and ``w = 0xFFFF`` or a row of zeros matches no entry.
+     - high
+     - Scan on entry in parallel with the dwell, entry 15 as the fallback, and
+       a minimum dwell of 24 pairs.
+     - ``markov`` (dwell of one pair, row of zeros, seed giving ``w = 0xFFFF``)
+   * - R8
+     - Band-step latency was stated as 5 + ``SECTIONS``.
+     - medium
+     - Every section swaps in one clock, so the latency is 6 for any section
+       count.
+     - ``latency``
+   * - R9
+     - Stale mixer contents and the held output register at start and stop,
+       and the coefficient preload stopped by idle gating.
+     - medium
+     - A valid bit travels with the data, the output loads zero before its
+       gate closes, and the coefficient path is clocked while armed.
+     - ``latency`` (first and last sample, idle zero, restart)
+   * - R10
+     - The stage budget was overstated, and the cascade path into the next
+       section was not budgeted.
+     - medium
+     - Loop and cascade held to 7.0 ns of logic, section trees side by side,
+       coefficient recoding moved into the swap.
+     - placed-timing run (runs/), section trial timing
+   * - R11
+     - A 100 um burst channel leaves five rows for 90 flops and their buffers.
+     - medium
+     - A 150 um channel with 10 um halos on the facing pin edges.
+     - floorplan check in CI, placed density of the channel (runs/)
+   * - R12
+     - The ECO estimate counted only added cells.
+     - medium
+     - ``SECTIONS`` is chosen with the ECO cone's added cells plus the expected
+       resizes and moves.
+     - trial synthesis of the ECO cone (runs/)
+   * - S1
+     - A sample reset during a commit leaves the acknowledge toggle realigned
+       and ``COMMIT_BUSY`` stuck, which hangs the next committed write. A
+       fabric reset during a status transfer stops all later status and
+       interrupts.
+     - high
+     - A sender cancels its transfer and holds its toggle at 0 while it sees
+       the other domain in reset. After the reset the fabric sends the whole
+       configuration and the sample side a fresh snapshot.
+     - ``reset_smp``, ``reset_fab`` (each reset in each cycle of a commit and of
+       a status transfer)
+   * - S2
+     - An asynchronous assertion of ``rst_smp_n`` just before an edge changes
+       SRAM addresses inside the setup window while ``A_MEN`` is high, and
+       makes the synchronous-reset control flops sample a changing input.
+     - high
+     - The sample domain asserts its reset through a three-stage shift: the
+       SRAM enables fall at the second edge and every other flop is reset one
+       clock later. The release stays direct.
+     - ``reset_smp`` (reset asserted in each cycle of a table write and while
+       the envelope is read, tables read back), sign-off recovery and removal
+       of the internal reset
+   * - S3
+     - The truncating netlist keeps only the carry of the 12 dropped fraction
+       bits. Round-half-to-even needs their sum bits, a zero test and an
+       incrementer, about 70 cells a state, which may exceed 300 cells with
+       resizes, and a fresh synthesis of the cone does not show it.
+     - medium
+     - The ECO is tried as a patch on the mapped base netlist before RTL
+       freeze, and the rounding is folded into the carry-propagate adder where
+       that is smaller.
+     - ECO trial on the mapped netlist (runs/)
+   * - S4
+     - A sequencer that pulses ``seq_mains_zc`` at both zero crossings clears
+       the phase at entry 512, so half of the envelope is never played.
+     - medium
+     - The specification requires one pulse per mains cycle at the rising
+       crossing (integration notes).
+     - ``envelope`` (a whole short mains cycle played, entries 512 to 1023
+       distinct from 0 to 511)
