@@ -1,0 +1,260 @@
+// All-pole second-order shaper section in two-sample block form.
+module nsg_section (
+  input  logic        clk,         // section gate, open while the section computes
+  input  logic        active_clk,  // pulses on a swap
+  input  logic        rst_n,
+  input  logic [59:0] shadow,      // coefficient word from the table capture
+  input  logic        first,       // the pair of this cycle is the first of a run
+  input  logic [15:0] x0,
+  input  logic [15:0] x1,
+  output logic [15:0] y0,          // state s2 and output
+  output logic [15:0] y1           // state s1 and output
+);
+
+  // Every product row carries a bias of +2^16 at its own weight from the
+  // sign trick in booth_row, which the constant rows take away. The sign
+  // trick on the input terms is left uncorrected, so both sums come out
+  // 2^27 high and saturate tests a plain zero field.
+  localparam int unsigned DIGIT_WEIGHTS = 5461;  // sum of 4^i, i = 0 to 6
+  localparam logic [31:0] BIAS0 = 32'(-2 * DIGIT_WEIGHTS * (64'd1 << 16));
+  localparam logic [31:0] BIAS1 = 32'(-4 * DIGIT_WEIGHTS * (64'd1 << 16));
+
+  // Radix-4 Booth digits of a 14-bit coefficient, as {neg, one, two}.
+  function automatic logic [20:0] booth_digits(input logic [13:0] coef, input logic negate);
+    logic [14:0] bits;
+    logic [6:0]  neg;
+    logic [6:0]  one;
+    logic [6:0]  two;
+    bits = {coef, 1'b0};
+    for (int i = 0; i < 7; i++) begin
+      one[i] = bits[2*i+1] ^ bits[2*i];
+      two[i] = (bits[2*i+2] & ~bits[2*i+1] & ~bits[2*i]) | (~bits[2*i+2] & bits[2*i+1] & bits[2*i]);
+      if (negate) begin
+        neg[i] = ~bits[2*i+2] & (bits[2*i+1] | bits[2*i]);
+      end else begin
+        neg[i] = bits[2*i+2] & ~(bits[2*i+1] & bits[2*i]);
+      end
+    end
+    return {neg, one, two};
+  endfunction
+
+  // One partial product row with its sign bit inverted. Its value is
+  // digit * operand - neg + 2^16, so neg is added at the row's weight.
+  function automatic logic [16:0] booth_row(input logic neg, input logic one, input logic two,
+                                            input logic [15:0] operand);
+    logic [16:0] magnitude;
+    logic [16:0] row;
+    magnitude = ({17{one}} & {operand[15], operand}) | ({17{two}} & {operand, 1'b0});
+    row = magnitude ^ {17{neg}};
+    return {~row[16], row[15:0]};
+  endfunction
+
+  // The seven rows of one product. Each neg bit goes into the free low bits
+  // of the next row, and the last one into the constant row.
+  function automatic logic [6:0][31:0] product_rows(input logic [6:0] neg, input logic [6:0] one,
+                                                    input logic [6:0] two, input logic [15:0] operand,
+                                                    input int offset);
+    logic [6:0][31:0] rows;
+    for (int i = 0; i < 7; i++) begin
+      rows[i] = 32'(booth_row(neg[i], one[i], two[i], operand)) << (2 * i + offset);
+      if (i > 0) begin
+        rows[i] = rows[i] | (32'(neg[i-1]) << (2 * i - 2 + offset));
+      end
+    end
+    return rows;
+  endfunction
+
+  // Carry-save steps on whole words, returned as {carry, sum}.
+  function automatic logic [63:0] compress3(input logic [31:0] a, input logic [31:0] b,
+                                            input logic [31:0] c);
+    return {((a & b) | (a & c) | (b & c)) << 1, a ^ b ^ c};
+  endfunction
+
+  function automatic logic [63:0] compress4(input logic [31:0] a, input logic [31:0] b,
+                                            input logic [31:0] c, input logic [31:0] d);
+    logic [31:0] odd;
+    logic [31:0] transfer;
+    odd = (a ^ b) ^ (c ^ d);
+    transfer = ((a & b) | (a & c) | (b & c)) << 1;
+    return {((odd & transfer) | (~odd & d)) << 1, odd ^ transfer};
+  endfunction
+
+  // Bits 31:12 of a sum that is 2^27 high. A result within 16 bits has
+  // its top four bits clear and its sign bit inverted.
+  function automatic logic [15:0] saturate(input logic [19:0] value);
+    if (value[19:16] == 4'b0000) begin
+      return {~value[15], value[14:0]};
+    end
+    return value[19] ? 16'h8000 : 16'h7FFF;
+  endfunction
+
+  // ACTIVE WORD
+  // The digits of a1 and a2 are stored negated, because both enter the
+  // sums only with a minus sign.
+  logic [6:0]  a1_neg;
+  logic [6:0]  a1_one;
+  logic [6:0]  a1_two;
+  logic [6:0]  a2_neg;
+  logic [6:0]  a2_one;
+  logic [6:0]  a2_two;
+  logic [6:0]  c1_neg;
+  logic [6:0]  c1_one;
+  logic [6:0]  c1_two;
+  logic [6:0]  c2_neg;
+  logic [6:0]  c2_one;
+  logic [6:0]  c2_two;
+  logic [1:0]  last_neg0;  // top neg bits of sum 0, at bit 12
+  logic [2:0]  last_neg1;  // top neg bits of sum 1, at bit 12
+  logic [3:0]  shift;
+
+  logic [20:0] a1_digits;
+  logic [20:0] a2_digits;
+  logic [20:0] c1_digits;
+  logic [20:0] c2_digits;
+
+  assign a1_digits = booth_digits(shadow[13:0], 1'b1);
+  assign a2_digits = booth_digits(shadow[27:14], 1'b1);
+  assign c1_digits = booth_digits(shadow[41:28], 1'b0);
+  assign c2_digits = booth_digits(shadow[55:42], 1'b0);
+
+  always_ff @(posedge active_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      {a1_neg, a1_one, a1_two} <= '0;
+      {a2_neg, a2_one, a2_two} <= '0;
+      {c1_neg, c1_one, c1_two} <= '0;
+      {c2_neg, c2_one, c2_two} <= '0;
+      last_neg0 <= '0;
+      last_neg1 <= '0;
+      shift <= '0;
+    end else begin
+      {a1_neg, a1_one, a1_two} <= a1_digits;
+      {a2_neg, a2_one, a2_two} <= a2_digits;
+      {c1_neg, c1_one, c1_two} <= c1_digits;
+      {c2_neg, c2_one, c2_two} <= c2_digits;
+      last_neg0 <= 2'(a1_digits[20]) + 2'(a2_digits[20]);
+      last_neg1 <= 3'(a1_digits[20]) + 3'(c2_digits[20]) + 3'({c1_digits[20], 1'b0});
+      shift <= shadow[59:56];
+    end
+  end
+
+  // INPUT SHIFT
+  logic [15:0] p0;
+  logic [15:0] p1;
+
+  assign p0 = $signed(x0) >>> shift;
+  assign p1 = $signed(x1) >>> shift;
+
+  // STATE DIGITS
+  // The state products read zero for the first pair of a run. With one and
+  // two masked a row is zero whatever its neg bit.
+  logic [6:0] a1_one_state;
+  logic [6:0] a1_two_state;
+  logic [6:0] a2_one_state;
+  logic [6:0] a2_two_state;
+  logic [6:0] c1_one_state;
+  logic [6:0] c1_two_state;
+  logic [6:0] c2_one_state;
+  logic [6:0] c2_two_state;
+
+  assign a1_one_state = a1_one & {7{~first}};
+  assign a1_two_state = a1_two & {7{~first}};
+  assign a2_one_state = a2_one & {7{~first}};
+  assign a2_two_state = a2_two & {7{~first}};
+  assign c1_one_state = c1_one & {7{~first}};
+  assign c1_two_state = c1_two & {7{~first}};
+  assign c2_one_state = c2_one & {7{~first}};
+  assign c2_two_state = c2_two & {7{~first}};
+
+  // PRODUCT ROWS
+  logic [6:0][31:0] a1_rows;  // -a1*s1
+  logic [6:0][31:0] a2_rows;  // -a2*s2
+  logic [6:0][31:0] c1_rows;  // 2*c1*s1
+  logic [6:0][31:0] c2_rows;  // c2*s2
+  logic [6:0][31:0] in_rows;  // -a1*p0
+  logic [31:0]      constant0;
+  logic [31:0]      constant1;
+  logic [31:0]      input0;   // p0 << 12
+  logic [31:0]      input1;   // p1 << 12
+
+  assign a1_rows = product_rows(a1_neg, a1_one_state, a1_two_state, y1, 0);
+  assign a2_rows = product_rows(a2_neg, a2_one_state, a2_two_state, y0, 0);
+  assign c1_rows = product_rows(c1_neg, c1_one_state, c1_two_state, y1, 1);
+  assign c2_rows = product_rows(c2_neg, c2_one_state, c2_two_state, y0, 0);
+  assign in_rows = product_rows(a1_neg, a1_one, a1_two, p0, 0);
+
+  assign constant0 = BIAS0 | (32'(last_neg0) << 12);
+  assign constant1 = BIAS1 | (32'(last_neg1) << 12);
+  assign input0 = 32'({~p0[15], p0[14:0]}) << 12;
+  assign input1 = 32'({~p1[15], p1[14:0]}) << 12;
+
+  // SUM 0
+  // The input row arrives late through the shift, so it joins after the
+  // state rows are compressed.
+  logic [63:0] sum0_a;
+  logic [63:0] sum0_b;
+  logic [63:0] sum0_c;
+  logic [63:0] sum0_d;
+  logic [63:0] sum0_e;
+  logic [63:0] sum0_f;
+  logic [63:0] sum0_g;
+  logic [63:0] sum0_h;
+  logic [31:0] acc0;
+
+  assign sum0_a = compress4(a1_rows[0], a1_rows[1], a1_rows[2], a1_rows[3]);
+  assign sum0_b = compress4(a1_rows[4], a1_rows[5], a1_rows[6], a2_rows[0]);
+  assign sum0_c = compress4(a2_rows[1], a2_rows[2], a2_rows[3], a2_rows[4]);
+  assign sum0_d = compress3(a2_rows[5], a2_rows[6], constant0);
+  assign sum0_e = compress4(sum0_a[31:0], sum0_a[63:32], sum0_b[31:0], sum0_b[63:32]);
+  assign sum0_f = compress4(sum0_c[31:0], sum0_c[63:32], sum0_d[31:0], sum0_d[63:32]);
+  assign sum0_g = compress4(sum0_e[31:0], sum0_e[63:32], sum0_f[31:0], sum0_f[63:32]);
+  assign sum0_h = compress3(sum0_g[31:0], sum0_g[63:32], input0);
+  assign acc0 = sum0_h[31:0] + sum0_h[63:32];
+
+  // SUM 1
+  // The input rows are compressed on their own before they meet the state
+  // rows, for the same reason.
+  logic [63:0] sum1_a;
+  logic [63:0] sum1_b;
+  logic [63:0] sum1_c;
+  logic [63:0] sum1_d;
+  logic [63:0] sum1_e;
+  logic [63:0] sum1_f;
+  logic [63:0] sum1_g;
+  logic [63:0] sum1_h;
+  logic [63:0] sum1_i;
+  logic [63:0] sum1_j;
+  logic [63:0] sum1_k;
+  logic [31:0] acc1;
+
+  assign sum1_a = compress4(c1_rows[0], c1_rows[1], c1_rows[2], c1_rows[3]);
+  assign sum1_b = compress4(c1_rows[4], c1_rows[5], c1_rows[6], c2_rows[0]);
+  assign sum1_c = compress4(c2_rows[1], c2_rows[2], c2_rows[3], c2_rows[4]);
+  assign sum1_d = compress3(c2_rows[5], c2_rows[6], constant1);
+  assign sum1_e = compress4(in_rows[0], in_rows[1], in_rows[2], in_rows[3]);
+  assign sum1_f = compress4(in_rows[4], in_rows[5], in_rows[6], input1);
+  assign sum1_g = compress4(sum1_a[31:0], sum1_a[63:32], sum1_b[31:0], sum1_b[63:32]);
+  assign sum1_h = compress4(sum1_c[31:0], sum1_c[63:32], sum1_d[31:0], sum1_d[63:32]);
+  assign sum1_i = compress4(sum1_g[31:0], sum1_g[63:32], sum1_e[31:0], sum1_e[63:32]);
+  assign sum1_j = compress4(sum1_h[31:0], sum1_h[63:32], sum1_f[31:0], sum1_f[63:32]);
+  assign sum1_k = compress4(sum1_i[31:0], sum1_i[63:32], sum1_j[31:0], sum1_j[63:32]);
+  assign acc1 = sum1_k[31:0] + sum1_k[63:32];
+
+  // WRITE-BACK
+  // Sum 0 fits in 31 bits, so bit 30 is its sign.
+  logic [15:0] y0_next;
+  logic [15:0] y1_next;
+
+  assign y0_next = saturate({acc0[30], acc0[30:12]});
+  assign y1_next = saturate(acc1[31:12]);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      y0 <= '0;
+      y1 <= '0;
+    end else begin
+      y0 <= y0_next;
+      y1 <= y1_next;
+    end
+  end
+
+endmodule
