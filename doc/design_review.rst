@@ -144,3 +144,63 @@ its severity, the fix now in the specification, and the bench run
        crossing (integration notes).
      - ``envelope`` (a whole short mains cycle played, entries 512 to 1023
        distinct from 0 to 511)
+
+One-section change
+------------------
+
+The change to one section with an input register in front was reviewed in the
+same way, against the requirements, the plan and the specification.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - C1
+     - The size figures mixed a count with buffers and one without, and came
+       from an older netlist.
+     - low
+     - The specification quotes the synthesis of one section with the current
+       RTL, counted as the rule says.
+     - trial synthesis (runs/)
+   * - C2
+     - The ECO figures came from the write-back synthesized alone, with no
+       resizes or moves, and a fresh synthesis cannot show a patch's cost.
+     - low
+     - The figures say what they leave out, and the ECO is tried as a patch on
+       the mapped base netlist before RTL freeze.
+     - ECO trial on the mapped netlist (runs/), still to run
+   * - C3
+     - Biasing by half an LSB and clearing the low bit on every exact tie gives
+       32766 for an accumulator of 32767.5, where round-half-to-even
+       saturates to 32767.
+     - low
+     - The low bit is cleared only on a tie whose rounded value is in range.
+     - ECO bench run with 32767.5 and 40000.5, ECO equivalence proof
+   * - C4
+     - The input register loads pair 0 one edge before the section's first
+       edge, so under the section's gate it would take a stale input.
+     - low
+     - The register has its own gate, opened one cycle ahead of the section,
+       and the specification lists it.
+     - bench runs ``latency`` and ``workload`` (first pair of every run)
+   * - C5
+     - A band step in cycle ``c0 + 3`` was accepted and changed pair 0 with a
+       latency of 7, and one in ``c0 + 4`` moved pair 0 off ``BAND.FIRST``.
+       The fault predates the change.
+     - medium
+     - Band steps are accepted only in cycles ``c0 + 3 + D`` to
+       ``c0 + 1 + D + N``, and the end of a run fetches ``BAND.FIRST`` after the
+       last accepted swap.
+     - ``latency`` (band steps in every cycle of the first ten and the last ten
+       of a run)
+   * - C6
+     - The impulse pipeline was not stated, and the reading in which the alias
+       address is registered from the visible uniform is one cycle late.
+     - low
+     - The specification states the impulse pipeline cycle by cycle.
+     - ``workload`` (bit-exact impulse pair)
