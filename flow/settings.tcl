@@ -1,0 +1,30 @@
+# LIBRARIES
+set dont_use_cells {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}  ;# the kit's list
+
+# FLOORPLAN
+set core_utilization 0.54
+set core_aspect 1.5                  ;# width over height
+set core_margin {10.08 11.34}        ;# die edge to core edge in x and y, whole sites and rows
+set macro_halo 40.0
+set macro_gap 40.0                   ;# between neighbours in a macro row
+set burst_channel 150.0
+set burst_halo 10.0                  ;# on the two facing pin edges only
+set markov_lift 200.0                ;# core's south edge to the markov pin edge
+set channel_blockage_width 100.0     ;# channels no wider than this, inside the halos, get a soft blockage
+set pin_layer_vertical Metal2
+set pin_layer_horizontal Metal3
+
+# POWER GRID
+set rail_width 0.44
+set strap_metal5 {width 1.6 pitch 75.6}  ;# pitch a whole even number of rows
+set strap_topmetal1 {width 2.2 spacing 2.0 pitch 75.6 offset 13.6}
+set macro_strap_metal5 {width 2.0 spacing 2.0 pitch 40.0 offset 10.0}
+
+# PLACEMENT
+set signal_layers Metal2-Metal5
+set place_density_margin 0.10        ;# over the cells' share of the free rows
+set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+
+# SCAN
+set scan_chains {clk_smp 6 clk_fab 2}  ;# chains 0 to 5, then 6 and 7
+set scan_length_spread 0.10
