@@ -2,9 +2,13 @@ include = "signoff/nsg.limits.toml"
 design = "design.json"
 patience = 4
 
+# The database that is judged; an earlier stage can be given with -D stage=7_dplace.
+[vars]
+stage = "final"
+
 [files]
 synth = "build/nsg/1_2_yosys.v"
-odb = "build/nsg/final.odb"
+odb = "build/nsg/$stage.odb"
 gds = "build/nsg/final.gds"
 
 # MODES
@@ -92,3 +96,57 @@ hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in at the floorplan and stitched after global placement"
+
+# CROSSINGS
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cdc.commit_ack_q", "u_cdc.commit_req_q", "u_cdc.status_ack_q", "u_cdc.status_req_q", "u_cdc.table_ack_q", "u_cdc.table_req_q"]
+reason = "request and acknowledge toggles and the table handshake levels, each through a two-stage nsg_sync"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_smp_n"]
+to = ["u_cdc.u_sample_reset_sync.meta_q"]
+modes = ["func"]
+reason = "the fabric sees the sample reset only through its two-stage synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_fab_n"]
+to = ["u_cdc.u_fabric_reset_sync.meta_q"]
+modes = ["func"]
+reason = "the sample domain sees the fabric reset only through its two-stage synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ahb.reg_arm", "u_ahb.reg_length", "u_ahb.band_q", "u_ahb.gain_q", "u_ahb.reg_phase_inc", "u_ahb.imp_q",
+        "u_ahb.g_seed[*].seed_q", "u_ahb.g_state[*].state_q"]
+reason = "committed words, held by wait states while the commit is open and captured on the gate that the synchronized commit request opens"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cdc.field_write_q", "u_cdc.field_id_q", "u_cdc.field_word_q", "u_cdc.field_high_q", "u_cdc.field_wdata_q"]
+reason = "table request fields, held until the acknowledge and captured when the synchronized request rises"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cdc.hold_armed_q", "u_cdc.hold_ready_q", "u_cdc.hold_running_q", "u_cdc.hold_band_q", "u_cdc.hold_run_count_q",
+        "u_cdc.hold_events_q"]
+reason = "status snapshot and its sticky events, held until acknowledged and captured on the synchronized snapshot toggle"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cdc.bus_table_rdata", "u_cdc.answer_refused_q"]
+reason = "table read data and refusal bit, held while the acknowledge is high and taken when the synchronized acknowledge rises"
+
+# STRUCTURE
+[[allow]]
+what = "unread_input"
+names = ["ahb_htrans[0]"]
+reason = "NONSEQ and SEQ transfers are served alike, so only HTRANS[1] tells a transfer from IDLE and BUSY"
+
+# POWER
+[power]
+workload = "test=workload"
+from_ns = "load_start_ns"
+to_ns = "load_end_ns"
