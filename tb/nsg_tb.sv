@@ -2174,8 +2174,9 @@ module nsg_tb;
 
     // one crossing pulse per mains cycle plays the whole table, its second half too
     begin_case("envelope.whole_cycle");
-    for (int e = 512; e < 1024; e += 32)
-      table_write(envelope_address(e), 32'(16'h7000 - 16'h0100 * (e / 32)));
+    // every entry that a 32-cycle mains period visits is written, the first half low and the second high
+    for (int e = 0; e < 1024; e += 32)
+      table_write(envelope_address(e), 32'((e < 512) ? 16'h0400 + 16'h0040 * (e / 32) : 16'h7000 - 16'h0100 * (e / 32)));
     reg_write(REG_PHASE_INC, 32'h0800_0000);
     arm_generator();
     smp_cycles(150);
