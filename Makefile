@@ -194,11 +194,11 @@ $(CASES)/%.v: tests/cases/netlist_faults.tcl $(CASE_DB)
 	@mkdir -p $(@D)
 	CASE_DB=$(CASE_DB) CASE_FAULT=$* CASE_OUT=$@ $(CHECK_OPENROAD) -log $(CASES)/$*.log tests/cases/netlist_faults.tcl > /dev/null
 
-# outline_wide is 2% wider, outline_large 0.6% larger each way.
+# outline_wide has the same area at an aspect 2.4% higher, outline_large is 0.6% larger each way.
 $(CASES)/outline_%.odb: tests/cases/outline_core.tcl $(BUILD)/2_floorplan.odb
 	@mkdir -p $(@D)
-	CASE_DB=$(BUILD)/2_floorplan.odb CASE_OUT=$@ CASE_SCALE_X=$(if $(filter wide,$*),1.02,1.006) \
-	  CASE_SCALE_Y=$(if $(filter wide,$*),1.0,1.006) $(CHECK_OPENROAD) -log $(CASES)/outline_$*.log tests/cases/outline_core.tcl > /dev/null
+	CASE_DB=$(BUILD)/2_floorplan.odb CASE_OUT=$@ CASE_SCALE_X=$(if $(filter wide,$*),1.012,1.006) \
+	  CASE_SCALE_Y=$(if $(filter wide,$*),0.988,1.006) $(CHECK_OPENROAD) -log $(CASES)/outline_$*.log tests/cases/outline_core.tcl > /dev/null
 
 $(CASES)/gating_all_gated.v: tests/cases/gating_one_ungated.v
 	@mkdir -p $(@D)
@@ -206,16 +206,21 @@ $(CASES)/gating_all_gated.v: tests/cases/gating_one_ungated.v
 
 # expect,RESULT,TARGET,CASE,VARIABLES runs the target with its logs in CASES/CASE, and notes a miss unless
 # its line starts with RESULT.
-expect = { $(MAKE) --no-print-directory $(2) $(4) CHECK_LOGS=$(CASES)/$(3) || true; } | tee $(CASES)/result.txt; \
+expect = { $(MAKE) --no-print-directory $(2) $(4) CHECK_LOGS=$(CASES)/$(3) 2>&1 || true; } | { grep -v '^make\[' || true; } \
+  | tee $(CASES)/result.txt; \
   grep -q '^$(1) ' $(CASES)/result.txt || echo "$(2) $(4) did not give $(1)" >> $(CASES)/misses.txt
 
-check-cases: $(CASES)/chain_cut.v $(CASES)/scan_enable_lost.v $(CASES)/unreset_output.v \
+check-cases: $(CASES)/chain_cut.v $(CASES)/scan_enable_lost.v $(CASES)/unreset_output.v $(CASES)/gates_replaced.v \
+  $(CASES)/skewed_clocks.v \
   $(CASES)/outline_wide.odb $(CASES)/outline_large.odb $(CASES)/gating_all_gated.v $(CHECK_CELL_MODELS)
 	@rm -f $(CASES)/misses.txt
 	@$(call expect,FAIL,check-scan,chain_cut,CHECK_NETLIST=$(CASES)/chain_cut.v)
 	@$(call expect,FAIL,check-scan,scan_enable_lost,CHECK_NETLIST=$(CASES)/scan_enable_lost.v)
+	@$(call expect,PASS,check-scan,skewed_clocks,CHECK_NETLIST=$(CASES)/skewed_clocks.v)
 	@$(call expect,FAIL,check-xprop,unreset_output,CHECK_NETLIST=$(CASES)/unreset_output.v)
+	@$(call expect,PASS,check-xprop,skewed_clocks,CHECK_NETLIST=$(CASES)/skewed_clocks.v)
 	@$(call expect,FAIL,check-power,no_spef,CHECK_SPEF= ALLOW_NO_SPEF=0)
+	@$(call expect,FAIL,check-power,gates_replaced,CHECK_NETLIST=$(CASES)/gates_replaced.v ALLOW_NO_SPEF=1)
 	@$(call expect,FAIL,check-gating,gating_one_ungated,CHECK_GATING_INPUT=tests/cases/gating_one_ungated.v)
 	@$(call expect,PASS,check-gating,gating_all_gated,CHECK_GATING_INPUT=$(CASES)/gating_all_gated.v)
 	@$(call expect,FAIL,check-latency,latency_band_step_7,CHECK_LATENCY_SOURCE=tests/cases/latency_band_step_7.json)
@@ -225,6 +230,71 @@ check-cases: $(CASES)/chain_cut.v $(CASES)/scan_enable_lost.v $(CASES)/unreset_o
 	@$(call expect,FAIL,check-topmetal2,topmetal2_one_rect,CHECK_GDS=tests/cases/topmetal2_one_rect.gds)
 	@if [ -s $(CASES)/misses.txt ]; then cat $(CASES)/misses.txt; echo "FAIL cases: $$(wc -l < $(CASES)/misses.txt) misses"; exit 1; fi
 	@echo "PASS cases: every check gave the expected result on its bad and clean inputs"
+
+# BACK END
+# Clock tree, routing, stream-out and hand-off views, keyed by content hashes like the stages above.
+BACK_END_COMMON := $(STAGE_COMMON) flow/scripts/reports.tcl
+CTS_HASH := $(call stage_hash,$(DPLACE_HASH),flow/scripts/cts.tcl $(BACK_END_COMMON))
+GRT_HASH := $(call stage_hash,$(CTS_HASH),flow/scripts/grt.tcl $(BACK_END_COMMON))
+ROUTE_HASH := $(call stage_hash,$(GRT_HASH),flow/scripts/route.tcl $(BACK_END_COMMON))
+GDS_HASH := $(call stage_hash,$(ROUTE_HASH),$(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.lyt \
+  $(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.map)
+VIEWS_HASH := $(call stage_hash,$(GDS_HASH),flow/scripts/views.tcl flow/scripts/timing_model.tcl \
+  constraints/nsg_shift.sdc)
+VIEWS := $(BUILD)/views
+VIEW_CORNERS := slow typ fast
+
+.PHONY: cts grt route gds views
+
+cts: $(STAMPS)/cts.$(CTS_HASH)
+$(STAMPS)/cts.$(CTS_HASH): | $(STAMPS)/dplace.$(DPLACE_HASH)
+	rm -f $(STAMPS)/cts.*
+	$(TIMED) $(OPENROAD) -log $(BUILD)/logs/8_cts.log flow/scripts/cts.tcl
+	touch $@
+
+grt: $(STAMPS)/grt.$(GRT_HASH)
+$(STAMPS)/grt.$(GRT_HASH): | $(STAMPS)/cts.$(CTS_HASH)
+	rm -f $(STAMPS)/grt.*
+	$(TIMED) $(OPENROAD) -log $(BUILD)/logs/9_grt.log flow/scripts/grt.tcl
+	touch $@
+
+route: $(STAMPS)/route.$(ROUTE_HASH)
+$(STAMPS)/route.$(ROUTE_HASH): | $(STAMPS)/grt.$(GRT_HASH)
+	rm -f $(STAMPS)/route.*
+	$(TIMED) $(OPENROAD) -log $(BUILD)/logs/10_route.log flow/scripts/route.tcl
+	touch $@
+
+# The .lyt names its LEFs relative to the DEF's folder. KLayout finds them from there, and a DEF read from any
+# other folder loses its vias with only a warning.
+KLAYOUT_LYT := $(BUILD)/objects/klayout.lyt
+NSG_GDS_FILES := $(FLOW_HOME)/platforms/ihp-sg13g2/gds/sg13g2_stdcell.gds $(NSG_MACROS:%=$(NSG_SRAM)/gds/%.gds)
+
+gds: $(STAMPS)/gds.$(GDS_HASH)
+$(STAMPS)/gds.$(GDS_HASH): | $(STAMPS)/route.$(ROUTE_HASH)
+	rm -f $(STAMPS)/gds.* $(BUILD)/final.gds
+	@mkdir -p $(dir $(KLAYOUT_LYT))
+	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.lyt \
+	  --output $(KLAYOUT_LYT) --reference-dir $(BUILD) --map-files $(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.map \
+	  --lef-files $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
+	  $(ADDITIONAL_LEFS)
+	$(TIMED) klayout -zz -rd design_name=$(DESIGN_NAME) -rd in_def=$(BUILD)/final.def -rd in_files="$(NSG_GDS_FILES)" \
+	  -rd seal_file= -rd out_file=$(BUILD)/final.gds -rd tech_file=$(KLAYOUT_LYT) \
+	  -rd layer_map=$(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.map -r $(FLOW_HOME)/util/def2stream.py \
+	  > $(BUILD)/logs/11_gds.log 2>&1 || { tail -20 $(BUILD)/logs/11_gds.log; exit 1; }
+	touch $@
+
+# Each Liberty view is written in a session that loads its own corner alone.
+views: $(STAMPS)/views.$(VIEWS_HASH)
+$(STAMPS)/views.$(VIEWS_HASH): | $(STAMPS)/gds.$(GDS_HASH)
+	rm -rf $(STAMPS)/views.* $(VIEWS)
+	@mkdir -p $(VIEWS)
+	$(TIMED) $(OPENROAD) -log $(BUILD)/logs/12_views.log flow/scripts/views.tcl
+	for corner in $(VIEW_CORNERS); do \
+	  VIEW_CORNER=$$corner $(TIMED) $(OPENROAD) -log $(BUILD)/logs/12_model_$$corner.log flow/scripts/timing_model.tcl; \
+	done
+	cp $(BUILD)/final.gds $(VIEWS)/$(DESIGN_NAME).gds
+	cp constraints/nsg_func.sdc constraints/nsg_shift.sdc $(VIEWS)
+	touch $@
 
 # SIGN-OFF
 # The sign-off targets, with the routing stages and hand-off views they need, are added here.
