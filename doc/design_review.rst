@@ -23,9 +23,9 @@ its severity, the fix now in the specification, and the bench run
      - high
      - Each reset is used directly in its own domain, its release timed by
        recovery and removal. The other domain sees it through a synchronizer.
-     - ``reset_fab`` (write and read-back in the first ``clk_fab`` cycle after
-       the release), ``reset_smp`` (strobe in the first cycle), sign-off
-       recovery and removal slack
+     - runs ``resets_fab`` and ``resets_smp`` (an access in the first
+       ``clk_fab`` cycle and a strobe in the first ``clk_smp`` cycle after each
+       release), sign-off recovery and removal slack
    * - R2
      - The address-phase register behind a bus root gate misses the first
        transfer out of idle, and a status event in bus idle never reaches
@@ -33,8 +33,8 @@ its severity, the fix now in the specification, and the bench run
      - high
      - Address phase, response, read data, ``irq`` and status capture sit on
        fine gates with combinational qualifiers.
-     - ``registers`` (first transfer after a long idle, interrupt during bus
-       idle)
+     - ``registers.first_transfer_after_idle``,
+       ``registers.irq_during_bus_idle``
    * - R3
      - One-way toggles tear configuration written 20 ns after a commit, lose
        two status events one sample clock apart, and re-arm after a sample
@@ -43,7 +43,9 @@ its severity, the fix now in the specification, and the bench run
      - Request and acknowledge toggles both ways, held words, ``COMMIT_BUSY``
        wait states, sticky events, edge detectors loaded from the
        synchronizer after reset.
-     - ``commit``
+     - ``commit.write_in_next_transfer``, ``commit.events_*`` (two events in
+       consecutive sample cycles), ``commit.smp_reset_after_N_commits`` (odd and
+       even)
    * - R4
      - A table write issued just after ``seq_start`` reaches the sample side
        mid-run, and a coefficient write after arming races the preload.
@@ -51,41 +53,46 @@ its severity, the fix now in the specification, and the bench run
      - The sample domain decides every request and refuses with ERROR while
        running, in the cycle of an accepted start, and for the coefficient
        tables in every state but idle.
-     - ``tables`` (a write in every cycle around arming and around a start)
+     - ``tables.arm_window``, ``tables.start_window`` (a write in every
+       cycle position around arming and around a start)
    * - R5
      - A fabric reset clears the held address and data while the request is in
        the sample synchronizer, and an asynchronous sample reset cuts a write.
      - high
      - Held address and data have no reset, SRAM control flops reset
        synchronously, and the sample reset asserts through a shift register.
-     - ``reset_smp``, ``reset_fab`` (each reset in each cycle of a table write,
+     - ``resets.smp_during_table_write_cycle_N``,
+       ``resets.fab_during_table_write_cycle_N``,
+       ``resets.both_during_table_write_cycle_N`` (each cycle of the transfer,
        table read back)
    * - R6
      - The envelope phase accumulator behind the impulse gate freezes in idle,
        so a start after idle is out of mains phase.
      - high
      - The accumulator and its clear run on the ungated branch.
-     - ``envelope``
+     - ``envelope.idle_across_crossing``, ``envelope.disarmed_across_crossing``
    * - R7
      - Scanning the Markov row when the dwell ends stretches dwells by
        destination, and ``w = 0xFFFF`` or a row of zeros matches no entry.
      - high
      - Scan on entry in parallel with the dwell, entry 15 as the fallback, and
        a minimum dwell of 24 pairs.
-     - ``markov`` (dwell of one pair, row of zeros, seed giving ``w = 0xFFFF``)
+     - ``markov.dwell_of_one_pair``, ``markov.setup`` (row of zeros),
+       ``markov.uniform_all_ones`` (seeds found with the model's generator)
    * - R8
      - Band-step latency was stated as 5 + ``SECTIONS``.
      - medium
      - Every section swaps in one clock, so the latency is 6 for any section
        count.
-     - ``latency``
+     - ``latency.band_step``, ``latency.band_step_window_N``
    * - R9
      - Stale mixer contents and the held output register at start and stop,
        and the coefficient preload stopped by idle gating.
      - medium
      - A valid bit travels with the data, the output loads zero before its
        gate closes, and the coefficient path is clocked while armed.
-     - ``latency`` (first and last sample, idle zero, restart)
+     - ``latency.start`` (first and last sample, zero outside the run),
+       ``latency.start_ignored_window`` (restart)
    * - R10
      - The stage budget was overstated, and the cascade path into the next
        section was not budgeted.
@@ -113,8 +120,8 @@ its severity, the fix now in the specification, and the bench run
      - A sender cancels its transfer and holds its toggle at 0 while it sees
        the other domain in reset. After the reset the fabric sends the whole
        configuration and the sample side a fresh snapshot.
-     - ``reset_smp``, ``reset_fab`` (each reset in each cycle of a commit and of
-       a status transfer)
+     - ``resets.smp_during_commit_cycle_N``, ``resets.fab_during_status_cycle_N``
+       and the other pairs of reset and transfer, ``commit.during_smp_reset``
    * - S2
      - An asynchronous assertion of ``rst_smp_n`` just before an edge changes
        SRAM addresses inside the setup window while ``A_MEN`` is high, and
@@ -123,9 +130,10 @@ its severity, the fix now in the specification, and the bench run
      - The sample domain asserts its reset through a three-stage shift: the
        SRAM enables fall at the second edge and every other flop is reset one
        clock later. The release stays direct.
-     - ``reset_smp`` (reset asserted in each cycle of a table write and while
-       the envelope is read, tables read back), sign-off recovery and removal
-       of the internal reset
+     - ``resets.smp_during_table_write_cycle_N`` and
+       ``resets.smp_mid_traffic_N`` (reset asserted in each cycle of a table
+       write and while the tables are read, tables read back), sign-off
+       recovery and removal of the internal reset
    * - S3
      - The truncating netlist keeps only the carry of the 12 dropped fraction
        bits. Round-half-to-even needs their sum bits, a zero test and an
@@ -142,8 +150,8 @@ its severity, the fix now in the specification, and the bench run
      - medium
      - The specification requires one pulse per mains cycle at the rising
        crossing (integration notes).
-     - ``envelope`` (a whole short mains cycle played, entries 512 to 1023
-       distinct from 0 to 511)
+     - ``envelope.whole_cycle`` (a 32-cycle mains period plays entries 0 to
+       992 bit-exact, the second half distinct from the first)
 
 One-section change
 ------------------
@@ -187,7 +195,8 @@ same way, against the requirements, the plan and the specification.
      - low
      - The register has its own gate, opened one cycle ahead of the section,
        and the specification lists it.
-     - bench runs ``latency`` and ``workload`` (first pair of every run)
+     - ``latency.start`` and ``workload.full_load`` (first pair of every run,
+       bit-exact)
    * - C5
      - A band step in cycle ``c0 + 3`` was accepted and changed pair 0 with a
        latency of 7, and one in ``c0 + 4`` moved pair 0 off ``BAND.FIRST``.
@@ -196,11 +205,11 @@ same way, against the requirements, the plan and the specification.
      - Band steps are accepted only in cycles ``c0 + 3 + D`` to
        ``c0 + 1 + D + N``, and the end of a run fetches ``BAND.FIRST`` after the
        last accepted swap.
-     - ``latency`` (band steps in every cycle of the first ten and the last ten
-       of a run)
+     - ``latency.band_step_window_N`` (the first and last accepted cycles and
+       the cycles just outside them)
    * - C6
      - The impulse pipeline was not stated, and the reading in which the alias
        address is registered from the visible uniform is one cycle late.
      - low
      - The specification states the impulse pipeline cycle by cycle.
-     - ``workload`` (bit-exact impulse pair)
+     - ``workload.full_load`` (bit-exact impulse pair)

@@ -2,14 +2,16 @@ include = "signoff/nsg.limits.toml"
 design = "design.json"
 patience = 4
 
-# The database that is judged; an earlier stage can be given with -D stage=7_dplace.
+# The layout that is judged. An earlier stage can be given with -D stage=7_dplace, and a copy of the
+# build with -D layout=build/FOLDER.
 [vars]
 stage = "final"
+layout = "build/nsg"
 
 [files]
 synth = "build/nsg/1_2_yosys.v"
-odb = "build/nsg/$stage.odb"
-gds = "build/nsg/final.gds"
+odb = "$layout/$stage.odb"
+gds = "$layout/final.gds"
 
 # MODES
 [[mode]]
