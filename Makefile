@@ -233,18 +233,19 @@ check-cases: $(CASES)/chain_cut.v $(CASES)/scan_enable_lost.v $(CASES)/unreset_o
 
 # BACK END
 # Clock tree, routing, stream-out and hand-off views, keyed by content hashes like the stages above.
-BACK_END_COMMON := $(STAGE_COMMON) flow/scripts/reports.tcl
+BACK_END_COMMON := $(STAGE_COMMON) flow/scripts/back_end.tcl
 CTS_HASH := $(call stage_hash,$(DPLACE_HASH),flow/scripts/cts.tcl $(BACK_END_COMMON))
 GRT_HASH := $(call stage_hash,$(CTS_HASH),flow/scripts/grt.tcl $(BACK_END_COMMON))
 ROUTE_HASH := $(call stage_hash,$(GRT_HASH),flow/scripts/route.tcl $(BACK_END_COMMON))
-GDS_HASH := $(call stage_hash,$(ROUTE_HASH),$(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.lyt \
+ECO_HASH := $(call stage_hash,$(ROUTE_HASH),flow/scripts/timing_eco.tcl $(BACK_END_COMMON))
+GDS_HASH := $(call stage_hash,$(ECO_HASH),$(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.lyt \
   $(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.map)
 VIEWS_HASH := $(call stage_hash,$(GDS_HASH),flow/scripts/views.tcl flow/scripts/timing_model.tcl \
   constraints/nsg_shift.sdc)
 VIEWS := $(BUILD)/views
 VIEW_CORNERS := slow typ fast
 
-.PHONY: cts grt route gds views
+.PHONY: cts grt route timing-eco gds views
 
 cts: $(STAMPS)/cts.$(CTS_HASH)
 $(STAMPS)/cts.$(CTS_HASH): | $(STAMPS)/dplace.$(DPLACE_HASH)
@@ -264,23 +265,32 @@ $(STAMPS)/route.$(ROUTE_HASH): | $(STAMPS)/grt.$(GRT_HASH)
 	$(TIMED) $(OPENROAD) -log $(BUILD)/logs/10_route.log flow/scripts/route.tcl
 	touch $@
 
+# Setup and hold misses left after routing are repaired on the routed database, which gives final.odb.
+timing-eco: $(STAMPS)/eco.$(ECO_HASH)
+$(STAMPS)/eco.$(ECO_HASH): | $(STAMPS)/route.$(ROUTE_HASH)
+	rm -f $(STAMPS)/eco.*
+	$(TIMED) $(OPENROAD) -log $(BUILD)/logs/11_timing_eco.log flow/scripts/timing_eco.tcl
+	touch $@
+
 # The .lyt names its LEFs relative to the DEF's folder. KLayout finds them from there, and a DEF read from any
 # other folder loses its vias with only a warning.
 KLAYOUT_LYT := $(BUILD)/objects/klayout.lyt
 NSG_GDS_FILES := $(FLOW_HOME)/platforms/ihp-sg13g2/gds/sg13g2_stdcell.gds $(NSG_MACROS:%=$(NSG_SRAM)/gds/%.gds)
+# The SRAM layouts hold empty placeholder cells, which the merge accepts by name.
+GDS_ALLOW_EMPTY := RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)
 
 gds: $(STAMPS)/gds.$(GDS_HASH)
-$(STAMPS)/gds.$(GDS_HASH): | $(STAMPS)/route.$(ROUTE_HASH)
+$(STAMPS)/gds.$(GDS_HASH): | $(STAMPS)/eco.$(ECO_HASH)
 	rm -f $(STAMPS)/gds.* $(BUILD)/final.gds
 	@mkdir -p $(dir $(KLAYOUT_LYT))
 	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.lyt \
 	  --output $(KLAYOUT_LYT) --reference-dir $(BUILD) --map-files $(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.map \
 	  --lef-files $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
 	  $(ADDITIONAL_LEFS)
-	$(TIMED) klayout -zz -rd design_name=$(DESIGN_NAME) -rd in_def=$(BUILD)/final.def -rd in_files="$(NSG_GDS_FILES)" \
+	GDS_ALLOW_EMPTY='$(GDS_ALLOW_EMPTY)' $(TIMED) klayout -zz -rd design_name=$(DESIGN_NAME) -rd in_def=$(BUILD)/final.def -rd in_files="$(NSG_GDS_FILES)" \
 	  -rd seal_file= -rd out_file=$(BUILD)/final.gds -rd tech_file=$(KLAYOUT_LYT) \
 	  -rd layer_map=$(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.map -r $(FLOW_HOME)/util/def2stream.py \
-	  > $(BUILD)/logs/11_gds.log 2>&1 || { tail -20 $(BUILD)/logs/11_gds.log; exit 1; }
+	  > $(BUILD)/logs/12_gds.log 2>&1 || { tail -20 $(BUILD)/logs/12_gds.log; exit 1; }
 	touch $@
 
 # Each Liberty view is written in a session that loads its own corner alone.
@@ -288,16 +298,28 @@ views: $(STAMPS)/views.$(VIEWS_HASH)
 $(STAMPS)/views.$(VIEWS_HASH): | $(STAMPS)/gds.$(GDS_HASH)
 	rm -rf $(STAMPS)/views.* $(VIEWS)
 	@mkdir -p $(VIEWS)
-	$(TIMED) $(OPENROAD) -log $(BUILD)/logs/12_views.log flow/scripts/views.tcl
+	$(TIMED) $(OPENROAD) -log $(BUILD)/logs/13_views.log flow/scripts/views.tcl
 	for corner in $(VIEW_CORNERS); do \
-	  VIEW_CORNER=$$corner $(TIMED) $(OPENROAD) -log $(BUILD)/logs/12_model_$$corner.log flow/scripts/timing_model.tcl; \
+	  VIEW_CORNER=$$corner $(TIMED) $(OPENROAD) -log $(BUILD)/logs/13_model_$$corner.log flow/scripts/timing_model.tcl; \
 	done
 	cp $(BUILD)/final.gds $(VIEWS)/$(DESIGN_NAME).gds
 	cp constraints/nsg_func.sdc constraints/nsg_shift.sdc $(VIEWS)
 	touch $@
 
 # SIGN-OFF
-# The sign-off targets, with the routing stages and hand-off views they need, are added here.
+# Every stage to GDS and the hand-off views, the whole sign-off run, and the project's own checks on the
+# final netlist with its typical-corner SPEF. Each part runs even when an earlier one misses, and the
+# target fails if any did.
+SIGNOFF_CHECKS := CHECK_NETLIST=$(CHECKS)/final.v CHECK_SPEF=$(VIEWS)/nsg_typ.spef CHECK_GATING_INPUT=$(BUILD)/final.odb \
+  CHECK_GDS=$(BUILD)/final.gds CHECK_LATENCY_SOURCE=build/signoff/nsg/report.json
+
+signoff: views
+	status=0; \
+	signoff run signoff/nsg.toml -j 8 || status=1; \
+	$(MAKE) --no-print-directory -k checks $(SIGNOFF_CHECKS) || status=1; \
+	exit $$status
+
+.PHONY: signoff
 
 clean-flow:
 	rm -rf $(BUILD)
