@@ -28,3 +28,26 @@ set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
 # SCAN
 set scan_chains {clk_smp 6 clk_fab 2}  ;# chains 0 to 5, then 6 and 7
 set scan_length_spread 0.10
+
+# CLOCK TREE
+set cts_cluster_size 8               ;# the kit's fanout limit binds clock nets too
+set cts_cluster_diameter 60.0
+set cts_buffer_distance 100.0
+set cts_buffers sg13g2_buf_16        ;# smaller ones left clock pins over 150 ps on long leaf nets
+set root_gate_spacing 8.0            ;# between root gates in their row by the clk_smp pin
+set cts_setup_margin 0.3
+set hold_margin 0.08                 ;# 0.05 left seven scan paths 40 ps short after routing
+
+# GLOBAL ROUTE
+set grt_setup_margin 0.1
+set repair_slew_margin 20            ;# percent
+set repair_cap_margin 20
+set antenna_ratio_margin 20          ;# percent below the rule, since detailed routing lengthens some nets
+
+# DETAILED ROUTE
+set route_iterations 64
+set antenna_rounds 3
+
+# TIMING ECO
+set eco_setup_margin 0.05
+set eco_hold_margin 0.03

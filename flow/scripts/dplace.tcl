@@ -9,12 +9,15 @@ buffer_ports -inputs -outputs
 
 # buffer_ports skips inputs under case analysis and inputs that already drive placement buffers, so every
 # input but the clocks that still drives more than one cell, or a cell other than a buffer, gets one here.
+# Brackets are kept out of the buffer names, because the SPEF reader finds no net named ahb_hwdata[4]_buffer and
+# leaves it without parasitics.
 set clocks [lmap clock [all_clocks] {get_property [lindex [get_property $clock sources] 0] full_name}]
 foreach bterm [$block getBTerms] {
   if {[$bterm getIoType] ne "INPUT" || [$bterm getSigType] ne "SIGNAL" || [$bterm getName] in $clocks} continue
   set loads [[$bterm getNet] getITerms]
   if {[llength $loads] == 1 && [string match sg13g2_buf_* [[[[lindex $loads 0] getInst] getMaster] getName]]} continue
-  insert_buffer -buffer_cell sg13g2_buf_1 -net [get_nets [[$bterm getNet] getName]] -buffer_name [$bterm getName]_buffer
+  insert_buffer -buffer_cell sg13g2_buf_1 -net [get_nets [[$bterm getNet] getName]] \
+    -buffer_name [string map {\[ _ \] _} [$bterm getName]]_buffer
 }
 repair_design
 global_connect
