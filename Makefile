@@ -110,8 +110,9 @@ congestion: dplace
 	$(TIMED) $(OPENROAD) -log $(BUILD)/logs/congestion.log flow/scripts/congestion.tcl
 
 # PICTURE
-image: dplace
-	QT_QPA_PLATFORM=offscreen $(OPENROAD) -log $(BUILD)/logs/image.log flow/scripts/image.tcl
+# The README's picture of the routed block, doc/nsg_routed.png, is written by this target and committed.
+image: route
+	QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -threads 2 -exit -log $(BUILD)/logs/image.log flow/scripts/image.tcl
 
 # SIMULATION
 # The bench, gate-level and scan shift simulation targets are added here.

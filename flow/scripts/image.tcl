@@ -1,5 +1,5 @@
 source flow/scripts/common.tcl
-read_db $build/7_dplace.odb
+read_db $build/final.odb
 
-# Supply straps hidden, so that the cells and macros show
-save_image -width 1000 -display_option {Nets/Power false} -display_option {Nets/Ground false} $build/nsg_placed.png
+# Supply straps hidden, so that the cells, macros and signal wires show
+save_image -width 480 -display_option [list Nets/Power false] -display_option [list Nets/Ground false] doc/nsg_routed.png

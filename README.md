@@ -8,7 +8,7 @@ a mains-synchronous envelope. An AHB-Lite slave on a 50 MHz fabric clock holds
 the configuration and loads the six SRAM tables. The block is built flat in
 IHP SG13G2, so flat timing is the sign-off timing.
 
-![placed block](doc/nsg_placed.png)
+![routed block](doc/nsg_routed.png)
 
 ## Targets and results
 
