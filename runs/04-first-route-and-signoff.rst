@@ -90,5 +90,27 @@ SPEF of the hand-off views, all passed, among them idle over full-load power
 of 13.0% (3.915 mW over 30.197 mW of standard cells) and 95.3% of flops
 behind clock gates.
 
+Rebuild by make
+---------------
+
+The stages were then rebuilt by make from the committed scripts (the buffer
+names fixed in detailed placement, so from that stage on), and ``make
+signoff`` ran the whole sign-off on the result with ``--record``::
+
+    PASS  slack        36 of 36 items passed
+    FAIL  electrical   fail slew/func/slow_1p08V_125C: 21 pins over; worst u_markov.u_table.addr_q[5]$_DFF_P_/D 3.02 ns (at most 2.507)
+                       fail capacitance/func/slow_1p08V_125C: 6 pins over; worst fanout14955/X 465.9 fF (at most 300)
+    PASS  drc          3 of 3 items passed, 1182 s
+    N/A   record       21 figures were written to runs/signoff.csv, not compared
+    SIGNOFF FAIL nsg (not signed off): 28 passed; failed: electrical
+
+Setup slack +0.083 ns, hold slack +0.030 ns, IR drop 2.25%, power 36.8 mW,
+cell area 579,267 um2 at 62.1% utilization. The rebuilt route has more slew
+and capacitance misses than the database of the second run (3 pins). The
+flow runs no design repair after the routed timing ECO, which is where the
+next run starts. The own checks on this netlist all passed (idle over full
+load 12.9%, 95.3% of flops gated, eight chains shift, no unknown control
+output, latencies 10, 6 and 8, outline 53.99% at 1.504, no TopMetal2).
+
 What was not run: the decks' density rules (not asked for a block) and the
 strict antenna deck of the closing notes.

@@ -62,3 +62,12 @@ table.
      - 0 (KLayout deck)
      - 578,053
      - 04-first-route-and-signoff
+   * - ``make signoff`` rebuild, final
+     - GDS, whole sign-off
+     - +0.083
+     - 0
+     - +0.030
+     - 0
+     - 0 (KLayout deck)
+     - 579,267
+     - 04-first-route-and-signoff
