@@ -757,7 +757,7 @@ rectangle with the long side east-west. With one section the macros take
 At the RTL of the first whole sign-off run the rule gives 0.4293 mm2 of
 standard cells at the floorplan and 0.5736 mm2 of macros, so a core of
 1671.36 x 1111.32 um (1,857,416 um2) and a die of 1691.52 x 1134.00 um
-(1,918,184 um2) with its 10 um margin. The outline is fixed at RTL freeze,
+(1,918,184 um2) with its margins. The outline is fixed at RTL freeze,
 which is not yet declared.
 
 The IHP macros have every pin on the bottom edge, so the north row is R0 and
