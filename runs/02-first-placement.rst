@@ -35,6 +35,11 @@ and the two on ``clk_fab`` 294 to 295. A trial global route of the placed
 block reported no overflow, with Metal2 at 48% and Metal3 at 47% of their
 capacity.
 
+The burst channel, 416.6 x 130.0 um between the 10 um halos of the two
+burst macros, holds 1,011 cells of which 186 are flops, 18,358 um2 of its
+54,163 um2, a placed density of 33.9% (counted on ``7_dplace.odb`` by cell
+centres).
+
 Timing at the slow corner with ideal clocks, scan flops, clock gates and 5%
 derate, before any timing repair:
 
@@ -87,4 +92,4 @@ not appear among the failing paths.
 
 What was not run: no IR-drop analysis of the grid (the Metal1 to Metal5 via
 arrays are capped at four columns per strap to keep the lower layers free,
-and their drop was only estimated), and no density map of the burst channel.
+and their drop was only estimated), and no density map of the burst channel beyond the count above.
