@@ -111,7 +111,7 @@ congestion: dplace
 
 # PICTURE
 # The README's picture of the routed block, doc/nsg_routed.png, is written by this target and committed.
-image: route
+image: timing-eco
 	QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -threads 2 -exit -log $(BUILD)/logs/image.log flow/scripts/image.tcl
 
 # SIMULATION
@@ -242,7 +242,7 @@ ECO_HASH := $(call stage_hash,$(ROUTE_HASH),flow/scripts/timing_eco.tcl $(BACK_E
 GDS_HASH := $(call stage_hash,$(ECO_HASH),$(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.lyt \
   $(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.map)
 VIEWS_HASH := $(call stage_hash,$(GDS_HASH),flow/scripts/views.tcl flow/scripts/timing_model.tcl \
-  constraints/nsg_shift.sdc)
+  constraints/nsg_shift.sdc $(BACK_END_COMMON))
 VIEWS := $(BUILD)/views
 VIEW_CORNERS := slow typ fast
 

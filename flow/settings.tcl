@@ -33,10 +33,12 @@ set scan_length_spread 0.10
 set cts_cluster_size 8               ;# the kit's fanout limit binds clock nets too
 set cts_cluster_diameter 60.0
 set cts_buffer_distance 100.0
-set cts_buffers sg13g2_buf_16        ;# smaller ones left clock pins over 150 ps on long leaf nets
+set cts_buffers sg13g2_buf_16        ;# sg13g2_buf_8 left 195 ps of clock pin slew at the slow corner
 set root_gate_spacing 8.0            ;# between root gates in their row by the clk_smp pin
 set cts_setup_margin 0.3
 set hold_margin 0.08                 ;# 0.05 left seven scan paths 40 ps short after routing
+set late_registers {u_shaper.g_section*.u_section.y*}  ;# section state registers
+set late_clock_delay 0.15            ;# ns at the slow corner, which keeps them within 0.5 ns of the mean arrival
 
 # GLOBAL ROUTE
 set grt_setup_margin 0.1
@@ -51,3 +53,4 @@ set antenna_rounds 3
 # TIMING ECO
 set eco_setup_margin 0.05
 set eco_hold_margin 0.03
+set eco_electrical_buffer sg13g2_buf_4

@@ -1,3 +1,13 @@
+# NET DRIVER
+proc driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return ""
+}
+
 # SLACK BY PATH GROUP
 # side is max for setup and min for hold. Endpoints without a path in the group are skipped.
 proc report_slack_by_group {label side} {
@@ -82,9 +92,8 @@ proc report_clock_arrivals {label} {
 }
 
 # SETUP REPAIR
-# repair_timing can leave runs of rebuffer cells in series, each with one load and placed side by side, which
-# add a tenth of a nanosecond apiece to the paths they sit on (15 in a row were seen on the section recursion).
-# The runs are removed after the first pass, and a second pass repairs by sizing and cloning alone.
+# repair_timing can leave runs of rebuffer cells in series, each with one load, which add about 0.1 ns apiece to
+# their paths. The runs are removed after the first pass, and a second pass repairs without new buffers.
 proc buffer_chains {} {
   set found {}
   foreach inst [[ord::get_db_block] getInsts] {
@@ -168,10 +177,10 @@ proc extract_corners {folder} {
   set spef [open $folder/nsg_typ.spef]
   set text [read $spef]
   close $spef
+  if {[string first "*C_UNIT 1 PF" $text] < 0} {
+    error "extract: $folder/nsg_typ.spef has no *C_UNIT 1 PF line"
+  }
   foreach {corner scale} {slow 1.12 fast 0.88} {
-    if {[string first "*C_UNIT 1 PF" $text] < 0} {
-      error "extract: $folder/nsg_typ.spef has no *C_UNIT 1 PF line"
-    }
     set spef [open $folder/nsg_$corner.spef w]
     puts -nonewline $spef [string map [list "*C_UNIT 1 PF" "*C_UNIT $scale PF"] $text]
     close $spef

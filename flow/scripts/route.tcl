@@ -2,7 +2,6 @@ set ::clock_tree_built 1
 source flow/scripts/common.tcl
 source flow/scripts/back_end.tcl
 load_stage $build/9_grt.odb
-set block [ord::get_db_block]
 set_routing_layers -signal $signal_layers
 
 # DETAILED ROUTE
@@ -17,7 +16,7 @@ for {set round 0} {$round < $antenna_rounds && [check_antennas]} {incr round} {
   detailed_route {*}$route_arguments
   set violations [drt::detailed_route_num_drvs]
 }
-check_antennas -report_file $build/reports/10_antennas.rpt
+set antennas [check_antennas -report_file $build/reports/10_antennas.rpt]
 
 # FILL
 filler_placement $::env(FILL_CELLS)
@@ -25,11 +24,11 @@ global_connect
 check_placement -verbose
 
 # ROUTER CHECK
-if {$violations != 0} {
+if {$violations != 0 || $antennas != 0} {
   write_db $build/10_route_failed.odb
-  error "route: the router left $violations violations, see $build/reports/10_route_drc.rpt"
+  error "route: $violations router violations and $antennas antenna violations, see $build/reports/10_*.rpt"
 }
-puts "route: the router left no violations"
+puts "route: no router or antenna violations"
 report_design_area
 
 # The database is written ahead of extraction, which drops the router's patches.

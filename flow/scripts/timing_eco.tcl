@@ -26,7 +26,27 @@ foreach inst [$block getInsts] {
 }
 remove_fillers
 global_route -start_incremental
-repair_timing -setup -setup_margin $eco_setup_margin -sequence unbuffer,sizeup,swap -verbose
+
+# A net that the detailed router took round a macro can carry several times the load that the global route
+# estimated. Each net whose extracted slew or load is over its limit gets a buffer beside its driver.
+utl::teeStringBegin
+report_check_types -max_slew -max_capacitance -violators
+set violations [utl::teeStringEnd]
+set overloaded {}
+foreach line [split $violations \n] {
+  if {![regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+\s+\(VIOLATED\)} $line -> name]} continue
+  set net [[sta::sta_to_db_pin [get_pins $name]] getNet]
+  set source [driver $net]
+  if {$source eq "" || [[$source getMaster] isBlock]} continue
+  dict set overloaded [$net getName] $source
+}
+dict for {name source} $overloaded {
+  insert_buffer -buffer_cell $eco_electrical_buffer -net [get_nets $name] \
+    -location [lmap value [$source getLocation] {ord::dbu_to_microns $value}] -buffer_name overload
+}
+puts "eco: [dict size $overloaded] overloaded nets buffered at their drivers"
+
+repair_timing -setup -setup_margin $eco_setup_margin -sequence sizeup -verbose
 repair_timing -hold -hold_margin $eco_hold_margin -verbose
 
 # Cells that repair left alone are locked, so that legalization moves only new and resized ones.
@@ -45,17 +65,18 @@ foreach inst $unchanged {
 }
 
 # Every net on a new, resized or moved cell loses its wires, so that the router connects it afresh.
+set changed 0
 set touched {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} continue
+  incr changed
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
     dict set touched [$net getName] $net
   }
 }
-set changed [expr {[llength [$block getInsts]] - [llength $unchanged]}]
 puts "eco: $changed cells added, resized or moved, [dict size $touched] nets rerouted"
 dict for {name net} $touched {
   if {[$net getWire] ne "NULL"} {
@@ -73,7 +94,7 @@ for {set round 0} {$round < $antenna_rounds && [check_antennas]} {incr round} {
   detailed_route {*}$route_arguments
   set violations [drt::detailed_route_num_drvs]
 }
-check_antennas -report_file $build/reports/11_antennas.rpt
+set antennas [check_antennas -report_file $build/reports/11_antennas.rpt]
 
 # FILL
 filler_placement $::env(FILL_CELLS)
@@ -81,11 +102,11 @@ global_connect
 check_placement -verbose
 
 # ROUTER CHECK
-if {$violations != 0} {
+if {$violations != 0 || $antennas != 0} {
   write_db $build/11_eco_failed.odb
-  error "eco: the router left $violations violations, see $build/reports/11_eco_drc.rpt"
+  error "eco: $violations router violations and $antennas antenna violations, see $build/reports/11_*.rpt"
 }
-puts "eco: the router left no violations"
+puts "eco: no router or antenna violations"
 report_design_area
 
 # The database and DEF are written ahead of extraction, which drops the router's patches.
