@@ -213,3 +213,55 @@ same way, against the requirements, the plan and the specification.
      - low
      - The specification states the impulse pipeline cycle by cycle.
      - ``workload.full_load`` (bit-exact impulse pair)
+
+Feed-stage change
+-----------------
+
+The feed stage of a single section (specification, section Spectrum shaper)
+and the clearing of the states before a run were reviewed in the same way,
+against the requirements, the plan, the specification and the changed RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - F1
+     - With two or three sections there is no feed stage, and the regrouped
+       tree put the input rows through five levels of 4:2 compressors and a
+       3:2 before the write-back, where the cascade path had three.
+     - medium
+     - Without the feed stage the section keeps the earlier grouping, in
+       which the input rows join after the state rows are compressed.
+     - bench at two sections on a copy of the RTL (15 of 15 runs pass); no
+       timing run at two or three sections
+   * - F2
+     - The clearing cycle wins over the write-back, so a run whose first pair
+       followed the last pair of the run before by one cycle would lose that
+       pair. The controller keeps runs at least 8 cycles apart (7 cycles of
+       drain and a start only in the ready state), so this cannot happen.
+     - low
+     - None in the RTL. The specification states the drain, and a change to
+       the controller must keep one idle cycle between runs.
+     - ``latency.start_ignored_window`` (restart in the first cycle after the
+       window, bit-exact)
+   * - F3
+     - Comments and the review table still described an input register, and
+       the size figure of the specification predates the change (the feed
+       stage holds 80 flops where the input register held 32).
+     - low
+     - The text names the feed stage, and the size figure comes from the
+       synthesis of the changed RTL.
+     - trial synthesis and placement of the changed RTL (runs/)
+   * - F4
+     - In the cycle of a swap the feed stage reads the shadow word through
+       the Booth recoding, the load multiplexer, the input shift and three
+       compressor levels, so the path from the shadow register is longer
+       than before.
+     - low
+     - Timed with the rest of the stage.
+     - placed and routed timing of the changed RTL (runs/)

@@ -204,9 +204,14 @@ Spectrum shaper
 ---------------
 
 The shaper input pair for pair ``k`` is ``(g_0[k], g_1[k])``, lane 0 holding the
-earlier sample. The shaper is ``D = max(SECTIONS, 2)`` cycles deep: a single
-section is preceded by one input register, so that the shaper and the impulse
-path take the same number of cycles with one or two sections.
+earlier sample. The shaper is ``D = max(SECTIONS, 2)`` cycles deep, so that the
+shaper and the impulse path take the same number of cycles with one or two
+sections. A single section spends the extra cycle on a feed stage: it takes
+the input pair one cycle ahead and registers ``p0`` and the feed-forward terms
+of ``acc1`` (``(p1 << 12) - a1*p0`` with the constant row, in carry-save form),
+so that the recursion adds only registered input terms. The feed stage uses
+the coefficient word that is active in the cycle in which the section computes
+the pair, which is the shadow word when a swap falls in between.
 
 Section ``s`` (0 to ``SECTIONS - 1``) takes the output pair of
 section ``s - 1`` as its input. Each section holds two 16-bit signed states,
@@ -261,7 +266,8 @@ The sums are exact (34 bits are enough). The base revision truncates,
 ``write_back(acc) = sat16(acc >>> 12)``. The ECO revision rounds half to even,
 ``write_back(acc) = sat16(round_half_even(acc / 4096))``. The section output is
 ``(y0, y1)``, which is also its new state. The states of every section are zero
-for the first pair of every run.
+for the first pair of every run. They are cleared in the cycle before the
+first pair reaches the section, so the products carry no first-pair mask.
 
 The recursion closes in one clock: the states written by one edge feed the next
 cycle's products, sum, write-back and saturation. The cascade from section
@@ -666,12 +672,13 @@ Clock gating
    * - lanes
      - ``clk_smp``
      - from the start's gate-enable flop until the lanes stop, and while arming
-   * - shaper input register (one section)
+   * - section feed stage (one section)
      - ``clk_smp``
-     - while pairs are in the register, one cycle ahead of the section
+     - while pairs are in the stage, one cycle ahead of the section
    * - section ``s``
      - ``clk_smp``
-     - while pairs are in the section, including the drain
+     - while pairs are in the section, including the drain, and in the cycle
+       that clears its states before a run
    * - impulse
      - ``clk_smp``
      - while running and draining

@@ -10,7 +10,7 @@ module nsg_model #(parameter int SECTIONS = 1, parameter bit ROUND_EVEN = 1'b0) 
   output logic        valid
 );
 
-  // A single section has an input register in front, so the shaper is two cycles deep.
+  // A single section has a feed stage in front, so the shaper is two cycles deep.
   localparam int PAD = (SECTIONS < 2) ? 1 : 0;
 
   // CONSTANTS

@@ -405,7 +405,7 @@ module nsg #(
   // IMPULSE PATH
   // Pair k steps the lanes in cycle c0+2+k, and its impulse pair must meet
   // the shaper output in cycle c0+5+DEPTH+k, DEPTH being the shaper's depth
-  // in cycles (a single section has an input register in front). At depth 2:
+  // in cycles (a single section has a feed stage in front). At depth 2:
   //   c0+2+k  Markov state, alias address and burst position
   //   c0+3+k  alias read, burst address register
   //   c0+4+k  alias entry capture, burst read

@@ -1,10 +1,14 @@
 // All-pole second-order shaper section in two-sample block form.
-module nsg_section (
-  input  logic        clk,         // section gate, open while the section computes
+module nsg_section #(
+  parameter bit FEED_STAGE = 1'b0  // input one cycle ahead, through a feed stage
+) (
+  input  logic        clk,         // section gate, open while the section computes or clears
   input  logic        active_clk,  // pulses on a swap
+  input  logic        feed_clk,    // feed stage gate, open while the stage takes a pair
   input  logic        rst_n,
   input  logic [59:0] shadow,      // coefficient word from the table capture
-  input  logic        first,       // the pair of this cycle is the first of a run
+  input  logic        load,        // the active word loads the shadow at the end of this cycle
+  input  logic        clear,       // the states load zero at the end of this cycle
   input  logic [15:0] x0,
   input  logic [15:0] x1,
   output logic [15:0] y0,          // state s2 and output
@@ -117,6 +121,12 @@ module nsg_section (
   assign c1_digits = booth_digits(shadow[41:28], 1'b0);
   assign c2_digits = booth_digits(shadow[55:42], 1'b0);
 
+  logic [1:0]  last_neg0_digits;
+  logic [2:0]  last_neg1_digits;
+
+  assign last_neg0_digits = 2'(a1_digits[20]) + 2'(a2_digits[20]);
+  assign last_neg1_digits = 3'(a1_digits[20]) + 3'(c2_digits[20]) + 3'({c1_digits[20], 1'b0});
+
   always_ff @(posedge active_clk or negedge rst_n) begin
     if (!rst_n) begin
       {a1_neg, a1_one, a1_two} <= '0;
@@ -131,113 +141,175 @@ module nsg_section (
       {a2_neg, a2_one, a2_two} <= a2_digits;
       {c1_neg, c1_one, c1_two} <= c1_digits;
       {c2_neg, c2_one, c2_two} <= c2_digits;
-      last_neg0 <= 2'(a1_digits[20]) + 2'(a2_digits[20]);
-      last_neg1 <= 3'(a1_digits[20]) + 3'(c2_digits[20]) + 3'({c1_digits[20], 1'b0});
+      last_neg0 <= last_neg0_digits;
+      last_neg1 <= last_neg1_digits;
       shift <= shadow[59:56];
     end
+  end
+
+  // FEED COEFFICIENTS
+  // The feed stage works one cycle ahead of the recursion, so it reads the
+  // word that will be active in the next cycle: the shadow word's digits in
+  // the cycle of a swap. Without the stage it reads the active word.
+  logic [20:0] a1_feed;
+  logic [3:0]  shift_feed;
+  logic [2:0]  last_neg1_feed;
+
+  if (FEED_STAGE) begin : g_ahead
+    assign a1_feed = load ? a1_digits : {a1_neg, a1_one, a1_two};
+    assign shift_feed = load ? shadow[59:56] : shift;
+    assign last_neg1_feed = load ? last_neg1_digits : last_neg1;
+  end else begin : g_now
+    assign a1_feed = {a1_neg, a1_one, a1_two};
+    assign shift_feed = shift;
+    assign last_neg1_feed = last_neg1;
   end
 
   // INPUT SHIFT
   logic [15:0] p0;
   logic [15:0] p1;
 
-  assign p0 = $signed(x0) >>> shift;
-  assign p1 = $signed(x1) >>> shift;
+  assign p0 = $signed(x0) >>> shift_feed;
+  assign p1 = $signed(x1) >>> shift_feed;
 
-  // STATE DIGITS
-  // The state products read zero for the first pair of a run. With one and
-  // two masked a row is zero whatever its neg bit.
-  logic [6:0] a1_one_state;
-  logic [6:0] a1_two_state;
-  logic [6:0] a2_one_state;
-  logic [6:0] a2_two_state;
-  logic [6:0] c1_one_state;
-  logic [6:0] c1_two_state;
-  logic [6:0] c2_one_state;
-  logic [6:0] c2_two_state;
+  // FEED-FORWARD ROWS OF SUM 1
+  logic [6:0][31:0] in_rows;   // -a1*p0
+  logic [31:0]      input1;    // p1 << 12
+  logic [31:0]      constant1;
+  logic [63:0]      feed_a;
+  logic [63:0]      feed_b;
 
-  assign a1_one_state = a1_one & {7{~first}};
-  assign a1_two_state = a1_two & {7{~first}};
-  assign a2_one_state = a2_one & {7{~first}};
-  assign a2_two_state = a2_two & {7{~first}};
-  assign c1_one_state = c1_one & {7{~first}};
-  assign c1_two_state = c1_two & {7{~first}};
-  assign c2_one_state = c2_one & {7{~first}};
-  assign c2_two_state = c2_two & {7{~first}};
+  assign in_rows = product_rows(a1_feed[20:14], a1_feed[13:7], a1_feed[6:0], p0, 0);
+  assign input1 = 32'({~p1[15], p1[14:0]}) << 12;
+  assign constant1 = BIAS1 | (32'(last_neg1_feed) << 12);
+  assign feed_a = compress4(in_rows[0], in_rows[1], in_rows[2], in_rows[3]);
+  assign feed_b = compress4(in_rows[4], in_rows[5], in_rows[6], input1);
 
-  // PRODUCT ROWS
+  // STATE PRODUCT ROWS
   logic [6:0][31:0] a1_rows;  // -a1*s1
   logic [6:0][31:0] a2_rows;  // -a2*s2
   logic [6:0][31:0] c1_rows;  // 2*c1*s1
   logic [6:0][31:0] c2_rows;  // c2*s2
-  logic [6:0][31:0] in_rows;  // -a1*p0
   logic [31:0]      constant0;
-  logic [31:0]      constant1;
-  logic [31:0]      input0;   // p0 << 12
-  logic [31:0]      input1;   // p1 << 12
 
-  assign a1_rows = product_rows(a1_neg, a1_one_state, a1_two_state, y1, 0);
-  assign a2_rows = product_rows(a2_neg, a2_one_state, a2_two_state, y0, 0);
-  assign c1_rows = product_rows(c1_neg, c1_one_state, c1_two_state, y1, 1);
-  assign c2_rows = product_rows(c2_neg, c2_one_state, c2_two_state, y0, 0);
-  assign in_rows = product_rows(a1_neg, a1_one, a1_two, p0, 0);
-
+  assign a1_rows = product_rows(a1_neg, a1_one, a1_two, y1, 0);
+  assign a2_rows = product_rows(a2_neg, a2_one, a2_two, y0, 0);
+  assign c1_rows = product_rows(c1_neg, c1_one, c1_two, y1, 1);
+  assign c2_rows = product_rows(c2_neg, c2_one, c2_two, y0, 0);
   assign constant0 = BIAS0 | (32'(last_neg0) << 12);
-  assign constant1 = BIAS1 | (32'(last_neg1) << 12);
-  assign input0 = 32'({~p0[15], p0[14:0]}) << 12;
-  assign input1 = 32'({~p1[15], p1[14:0]}) << 12;
 
-  // SUM 0
-  // The input row arrives late through the shift, so it joins after the
-  // state rows are compressed.
-  logic [63:0] sum0_a;
-  logic [63:0] sum0_b;
-  logic [63:0] sum0_c;
-  logic [63:0] sum0_d;
-  logic [63:0] sum0_e;
-  logic [63:0] sum0_f;
-  logic [63:0] sum0_g;
-  logic [63:0] sum0_h;
   logic [31:0] acc0;
-
-  assign sum0_a = compress4(a1_rows[0], a1_rows[1], a1_rows[2], a1_rows[3]);
-  assign sum0_b = compress4(a1_rows[4], a1_rows[5], a1_rows[6], a2_rows[0]);
-  assign sum0_c = compress4(a2_rows[1], a2_rows[2], a2_rows[3], a2_rows[4]);
-  assign sum0_d = compress3(a2_rows[5], a2_rows[6], constant0);
-  assign sum0_e = compress4(sum0_a[31:0], sum0_a[63:32], sum0_b[31:0], sum0_b[63:32]);
-  assign sum0_f = compress4(sum0_c[31:0], sum0_c[63:32], sum0_d[31:0], sum0_d[63:32]);
-  assign sum0_g = compress4(sum0_e[31:0], sum0_e[63:32], sum0_f[31:0], sum0_f[63:32]);
-  assign sum0_h = compress3(sum0_g[31:0], sum0_g[63:32], input0);
-  assign acc0 = sum0_h[31:0] + sum0_h[63:32];
-
-  // SUM 1
-  // The input rows are compressed on their own before they meet the state
-  // rows, for the same reason.
-  logic [63:0] sum1_a;
-  logic [63:0] sum1_b;
-  logic [63:0] sum1_c;
-  logic [63:0] sum1_d;
-  logic [63:0] sum1_e;
-  logic [63:0] sum1_f;
-  logic [63:0] sum1_g;
-  logic [63:0] sum1_h;
-  logic [63:0] sum1_i;
-  logic [63:0] sum1_j;
-  logic [63:0] sum1_k;
   logic [31:0] acc1;
 
-  assign sum1_a = compress4(c1_rows[0], c1_rows[1], c1_rows[2], c1_rows[3]);
-  assign sum1_b = compress4(c1_rows[4], c1_rows[5], c1_rows[6], c2_rows[0]);
-  assign sum1_c = compress4(c2_rows[1], c2_rows[2], c2_rows[3], c2_rows[4]);
-  assign sum1_d = compress3(c2_rows[5], c2_rows[6], constant1);
-  assign sum1_e = compress4(in_rows[0], in_rows[1], in_rows[2], in_rows[3]);
-  assign sum1_f = compress4(in_rows[4], in_rows[5], in_rows[6], input1);
-  assign sum1_g = compress4(sum1_a[31:0], sum1_a[63:32], sum1_b[31:0], sum1_b[63:32]);
-  assign sum1_h = compress4(sum1_c[31:0], sum1_c[63:32], sum1_d[31:0], sum1_d[63:32]);
-  assign sum1_i = compress4(sum1_g[31:0], sum1_g[63:32], sum1_e[31:0], sum1_e[63:32]);
-  assign sum1_j = compress4(sum1_h[31:0], sum1_h[63:32], sum1_f[31:0], sum1_f[63:32]);
-  assign sum1_k = compress4(sum1_i[31:0], sum1_i[63:32], sum1_j[31:0], sum1_j[63:32]);
-  assign acc1 = sum1_k[31:0] + sum1_k[63:32];
+  if (FEED_STAGE) begin : g_feed
+    // FEED STAGE
+    // p0 and the feed-forward pair are registered one cycle ahead, so the
+    // recursion adds only registered input terms.
+    logic [63:0] feed_c;
+    logic [63:0] feed_d;
+    logic [15:0] p0_q;
+    logic [63:0] feed_q;   // feed-forward pair of sum 1 with its constant row
+    logic [31:0] input0;   // p0 << 12
+
+    assign feed_c = compress4(feed_a[31:0], feed_a[63:32], feed_b[31:0], feed_b[63:32]);
+    assign feed_d = compress3(feed_c[31:0], feed_c[63:32], constant1);
+
+    always_ff @(posedge feed_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        p0_q <= '0;
+        feed_q <= '0;
+      end else begin
+        p0_q <= p0;
+        feed_q <= feed_d;
+      end
+    end
+
+    assign input0 = 32'({~p0_q[15], p0_q[14:0]}) << 12;
+
+    // SUM 0
+    logic [63:0] sum0_a;
+    logic [63:0] sum0_b;
+    logic [63:0] sum0_c;
+    logic [63:0] sum0_d;
+    logic [63:0] sum0_e;
+    logic [63:0] sum0_f;
+    logic [63:0] sum0_g;
+
+    assign sum0_a = compress4(a1_rows[0], a1_rows[1], a1_rows[2], a1_rows[3]);
+    assign sum0_b = compress4(a1_rows[4], a1_rows[5], a1_rows[6], a2_rows[0]);
+    assign sum0_c = compress4(a2_rows[1], a2_rows[2], a2_rows[3], a2_rows[4]);
+    assign sum0_d = compress4(a2_rows[5], a2_rows[6], constant0, input0);
+    assign sum0_e = compress4(sum0_a[31:0], sum0_a[63:32], sum0_b[31:0], sum0_b[63:32]);
+    assign sum0_f = compress4(sum0_c[31:0], sum0_c[63:32], sum0_d[31:0], sum0_d[63:32]);
+    assign sum0_g = compress4(sum0_e[31:0], sum0_e[63:32], sum0_f[31:0], sum0_f[63:32]);
+    assign acc0 = sum0_g[31:0] + sum0_g[63:32];
+
+    // SUM 1
+    logic [63:0] sum1_a;
+    logic [63:0] sum1_b;
+    logic [63:0] sum1_c;
+    logic [63:0] sum1_d;
+    logic [63:0] sum1_e;
+    logic [63:0] sum1_f;
+    logic [63:0] sum1_g;
+
+    assign sum1_a = compress4(c1_rows[0], c1_rows[1], c1_rows[2], c1_rows[3]);
+    assign sum1_b = compress4(c1_rows[4], c1_rows[5], c1_rows[6], c2_rows[0]);
+    assign sum1_c = compress4(c2_rows[1], c2_rows[2], c2_rows[3], c2_rows[4]);
+    assign sum1_d = compress4(c2_rows[5], c2_rows[6], feed_q[31:0], feed_q[63:32]);
+    assign sum1_e = compress4(sum1_a[31:0], sum1_a[63:32], sum1_b[31:0], sum1_b[63:32]);
+    assign sum1_f = compress4(sum1_c[31:0], sum1_c[63:32], sum1_d[31:0], sum1_d[63:32]);
+    assign sum1_g = compress4(sum1_e[31:0], sum1_e[63:32], sum1_f[31:0], sum1_f[63:32]);
+    assign acc1 = sum1_g[31:0] + sum1_g[63:32];
+  end else begin : g_cascade
+    // The input terms come from the section before through the shift, so
+    // they join the sums after the state rows are compressed.
+    logic [31:0] input0;   // p0 << 12
+
+    assign input0 = 32'({~p0[15], p0[14:0]}) << 12;
+
+    // SUM 0
+    logic [63:0] sum0_a;
+    logic [63:0] sum0_b;
+    logic [63:0] sum0_c;
+    logic [63:0] sum0_d;
+    logic [63:0] sum0_e;
+    logic [63:0] sum0_f;
+    logic [63:0] sum0_g;
+    logic [63:0] sum0_h;
+
+    assign sum0_a = compress4(a1_rows[0], a1_rows[1], a1_rows[2], a1_rows[3]);
+    assign sum0_b = compress4(a1_rows[4], a1_rows[5], a1_rows[6], a2_rows[0]);
+    assign sum0_c = compress4(a2_rows[1], a2_rows[2], a2_rows[3], a2_rows[4]);
+    assign sum0_d = compress3(a2_rows[5], a2_rows[6], constant0);
+    assign sum0_e = compress4(sum0_a[31:0], sum0_a[63:32], sum0_b[31:0], sum0_b[63:32]);
+    assign sum0_f = compress4(sum0_c[31:0], sum0_c[63:32], sum0_d[31:0], sum0_d[63:32]);
+    assign sum0_g = compress4(sum0_e[31:0], sum0_e[63:32], sum0_f[31:0], sum0_f[63:32]);
+    assign sum0_h = compress3(sum0_g[31:0], sum0_g[63:32], input0);
+    assign acc0 = sum0_h[31:0] + sum0_h[63:32];
+
+    // SUM 1
+    logic [63:0] sum1_a;
+    logic [63:0] sum1_b;
+    logic [63:0] sum1_c;
+    logic [63:0] sum1_d;
+    logic [63:0] sum1_g;
+    logic [63:0] sum1_h;
+    logic [63:0] sum1_i;
+    logic [63:0] sum1_j;
+    logic [63:0] sum1_k;
+
+    assign sum1_a = compress4(c1_rows[0], c1_rows[1], c1_rows[2], c1_rows[3]);
+    assign sum1_b = compress4(c1_rows[4], c1_rows[5], c1_rows[6], c2_rows[0]);
+    assign sum1_c = compress4(c2_rows[1], c2_rows[2], c2_rows[3], c2_rows[4]);
+    assign sum1_d = compress3(c2_rows[5], c2_rows[6], constant1);
+    assign sum1_g = compress4(sum1_a[31:0], sum1_a[63:32], sum1_b[31:0], sum1_b[63:32]);
+    assign sum1_h = compress4(sum1_c[31:0], sum1_c[63:32], sum1_d[31:0], sum1_d[63:32]);
+    assign sum1_i = compress4(sum1_g[31:0], sum1_g[63:32], feed_a[31:0], feed_a[63:32]);
+    assign sum1_j = compress4(sum1_h[31:0], sum1_h[63:32], feed_b[31:0], feed_b[63:32]);
+    assign sum1_k = compress4(sum1_i[31:0], sum1_i[63:32], sum1_j[31:0], sum1_j[63:32]);
+    assign acc1 = sum1_k[31:0] + sum1_k[63:32];
+  end
 
   // WRITE-BACK
   // Sum 0 fits in 31 bits, so bit 30 is its sign.
@@ -249,6 +321,9 @@ module nsg_section (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      y0 <= '0;
+      y1 <= '0;
+    end else if (clear) begin
       y0 <= '0;
       y1 <= '0;
     end else begin

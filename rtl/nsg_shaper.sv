@@ -49,10 +49,11 @@ module nsg_shaper #(
   );
 
   // STAGE ENABLES
-  // A single section is preceded by one input register, so that the shaper
-  // is two cycles deep with one or two sections and the impulse path keeps
-  // its stage budget. busy[t] is high in the cycles in which stage t takes a
-  // pair, and starting[t] in the cycle of the first pair of a run.
+  // A single section takes each pair one cycle early into its feed stage,
+  // so that the shaper is two cycles deep with one or two sections and the
+  // impulse path keeps its stage budget. busy[t] is high in the cycles in
+  // which stage t takes a pair, and starting[t] in the cycle of the first
+  // pair of a run.
   localparam int PAD = (SECTIONS < 2) ? 1 : 0;
   localparam int STAGES = SECTIONS + PAD;
 
@@ -106,36 +107,33 @@ module nsg_shaper #(
     end
   end
 
-  // INPUT REGISTER
-  logic [15:0] stage0 [STAGES+1];
-  logic [15:0] stage1 [STAGES+1];
-  logic [31:0] table_half [SECTIONS];
+  // SECTION CHAIN
+  // The states of a section are cleared in the cycle before it takes the
+  // first pair of a run, so that the recursion carries no first-pair mask.
+  // A single section takes its pairs one cycle early into its feed stage.
+  logic [STAGES:0]    clearing;
+  logic               load;
+  logic               feed_clk;
+  logic [15:0]        chain0 [SECTIONS+1];
+  logic [15:0]        chain1 [SECTIONS+1];
+  logic [31:0]        table_half [SECTIONS];
 
-  assign stage0[0] = x0;
-  assign stage1[0] = x1;
+  assign clearing = {starting, pre_first};
+  assign load = coef_enable & swap;
+  assign chain0[0] = x0;
+  assign chain1[0] = x1;
 
   if (PAD == 1) begin : g_pad
-    logic pad_clk;
-
     nsg_clock_gate u_gate (
       .clk       (clk),
       .enable    (busy[0]),
       .scan_en   (scan_en),
-      .gated_clk (pad_clk)
+      .gated_clk (feed_clk)
     );
-
-    always_ff @(posedge pad_clk or negedge rst_n) begin
-      if (!rst_n) begin
-        stage0[1] <= '0;
-        stage1[1] <= '0;
-      end else begin
-        stage0[1] <= x0;
-        stage1[1] <= x1;
-      end
-    end
+  end else begin : g_no_pad
+    assign feed_clk = 1'b0;
   end
 
-  // SECTIONS
   for (genvar s = 0; s < SECTIONS; s++) begin : g_section
     logic [63:0] shadow;
     logic        section_clk;
@@ -155,29 +153,33 @@ module nsg_shaper #(
 
     nsg_clock_gate u_gate (
       .clk       (clk),
-      .enable    (busy[PAD+s]),
+      .enable    (busy[PAD+s] | clearing[PAD+s]),
       .scan_en   (scan_en),
       .gated_clk (section_clk)
     );
 
-    nsg_section u_section (
+    nsg_section #(
+      .FEED_STAGE (PAD == 1)
+    ) u_section (
       .clk        (section_clk),
       .active_clk (active_clk),
+      .feed_clk   (feed_clk),
       .rst_n      (rst_n),
       .shadow     (shadow[59:0]),
-      .first      (starting[PAD+s]),
-      .x0         (stage0[PAD+s]),
-      .x1         (stage1[PAD+s]),
-      .y0         (stage0[PAD+s+1]),
-      .y1         (stage1[PAD+s+1])
+      .load       (load),
+      .clear      (clearing[PAD+s]),
+      .x0         (chain0[s]),
+      .x1         (chain1[s]),
+      .y0         (chain0[s+1]),
+      .y1         (chain1[s+1])
     );
 
     // Reserved bits 63:60 read as zero.
     assign table_half[s] = high_q ? {4'd0, shadow[59:32]} : shadow[31:0];
   end
 
-  assign y0 = stage0[STAGES];
-  assign y1 = stage1[STAGES];
+  assign y0 = chain0[SECTIONS];
+  assign y1 = chain1[SECTIONS];
 
   always_comb begin
     table_rdata = '0;
