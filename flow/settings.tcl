@@ -37,8 +37,8 @@ set cts_buffers sg13g2_buf_16        ;# sg13g2_buf_8 left 195 ps of clock pin sl
 set root_gate_spacing 8.0            ;# between root gates in their row by the clk_smp pin
 set cts_setup_margin 0.3
 set hold_margin 0.08                 ;# 0.05 left seven scan paths 40 ps short after routing
-set late_registers {u_shaper.g_section*.u_section.y*}  ;# section state registers
-set late_clock_delay 0.15            ;# ns at the slow corner, which keeps them within 0.5 ns of the mean arrival
+set section_registers {u_shaper.g_section*.u_section.y*}  ;# section state registers
+set loop_max_delay 8.25              ;# ns, the period less the 0.25 ns uncertainty and the ECO's 1.5 ns reserve
 
 # GLOBAL ROUTE
 set grt_setup_margin 0.1

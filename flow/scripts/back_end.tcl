@@ -143,6 +143,17 @@ proc repair_setup {margin parasitics} {
   repair_timing -setup -setup_margin $margin -sequence unbuffer,sizedown,sizeup,swap,clone,split -verbose
 }
 
+# LOOP RESERVE
+# Repair holds the section recursion to a bound that keeps the 1.5 ns for the ECO's rounding. The bound is the
+# flow's own, and the sign-off constraints time the recursion against the period.
+proc reserve_loop {} {
+  set registers [get_cells $::section_registers]
+  if {[llength $registers] == 0} {
+    error "reserve_loop: no section state register matches $::section_registers"
+  }
+  set_max_delay $::loop_max_delay -from $registers -to $registers
+}
+
 # STAGE SUMMARY
 proc report_stage_summary {label} {
   report_slack_by_group $label max

@@ -97,58 +97,9 @@ detailed_placement
 set ::clock_tree_built 1
 read_constraints constraints/nsg_func.sdc
 free_scan_enable
+reserve_loop
 estimate_parasitics -placement
 
-# SECTION CLOCK DELAY
-# The first-pair mask leaves the ungated starting[] flop and crosses the whole recursion tree, so it arrives
-# later than the recursion's own paths. The section registers are clocked later by about late_clock_delay,
-# with buffers between their gate and its tree. The recursion starts and ends on those registers and does not
-# see the delay, and their paths into the mixer have about 0.5 ns to spare.
-proc clock_gate_of {pin} {
-  set net [[sta::sta_to_db_pin $pin] getNet]
-  while {1} {
-    set source [driver $net]
-    if {$source eq ""} {
-      error "cts: clock net [$net getName] has no driver"
-    }
-    set master [[$source getMaster] getName]
-    if {$master eq "sg13g2_slgcp_1"} {
-      return $source
-    }
-    if {![string match sg13g2_buf_* $master]} {
-      error "cts: [$source getName] ($master) stands between a late register and its gate"
-    }
-    set net [[$source findITerm A] getNet]
-  }
-}
-
-proc mean_late_arrival {pins} {
-  set total 0.0
-  foreach pin $pins {
-    set total [expr {$total + [get_property $pin arrival_max_rise]}]
-  }
-  return [expr {$total / [llength $pins]}]
-}
-
-set late_pins [get_pins -of_objects [get_cells $late_registers] -filter "name == CLK"]
-set late_gates [lsort -unique [lmap pin $late_pins {clock_gate_of $pin}]]
-if {[llength $late_pins] == 0 || [llength $late_gates] != 1} {
-  error "cts: [llength $late_pins] late registers behind [llength $late_gates] gates, where one gate is expected"
-}
-set late_gate [lindex $late_gates 0]
-set start [mean_late_arrival $late_pins]
-set delay 0.0
-for {set count 0} {$delay < $late_clock_delay && $count < 8} {incr count} {
-  set gated_net [[$late_gate findITerm GCLK] getNet]
-  insert_buffer -buffer_cell [lindex $cts_buffers 0] -net [get_nets [$gated_net getName]] \
-    -location [lmap value [$late_gate getLocation] {ord::dbu_to_microns $value}] -buffer_name section_delay
-  estimate_parasitics -placement
-  set delay [expr {[mean_late_arrival $late_pins] - $start}]
-}
-puts [format "section clock: %d buffers after %s delay %d registers by %.3f ns" $count [$late_gate getName] \
-  [llength $late_pins] $delay]
-global_connect
-estimate_parasitics -placement
 report_stage_summary "cts before repair"
 
 # TIMING REPAIR

@@ -2,6 +2,7 @@ set ::clock_tree_built 1
 source flow/scripts/common.tcl
 source flow/scripts/back_end.tcl
 load_stage $build/8_cts.odb
+reserve_loop
 
 # ROUTING LAYERS
 set_routing_layers -signal $signal_layers
