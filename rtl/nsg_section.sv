@@ -83,13 +83,44 @@ module nsg_section #(
     return {((odd & transfer) | (~odd & d)) << 1, odd ^ transfer};
   endfunction
 
-  // Bits 31:12 of a sum that is 2^27 high. A result within 16 bits has
-  // its top four bits clear and its sign bit inverted.
-  function automatic logic [15:0] saturate(input logic [19:0] value);
-    if (value[19:16] == 4'b0000) begin
-      return {~value[15], value[14:0]};
+  // WRITE-BACK OF A CARRY-SAVE PAIR
+  // Bits 31:12 of sum + carry, which is 2^27 high, saturated to 16 bits. A
+  // result within 16 bits has its top four bits clear and its sign bit
+  // inverted. The upper bits are added for both carries into bit 12 and
+  // bit 22, and saturated for both carries into bit 22, so that only three
+  // selections follow the carry out of the low twelve bits. A narrow sum
+  // fits in 31 bits, and its bit 30 stands for bit 31.
+  function automatic logic [15:0] write_back(input logic [31:0] sum, input logic [31:0] carry,
+                                             input logic narrow);
+    logic [12:0] low;
+    logic [10:0] middle0;
+    logic [10:0] middle1;
+    logic [9:0]  top0;
+    logic [9:0]  top1;
+    logic [10:0] middle;
+    logic [15:0] result0;
+    logic [15:0] result1;
+    low = {1'b0, sum[11:0]} + {1'b0, carry[11:0]};
+    middle0 = {1'b0, sum[21:12]} + {1'b0, carry[21:12]};
+    middle1 = {1'b0, sum[21:12]} + {1'b0, carry[21:12]} + 11'd1;
+    top0 = sum[31:22] + carry[31:22];
+    top1 = sum[31:22] + carry[31:22] + 10'd1;
+    middle = low[12] ? middle1 : middle0;
+    result0 = top_saturate(top0, middle[9:0], narrow);
+    result1 = top_saturate(top1, middle[9:0], narrow);
+    return middle[10] ? result1 : result0;
+  endfunction
+
+  function automatic logic [15:0] top_saturate(input logic [9:0] top, input logic [9:0] middle,
+                                               input logic narrow);
+    logic in_range;
+    logic negative;
+    in_range = narrow ? (top[8:6] == 3'b000) : (top[9:6] == 4'b0000);
+    negative = narrow ? top[8] : top[9];
+    if (in_range) begin
+      return {~top[5], top[4:0], middle};
     end
-    return value[19] ? 16'h8000 : 16'h7FFF;
+    return negative ? 16'h8000 : 16'h7FFF;
   endfunction
 
   // ACTIVE WORD
@@ -198,8 +229,8 @@ module nsg_section #(
   assign c2_rows = product_rows(c2_neg, c2_one, c2_two, y0, 0);
   assign constant0 = BIAS0 | (32'(last_neg0) << 12);
 
-  logic [31:0] acc0;
-  logic [31:0] acc1;
+  logic [15:0] y0_next;
+  logic [15:0] y1_next;
 
   if (FEED_STAGE) begin : g_feed
     // FEED STAGE
@@ -242,7 +273,7 @@ module nsg_section #(
     assign sum0_e = compress4(sum0_a[31:0], sum0_a[63:32], sum0_b[31:0], sum0_b[63:32]);
     assign sum0_f = compress4(sum0_c[31:0], sum0_c[63:32], sum0_d[31:0], sum0_d[63:32]);
     assign sum0_g = compress4(sum0_e[31:0], sum0_e[63:32], sum0_f[31:0], sum0_f[63:32]);
-    assign acc0 = sum0_g[31:0] + sum0_g[63:32];
+    assign y0_next = write_back(sum0_g[31:0], sum0_g[63:32], 1'b1);
 
     // SUM 1
     logic [63:0] sum1_a;
@@ -260,7 +291,7 @@ module nsg_section #(
     assign sum1_e = compress4(sum1_a[31:0], sum1_a[63:32], sum1_b[31:0], sum1_b[63:32]);
     assign sum1_f = compress4(sum1_c[31:0], sum1_c[63:32], sum1_d[31:0], sum1_d[63:32]);
     assign sum1_g = compress4(sum1_e[31:0], sum1_e[63:32], sum1_f[31:0], sum1_f[63:32]);
-    assign acc1 = sum1_g[31:0] + sum1_g[63:32];
+    assign y1_next = write_back(sum1_g[31:0], sum1_g[63:32], 1'b0);
   end else begin : g_cascade
     // The input terms come from the section before through the shift, so
     // they join the sums after the state rows are compressed.
@@ -286,7 +317,7 @@ module nsg_section #(
     assign sum0_f = compress4(sum0_c[31:0], sum0_c[63:32], sum0_d[31:0], sum0_d[63:32]);
     assign sum0_g = compress4(sum0_e[31:0], sum0_e[63:32], sum0_f[31:0], sum0_f[63:32]);
     assign sum0_h = compress3(sum0_g[31:0], sum0_g[63:32], input0);
-    assign acc0 = sum0_h[31:0] + sum0_h[63:32];
+    assign y0_next = write_back(sum0_h[31:0], sum0_h[63:32], 1'b1);
 
     // SUM 1
     logic [63:0] sum1_a;
@@ -308,17 +339,10 @@ module nsg_section #(
     assign sum1_i = compress4(sum1_g[31:0], sum1_g[63:32], feed_a[31:0], feed_a[63:32]);
     assign sum1_j = compress4(sum1_h[31:0], sum1_h[63:32], feed_b[31:0], feed_b[63:32]);
     assign sum1_k = compress4(sum1_i[31:0], sum1_i[63:32], sum1_j[31:0], sum1_j[63:32]);
-    assign acc1 = sum1_k[31:0] + sum1_k[63:32];
+    assign y1_next = write_back(sum1_k[31:0], sum1_k[63:32], 1'b0);
   end
 
-  // WRITE-BACK
-  // Sum 0 fits in 31 bits, so bit 30 is its sign.
-  logic [15:0] y0_next;
-  logic [15:0] y1_next;
-
-  assign y0_next = saturate({acc0[30], acc0[30:12]});
-  assign y1_next = saturate(acc1[31:12]);
-
+  // STATES
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       y0 <= '0;
