@@ -314,9 +314,11 @@ $(STAMPS)/views.$(VIEWS_HASH): | $(STAMPS)/gds.$(GDS_HASH)
 SIGNOFF_CHECKS := CHECK_NETLIST=$(CHECKS)/final.v CHECK_SPEF=$(VIEWS)/nsg_typ.spef CHECK_GATING_INPUT=$(BUILD)/final.odb \
   CHECK_GDS=$(BUILD)/final.gds CHECK_LATENCY_SOURCE=build/signoff/nsg/report.json
 
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv after a change that moves the main figures.
+SIGNOFF_FLAGS ?=
 signoff: views
 	status=0; \
-	signoff run signoff/nsg.toml -j 8 || status=1; \
+	signoff run signoff/nsg.toml -j 8 $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory -k checks $(SIGNOFF_CHECKS) || status=1; \
 	exit $$status
 

@@ -154,8 +154,25 @@ proc reserve_loop {} {
   set_max_delay $::loop_max_delay -from $registers -to $registers
 }
 
+# SECTION LOOP
+# The loop's logic is the delay from the launching register's output to the capturing register's input, the
+# figure that the plan holds to 7.0 ns. Its slack counts against the reserve where that bound is set.
+proc report_loop {label} {
+  set registers [get_cells $::section_registers]
+  set path [lindex [find_timing_paths -path_delay max -from $registers -to $registers] 0]
+  if {$path eq ""} {
+    error "report_loop: no path between the section state registers"
+  }
+  set points [get_property $path points]
+  set logic [expr {[get_property [lindex $points end] arrival] - [get_property [lindex $points 0] arrival]}]
+  puts [format "%s: section loop %.3f ns of logic from %s to %s, slack %.3f ns" $label $logic \
+    [get_full_name [get_property [lindex $points 0] pin]] [get_full_name [get_property [lindex $points end] pin]] \
+    [get_property $path slack]]
+}
+
 # STAGE SUMMARY
 proc report_stage_summary {label} {
+  report_loop $label
   report_slack_by_group $label max
   report_slack_by_group $label min
   report_clock_arrivals $label
