@@ -155,8 +155,9 @@ proc reserve_loop {} {
 }
 
 # SECTION LOOP
-# The loop's logic is the delay from the launching register's output to the capturing register's input, the
-# figure that the plan holds to 7.0 ns. Its slack counts against the reserve where that bound is set.
+# The loop's logic is the delay from the launching register's output to the capturing register's input, with
+# the 5% derate. The plan holds it to 7.0 ns without the derate. Its slack counts against the reserve's bound
+# where that is set.
 proc report_loop {label} {
   set registers [get_cells $::section_registers]
   set path [lindex [find_timing_paths -path_delay max -from $registers -to $registers] 0]
@@ -165,7 +166,8 @@ proc report_loop {label} {
   }
   set points [get_property $path points]
   set logic [expr {[get_property [lindex $points end] arrival] - [get_property [lindex $points 0] arrival]}]
-  puts [format "%s: section loop %.3f ns of logic from %s to %s, slack %.3f ns" $label $logic \
+  puts [format "%s: section loop %.3f ns of logic with the derate, %.3f ns without, from %s to %s, slack %.3f ns" \
+    $label $logic [expr {$logic / 1.05}] \
     [get_full_name [get_property [lindex $points 0] pin]] [get_full_name [get_property [lindex $points end] pin]] \
     [get_property $path slack]]
 }

@@ -13,6 +13,10 @@ read_spef -corner fast $build/objects/route/nsg_fast.spef
 read_constraints constraints/nsg_func.sdc
 free_scan_enable
 source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+
+# The recursion keeps its reserve here too, because the slew and fanout repair after global route can put a
+# weak buffer on a state bit (a sg13g2_buf_1 with eight loads cost 1.3 ns of the loop) that only sizing mends.
+reserve_loop
 set_routing_layers -signal $signal_layers
 foreach {layer adjustment} $layer_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
