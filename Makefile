@@ -327,6 +327,27 @@ signoff: views
 clean-flow:
 	rm -rf $(BUILD)
 
+# ECO TRIAL
+# The rounding ECO's RTL and bench patches are applied to a copy of the checkout, the bench runs there, and the
+# patch on the mapped base netlist is built and proved against the patched RTL (runs/08).
+ECO_TRIAL := build/eco-trial
+eco-trial: synth
+	rm -rf $(ECO_TRIAL)/tree
+	mkdir -p $(ECO_TRIAL)/tree
+	cp -r rtl tb model signoff doc flow constraints design.json $(ECO_TRIAL)/tree
+	cd $(ECO_TRIAL)/tree && patch -p1 --no-backup-if-mismatch < $(NSG_ROOT)/eco/nsg_section.patch
+	cd $(ECO_TRIAL)/tree && patch -p1 --no-backup-if-mismatch < $(NSG_ROOT)/eco/nsg_tb.patch
+	sed 's|^|$(NSG_ROOT)/|' $(RTL_LIST) > $(ECO_TRIAL)/base.f
+	sed 's|^|$(NSG_ROOT)/$(ECO_TRIAL)/tree/|' $(RTL_LIST) > $(ECO_TRIAL)/eco.f
+	ln -sfn $(NSG_ROOT)/build $(ECO_TRIAL)/tree/build
+	cd $(ECO_TRIAL)/tree && signoff run signoff/nsg.toml --only design,bench -j 4 --out build/eco-trial/bench
+	python3 eco/netlist_patch.py --netlist $(BUILD)/1_2_yosys.v --base-rtl $(ECO_TRIAL)/base.f \
+	  --eco-rtl $(ECO_TRIAL)/eco.f --out $(ECO_TRIAL)/netlist
+	python3 eco/netlist_equiv.py --rtl $(ECO_TRIAL)/eco.f --netlist $(ECO_TRIAL)/netlist/patched.v \
+	  --out $(ECO_TRIAL)/equiv
+
+.PHONY: eco-trial
+
 # CI
 # The landing test: the function checks of the sign-off command, the flow through global placement with its
 # own checks, and the early sign-off of the placed database.

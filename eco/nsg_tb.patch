@@ -1,0 +1,94 @@
+--- a/tb/nsg_tb.sv
++++ b/tb/nsg_tb.sv
+@@ -4,7 +4,7 @@
+ 
+   // SETTINGS
+   localparam int SECTIONS = 1;
+-  localparam bit ROUND_EVEN = 1'b0;
++  localparam bit ROUND_EVEN = 1'b1;
+   localparam int DEPTH = (SECTIONS < 2) ? 2 : SECTIONS;     // shaper cycles
+   localparam int START_LATENCY = 8 + DEPTH;
+   localparam int BAND_STEP_LATENCY = 6;
+@@ -2876,8 +2876,46 @@
+     return 1'b1;
+   endfunction
+ 
++  // Uniform bits that make the inverse CDF return exactly this sample.
++  function automatic bit gauss_uniform(input int sample, output logic [31:0] want, output logic [31:0] care);
++    int z;
++    for (int segment = 0; segment < 76; segment++) begin
++      if (!segment_uniform(segment, sample < 0, want, care))
++        continue;
++      z = segment / 4;
++      for (int n = 0; n < 1024; n++) begin
++        for (int b = 0; b < 10; b++)
++          if (18 - z - 3 - b >= 0) begin
++            care[12 + 18 - z - 3 - b] = 1'b1;
++            want[12 + 18 - z - 3 - b] = ~n[9 - b];
++          end
++        if ($signed(model.lane_gauss(want)) == sample)
++          return 1'b1;
++      end
++    end
++    return 1'b0;
++  endfunction
++
++  // Write-back of a sum given in half output LSBs, as the specification rounds it.
++  function automatic logic [15:0] write_back_halves(input longint halves);
++    longint quotient;
++    quotient = halves >>> 1;
++    if (ROUND_EVEN && halves[0] && quotient[0])
++      quotient = quotient + 1;
++    return sat16(quotient);
++  endfunction
++
+   task automatic test_lanes();
+     localparam int PAIRS = 3000;
++    localparam int TIE_A1 = -8064;
++    // Input pairs whose first sum 1 is exactly x.5 output LSBs with a1 = TIE_A1 and the states at zero:
++    // 32767.5 and 40000.5 (both saturate to 32767), then ties to even in range, up and down.
++    localparam int TIE_CASES = 5;
++    localparam int TIE_G0 [TIE_CASES] = '{11632, 13488, 16, 16, -16};
++    localparam int TIE_G1 [TIE_CASES] = '{9867, 13446, 1203, 1204, -969};
++    longint      sum1;
++    logic [15:0] expected;
++    int          sample;
+     int          c0;
+     int          segment;
+     int          reachable [$];
+@@ -2941,6 +2979,35 @@
+       end
+     end
+     $display("lanes.inverse_cdf_segments: %0d reachable segments, each in the first pair of every lane", reachable.size());
++
++    // sums of sample 1 that end in exactly half an LSB, in the first pair of a run
++    begin_case("lanes.write_back_ties");
++    coef_load(0, 0, {8'd0, 14'd0, 14'd0, 14'd0, 14'(TIE_A1)});
++    reg_write(REG_GAIN, {16'h0000, 16'h4000});
++    for (int i = 0; i < TIE_CASES; i++) begin
++      sum1 = 4096 * longint'(TIE_G1[i]) - longint'(TIE_A1) * longint'(TIE_G0[i]);
++      if (sum1[11:0] != 12'h800)
++        fail($sformatf("bench: the sum of tie case %0d is not x.5 LSBs", i));
++      expected = write_back_halves(sum1 / 2048);
++      for (int lane = 0; lane < 2; lane++) begin
++        sample = (lane == 0) ? TIE_G0[i] : TIE_G1[i];
++        if (!gauss_uniform(sample, want, care))
++          fail($sformatf("bench: no uniform gives sample %0d", sample));
++        seed = seed_for_uniform(want, care, found);
++        if (!found || $signed(model.lane_gauss(model.lane_uniform(seed, 1))) != sample)
++          fail($sformatf("bench: no seed gives sample %0d on lane %0d", sample, lane));
++        reg_write(16'(REG_SEED0 + 4 * lane), seed);
++      end
++      arm_generator();
++      start_after_mains(c0);
++      wait_cycle(c0 + START_LATENCY);
++      if (!dac_valid || $signed(dac_data0) != TIE_G0[i] || dac_data1 != expected)
++        fail($sformatf("sum 1 of %0d/2 LSBs: pair 0 is %0d %0d, expected %0d %0d", sum1 / 2048, $signed(dac_data0),
++                       $signed(dac_data1), TIE_G0[i], $signed(expected)));
++      $display("lanes.write_back_ties: sum 1 of %0d/2 LSBs gave %0d", sum1 / 2048, $signed(dac_data1));
++      run_finish(c0, 2);
++      disarm_generator();
++    end
+   endtask
+ 
+   // MAIN
