@@ -99,7 +99,8 @@ its severity, the fix now in the specification, and the bench run
      - medium
      - Loop and cascade held to 7.0 ns of logic, section trees side by side,
        coefficient recoding moved into the swap.
-     - placed-timing run (runs/), section trial timing
+     - placed and routed timing of the section loop (runs/06), ECO trial
+       timing at placement (runs/08)
    * - R11
      - A 100 um burst channel leaves five rows for 90 flops and their buffers.
      - medium
@@ -143,7 +144,8 @@ its severity, the fix now in the specification, and the bench run
      - The ECO is tried as a patch on the mapped base netlist before RTL
        freeze, and the rounding is folded into the carry-propagate adder where
        that is smaller.
-     - ECO trial on the mapped netlist (runs/)
+     - ECO trial on the mapped netlist (runs/08: 126 cells added, 10 removed,
+       proved equivalent to the ECO RTL)
    * - S4
      - A sequencer that pulses ``seq_mains_zc`` at both zero crossings clears
        the phase at entry 512, so half of the envelope is never played.
@@ -181,14 +183,16 @@ same way, against the requirements, the plan and the specification.
      - low
      - The figures say what they leave out, and the ECO is tried as a patch on
        the mapped base netlist before RTL freeze.
-     - ECO trial on the mapped netlist (runs/), still to run
+     - ECO trial on the mapped netlist (runs/08); legalization moves are
+       counted only by the ECO revision's own run
    * - C3
      - Biasing by half an LSB and clearing the low bit on every exact tie gives
        32766 for an accumulator of 32767.5, where round-half-to-even
        saturates to 32767.
      - low
      - The low bit is cleared only on a tie whose rounded value is in range.
-     - ECO bench run with 32767.5 and 40000.5, ECO equivalence proof
+     - ECO bench case ``lanes.write_back_ties`` (32767.5 and 40000.5 give
+       32767) and the ECO equivalence proof (runs/08)
    * - C4
      - The input register loads pair 0 one edge before the section's first
        edge, so under the section's gate it would take a stale input.

@@ -34,7 +34,11 @@ constant rows of the carry-save tree, or 70 to 94 as a plain incrementer. That
 is 96 to 188 cells for the two states of one section, against 192 to 376 for
 two sections, before resizes and moves. The trial synthesized the write-back
 alone; the ECO is also tried as a patch on the mapped base netlist before RTL
-freeze. The runs are recorded in ``runs/``.
+freeze. With the feed stage and the carry-select write-back, one section gives
+31,257 logic cells (buffers and ties aside). As a patch on the mapped netlist
+of this RTL the rounding adds 126 cells and removes 10, and no driver that
+gains a load is within 0.8 ns of its limit, so no resize is expected. The runs
+are recorded in ``runs/``.
 
 Conventions
 -----------
@@ -761,11 +765,10 @@ rectangle with the long side east-west. With one section the macros take
      - above ``burst[0]``, pins facing it across a 150 um channel
      - R0
 
-At the RTL of the first whole sign-off run the rule gives 0.4293 mm2 of
-standard cells at the floorplan and 0.5736 mm2 of macros, so a core of
-1671.36 x 1111.32 um (1,857,416 um2) and a die of 1691.52 x 1134.00 um
-(1,918,184 um2) with its margins. The outline is fixed at RTL freeze,
-which is not yet declared.
+At the frozen RTL the rule gives 0.4311 mm2 of standard cells at the
+floorplan and 0.5736 mm2 of macros, so a core of 1668.48 x 1115.10 um
+(1,860,522 um2) and a die of 1688.64 x 1137.78 um (1,921,301 um2) with its
+margins. This outline is fixed.
 
 The IHP macros have every pin on the bottom edge, so the north row is R0 and
 the south row MX, pins facing the core. Halos are 40 um, and 10 um on the

@@ -71,3 +71,93 @@ table.
      - 0 (KLayout deck)
      - 579,267
      - 04-first-route-and-signoff
+   * - routed ECO with slew and load repair (commit d622787)
+     - GDS, whole sign-off
+     - +0.045
+     - 0
+     - +0.031
+     - 0
+     - 0 (KLayout deck)
+     - 579,260
+     - 06-section-loop
+   * - ABC delay target 7 ns, first-pass RTL
+     - global placement
+     - -3.228 (loop -0.793)
+     - -44.5
+     - 
+     - 
+     - 
+     - 
+     - 06-section-loop
+   * - feed stage (commit 5b87670)
+     - global placement
+     - +0.415 (loop +0.478)
+     - 0
+     - 
+     - 
+     - 
+     - 
+     - 06-section-loop
+   * - feed stage, without the loop reserve
+     - clock tree (stopped)
+     - +0.036 (loop +0.335)
+     - 0
+     - +0.061
+     - 
+     - 
+     - 
+     - 06-section-loop
+   * - feed stage, with the loop reserve
+     - global route (stopped)
+     - loop +1.478 after the tree
+     - 
+     - -0.017
+     - 0
+     - 
+     - 
+     - 06-section-loop
+   * - feed stage and carry-select (commit ec9eaeb)
+     - global placement
+     - -1.805 (loop +0.841)
+     - -13.8
+     - 
+     - 
+     - 
+     - 
+     - 06-section-loop
+   * - feed stage and carry-select, whole flow (commit bbd5e3b)
+     - GDS, whole sign-off (SIGNOFF PASS)
+     - +0.016 (loop +0.932)
+     - 0
+     - +0.030
+     - 0
+     - 0 (KLayout deck)
+     - 569,816
+     - 06-section-loop, 07-whole-signoff
+   * - rounding ECO trial, feed-stage RTL (commit 5b87670)
+     - global placement
+     - +0.256 (loop +0.471), patched netlist
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 08-eco-trial
+   * - rounding ECO trial, frozen RTL (commit ec9eaeb)
+     - global placement
+     - -0.283 (loop +0.849), patched netlist
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 08-eco-trial
+   * - loop reserve in the routed timing ECO (commit c48b564)
+     - GDS, whole sign-off (SIGNOFF PASS)
+     - +0.015 (loop +1.760)
+     - 0
+     - +0.019
+     - 0
+     - 0 (KLayout deck)
+     - 569,830
+     - 06-section-loop, 07-whole-signoff
