@@ -55,3 +55,9 @@ output_ns = [0.0, 10.0]
 [[goal]]
 figure = "bench_stream_msps"
 min = 200
+
+# OUTLINE
+# Fixed at RTL freeze: a 1.5:1 core at 54% starting utilization, 1668.48 x 1115.10 um, in a die of 1688.64 x 1137.78 um.
+[[goal]]
+figure = "die_area_um2"
+max = 1921400
