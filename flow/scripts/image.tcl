@@ -1,5 +1,104 @@
-source flow/scripts/common.tcl
-read_db $build/final.odb
+set database [expr {[info exists ::env(IMAGE_DB)] ? $::env(IMAGE_DB) : "build/nsg/final.odb"}]
+set picture [expr {[info exists ::env(IMAGE_OUT)] ? $::env(IMAGE_OUT) : "doc/nsg_layout.png"}]
+read_db $database
+set block [ord::get_db_block]
 
-# Supply straps hidden, so that the cells, macros and signal wires show
-save_image -width 480 -display_option [list Nets/Power false] -display_option [list Nets/Ground false] doc/nsg_routed.png
+# NAMED CELLS
+# Flops, clock gates, ties and macros keep their hierarchical names. The root clock gates stand at the top level
+# and go with control, which drives their enables. Any other named cell is a clock-tree or repair buffer.
+set unit_prefixes {
+  g_lane lanes u_shaper shaper u_markov markov u_classa classa u_burst burst u_envelope envelope
+  u_mixer mixer u_ctrl control u_reset control u_lane_gate control u_impulse_gate control u_cdc cdc u_ahb ahb
+}
+set clock_prefixes {clkbuf_ clkload delaybuf_}
+set macro_roles {
+  *u_coef.u_macro coef u_markov.* markov u_classa.* alias u_burst.u_table0.* {burst 0}
+  u_burst.u_table1.* {burst 1} u_envelope.* envelope
+}
+
+proc corners {box} {
+  list [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+}
+
+set boxes {}
+set queue {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  foreach {prefix unit} $unit_prefixes {
+    if {[string match $prefix* $name]} {
+      set reach($inst) $unit
+      lappend queue $inst
+    }
+  }
+  set master [$inst getMaster]
+  if {[$master isBlock]} {
+    set role $name
+    foreach {pattern label} $macro_roles {
+      if {[string match $pattern $name]} {
+        set role $label
+        break
+      }
+    }
+    lappend boxes "macro $role [corners [$inst getBBox]]"
+  }
+  if {[$master getType] ne "CORE"} continue
+
+  set kind($inst) [expr {[info exists reach($inst)] ? $reach($inst) : "buffer"}]
+  foreach prefix $clock_prefixes {
+    if {[string match $prefix* $name]} {
+      set kind($inst) clock
+    }
+  }
+  if {[regexp {^(_[0-9]+_|eco_cell_.*)$} $name]} {
+    set kind($inst) logic
+  }
+}
+
+# LOGIC BY FANOUT
+# Synthesis flattened the block and numbered the logic cells, so each one takes the unit of the nearest named cell
+# that it feeds. The walk goes backwards from those cells through logic and buffers, but never into the clock tree.
+for {set index 0} {$index < [llength $queue]} {incr index} {
+  set inst [lindex $queue $index]
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {![$iterm isInputSignal] || $net eq "NULL"} continue
+    foreach driver [$net getITerms] {
+      set source [$driver getInst]
+      if {![$driver isOutputSignal] || [info exists reach($source)]} continue
+      if {![info exists kind($source)] || $kind($source) eq "clock"} continue
+      set reach($source) $reach($inst)
+      lappend queue $source
+    }
+  }
+}
+
+# Logic that feeds only output ports takes the unit of a cell that drives it.
+foreach inst [array names kind] {
+  if {$kind($inst) ne "logic" || [info exists reach($inst)]} continue
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {![$iterm isInputSignal] || $net eq "NULL"} continue
+    foreach driver [$net getITerms] {
+      if {[$driver isOutputSignal] && [info exists reach([$driver getInst])]} {
+        set reach($inst) $reach([$driver getInst])
+      }
+    }
+  }
+}
+
+set counts {}
+foreach {inst unit} [array get kind] {
+  if {$unit eq "logic"} {
+    set unit [expr {[info exists reach($inst)] ? $reach($inst) : "other"}]
+  }
+  dict incr counts $unit
+  lappend boxes "cell $unit [corners [$inst getBBox]]"
+}
+puts "image: cells by unit: [lsort -stride 2 $counts]"
+
+# DRAWING
+set die "die block [corners [$block getDieArea]]"
+set python [expr {[info exists ::env(PYTHON_EXE)] ? $::env(PYTHON_EXE) : "python3"}]
+exec $python flow/scripts/image.py $picture [$block getDbUnitsPerMicron] $database \
+  << [join [list $die {*}$boxes] \n] 2>@ stderr
+puts "image: $picture written"

@@ -8,7 +8,7 @@ a mains-synchronous envelope. An AHB-Lite slave on a 50 MHz fabric clock holds
 the configuration and loads the six SRAM tables. The block is built flat in
 IHP SG13G2, so flat timing is the sign-off timing.
 
-![routed block](doc/nsg_routed.png)
+![placed cells by unit, macros by role](doc/nsg_layout.png)
 
 ## Targets and results
 
