@@ -110,9 +110,10 @@ congestion: dplace
 	$(TIMED) $(OPENROAD) -log $(BUILD)/logs/congestion.log flow/scripts/congestion.tcl
 
 # PICTURE
-# The README's picture of the routed block, doc/nsg_routed.png, is written by this target and committed.
+# The README's picture, doc/nsg_layout.png, shows the placed cells of the routed block coloured by unit and the
+# macros by role. It is written by this target and committed.
 image: timing-eco
-	QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -threads 2 -exit -log $(BUILD)/logs/image.log flow/scripts/image.tcl
+	openroad -no_init -no_splash -threads 2 -exit -log $(BUILD)/logs/image.log flow/scripts/image.tcl
 
 # SIMULATION
 # The bench, gate-level and scan shift simulation targets are added here.
@@ -131,6 +132,7 @@ ALLOW_NO_SPEF ?= 0
 CHECK_GDS ?= $(BUILD)/final.gds
 CHECK_FLOORPLAN_DB ?= $(BUILD)/2_floorplan.odb
 CHECK_LATENCY_SOURCE ?= build/signoff/nsg/report.json
+CHECK_BENCH ?= model/nsg_model.sv tb/nsg_tb.sv
 # design.json's workload run, with the first clock's period that sign-off adds to every run
 CHECK_WORKLOAD := +test=workload +period_ns=10
 
@@ -166,7 +168,7 @@ check-xprop: $(CHECK_NETLIST)
 	  scripts/check_xprop.sh $(CHECK_NETLIST) $(CHECK_LOGS)/xprop
 
 check-power: $(CHECK_NETLIST) $(CHECK_CELL_MODELS)
-	@$(CHECK_ENV) CHECK_SDC=constraints/nsg_func.sdc CHECK_SPEF=$(CHECK_SPEF) ALLOW_NO_SPEF=$(ALLOW_NO_SPEF) \
+	@$(CHECK_ENV) CHECK_BENCH="$(CHECK_BENCH)" CHECK_SDC=constraints/nsg_func.sdc CHECK_SPEF=$(CHECK_SPEF) ALLOW_NO_SPEF=$(ALLOW_NO_SPEF) \
 	  CHECK_WORKLOAD="$(CHECK_WORKLOAD)" CHECK_POWER_MAX=0.15 \
 	  $(CHECK_RUN) power $(CHECK_LOGS)/power.log scripts/check_power.sh $(CHECK_NETLIST) $(CHECK_LOGS)/power
 
@@ -275,51 +277,77 @@ $(STAMPS)/eco.$(ECO_HASH): | $(STAMPS)/route.$(ROUTE_HASH)
 
 # The .lyt names its LEFs relative to the DEF's folder. KLayout finds them from there, and a DEF read from any
 # other folder loses its vias with only a warning.
-KLAYOUT_LYT := $(BUILD)/objects/klayout.lyt
 NSG_GDS_FILES := $(FLOW_HOME)/platforms/ihp-sg13g2/gds/sg13g2_stdcell.gds $(NSG_MACROS:%=$(NSG_SRAM)/gds/%.gds)
 # The SRAM layouts hold empty placeholder cells, which the merge accepts by name.
 GDS_ALLOW_EMPTY := RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)
 
-gds: $(STAMPS)/gds.$(GDS_HASH)
-$(STAMPS)/gds.$(GDS_HASH): | $(STAMPS)/eco.$(ECO_HASH)
-	rm -f $(STAMPS)/gds.* $(BUILD)/final.gds
-	@mkdir -p $(dir $(KLAYOUT_LYT))
+# stream_gds,FOLDER writes FOLDER/final.gds from FOLDER/final.def
+define stream_gds
+	rm -f $(1)/final.gds
+	@mkdir -p $(1)/objects
 	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.lyt \
-	  --output $(KLAYOUT_LYT) --reference-dir $(BUILD) --map-files $(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.map \
+	  --output $(1)/objects/klayout.lyt --reference-dir $(1) --map-files $(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.map \
 	  --lef-files $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
 	  $(ADDITIONAL_LEFS)
-	GDS_ALLOW_EMPTY='$(GDS_ALLOW_EMPTY)' $(TIMED) klayout -zz -rd design_name=$(DESIGN_NAME) -rd in_def=$(BUILD)/final.def -rd in_files="$(NSG_GDS_FILES)" \
-	  -rd seal_file= -rd out_file=$(BUILD)/final.gds -rd tech_file=$(KLAYOUT_LYT) \
+	GDS_ALLOW_EMPTY='$(GDS_ALLOW_EMPTY)' /usr/bin/time -f 'gds %e s' -a -o $(1)/logs/runtimes.txt klayout -zz \
+	  -rd design_name=$(DESIGN_NAME) -rd in_def=$(1)/final.def -rd in_files="$(NSG_GDS_FILES)" \
+	  -rd seal_file= -rd out_file=$(1)/final.gds -rd tech_file=$(1)/objects/klayout.lyt \
 	  -rd layer_map=$(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.map -r $(FLOW_HOME)/util/def2stream.py \
-	  > $(BUILD)/logs/12_gds.log 2>&1 || { tail -20 $(BUILD)/logs/12_gds.log; exit 1; }
+	  > $(1)/logs/12_gds.log 2>&1 || { tail -20 $(1)/logs/12_gds.log; exit 1; }
+endef
+
+gds: $(STAMPS)/gds.$(GDS_HASH)
+$(STAMPS)/gds.$(GDS_HASH): | $(STAMPS)/eco.$(ECO_HASH)
+	rm -f $(STAMPS)/gds.*
+	$(call stream_gds,$(BUILD))
 	touch $@
 
-# Each Liberty view is written in a session that loads its own corner alone.
+# write_views,FOLDER writes FOLDER/views from FOLDER/final.odb and final.gds. Each Liberty view is written in a
+# session that loads its own corner alone.
+define write_views
+	rm -rf $(1)/views
+	@mkdir -p $(1)/views
+	NSG_BUILD=$(1) $(OPENROAD) -log $(1)/logs/13_views.log flow/scripts/views.tcl
+	for corner in $(VIEW_CORNERS); do \
+	  NSG_BUILD=$(1) VIEW_CORNER=$$corner $(OPENROAD) -log $(1)/logs/13_model_$$corner.log flow/scripts/timing_model.tcl; \
+	done
+	cp $(1)/final.gds $(1)/views/$(DESIGN_NAME).gds
+	cp constraints/nsg_func.sdc constraints/nsg_shift.sdc $(1)/views
+endef
+
 views: $(STAMPS)/views.$(VIEWS_HASH)
 $(STAMPS)/views.$(VIEWS_HASH): | $(STAMPS)/gds.$(GDS_HASH)
-	rm -rf $(STAMPS)/views.* $(VIEWS)
-	@mkdir -p $(VIEWS)
-	$(TIMED) $(OPENROAD) -log $(BUILD)/logs/13_views.log flow/scripts/views.tcl
-	for corner in $(VIEW_CORNERS); do \
-	  VIEW_CORNER=$$corner $(TIMED) $(OPENROAD) -log $(BUILD)/logs/13_model_$$corner.log flow/scripts/timing_model.tcl; \
-	done
-	cp $(BUILD)/final.gds $(VIEWS)/$(DESIGN_NAME).gds
-	cp constraints/nsg_func.sdc constraints/nsg_shift.sdc $(VIEWS)
+	rm -f $(STAMPS)/views.*
+	$(call write_views,$(BUILD))
 	touch $@
 
 # SIGN-OFF
-# Every stage to GDS and the hand-off views, the whole sign-off run, and the project's own checks on the
-# final netlist with its typical-corner SPEF. Each part runs even when an earlier one misses, and the
-# target fails if any did.
+# Both revisions to GDS and their hand-off views, the whole sign-off run of each, and the project's own checks
+# on each final netlist with its typical-corner SPEF. Each part runs even when an earlier one misses, and the
+# target fails if any did. The two sign-off runs share the machine, six threads each.
 SIGNOFF_CHECKS := CHECK_NETLIST=$(CHECKS)/final.v CHECK_SPEF=$(VIEWS)/nsg_typ.spef CHECK_GATING_INPUT=$(BUILD)/final.odb \
   CHECK_GDS=$(BUILD)/final.gds CHECK_LATENCY_SOURCE=build/signoff/nsg/report.json
+ECO_CHECKS := $(CHECKS)/nsg_eco
+ECO_SIGNOFF_CHECKS := CHECK_NETLIST=$(ECO_CHECKS)/final.v CHECK_SPEF=$(ECO_BUILD)/views/nsg_typ.spef \
+  CHECK_GATING_INPUT=$(ECO_BUILD)/final.odb CHECK_GDS=$(ECO_BUILD)/final.gds CHECK_LOGS=$(ECO_CHECKS) \
+  CHECK_LATENCY_SOURCE=build/signoff/nsg_eco/report.json \
+  CHECK_BENCH="$(ECO_TREE)/model/nsg_model.sv $(ECO_TREE)/tb/nsg_tb.sv"
+
+$(ECO_CHECKS)/final.v: $(ECO_BUILD)/final.odb
+	@mkdir -p $(@D)
+	CHECK_ODB=$< CHECK_OUT=$@ $(CHECK_OPENROAD) -log $(ECO_CHECKS)/final.write.log scripts/write_netlist.tcl > /dev/null
 
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv after a change that moves the main figures.
 SIGNOFF_FLAGS ?=
-signoff: views
-	status=0; \
-	signoff run signoff/nsg.toml -j 8 $(SIGNOFF_FLAGS) || status=1; \
+signoff: views eco
+	mkdir -p build/signoff; status=0; \
+	signoff run signoff/nsg.toml -j 6 $(SIGNOFF_FLAGS) > build/signoff/nsg.log 2>&1 & base=$$!; \
+	signoff run signoff/nsg_eco.toml -j 6 $(SIGNOFF_FLAGS) > build/signoff/nsg_eco.log 2>&1 & eco=$$!; \
+	wait $$base || status=1; \
+	wait $$eco || status=1; \
+	cat build/signoff/nsg.log build/signoff/nsg_eco.log; \
 	$(MAKE) --no-print-directory -k checks $(SIGNOFF_CHECKS) || status=1; \
+	$(MAKE) --no-print-directory -k checks $(ECO_SIGNOFF_CHECKS) || status=1; \
 	exit $$status
 
 .PHONY: signoff
@@ -327,31 +355,94 @@ signoff: views
 clean-flow:
 	rm -rf $(BUILD)
 
-# ECO TRIAL
-# The rounding ECO's RTL and bench patches are applied to a copy of the checkout, the bench runs there, and the
-# patch on the mapped base netlist is built and proved against the patched RTL (runs/08).
-ECO_TRIAL := build/eco-trial
-eco-trial: synth
-	rm -rf $(ECO_TRIAL)/tree
-	mkdir -p $(ECO_TRIAL)/tree
-	cp -r rtl tb model signoff doc flow constraints design.json $(ECO_TRIAL)/tree
-	cd $(ECO_TRIAL)/tree && patch -p1 --no-backup-if-mismatch < $(NSG_ROOT)/eco/nsg_section.patch
-	cd $(ECO_TRIAL)/tree && patch -p1 --no-backup-if-mismatch < $(NSG_ROOT)/eco/nsg_tb.patch
-	sed 's|^|$(NSG_ROOT)/|' $(RTL_LIST) > $(ECO_TRIAL)/base.f
-	sed 's|^|$(NSG_ROOT)/$(ECO_TRIAL)/tree/|' $(RTL_LIST) > $(ECO_TRIAL)/eco.f
-	ln -sfn $(NSG_ROOT)/build $(ECO_TRIAL)/tree/build
-	cd $(ECO_TRIAL)/tree && signoff run signoff/nsg.toml --only design,bench -j 4 --out build/eco-trial/bench
-	python3 eco/netlist_patch.py --netlist $(BUILD)/1_2_yosys.v --base-rtl $(ECO_TRIAL)/base.f \
-	  --eco-rtl $(ECO_TRIAL)/eco.f --out $(ECO_TRIAL)/netlist
-	python3 eco/netlist_equiv.py --rtl $(ECO_TRIAL)/eco.f --netlist $(ECO_TRIAL)/netlist/patched.v \
-	  --out $(ECO_TRIAL)/equiv
+# ECO REVISION
+# nsg_eco is the base's routed database with the rounding write-back patched in. The ECO's RTL and bench are
+# the committed ones with the patches in eco/ applied to a copy, which is synthesized afresh for the proof.
+ECO_BUILD := build/nsg_eco
+ECO_TREE := $(ECO_BUILD)/tree
+ECO_STAMPS := $(ECO_BUILD)/stamps
+ECO_PATCHES := eco/nsg_section.patch eco/nsg_tb.patch
+ECO_SOURCES := $(RTL_LIST) $(NSG_RTL_FILES) design.json $(wildcard tb/*.sv model/*.sv)
+ECO_OPENROAD := env NSG_BUILD=$(ECO_BUILD) NSG_BASE=$(BUILD) $(OPENROAD)
+ECO_TIMED = /usr/bin/time -f '$(notdir $(basename $@)) %e s' -a -o $(ECO_BUILD)/logs/runtimes.txt
 
-.PHONY: eco-trial
+# The layout stages follow the RTL patch alone, so that a change of the bench rebuilds no layout.
+ECO_TREE_HASH := $(call stage_hash,$(TOOL_VERSIONS),$(ECO_PATCHES) $(ECO_SOURCES) eco/tree_design.py)
+ECO_RTL_HASH := $(call stage_hash,$(TOOL_VERSIONS),eco/nsg_section.patch $(RTL_LIST) $(NSG_RTL_FILES))
+ECO_PATCH_HASH := $(call stage_hash,$(ECO_RTL_HASH) $(GDS_HASH),eco/netlist_patch.py eco/netlist_tools.py \
+  eco/netlist_equiv.py eco/netlist_edits.py scripts/write_netlist.tcl)
+ECO_ROUTE_HASH := $(call stage_hash,$(ECO_PATCH_HASH),flow/scripts/eco_route.tcl flow/eco_settings.tcl $(BACK_END_COMMON))
+ECO_REPAIR_HASH := $(call stage_hash,$(ECO_ROUTE_HASH),flow/scripts/eco_repair.tcl flow/eco_settings.tcl)
+ECO_GDS_HASH := $(call stage_hash,$(ECO_REPAIR_HASH),$(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.lyt \
+  $(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.map)
+
+.PHONY: eco-tree eco-synth eco-patch eco-route eco-repair eco-gds eco-views eco
+
+# Patched copy of the RTL, bench and model, with its own design description and files list
+eco-tree: $(ECO_STAMPS)/tree.$(ECO_TREE_HASH)
+$(ECO_STAMPS)/tree.$(ECO_TREE_HASH):
+	rm -rf $(ECO_TREE) $(ECO_STAMPS)/tree.*
+	mkdir -p $(ECO_TREE) $(ECO_STAMPS) $(ECO_BUILD)/logs
+	cp -r rtl tb model design.json $(ECO_TREE)
+	for patch in $(ECO_PATCHES); do patch -d $(ECO_TREE) -p1 --no-backup-if-mismatch -F0 < $$patch; done
+	python3 eco/tree_design.py design.json $(ECO_TREE) $(ECO_BUILD)/design.json
+	sed 's|^|$(ECO_TREE)/|' $(RTL_LIST) > $(ECO_BUILD)/rtl.f
+	sed 's|^|$(NSG_ROOT)/|' $(RTL_LIST) > $(ECO_BUILD)/base_rtl.f
+	sed 's|^|$(NSG_ROOT)/$(ECO_TREE)/|' $(RTL_LIST) > $(ECO_BUILD)/eco_rtl.f
+	touch $@
+
+# The ECO RTL synthesized by the base flow, for the equivalence proof of the patched layout
+eco-synth: eco-tree
+	$(MAKE) --no-print-directory synth BUILD=$(ECO_BUILD)/synth RTL_LIST=$(ECO_BUILD)/rtl.f
+
+# The patch is computed on the netlist of the base's final database, so that it meets the nets that repair and
+# routing left, and is proved against the ECO RTL before the database is touched.
+eco-patch: $(ECO_STAMPS)/patch.$(ECO_PATCH_HASH)
+$(ECO_STAMPS)/patch.$(ECO_PATCH_HASH): | $(ECO_STAMPS)/tree.$(ECO_TREE_HASH) $(STAMPS)/gds.$(GDS_HASH)
+	rm -rf $(ECO_STAMPS)/patch.* $(ECO_BUILD)/patch
+	mkdir -p $(ECO_BUILD)/patch
+	CHECK_ODB=$(BUILD)/final.odb CHECK_OUT=$(ECO_BUILD)/patch/base.v \
+	  $(CHECK_OPENROAD) -log $(ECO_BUILD)/logs/eco_base_netlist.log scripts/write_netlist.tcl > /dev/null
+	$(ECO_TIMED) python3 eco/netlist_patch.py --netlist $(ECO_BUILD)/patch/base.v --base-rtl $(ECO_BUILD)/base_rtl.f \
+	  --eco-rtl $(ECO_BUILD)/eco_rtl.f --out $(ECO_BUILD)/patch 2>&1 | tee $(ECO_BUILD)/logs/eco_patch.log
+	python3 eco/netlist_edits.py $(ECO_BUILD)/patch/base.json $(ECO_BUILD)/patch/patched.json \
+	  $(ECO_BUILD)/patch/edits.tcl | tee -a $(ECO_BUILD)/logs/eco_patch.log
+	touch $@
+
+eco-route: $(ECO_STAMPS)/route.$(ECO_ROUTE_HASH)
+$(ECO_STAMPS)/route.$(ECO_ROUTE_HASH): | $(ECO_STAMPS)/patch.$(ECO_PATCH_HASH)
+	rm -f $(ECO_STAMPS)/route.*
+	$(ECO_TIMED) $(ECO_OPENROAD) -log $(ECO_BUILD)/logs/10_eco_route.log flow/scripts/eco_route.tcl
+	touch $@
+
+eco-repair: $(ECO_STAMPS)/repair.$(ECO_REPAIR_HASH)
+$(ECO_STAMPS)/repair.$(ECO_REPAIR_HASH): | $(ECO_STAMPS)/route.$(ECO_ROUTE_HASH)
+	rm -f $(ECO_STAMPS)/repair.*
+	$(ECO_TIMED) $(ECO_OPENROAD) -log $(ECO_BUILD)/logs/11_eco_repair.log flow/scripts/eco_repair.tcl
+	touch $@
+
+ECO_VIEWS_HASH := $(call stage_hash,$(ECO_GDS_HASH),flow/scripts/views.tcl flow/scripts/timing_model.tcl \
+  constraints/nsg_shift.sdc $(BACK_END_COMMON))
+
+eco-gds: $(ECO_STAMPS)/gds.$(ECO_GDS_HASH)
+$(ECO_STAMPS)/gds.$(ECO_GDS_HASH): | $(ECO_STAMPS)/repair.$(ECO_REPAIR_HASH)
+	rm -f $(ECO_STAMPS)/gds.*
+	$(call stream_gds,$(ECO_BUILD))
+	touch $@
+
+eco-views: $(ECO_STAMPS)/views.$(ECO_VIEWS_HASH)
+$(ECO_STAMPS)/views.$(ECO_VIEWS_HASH): | $(ECO_STAMPS)/gds.$(ECO_GDS_HASH)
+	rm -f $(ECO_STAMPS)/views.*
+	$(call write_views,$(ECO_BUILD))
+	touch $@
+
+eco: eco-synth eco-views
 
 # CI
-# The landing test: the function checks of the sign-off command, the flow through global placement with its
-# own checks, and the early sign-off of the placed database.
+# The landing test: the function checks of the sign-off command at both levels, the flow through global
+# placement with its own checks, and the early sign-off of the placed base and of the synthesized ECO.
 SIGNOFF := signoff run signoff/nsg.toml -j 8
+ECO_SIGNOFF := signoff run signoff/nsg_eco.toml -j 8
 
 ci-function:
 	$(SIGNOFF) --only lock,design,bench,coverage,mutants --out build/signoff/ci-function
@@ -359,7 +450,13 @@ ci-function:
 ci-early: place
 	$(SIGNOFF) --early $(BUILD)/5_gplace.odb --out build/signoff/ci-early
 
-ci: ci-function ci-flow ci-early
-	@echo "CI PASS: function, flow through global placement, floorplan check and early sign-off"
+ci-eco-function: eco-tree
+	$(ECO_SIGNOFF) --only lock,design,bench,coverage,mutants --out build/signoff/ci-eco-function
 
-.PHONY: ci ci-function ci-early
+ci-eco-early: eco-synth
+	$(ECO_SIGNOFF) --early $(ECO_BUILD)/synth/1_2_yosys.v --out build/signoff/ci-eco-early
+
+ci: ci-function ci-flow ci-early ci-eco-function ci-eco-early
+	@echo "CI PASS: function at both levels, flow through global placement, floorplan check and early sign-off"
+
+.PHONY: ci ci-function ci-early ci-eco-function ci-eco-early

@@ -255,14 +255,26 @@ def splice(gate, patch, mapped_json):
     return added
 
 
-def sweep(gate):
+def idle_cells(gate):
+    """Logic cells whose outputs drive nothing, such as the buffer of an unread input port."""
+    ports = {b for info in gate.ports.values() for b in info['bits']}
+    idle = set()
+    for name, cell in gate.cells.items():
+        outs = [b for p, bits in cell['conn'].items() if cell['dir'][p] == 'output' for b in bits]
+        if outs and not any(gate.loads.get(b) or b in ports for b in outs):
+            idle.add(name)
+    return idle
+
+
+def sweep(gate, keep):
+    """Removes the logic that the patch left without loads. Cells in keep were idle before it and stay."""
     removed = collections.Counter()
     ports = {b for info in gate.ports.values() for b in info['bits']}
     changed = True
     while changed:
         changed = False
         for name in list(gate.cells):
-            if not gate.combinational(name):
+            if name in keep or not gate.combinational(name):
                 continue
             outs = [b for p, bits in gate.cells[name]['conn'].items() if gate.cells[name]['dir'][p] == 'output'
                     for b in bits]
@@ -409,6 +421,7 @@ def main():
         tools.merge_duplicates(gate, gold, WIDTH, args.seed)
     base_cells = collections.Counter(c['type'] for c in gate.cells.values())
     base_loads = {bit: len(loads) for bit, loads in gate.loads.items()}
+    idle = idle_cells(gate)
     registers = sorted(k for k in gate.flops() if args.scope in k and k in gold_eco.flops())
 
     # PATCH UNTIL THE PROOF HOLDS
@@ -435,7 +448,7 @@ def main():
     inputs, outputs = write_patch_module(gate, patch, out('eco_patch.v'))
     map_patch(out('eco_patch.v'), out('eco_patch.json'), out('map_patch.log'))
     added = splice(gate, patch, out('eco_patch.json'))
-    removed = sweep(gate)
+    removed = sweep(gate, idle)
     added = [name for name in added if name in gate.cells]
 
     # PROVE THE MAPPED PATCH AND WRITE IT

@@ -29,11 +29,12 @@ fi
 # back into the same netlist with a dump. Verilator stops with an internal error when it traces the
 # bench itself, so the dump cannot come from the bench's run.
 models=("$netlist" "$CHECK_CELL_MODELS" tb/sg13g2_slgcp_1.sv $CHECK_SRAM_MODELS)
+bench=(${CHECK_BENCH:-model/nsg_model.sv tb/nsg_tb.sv})
 flags=(--binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style --x-initial unique --x-assign unique
   -DFUNCTIONAL)
 rm -rf "$work/record_obj" "$work/replay_obj"
 verilator "${flags[@]}" -j "$half" --top-module nsg_tb --Mdir "$work/record_obj" -o record \
-  scripts/power_record.sv model/nsg_model.sv tb/nsg_tb.sv "${models[@]}" > "$work/record_build.log" 2>&1 &
+  scripts/power_record.sv "${bench[@]}" "${models[@]}" > "$work/record_build.log" 2>&1 &
 record_build=$!
 verilator "${flags[@]}" -j "$half" --trace --trace-underscore --top-module power_replay_tb --Mdir "$work/replay_obj" \
   -o replay scripts/power_replay_tb.sv "${models[@]}" > "$work/replay_build.log" 2>&1 &

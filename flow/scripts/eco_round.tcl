@@ -1,0 +1,74 @@
+# INSTANCE RECORD
+proc instance_record {} {
+  set record {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set record [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+  }
+  return $record
+}
+
+# LEGALIZATION OF CHANGED CELLS
+# Cells that kept their master and place are locked, so that legalization moves only new and resized ones.
+proc place_changed {before} {
+  set unchanged {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName] &&
+        [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend unchanged $inst
+    }
+  }
+  detailed_placement
+  foreach inst $unchanged {
+    $inst setPlacementStatus PLACED
+  }
+}
+
+# ROUTING OF CHANGED NETS
+# Every net on a new, resized or moved cell, and each net in extra, loses its wires so that the router
+# connects it afresh. Fill goes back once routing is clean.
+proc route_changes {before extra label reports} {
+  set block [ord::get_db_block]
+  set changed 0
+  set touched {}
+  foreach net $extra {
+    dict set touched [$net getName] $net
+  }
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} continue
+    incr changed
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+      dict set touched [$net getName] $net
+    }
+  }
+  puts "$label: $changed cells added, resized or moved, [dict size $touched] nets rerouted"
+  dict for {name net} $touched {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  global_route -end_incremental -congestion_report_file $reports/congestion.rpt
+
+  set route_arguments [list -output_drc $reports/drc.rpt -droute_end_iter $::route_iterations -verbose 1]
+  detailed_route {*}$route_arguments
+  set violations [drt::detailed_route_num_drvs]
+  for {set round 0} {$round < $::antenna_rounds && [check_antennas]} {incr round} {
+    repair_antennas sg13g2_antennanp -iterations 1
+    detailed_route {*}$route_arguments
+    set violations [drt::detailed_route_num_drvs]
+  }
+  set antennas [check_antennas -report_file $reports/antennas.rpt]
+
+  filler_placement $::env(FILL_CELLS)
+  global_connect
+  check_placement -verbose
+  if {$violations != 0 || $antennas != 0} {
+    error "$label: $violations router violations and $antennas antenna violations, see $reports"
+  }
+  puts "$label: no router or antenna violations"
+  report_design_area
+}

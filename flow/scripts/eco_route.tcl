@@ -1,0 +1,191 @@
+set ::clock_tree_built 1
+source flow/scripts/common.tcl
+source flow/scripts/back_end.tcl
+source flow/scripts/eco_round.tcl
+source flow/eco_settings.tcl
+set base $::env(NSG_BASE)
+file mkdir $build/reports $build/objects
+read_libraries
+read_db $base/final.odb
+set block [ord::get_db_block]
+set_dont_use [get_lib_cells [lmap cell $::dont_use_cells {string cat */ $cell}]]
+read_spef -corner slow $base/objects/final/nsg_slow.spef
+read_spef -corner fast $base/objects/final/nsg_fast.spef
+read_constraints constraints/nsg_func.sdc
+free_scan_enable
+source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+set_routing_layers -signal $signal_layers
+foreach {layer adjustment} $layer_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+report_stage_summary "eco base"
+
+# The netlist's names are the database's with brackets unescaped.
+proc find_instance {name} {
+  set block [ord::get_db_block]
+  foreach candidate [list $name [string map {[ \\[ ] \\]} $name]] {
+    set inst [$block findInst $candidate]
+    if {$inst ne "NULL"} {
+      return $inst
+    }
+  }
+  error "eco: no instance $name in the database"
+}
+
+proc find_port_net {name} {
+  set block [ord::get_db_block]
+  foreach candidate [list $name [string map {[ \\[ ] \\]} $name]] {
+    set bterm [$block findBTerm $candidate]
+    if {$bterm ne "NULL"} {
+      return [$bterm getNet]
+    }
+  }
+  error "eco: no port $name in the database"
+}
+
+# PATCH
+# The edits name each existing net by a driver or port, and are resolved before anything changes.
+source $build/patch/edits.tcl
+set before [instance_record]
+remove_fillers
+global_route -start_incremental
+
+set nets {}
+foreach {bit ref} $eco_nets {
+  switch [lindex $ref 0] {
+    pin {
+      set iterm [[find_instance [lindex $ref 1]] findITerm [lindex $ref 2]]
+      dict set nets $bit [$iterm getNet]
+    }
+    port {
+      dict set nets $bit [find_port_net [lindex $ref 1]]
+    }
+    new {
+      dict set nets $bit [odb::dbNet_create $block [lindex $ref 1]]
+    }
+  }
+}
+
+set extra {}
+foreach name $eco_removed {
+  set inst [find_instance $name]
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] ni {POWER GROUND}} {
+      lappend extra [$iterm getNet]
+    }
+  }
+  odb::dbInst_destroy $inst
+}
+
+set added {}
+foreach entry $eco_added {
+  lassign $entry name master
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+  if {$inst eq "NULL"} {
+    error "eco: $name of $master could not be created"
+  }
+  lappend added $inst
+}
+
+foreach entry $eco_connections {
+  lassign $entry name pin bit
+  set iterm [[find_instance $name] findITerm $pin]
+  if {[$iterm getNet] ne "NULL"} {
+    lappend extra [$iterm getNet]
+    $iterm disconnect
+  }
+  $iterm connect [dict get $nets $bit]
+}
+global_connect
+
+# Removed cells can leave nets with no pin at all.
+set emptied 0
+foreach net [lsort -unique $extra] {
+  if {[llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
+    odb::dbNet_destroy $net
+    incr emptied
+  }
+}
+set extra [lmap net [lsort -unique $extra] {expr {[catch {$net getName}] ? [continue] : $net}}]
+puts "eco: [llength $added] cells added, [llength $eco_removed] removed, [llength $eco_connections] pins connected, $emptied nets emptied"
+
+# PATCH PLACEMENT
+# Each new cell starts at the mean of the cells that it connects to. Cells whose neighbours are new as well
+# follow them over a few rounds, and legalization then moves only the new cells.
+proc cell_centre {inst} {
+  set box [$inst getBBox]
+  list [expr {([$box xMin] + [$box xMax]) / 2.0}] [expr {([$box yMin] + [$box yMax]) / 2.0}]
+}
+
+set spot {}
+foreach inst $added {
+  set neighbours {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+    foreach other [$net getITerms] {
+      if {[$other getInst] ne $inst} {
+        lappend neighbours [$other getInst]
+      }
+    }
+  }
+  dict set spot [$inst getName] [list $inst [lsort -unique $neighbours]]
+}
+set is_new {}
+foreach inst $added {
+  dict set is_new [$inst getName] 1
+}
+set where {}
+for {set round 0} {$round < $eco_place_rounds} {incr round} {
+  dict for {name entry} $spot {
+    lassign $entry inst neighbours
+    set sum_x 0.0
+    set sum_y 0.0
+    set count 0
+    foreach other $neighbours {
+      set other_name [$other getName]
+      if {[dict exists $is_new $other_name]} {
+        if {![dict exists $where $other_name]} continue
+        lassign [dict get $where $other_name] x y
+      } else {
+        lassign [cell_centre $other] x y
+      }
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+      incr count
+    }
+    if {$count} {
+      dict set where $name [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
+    }
+  }
+}
+foreach inst $added {
+  if {![dict exists $where [$inst getName]]} {
+    error "eco: [$inst getName] connects to no placed cell"
+  }
+  lassign [dict get $where [$inst getName]] x y
+  set master [$inst getMaster]
+  $inst setLocation [expr {round($x - [$master getWidth] / 2.0)}] [expr {round($y - [$master getHeight] / 2.0)}]
+  $inst setPlacementStatus PLACED
+}
+place_changed $before
+
+set moves {}
+foreach inst $added {
+  lassign [dict get $where [$inst getName]] x y
+  lassign [cell_centre $inst] legal_x legal_y
+  lappend moves [ord::dbu_to_microns [expr {round(abs($legal_x - $x) + abs($legal_y - $y))}]]
+}
+set moves [lsort -real $moves]
+puts [format "eco: legalization moved the new cells by %.1f um at most, %.1f um at the median" \
+  [lindex $moves end] [lindex $moves [expr {[llength $moves] / 2}]]]
+
+# ROUTE
+route_changes $before $extra "eco route" $build/reports
+finish_stage $build/10_route.odb cells
+
+# TIMING
+extract_corners $build/objects/route
+report_stage_summary "eco routed"
+report_checks -path_delay max -group_path_count 1 -format full_clock_expanded -fields {slew capacitance fanout}
+report_checks -path_delay min -group_path_count 1 -format full_clock_expanded

@@ -1,0 +1,27 @@
+include = "signoff/nsg.common.toml"
+design = "build/nsg_eco/design.json"
+
+# The ECO's RTL, bench and model are the committed ones with the patches of eco/ applied, in a copy that make
+# writes under build/nsg_eco/tree.
+[vars]
+stage = "final"
+layout = "build/nsg_eco"
+
+[files]
+synth = "build/nsg_eco/synth/1_2_yosys.v"
+odb = "$layout/$stage.odb"
+gds = "$layout/final.gds"
+
+# FROZEN BASE
+# The rounding is patched into the routed base. Only the patch's cells and any repair may differ, and every
+# other cell keeps its master and its place.
+[frozen]
+start = "build/nsg/final.odb"
+keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
+reason = "the specification freezes the clock tree, macros, pins and all flops for the rounding ECO"
+
+# The specification's bound on the ECO: at most 300 cells added, resized or moved.
+[[goal]]
+figure = "eco_cells_changed"
+value = "cells_added + cells_resized + cells_moved"
+max = 300
