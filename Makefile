@@ -115,9 +115,6 @@ congestion: dplace
 image: timing-eco
 	openroad -no_init -no_splash -threads 2 -exit -log $(BUILD)/logs/image.log flow/scripts/image.tcl
 
-# SIMULATION
-# The bench, gate-level and scan shift simulation targets are added here.
-
 # OWN CHECKS
 # The targets that sign-off does not measure. Each prints one PASS or FAIL line and fails on a miss, with its
 # logs under CHECK_LOGS. Until routing exists they read the detail-placed netlist, and the routed views are
@@ -321,37 +318,6 @@ $(STAMPS)/views.$(VIEWS_HASH): | $(STAMPS)/gds.$(GDS_HASH)
 	$(call write_views,$(BUILD))
 	touch $@
 
-# SIGN-OFF
-# Both revisions to GDS and their hand-off views, the whole sign-off run of each, and the project's own checks
-# on each final netlist with its typical-corner SPEF. Each part runs even when an earlier one misses, and the
-# target fails if any did. The two sign-off runs share the machine, six threads each.
-SIGNOFF_CHECKS := CHECK_NETLIST=$(CHECKS)/final.v CHECK_SPEF=$(VIEWS)/nsg_typ.spef CHECK_GATING_INPUT=$(BUILD)/final.odb \
-  CHECK_GDS=$(BUILD)/final.gds CHECK_LATENCY_SOURCE=build/signoff/nsg/report.json
-ECO_CHECKS := $(CHECKS)/nsg_eco
-ECO_SIGNOFF_CHECKS := CHECK_NETLIST=$(ECO_CHECKS)/final.v CHECK_SPEF=$(ECO_BUILD)/views/nsg_typ.spef \
-  CHECK_GATING_INPUT=$(ECO_BUILD)/final.odb CHECK_GDS=$(ECO_BUILD)/final.gds CHECK_LOGS=$(ECO_CHECKS) \
-  CHECK_LATENCY_SOURCE=build/signoff/nsg_eco/report.json \
-  CHECK_BENCH="$(ECO_TREE)/model/nsg_model.sv $(ECO_TREE)/tb/nsg_tb.sv"
-
-$(ECO_CHECKS)/final.v: $(ECO_BUILD)/final.odb
-	@mkdir -p $(@D)
-	CHECK_ODB=$< CHECK_OUT=$@ $(CHECK_OPENROAD) -log $(ECO_CHECKS)/final.write.log scripts/write_netlist.tcl > /dev/null
-
-# SIGNOFF_FLAGS=--record renews runs/signoff.csv after a change that moves the main figures.
-SIGNOFF_FLAGS ?=
-signoff: views eco
-	mkdir -p build/signoff; status=0; \
-	signoff run signoff/nsg.toml -j 6 $(SIGNOFF_FLAGS) > build/signoff/nsg.log 2>&1 & base=$$!; \
-	signoff run signoff/nsg_eco.toml -j 6 $(SIGNOFF_FLAGS) > build/signoff/nsg_eco.log 2>&1 & eco=$$!; \
-	wait $$base || status=1; \
-	wait $$eco || status=1; \
-	cat build/signoff/nsg.log build/signoff/nsg_eco.log; \
-	$(MAKE) --no-print-directory -k checks $(SIGNOFF_CHECKS) || status=1; \
-	$(MAKE) --no-print-directory -k checks $(ECO_SIGNOFF_CHECKS) || status=1; \
-	exit $$status
-
-.PHONY: signoff
-
 clean-flow:
 	rm -rf $(BUILD)
 
@@ -437,6 +403,37 @@ $(ECO_STAMPS)/views.$(ECO_VIEWS_HASH): | $(ECO_STAMPS)/gds.$(ECO_GDS_HASH)
 	touch $@
 
 eco: eco-synth eco-views
+
+# SIGN-OFF
+# Both revisions to GDS and their hand-off views, the whole sign-off run of each, and the project's own checks
+# on each final netlist with its typical-corner SPEF. Each part runs even when an earlier one misses, and the
+# target fails if any did. The two sign-off runs share the machine, six threads each.
+SIGNOFF_CHECKS := CHECK_NETLIST=$(CHECKS)/final.v CHECK_SPEF=$(VIEWS)/nsg_typ.spef CHECK_GATING_INPUT=$(BUILD)/final.odb \
+  CHECK_GDS=$(BUILD)/final.gds CHECK_LATENCY_SOURCE=build/signoff/nsg/report.json
+ECO_CHECKS := $(CHECKS)/nsg_eco
+ECO_SIGNOFF_CHECKS := CHECK_NETLIST=$(ECO_CHECKS)/final.v CHECK_SPEF=$(ECO_BUILD)/views/nsg_typ.spef \
+  CHECK_GATING_INPUT=$(ECO_BUILD)/final.odb CHECK_GDS=$(ECO_BUILD)/final.gds CHECK_LOGS=$(ECO_CHECKS) \
+  CHECK_LATENCY_SOURCE=build/signoff/nsg_eco/report.json \
+  CHECK_BENCH="$(ECO_TREE)/model/nsg_model.sv $(ECO_TREE)/tb/nsg_tb.sv"
+
+$(ECO_CHECKS)/final.v: $(ECO_BUILD)/final.odb
+	@mkdir -p $(@D)
+	CHECK_ODB=$< CHECK_OUT=$@ $(CHECK_OPENROAD) -log $(ECO_CHECKS)/final.write.log scripts/write_netlist.tcl > /dev/null
+
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv after a change that moves the main figures.
+SIGNOFF_FLAGS ?=
+signoff: views eco
+	mkdir -p build/signoff; status=0; \
+	signoff run signoff/nsg.toml -j 6 $(SIGNOFF_FLAGS) > build/signoff/nsg.log 2>&1 & base=$$!; \
+	signoff run signoff/nsg_eco.toml -j 6 $(SIGNOFF_FLAGS) > build/signoff/nsg_eco.log 2>&1 & eco=$$!; \
+	wait $$base || status=1; \
+	wait $$eco || status=1; \
+	cat build/signoff/nsg.log build/signoff/nsg_eco.log; \
+	$(MAKE) --no-print-directory -k checks $(SIGNOFF_CHECKS) || status=1; \
+	$(MAKE) --no-print-directory -k checks $(ECO_SIGNOFF_CHECKS) || status=1; \
+	exit $$status
+
+.PHONY: signoff
 
 # CI
 # The landing test: the function checks of the sign-off command at both levels, the flow through global

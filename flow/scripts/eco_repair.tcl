@@ -3,19 +3,8 @@ source flow/scripts/common.tcl
 source flow/scripts/back_end.tcl
 source flow/scripts/eco_round.tcl
 source flow/eco_settings.tcl
-read_libraries
-read_db $build/10_route.odb
+load_routed $build/10_route.odb $build/objects/route
 set block [ord::get_db_block]
-set_dont_use [get_lib_cells [lmap cell $::dont_use_cells {string cat */ $cell}]]
-read_spef -corner slow $build/objects/route/nsg_slow.spef
-read_spef -corner fast $build/objects/route/nsg_fast.spef
-read_constraints constraints/nsg_func.sdc
-free_scan_enable
-source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
-set_routing_layers -signal $signal_layers
-foreach {layer adjustment} $layer_adjustments {
-  set_global_routing_layer_adjustment $layer $adjustment
-}
 report_stage_summary "eco repair before"
 
 # MISSES

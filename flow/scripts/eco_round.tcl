@@ -1,3 +1,21 @@
+# ROUTED DATABASE
+# The database is timed with the parasitics extracted from it, and the SDC is read after them so that the port
+# budgets count from the extracted clock arrivals.
+proc load_routed {db parasitics} {
+  read_libraries
+  read_db $db
+  set_dont_use [get_lib_cells [lmap cell $::dont_use_cells {string cat */ $cell}]]
+  read_spef -corner slow $parasitics/nsg_slow.spef
+  read_spef -corner fast $parasitics/nsg_fast.spef
+  read_constraints constraints/nsg_func.sdc
+  free_scan_enable
+  source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+  set_routing_layers -signal $::signal_layers
+  foreach {layer adjustment} $::layer_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+  }
+}
+
 # INSTANCE RECORD
 proc instance_record {} {
   set record {}

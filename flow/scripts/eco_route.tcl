@@ -5,42 +5,20 @@ source flow/scripts/eco_round.tcl
 source flow/eco_settings.tcl
 set base $::env(NSG_BASE)
 file mkdir $build/reports $build/objects
-read_libraries
-read_db $base/final.odb
+load_routed $base/final.odb $base/objects/final
 set block [ord::get_db_block]
-set_dont_use [get_lib_cells [lmap cell $::dont_use_cells {string cat */ $cell}]]
-read_spef -corner slow $base/objects/final/nsg_slow.spef
-read_spef -corner fast $base/objects/final/nsg_fast.spef
-read_constraints constraints/nsg_func.sdc
-free_scan_enable
-source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
-set_routing_layers -signal $signal_layers
-foreach {layer adjustment} $layer_adjustments {
-  set_global_routing_layer_adjustment $layer $adjustment
-}
 report_stage_summary "eco base"
 
-# The netlist's names are the database's with brackets unescaped.
-proc find_instance {name} {
+# The netlist's names are the database's with brackets unescaped. kind is Inst or BTerm.
+proc find_object {kind name} {
   set block [ord::get_db_block]
   foreach candidate [list $name [string map {[ \\[ ] \\]} $name]] {
-    set inst [$block findInst $candidate]
-    if {$inst ne "NULL"} {
-      return $inst
+    set object [$block find$kind $candidate]
+    if {$object ne "NULL"} {
+      return $object
     }
   }
-  error "eco: no instance $name in the database"
-}
-
-proc find_port_net {name} {
-  set block [ord::get_db_block]
-  foreach candidate [list $name [string map {[ \\[ ] \\]} $name]] {
-    set bterm [$block findBTerm $candidate]
-    if {$bterm ne "NULL"} {
-      return [$bterm getNet]
-    }
-  }
-  error "eco: no port $name in the database"
+  error "eco: no [string tolower $kind] $name in the database"
 }
 
 # PATCH
@@ -54,11 +32,11 @@ set nets {}
 foreach {bit ref} $eco_nets {
   switch [lindex $ref 0] {
     pin {
-      set iterm [[find_instance [lindex $ref 1]] findITerm [lindex $ref 2]]
+      set iterm [[find_object Inst [lindex $ref 1]] findITerm [lindex $ref 2]]
       dict set nets $bit [$iterm getNet]
     }
     port {
-      dict set nets $bit [find_port_net [lindex $ref 1]]
+      dict set nets $bit [[find_object BTerm [lindex $ref 1]] getNet]
     }
     new {
       dict set nets $bit [odb::dbNet_create $block [lindex $ref 1]]
@@ -68,7 +46,7 @@ foreach {bit ref} $eco_nets {
 
 set extra {}
 foreach name $eco_removed {
-  set inst [find_instance $name]
+  set inst [find_object Inst $name]
   foreach iterm [$inst getITerms] {
     if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] ni {POWER GROUND}} {
       lappend extra [$iterm getNet]
@@ -89,7 +67,7 @@ foreach entry $eco_added {
 
 foreach entry $eco_connections {
   lassign $entry name pin bit
-  set iterm [[find_instance $name] findITerm $pin]
+  set iterm [[find_object Inst $name] findITerm $pin]
   if {[$iterm getNet] ne "NULL"} {
     lappend extra [$iterm getNet]
     $iterm disconnect
