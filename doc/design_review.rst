@@ -269,3 +269,67 @@ against the requirements, the plan, the specification and the changed RTL.
      - low
      - Timed with the rest of the stage.
      - placed and routed timing of the changed RTL (runs/)
+
+ECO revision
+------------
+
+The first landing of the base revision was read again ahead of the ECO, for
+what the patch on the routed database could break and for what the earlier
+records left to reasoning.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - E1
+     - The base keeps +0.015 ns of setup (``u_envelope.phase_q`` to the
+       envelope address) and +0.019 ns of hold. Incremental placement and
+       routing of the patch move neighbours' wires and can cost either.
+     - medium
+     - The whole ECO level is timed after routing, in both modes, and any
+       miss is repaired by sizing or buffering inside the 300-cell bound,
+       never in the frozen parts.
+     - sign-off of ``nsg_eco`` (runs 09): setup +0.015 ns, hold +0.020 ns
+       in func and +0.032 ns in shift, with nothing to repair
+   * - E2
+     - The trial counted added cells only, and left out the cells that
+       legalization moves and any resize.
+     - medium
+     - The bound is a goal of the ECO's sign-off on its own figures
+       (``eco_cells_changed``, the sum of cells added, resized and moved),
+       and unchanged cells are locked during legalization.
+     - sign-off of ``nsg_eco`` (runs 09): 126 added, 0 resized, 0 moved
+   * - E3
+     - The patch's sweep removed every logic cell without loads, including
+       the buffer of the unread input ``ahb_htrans[0]``, which the patch did
+       not touch.
+     - low
+     - The sweep keeps cells that had no loads before the patch.
+     - frozen placement of ``nsg_eco``: only the nine cells that the patch
+       frees are removed, each named with its reason
+   * - E4
+     - Four mutants survived on reasoning alone: ``u_burst.ram_rst_n``
+       stuck at 1, ``u_cdc.config_arm`` never reset, the enable of
+       ``u_cdc.u_wdata_gate`` inverted, and ``u_shaper.table_access`` stuck
+       at 1 in the read-select register. Zero-delay simulation does not show
+       the hazard of row S2, so the first left no trace at the ports.
+     - medium
+     - A checker bound to every SRAM macro requires ``A_MEN`` low from the
+       edge after which the sample reset clears the table flops, in an extra
+       run of the bench. The bus master of the bench drives new write data
+       as soon as ``rst_fab_n`` is asserted, as a master in reset may. The
+       other two change no value at the ports or registers: ``config_arm``
+       is read only together with ``config_update``, which loads it, and the
+       read select is read only three cycles after the access that loads it.
+     - extra run ``resets_smp`` seed 4 with ``tb/nsg_sram_guard.sv`` and
+       ``resets.smp_during_reads_cycle_N`` (first), ``resets_fab`` seed 2,
+       ``resets.fab_during_table_write_cycle_5`` (third); the second and
+       fourth stay listed as survivors, tried with
+       ``commit.smp_reset_after_N_commits``, ``commit.during_smp_reset``,
+       ``tables.mixed_reads`` and a coefficient read as the first access
+       after each sample reset

@@ -9,7 +9,7 @@
    localparam int DEPTH = (SECTIONS < 2) ? 2 : SECTIONS;     // shaper cycles
    localparam int START_LATENCY = 8 + DEPTH;
    localparam int BAND_STEP_LATENCY = 6;
-@@ -2876,8 +2876,46 @@
+@@ -2911,8 +2911,57 @@
      return 1'b1;
    endfunction
  
@@ -50,13 +50,24 @@
 +    localparam int TIE_CASES = 5;
 +    localparam int TIE_G0 [TIE_CASES] = '{11632, 13488, 16, 16, -16};
 +    localparam int TIE_G1 [TIE_CASES] = '{9867, 13446, 1203, 1204, -969};
++    // Sum 0 of pair 1 in half LSBs, with a1 = TIE0_A1 and a2 = 0: 32767.5 (saturates to 32767), then
++    // 1000.5 and 1001.5 (ties down and up to even), and -999.5 and -1000.5.
++    localparam int TIE0_A1 = -6144;
++    localparam int TIE0_CASES = 5;
++    localparam int TIE0_HALVES [TIE0_CASES] = '{65535, 2001, 2003, -1999, -2001};
 +    longint      sum1;
++    int          lane0_first;
++    int          lane0_second;
++    int          lane1_first;
++    int          tie_state;
++    int          tries;
++    logic [31:0] seed0;
 +    logic [15:0] expected;
 +    int          sample;
      int          c0;
      int          segment;
      int          reachable [$];
-@@ -2941,6 +2979,35 @@
+@@ -2976,6 +3025,88 @@
        end
      end
      $display("lanes.inverse_cdf_segments: %0d reachable segments, each in the first pair of every lane", reachable.size());
@@ -86,6 +97,59 @@
 +        fail($sformatf("sum 1 of %0d/2 LSBs: pair 0 is %0d %0d, expected %0d %0d", sum1 / 2048, $signed(dac_data0),
 +                       $signed(dac_data1), TIE_G0[i], $signed(expected)));
 +      $display("lanes.write_back_ties: sum 1 of %0d/2 LSBs gave %0d", sum1 / 2048, $signed(dac_data1));
++      run_finish(c0, 2);
++      disarm_generator();
++    end
++
++    // Sums of sample 0 that end in exactly half an LSB. Sum 0 of pair 1 is 4096 * x0 - a1 * s1, where the
++    // tie_state s1 is sample 1 of pair 0, x1 + 1.5 * x0 of that pair. Both samples of lane 0 are taken even,
++    // so that no other sum of the two pairs is a tie, and s1 odd makes the tie. Lane 0 is drawn at random
++    // until the tie_state that the tie needs can come from a sample of lane 1.
++    begin_case("lanes.write_back_ties_sum0");
++    coef_load(0, 0, {8'd0, 14'd0, 14'd0, 14'd0, 14'(TIE0_A1)});
++    reg_write(REG_GAIN, {16'h0000, 16'h4000});
++    for (int i = 0; i < TIE0_CASES; i++) begin
++      found = 1'b0;
++      tries = 0;
++      while (!found && tries < 100000) begin
++        tries++;
++        seed0 = random32();
++        lane0_first = int'($signed(model.lane_gauss(model.lane_uniform(seed0, 1))));
++        lane0_second = int'($signed(model.lane_gauss(model.lane_uniform(seed0, 2))));
++        tie_state = TIE0_HALVES[i] - 2 * lane0_second;
++        if (lane0_first % 2 != 0 || lane0_second % 2 != 0 || tie_state % 3 != 0 || (tie_state / 3) % 2 == 0)
++          continue;
++        tie_state = tie_state / 3;
++        lane1_first = tie_state - 3 * lane0_first / 2;
++        if (tie_state > 32767 || tie_state < -32768)
++          continue;
++        if (lane1_first == 0 || lane1_first > 16000 || lane1_first < -16000)
++          continue;
++        if (!gauss_uniform(lane1_first, want, care))
++          continue;
++        seed = seed_for_uniform(want, care, found);
++        if (found && $signed(model.lane_gauss(model.lane_uniform(seed, 1))) != lane1_first)
++          found = 1'b0;
++      end
++      if (!found) begin
++        fail($sformatf("bench: no seeds give a sum 0 of %0d/2 LSBs", TIE0_HALVES[i]));
++        continue;
++      end
++      reg_write(REG_SEED0, seed0);
++      reg_write(REG_SEED0 + 16'h4, seed);
++      expected = write_back_halves(TIE0_HALVES[i]);
++      arm_generator();
++      start_after_mains(c0);
++      wait_cycle(c0 + START_LATENCY);
++      if (!dac_valid || $signed(dac_data0) != lane0_first || $signed(dac_data1) != tie_state)
++        fail($sformatf("sum 0 tie: pair 0 is %0d %0d, expected %0d %0d", $signed(dac_data0), $signed(dac_data1),
++                       lane0_first, tie_state));
++      smp_sync();
++      if (!dac_valid || dac_data0 != expected || model_data0 != expected)
++        fail($sformatf("sum 0 of %0d/2 LSBs: pair 1 sample 0 is %0d, the model's %0d, expected %0d", TIE0_HALVES[i],
++                       $signed(dac_data0), $signed(model_data0), $signed(expected)));
++      $display("lanes.write_back_ties_sum0: sum 0 of %0d/2 LSBs gave %0d (state %0d, samples %0d %0d %0d, %0d draws)",
++               TIE0_HALVES[i], $signed(dac_data0), tie_state, lane0_first, lane0_second, lane1_first, tries);
 +      run_finish(c0, 2);
 +      disarm_generator();
 +    end

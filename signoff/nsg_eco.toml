@@ -29,3 +29,11 @@ except = ["_53504_", "_53505_", "_53506_", "_55611_", "_56398_", "_56399_", "_56
 figure = "eco_cells_changed"
 value = "cells_added + cells_resized + cells_moved"
 max = 300
+
+# RESET GUARD
+# The bench of the patched copy, with the checker that every macro is disabled before the sample reset clears
+# the table flops, bound to the macros.
+[[extra_bench]]
+top = "nsg_tb"
+files = ["build/nsg_eco/tree/model/nsg_model.sv", "build/nsg_eco/tree/tb/nsg_tb.sv", "build/nsg_eco/tree/tb/nsg_sram_guard.sv"]
+plusargs = ["+test=resets_smp +seed=4"]

@@ -938,8 +938,11 @@ module nsg_tb;
     t0 = $realtime;
     if (smp)
       rst_smp_n = 1'b0;
-    if (fab)
+    // The master resets its own outputs with HRESETn, so the write data of a transfer in flight change at once.
+    if (fab) begin
       rst_fab_n = 1'b0;
+      ahb_idle();
+    end
     fork
       begin
         if (smp) begin
@@ -1396,6 +1399,7 @@ module nsg_tb;
   // TEST TABLES
   task automatic test_tables();
     logic [15:0] addr;
+    logic [15:0] reads [$];
     logic [31:0] value;
     logic [31:0] high;
     logic        resp;
@@ -1443,6 +1447,14 @@ module nsg_tb;
     if (model.read_table(alias_address(0, 1, 0)) != value)
       fail("the model changed the lower alias half on a write of the upper half");
     $display("tables.load_readback: %0d table words loaded and read back", loaded.size());
+
+    // coefficient halves read between reads of the other tables
+    begin_case("tables.mixed_reads");
+    reads = '{coef_address(0, 1, 1), markov_address(0, 1), coef_address(0, 1, 0), alias_address(0, 1, 1),
+              coef_address(0, 2, 1), burst_address(1), coef_address(0, 4, 0), envelope_address(2),
+              coef_address(0, 4, 1), coef_address(0, 2, 0)};
+    foreach (reads[i])
+      table_check(reads[i]);
 
     tables_arm_window();
     tables_start_window();
@@ -2603,6 +2615,26 @@ module nsg_tb;
     saved[word_index(REG_LENGTH)] = 32'd30;
   endtask
 
+  // A sample reset asserted in a given cycle of a run that reads every table: the fetch after the start
+  // swap, the Markov row scan, an alias entry and an envelope word in every pair, and the burst template
+  // in pairs 0 to 7. Odd cycles assert it 5 ns after the edge, even ones 1 ns after.
+  task automatic reset_during_reads(input int offset);
+    int c0;
+    // sample reset while the tables are read
+    begin_case($sformatf("resets.smp_during_reads_cycle_%0d", offset));
+    reg_write(REG_LENGTH, 32'd0);
+    saved[word_index(REG_LENGTH)] = 32'd0;
+    arm_generator();
+    start_after_mains(c0, 4);
+    wait_cycle(c0 + offset);
+    #(offset % 2 == 1 ? 4.0 : 0.0);
+    reset_pulse(1'b1, 1'b0);
+    smp_cycles(20);
+    last_run_pairs = 0;
+    reset_recover(1'b1, 1'b0, 1'b0, 16'h0, 32'h0, 32'h0, 1'b0, OKAY);
+    saved[word_index(REG_LENGTH)] = 32'd30;
+  endtask
+
   task automatic test_resets(input int kind);
     int c0;
     // tables and configuration for the reset cases
@@ -2613,6 +2645,9 @@ module nsg_tb;
     disarm_generator();
     for (int order = 0; order < 3; order++)
       reset_mid_traffic(kind, order);
+    if (kind == 0)
+      for (int offset = 1; offset <= 14; offset++)
+        reset_during_reads(offset);
     for (int offset = 0; offset < 16; offset++)
       reset_during(kind, 0, offset, 0);
     if (kind != 2)
