@@ -240,8 +240,8 @@ ROUTE_HASH := $(call stage_hash,$(GRT_HASH),flow/scripts/route.tcl $(BACK_END_CO
 ECO_HASH := $(call stage_hash,$(ROUTE_HASH),flow/scripts/timing_eco.tcl $(BACK_END_COMMON))
 GDS_HASH := $(call stage_hash,$(ECO_HASH),$(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.lyt \
   $(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.map)
-VIEWS_HASH := $(call stage_hash,$(GDS_HASH),flow/scripts/views.tcl flow/scripts/timing_model.tcl \
-  constraints/nsg_shift.sdc $(BACK_END_COMMON))
+VIEW_SCRIPTS := flow/scripts/views.tcl flow/scripts/timing_model.tcl flow/scripts/handoff_sdc.tcl constraints/nsg_shift.sdc
+VIEWS_HASH := $(call stage_hash,$(GDS_HASH),$(VIEW_SCRIPTS) $(BACK_END_COMMON))
 VIEWS := $(BUILD)/views
 VIEW_CORNERS := slow typ fast
 
@@ -310,6 +310,7 @@ define write_views
 	done
 	cp $(1)/final.gds $(1)/views/$(DESIGN_NAME).gds
 	cp constraints/nsg_func.sdc constraints/nsg_shift.sdc $(1)/views
+	$(MAKE) --no-print-directory handoff-sdc BUILD=$(1)
 endef
 
 views: $(STAMPS)/views.$(VIEWS_HASH)
@@ -317,6 +318,8 @@ $(STAMPS)/views.$(VIEWS_HASH): | $(STAMPS)/gds.$(GDS_HASH)
 	rm -f $(STAMPS)/views.*
 	$(call write_views,$(BUILD))
 	touch $@
+
+include flow/views.mk
 
 clean-flow:
 	rm -rf $(BUILD)
@@ -387,8 +390,7 @@ $(ECO_STAMPS)/repair.$(ECO_REPAIR_HASH): | $(ECO_STAMPS)/route.$(ECO_ROUTE_HASH)
 	$(ECO_TIMED) $(ECO_OPENROAD) -log $(ECO_BUILD)/logs/11_eco_repair.log flow/scripts/eco_repair.tcl
 	touch $@
 
-ECO_VIEWS_HASH := $(call stage_hash,$(ECO_GDS_HASH),flow/scripts/views.tcl flow/scripts/timing_model.tcl \
-  constraints/nsg_shift.sdc $(BACK_END_COMMON))
+ECO_VIEWS_HASH := $(call stage_hash,$(ECO_GDS_HASH),$(VIEW_SCRIPTS) $(BACK_END_COMMON))
 
 eco-gds: $(ECO_STAMPS)/gds.$(ECO_GDS_HASH)
 $(ECO_STAMPS)/gds.$(ECO_GDS_HASH): | $(ECO_STAMPS)/repair.$(ECO_REPAIR_HASH)
@@ -405,8 +407,8 @@ $(ECO_STAMPS)/views.$(ECO_VIEWS_HASH): | $(ECO_STAMPS)/gds.$(ECO_GDS_HASH)
 eco: eco-synth eco-views
 
 # SIGN-OFF
-# Both revisions to GDS and their hand-off views, the whole sign-off run of each, and the project's own checks
-# on each final netlist with its typical-corner SPEF. Each part runs even when an earlier one misses, and the
+# Both revisions to GDS and their hand-off views, the whole sign-off run of each, the project's own checks on
+# each final netlist with its typical-corner SPEF, and the checks of each level's hand-off SDC and Liberty views. Each part runs even when an earlier one misses, and the
 # target fails if any did. The two sign-off runs share the machine, six threads each.
 SIGNOFF_CHECKS := CHECK_NETLIST=$(CHECKS)/final.v CHECK_SPEF=$(VIEWS)/nsg_typ.spef CHECK_GATING_INPUT=$(BUILD)/final.odb \
   CHECK_GDS=$(BUILD)/final.gds CHECK_LATENCY_SOURCE=build/signoff/nsg/report.json
@@ -431,6 +433,9 @@ signoff: views eco
 	cat build/signoff/nsg.log build/signoff/nsg_eco.log; \
 	$(MAKE) --no-print-directory -k checks $(SIGNOFF_CHECKS) || status=1; \
 	$(MAKE) --no-print-directory -k checks $(ECO_SIGNOFF_CHECKS) || status=1; \
+	for level in $(BUILD) $(ECO_BUILD); do \
+	  $(MAKE) --no-print-directory -k handoff-sdc check-handoff-sdc check-timing-model BUILD=$$level || status=1; \
+	done; \
 	exit $$status
 
 .PHONY: signoff

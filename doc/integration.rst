@@ -1,24 +1,132 @@
 Integration notes
 =================
 
-``nsg`` is delivered as a hard block with one supply pair. These notes give
-what the chip must provide and what it can rely on. The ports, registers and
-tables are in the interface description (doc/interface.rst).
+``nsg`` is delivered as a flat hard block with one supply pair, in two
+revisions with the same ports, outline and clocks. These notes give what the
+chip must provide and what it can rely on. The ports, registers and tables
+are given in the Noise synthesizer interface, section Ports and after.
 
-Clocks and resets
------------------
+Unless a figure names another run, it comes from the signed-off base layout
+of commit ``c48b564`` (``build/nsg``) and the views written from it.
 
-- ``clk_smp`` must be 100 MHz in functional mode, in phase with the DAC
-  interface block's sample clock, and ``clk_fab`` 50 MHz. The two are treated
-  as asynchronous. Both run at 25 MHz in scan shift.
+Revisions and views
+-------------------
+
+The base revision truncates each shaper section's state write-back. The ECO
+revision rounds it half to even at 16 bits, with the saturation unchanged
+(Noise synthesizer specification, sections Recursion and ECO). The rounding
+changes the shaper's noise floor, and the revised figure awaits the customer's
+approval, so both revisions are delivered and the chip takes one of them.
+
+The ECO revision is a patch on the routed base database. Its clock tree,
+macros, pins, outline and every flop are those of the base, and at most 300
+cells are added, resized or moved. Its ports, clocks, budgets and constraints
+are the same, so one set of integration rules serves both. Every view is
+written per revision, because the netlist, the parasitics and the timing
+differ.
+
+.. list-table:: Views, in ``build/nsg/views`` (base) and ``build/nsg_eco/views`` (ECO)
+   :header-rows: 1
+
+   * - file
+     - contents
+     - written by
+   * - ``nsg.gds``
+     - the layout, standard cells and SRAMs merged
+     - ``make views``, ``make eco-views``
+   * - ``nsg.lef``
+     - abstract: outline, pins, and every layer from Metal1 to TopMetal1
+       blocked over the whole block
+     - same
+   * - ``nsg.v``
+     - flat netlist, without the filler cells
+     - same
+   * - ``nsg_slow.spef``, ``nsg_typ.spef``, ``nsg_fast.spef``
+     - extracted parasitics, the slow and fast files with every capacitance
+       scaled by 1.12 and 0.88
+     - same
+   * - ``nsg_slow.lib``, ``nsg_typ.lib``, ``nsg_fast.lib``
+     - timing models of the functional mode, each written in a session that
+       loads its own corner alone. They are estimates (section Timing model)
+     - same
+   * - ``nsg_MODE_CORNER.sdc`` (``func`` and ``shift`` at ``slow``,
+       ``typ`` and ``fast``)
+     - hand-off constraints with every budget as a plain number (section
+       Port timing)
+     - ``make handoff-sdc``, with ``BUILD=build/nsg_eco`` for the ECO
+   * - ``nsg_func.sdc``, ``nsg_shift.sdc``
+     - the repository's constraints as signed off. They source a file of the
+       sign-off installation and can't be read without it
+     - ``make views``, ``make eco-views``
+
+The netlist view leaves out the filler cells (``sg13g2_fill_1``, ``_2``,
+``_4`` and ``_8``), which hold no logic: 55,639 of the 94,264 instances of the
+base layout, leaving 38,625. The antenna diodes (98 ``sg13g2_antennanp``) and
+the tie cells (769 ``sg13g2_tiehi``, 532 ``sg13g2_tielo``) stay, since they
+are connected to nets. The layout has no tap or decap cells.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - func
+     - shift
+     - uncertainty, setup / hold
+     - mean arrival at the registers, slow / typ / fast
+   * - ``clk_smp``
+     - 10 ns
+     - 40 ns
+     - 250 / 50 ps
+     - 2.884 / 1.820 / 1.225 ns
+   * - ``clk_fab``
+     - 20 ns
+     - 40 ns
+     - 600 / 50 ps
+     - 1.189 / 0.758 / 0.507 ns
+
+- ``clk_smp`` must be in phase with the DAC interface block's sample clock.
+  The two clocks are asynchronous in both modes, and every path between them
+  is bounded to 10 ns with hold released.
+- The mean arrival is taken over every register's clock pin, midway between
+  its early and late arrival. It counts from the clock port, driven by
+  ``sg13g2_buf_2`` as the constraints assume (about 0.4 ns of the ``clk_smp``
+  figure at the slow corner). The port budgets assume that the block's
+  registers and the neighbours' registers are clocked together, so the chip's
+  tree must reach the block's clock pin earlier than the neighbours' registers
+  by the block's own insertion delay, which is the mean arrival less the
+  driver's share.
 - Both clocks must run while either reset is asserted, because the sample
   domain asserts its reset through a shift register on ``clk_smp`` and each
   domain sees the other's reset through a synchronizer.
-- Each reset must be asserted for at least 160 ns and released in step with
-  its own clock, with the release timed against that clock (recovery and
-  removal are signed off with the port budgets of the interface description).
-- The first AHB transfer may start in the first ``clk_fab`` cycle after
-  ``rst_fab_n`` rises.
+
+Resets
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - clock
+     - minimum assertion
+     - release
+   * - ``rst_smp_n``
+     - ``clk_smp``
+     - 160 ns (16 cycles)
+     - in step with ``clk_smp``, timed by recovery and removal
+   * - ``rst_fab_n``
+     - ``clk_fab``
+     - 160 ns (8 cycles)
+     - in step with ``clk_fab``, as HRESETn
+
+Both resets are active low and may be asserted asynchronously. That length
+covers the other domain's two-stage synchronizer, the cancellation of a
+transfer between the clocks and the end of a table access in flight. The
+first AHB transfer may start in the first ``clk_fab`` cycle after
+``rst_fab_n`` rises. What a reset of one domain alone does is given in the
+Noise synthesizer specification, section Resets.
 
 Sequencer strobes
 -----------------
@@ -29,7 +137,8 @@ Sequencer strobes
   crossing. A pulse at both crossings would restart the envelope at its middle
   entry and never play its second half.
 - The latencies from strobe to first affected output are fixed: 10 clocks for
-  ``seq_start``, 6 for ``seq_band_step`` and 8 for ``seq_mains_zc``.
+  ``seq_start``, 6 for ``seq_band_step`` and 8 for ``seq_mains_zc``. They are
+  the same in both revisions.
 
 Software sequence
 -----------------
@@ -50,14 +159,164 @@ Eight chains, ``scan_in[i]`` to ``scan_out[i]``. Chains 0 to 5 are clocked by
 be 0 in functional mode. In shift both are 1, both resets must be held
 inactive, and the SRAMs are disabled.
 
+Port timing
+-----------
+
+The budgets of the Noise synthesizer interface (section Ports) count from the
+mean arrival of the port's clock at the block's registers, not from the clock
+port. The repository's constraints express this with a reference pin: each
+port delay names the clock pin of the register nearest the mean arrival, so
+the timer adds that register's clock arrival at the corner being timed. The
+late arrival serves the max delays and the early one the min delays.
+
+The hand-off SDC files give the same constraints with plain numbers, one file
+for each mode and corner because the arrival differs between corners. An input
+delay is its budget plus the reference register's arrival, and an output
+delay its budget less that arrival. For example, at the slow corner the
+``seq_*`` inputs get 4.2 + 3.028 = 7.228 ns max and 2.740 ns min, and the
+``dac_*`` outputs 4.0 - 3.028 = 0.972 ns max and -2.740 ns min. Each file
+names the reference register and its arrivals in a comment above its port
+delays. The files also hold the clocks, uncertainties, case analysis, input
+drivers, output loads, the 5% derates and the crossing bounds, and source
+nothing.
+
+We checked them with ``make check-handoff-sdc``. A fresh OpenSTA session reads
+the netlist and SPEF views, the kit's and the SRAMs' Liberty and each hand-off
+SDC, with no warning allowed. The block's own timing is the same analysis on
+the routed database (``final.odb``) with the repository's constraints and the
+same SPEF, one mode and corner a session as sign-off runs them. The worst
+setup and hold slack of every port (``dac_*``, ``seq_*``, ``ahb_*``, ``irq``,
+the resets and the scan ports) must agree within 10 ps.
+
+.. list-table:: Hand-off SDC read back, base layout
+   :header-rows: 1
+
+   * - mode and corner
+     - port slacks compared
+     - largest difference
+   * - func, slow
+     - 288
+     - 0.04 ps
+   * - func, fast
+     - 288
+     - 0.05 ps
+   * - shift, slow
+     - 284
+     - 0.04 ps
+   * - shift, fast
+     - 284
+     - 0.05 ps
+
+The check fails on a hand-off SDC with one input delay (``seq_start``) 50 ps
+later, where it reports a 50.0 ps difference, and on missing hand-off SDC
+files (``make check-views-cases``). It has not been run on the ECO revision.
+
+Timing model
+------------
+
+Each Liberty view holds, for the functional mode at its corner, setup and hold
+values at the inputs, clock-to-output tables at the outputs and the clock
+insertion range. ``make check-timing-model`` instantiates each view alone,
+times it with the functional hand-off SDC of its corner and compares setup at
+every ``dac_*``, ``seq_*``, ``ahb_*`` and ``irq`` port with the block's own
+timing. It fails above 20 ps, which is about the smallest slack that sign-off
+left in the block (setup +15 ps, hold +19 ps), so that a larger error could
+hide a failing port path at the chip. Hold differences are printed, not
+bounded, because a Liberty arc has one delay where the block has an early and
+a late one.
+
+The base views fail this check. A positive difference means that the view
+gives more slack than the routed block.
+
+.. list-table:: Liberty views against the routed block, base layout
+   :header-rows: 1
+
+   * - corner
+     - setup at inputs
+     - setup at outputs
+     - hold at inputs
+     - hold at outputs
+   * - slow
+     - -25 to +106 ps
+     - -5 to +49 ps
+     - +166 to +342 ps
+     - -54 to -8 ps
+   * - typ
+     - -10 to +68 ps
+     - -15 to 0 ps
+     - +98 to +189 ps
+     - -9 to +3 ps
+   * - fast
+     - +1 to +51 ps
+     - -28 to -10 ps
+     - +58 to +105 ps
+     - +4 to +20 ps
+
+Each view was written with its corner alone, and the fast view has fast
+clock-to-output values (``dac_valid`` at 20 fF: 1.33 ns fast, 2.97 ns slow),
+so the corners are not mixed. The differences have three causes, found by
+writing the slow view again with one setting changed at a time:
+
+- ``write_timing_model`` leaves out the 5% early and late derates. The view
+  is the same byte for byte with and without them. Setup and hold values are
+  timing checks, which the chip's derates do not scale, so the view is
+  optimistic at the inputs, most of all for hold.
+- The clock ports are characterized with an ideal edge, while the
+  constraints drive them with ``sg13g2_buf_2`` (0.55 ns of transition on
+  ``clk_smp`` at the slow corner). With the driver the modelled clock comes
+  about 0.1 ns later, apart from the driver's own delay.
+- With the derates off and the clocks ideal on both sides, setup at the
+  inputs agrees within 25 ps, but the clock-to-output values are 91 to 117 ps
+  larger than the routed block's at the slow corner (``dac_data1[11]``:
+  4.229 ns against 4.113 ns at 21 fF). Removing the 20 fF output load before
+  the view is written changes nothing, and we have not found the cause.
+
+Until the views pass, the chip should time the block's port paths with the
+netlist, SPEF and hand-off SDC views, which agree with the block, and use the
+Liberty views only for estimates. The ECO revision's Liberty views have not
+been checked.
+
 Physical
 --------
 
-- The supply pins are the TopMetal1 straps, and TopMetal2 is left to the chip.
-- Signals are routed on Metal1 to Metal5.
-- The sample stream leaves on the east edge, towards the DAC interface block.
-  The AHB ports and ``irq`` are on the west edge, and the strobes, the sample
-  clock and reset, and the scan ports on the south edge.
-- The static IR drop limit of 3% per rail is shared with the chip's grid: the
-  block's own drop at its pins is given in the README, and the chip's drop to
-  those pins adds to it.
+The die is 1688.64 x 1137.78 um (core 1668.48 x 1115.10 um), fixed at RTL
+freeze. Signals are routed on Metal2 to Metal5, and Metal1 carries the cells'
+pins and rails. The abstract blocks Metal1 to TopMetal1 over the whole block,
+so the chip can route across it on TopMetal2 alone. Nothing is drawn on TopVia2 or
+TopMetal2.
+
+.. list-table:: Signal pins
+   :header-rows: 1
+
+   * - edge
+     - layer
+     - ports
+   * - east
+     - Metal3
+     - ``dac_data0``, ``dac_data1``, ``dac_valid``
+   * - west
+     - Metal3
+     - ``ahb_*``, ``irq``, ``clk_fab``, ``rst_fab_n``
+   * - south
+     - Metal2
+     - ``clk_smp``, ``rst_smp_n``, ``seq_*``, ``scan_en``, ``scan_mode``,
+       ``scan_in``, ``scan_out``
+
+Every input port but the two clocks drives a single buffer, and every output
+port is driven by one. The abstract carries no antenna values, so the chip's
+router does not see the gate area behind an input pin. The chip should put an
+``sg13g2_antennanp`` beside each input pin of the block or check antennas on
+the merged GDS.
+
+The supply pins are the block's TopMetal1 straps, 22 for ``VDD`` and 22 for
+``VSS``. They run over the full die height, 2.2 um wide, in ``VSS``/``VDD``
+pairs 2.0 um apart at a pitch of 75.6 um, the first ``VSS`` strap from
+x = 22.58 um and the last ``VDD`` strap from x = 1614.38 um. Inside the block,
+Metal5 straps 1.6 um wide at the same pitch run along the rows and join the
+Metal1 rails, and Metal5 straps 2.0 um wide at 40 um cross the SRAMs' Metal4
+supply pins. The chip joins the TopMetal1 straps from its TopMetal2 grid.
+
+The static IR drop limit of 3% per rail is shared with the chip's grid. The
+block's own drop, fed from its TopMetal1 pins at the sustained workload, is
+2.60% (31.2 mV) on the worse rail in the sign-off run of commit ``c48b564``,
+so the chip's drop to those pins must stay within 0.40%.
