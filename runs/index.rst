@@ -161,3 +161,12 @@ table.
      - 0 (KLayout deck)
      - 569,830
      - 06-section-loop, 07-whole-signoff
+   * - ECO revision ``nsg_eco``, first build (commit fa12953)
+     - GDS, whole sign-off (frozen and record failed)
+     - +0.015 (loop +0.680)
+     - 0
+     - +0.020
+     - no congestion report
+     - 0 (KLayout deck)
+     - 570,937
+     - 09-eco-revision
