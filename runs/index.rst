@@ -170,3 +170,12 @@ table.
      - 0 (KLayout deck)
      - 570,937
      - 09-eco-revision
+   * - both revisions, ``make signoff`` (commit 275545e)
+     - whole sign-off of both levels (SIGNOFF PASS, SIGNOFF PASS)
+     - +0.015 / +0.015
+     - 0
+     - +0.019 / +0.020
+     - 0 / no congestion report
+     - 0 (KLayout deck)
+     - 569,834 / 570,937
+     - 10-both-levels-signoff

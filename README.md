@@ -12,53 +12,68 @@ IHP SG13G2, so flat timing is the sign-off timing.
 
 ## Targets and results
 
-The base revision is **signed off**: the whole run of `make signoff` on the
-layout of commit `c48b564` ended in SIGNOFF PASS, and every own check passed.
-Figures come from that run (record in `runs/signoff.csv`, runs/07) unless a row
-names another run. The ECO revision has not been started.
+Both revisions are **signed off**: one run of `make signoff` on commit
+`275545e` ended in SIGNOFF PASS at `nsg` and at `nsg_eco`, and the seven own
+checks of the targets passed on both final netlists (runs/10, record in
+`runs/signoff.csv`). The base layout is the one of commit `c48b564` (RTL frozen
+at `ec9eaeb`), and the ECO revision is that layout with the rounding patch
+(runs/09). Of the hand-off views, the Liberty timing models fail their own
+read-back check, which is open (below).
 
-| target | specification | measured | from |
-|---|---|---|---|
-| stream rate | 200 MS/s | 200.0 MS/s | bench `test=workload` |
-| start / band-step / mains latency | at most 12, fixed (10 / 6 / 8) | 10 / 6 / 8 clocks | bench `test=latency` |
-| output against the reference model | bit-exact | 11 of 11 runs, RTL and both netlists | sign-off `bench`, `gatesim` |
-| coverage | 90% of lines and branches | 99.4% / 97.5% | sign-off `coverage` |
-| mutants caught | 85% and 70% | 93% / 90%, 4 survivors (runs/03) | sign-off `mutants` |
-| logic cells | about 30,000 | 31,257 | sign-off `size` |
-| outline | 54% start, 1.5:1 | 54.00%, 1.496, core 1668.48 x 1115.10 um | `check-outline` |
-| setup, slow corner, both modes | slack at least 0 | +0.015 ns | sign-off `slack` |
-| hold, slow and fast, both modes | slack at least 0 | +0.019 ns | sign-off `slack` |
-| slew, capacitance, fanout | Liberty and SDC limits | no pin over | sign-off `electrical` |
-| DRC, LVS, antenna | clean | clean | sign-off `drc`, `lvs`, `antenna` |
-| static IR drop | at most 3% per rail | 2.60% (31.2 mV) | sign-off `ir` |
-| power on the workload | | 37.0 mW, 6.6 mW of it in SRAMs | sign-off `power` |
-| idle / full-load standard-cell power | at most 15% | 12.6% (3.822 / 30.446 mW) | `check-power` |
-| flops behind clock gates | at least 90% | 95.4% (2883 of 3021) | `check-gating` |
-| scan shift through 8 chains | every chain | pass, 294 to 406 flops a chain | `check-scan` |
-| control outputs after reset | never unknown | pass | `check-xprop` |
-| TopMetal2 | nothing drawn | nothing | `check-topmetal2` |
-| section loop logic | at most 7.0 ns (1.5 ns kept for the ECO) | 6.82 ns without the derate (7.16 ns with it), +1.76 ns of slack against the period, routed and extracted | flow, routed timing ECO stage, and the same on sign-off's parasitics (runs/06) |
-| rounding ECO as a patch on the mapped netlist | at most 300 cells added, resized or moved | 126 cells added, 10 removed, no resize expected; moves not yet counted | runs/08 |
+| target | specification | base `nsg` | ECO `nsg_eco` | from |
+|---|---|---|---|---|
+| state write-back | truncation (base), round half to even (ECO) | truncation | round half to even | bench, `lanes.write_back_ties*` |
+| stream rate | 200 MS/s | 200.0 MS/s | 200.0 MS/s | bench `test=workload` |
+| start / band-step / mains latency | at most 12, fixed (10 / 6 / 8) | 10 / 6 / 8 clocks | 10 / 6 / 8 clocks | bench `test=latency`, `check-latency` |
+| output against the reference model | bit-exact | 11 of 11 runs, RTL and both netlists | 11 of 11 runs, RTL and both netlists | sign-off `bench`, `gatesim` |
+| ECO proved against its RTL | equivalent | | equivalent, and to the ECO RTL synthesized afresh | sign-off `rtl`, `equiv` |
+| coverage | 90% of lines and branches | 99.4% / 97.5% | 99.4% / 97.5% | sign-off `coverage` |
+| mutants caught | 85% and 70% | 96.7% / 95.0%, 2 survivors | 96.7% / 95.0%, 2 survivors | sign-off `mutants` |
+| logic cells | about 30,000 | 31,257 | 31,437 | sign-off `size` |
+| ECO cells added, resized or moved | at most 300 | | 126 + 0 + 0 (9 removed) | sign-off `frozen`, goal `eco_cells_changed` |
+| clock tree, macros, pins, flops | frozen in the ECO | | unchanged, no start cell moved | sign-off `frozen` |
+| outline | 54% start, 1.5:1 | 54.00%, 1.496, die 1688.64 x 1137.78 um | the same | `check-outline`, goal `die_area_um2` |
+| setup, slow corner, both modes | slack at least 0 | +0.015 ns | +0.015 ns | sign-off `slack` |
+| hold, slow and fast, both modes | slack at least 0 | +0.019 ns | +0.020 ns | sign-off `slack` |
+| section loop logic, routed | 7.0 ns, 1.5 ns kept for the ECO | 6.82 ns (7.16 with the derate) | 7.81 ns (8.20 with the derate) | flow and sign-off parasitics (runs/06, runs/09) |
+| slew, capacitance, fanout | Liberty and SDC limits | no pin over | no pin over | sign-off `electrical` |
+| DRC, LVS, antenna | clean | clean | clean | sign-off `drc`, `lvs`, `antenna` |
+| static IR drop | at most 3% per rail | 2.60% (31.2 mV) | 2.60% (31.2 mV) | sign-off `ir` |
+| power on the workload | | 37.0 mW | 37.1 mW | sign-off `power` |
+| idle / full-load standard-cell power | at most 15% | 12.6% (3.822 / 30.446 mW) | 12.5% (3.822 / 30.494 mW) | `check-power` |
+| flops behind clock gates | at least 90% | 95.4% (2883 of 3021) | 95.4% (2883 of 3021) | `check-gating` |
+| scan shift through 8 chains | every chain | pass, 294 to 406 flops a chain | pass | `check-scan` |
+| control outputs after reset | never unknown | pass | pass | `check-xprop` |
+| TopMetal2 | nothing drawn | nothing | nothing | `check-topmetal2` |
+| hand-off SDC read back | port slacks within 10 ps | 1144 within 0.1 ps | 1144 within 0.1 ps | `check-handoff-sdc` |
+| Liberty views read back | port setup within 20 ps | **miss**: up to 105.6 ps at the slow corner | **miss**: up to 105.5 ps | `check-timing-model` |
 
 ## Status
 
 Closed: the specification, interface and review table, the reference model,
-the RTL at one section (chosen from the first synthesis, runs/01), the
-testbench, the constraints for both modes, the flow from synthesis to GDS and
-hand-off views, and the whole sign-off run with the project's own checks.
+the RTL at one section (runs/01), the testbench, the constraints for both
+modes, the flow from synthesis to GDS, the whole sign-off of the base
+revision, and the ECO revision. The ECO is a scripted stage on the base's
+routed database: the patch is computed on the base's final netlist and proved
+against the ECO RTL, its 126 cells are placed with every other cell locked,
+and the changed nets are routed incrementally. No repair was needed after
+routing. RTL freeze is at commit `ec9eaeb`, with a core of
+1668.48 x 1115.10 um and a die of 1688.64 x 1137.78 um (1,921,301 um2).
 
-RTL freeze is declared at commit `ec9eaeb`: the RTL in `rtl/` is frozen, and a
-change to it needs a reason from a report, a review or a failing test. The
-outline from the plan's rule at this RTL (0.4311 mm2 of standard cells at the
-floorplan and 0.5736 mm2 of macros, at 54% and 1.5:1) is a core of
-1668.48 x 1115.10 um (1,860,522 um2) and a die of 1688.64 x 1137.78 um
-(1,921,301 um2).
+Open:
 
-Open: the ECO revision. Its RTL and bench patches and the netlist patch trial
-are in `eco/` (`make eco-trial`, runs/08), but the patch has not been applied
-to the routed database, it has no sign-off configuration with a `[frozen]`
-table yet, and the cells that legalization moves are counted only by that run.
-`signoff/pending` has no row: nothing of the base revision fails.
+- The Liberty views (`timing_model` in `signoff/pending`): read back at their
+  corners, they give up to 105.6 ps (slow), 68.3 ps (typ) and 51.1 ps (fast)
+  more setup slack at the ports than the routed block.
+  `write_timing_model` leaves out the 5% derates and the clock ports'
+  transition. Until this is mended, the chip should time the block with the
+  netlist, SPEF and hand-off SDC views (`doc/integration.rst`).
+- Two mutants survive: `u_cdc.config_arm` never reset and
+  `u_shaper.table_access` stuck at 1. Neither changes a value at the ports or
+  registers (design review row E4). The mutant of `u_burst.ram_rst_n` is caught
+  only by the extra run with the SRAM enable guard, which does not count at a
+  release. The design's own bench alone catches 93.3% and 95.0%.
+- The ECO was built and timed at one section only.
 
 ## Using the repository
 
@@ -69,21 +84,24 @@ SG13G2 kit in `$PDK_ROOT`.
 
 | command | what it does |
 |---|---|
-| `make ci` | the landing test that `.ci/run` calls: lock, design, bench, coverage and mutants, the flow through global placement with the floorplan and constraint checks, and the early sign-off of the placed database |
-| `make signoff` | every stage from a clean checkout to GDS and the hand-off views, the whole sign-off run and the project's own checks; it takes about an hour (`SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`) |
-| `make eco-trial` | the rounding ECO's patches applied to a copy, its bench, and the patch on the mapped base netlist with its equivalence proof |
-| `make dplace`, `make route`, `make gds`, `make views` | the flow up to a stage, each stage redone only when the content of its inputs changes |
+| `make ci` | the landing test that `.ci/run` calls: lock, design, bench, coverage and mutants at both levels, the flow through global placement with the floorplan and constraint checks, the early sign-off of the placed base and of the synthesized ECO |
+| `make signoff` | both revisions from a clean checkout to GDS and the hand-off views, the whole sign-off run of each, the project's own checks on both final netlists and the view checks; it takes about two hours (`SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`) |
+| `make eco` | the ECO revision: the patched copy of the RTL and bench, its fresh synthesis, the patch on the base's final netlist, placement and incremental routing, repair, GDS and views in `build/nsg_eco` |
+| `make dplace`, `make route`, `make gds`, `make views` | the base flow up to a stage, each stage redone only when the content of its inputs changes |
+| `make handoff-sdc`, `make check-handoff-sdc`, `make check-timing-model` | the hand-off SDC and the read-back checks of the views, for the base or with `BUILD=build/nsg_eco` |
 | `make checks` | the project's own checks (scan shift, four-state run, power ratio, gated flops, latencies, outline, TopMetal2) |
 | `make check-cases` | each own check on its bad and clean inputs under `tests/cases` |
 
 `build/` holds every generated file and is never committed. The hand-off
-views (GDS, LEF, Liberty at three corners, netlist, SPEF, SDC) are written to
-`build/nsg/views/`.
+views (GDS, LEF, Liberty at three corners, netlist, SPEF, SDC for each mode
+and corner) are written to `build/nsg/views/` and `build/nsg_eco/views/`. The
+ECO's RTL and bench changes are the patches in `eco/`, which make applies to a
+copy in `build/nsg_eco/tree`.
 
 ## Documents
 
 - `doc/specification.rst`: function, timing of every event, clocks, resets, floorplan and power grid
 - `doc/interface.rst`: ports, registers, tables, and the outcome of colliding requests
-- `doc/integration.rst`: what the chip must provide
+- `doc/integration.rst`: views of both revisions, and what the chip must provide
 - `doc/design_review.rst`: review findings and the tests that cover them
 - `runs/`: the table of runs and the records of the runs that decided something
