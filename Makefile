@@ -240,7 +240,8 @@ ROUTE_HASH := $(call stage_hash,$(GRT_HASH),flow/scripts/route.tcl $(BACK_END_CO
 ECO_HASH := $(call stage_hash,$(ROUTE_HASH),flow/scripts/timing_eco.tcl $(BACK_END_COMMON))
 GDS_HASH := $(call stage_hash,$(ECO_HASH),$(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.lyt \
   $(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.map)
-VIEW_SCRIPTS := flow/scripts/views.tcl flow/scripts/timing_model.tcl flow/scripts/handoff_sdc.tcl constraints/nsg_shift.sdc
+VIEW_SCRIPTS := flow/scripts/views.tcl flow/scripts/timing_model.tcl flow/scripts/driver_delay.tcl flow/scripts/handoff_sdc.tcl \
+  constraints/nsg_shift.sdc
 VIEWS_HASH := $(call stage_hash,$(GDS_HASH),$(VIEW_SCRIPTS) $(BACK_END_COMMON))
 VIEWS := $(BUILD)/views
 VIEW_CORNERS := slow typ fast

@@ -46,8 +46,8 @@ differ.
        scaled by 1.12 and 0.88
      - same
    * - ``nsg_slow.lib``, ``nsg_typ.lib``, ``nsg_fast.lib``
-     - timing models of the functional mode, each written in a session that
-       loads its own corner alone. They are estimates (section Timing model)
+     - timing models of the functional mode, each measured on the routed
+       block at its own corner (section Timing model)
      - same
    * - ``nsg_MODE_CORNER.sdc`` (``func`` and ``shift`` at ``slow``,
        ``typ`` and ``fast``)
@@ -214,67 +214,108 @@ files (``make check-views-cases``). It has not been run on the ECO revision.
 Timing model
 ------------
 
-Each Liberty view holds, for the functional mode at its corner, setup and hold
-values at the inputs, clock-to-output tables at the outputs and the clock
-insertion range. ``make check-timing-model`` instantiates each view alone,
-times it with the functional hand-off SDC of its corner and compares setup at
-every ``dac_*``, ``seq_*``, ``ahb_*`` and ``irq`` port with the block's own
-timing. It fails above 20 ps, which is about the smallest slack that sign-off
-left in the block (setup +15 ps, hold +19 ps), so that a larger error could
-hide a failing port path at the chip. Hold differences are printed, not
-bounded, because a Liberty arc has one delay where the block has an early and
-a late one.
+Each Liberty view holds, for the functional mode at its corner, setup, hold,
+recovery and removal tables at the inputs, clock-to-output delay and
+transition tables at the outputs, and each clock's insertion delay range over
+its registers. ``scan_en`` and ``scan_mode`` are held at 0 in this mode and
+have no arcs.
 
-The base views fail this check. A positive difference means that the view
-gives more slack than the routed block.
+The views are written by ``flow/scripts/timing_model.tcl`` from OpenSTA
+measurements on the routed database with the SPEF of the corner, at the kit's
+own table points (data transitions from 0.019 to 2.5 ns, loads from 1 to
+300 fF). A clock pin is instead driven in turn by the kit's buffers
+(``sg13g2_buf_1`` to ``sg13g2_buf_16``) through its extracted net, and its
+tables hold the block's timing less that buffer's delay into the pin's lumped
+capacitance, which the chip's STA adds back, indexed by the buffer's
+transition at the pin. Setup, hold, recovery and removal values include the
+block's 5% early and late derates, because derates do not scale timing
+checks, while delays are nominal and take the chip's derates like any cell's.
 
-.. list-table:: Liberty views against the routed block, base layout
+``make check-timing-model`` instantiates each view alone, times it with the
+functional hand-off SDC of its corner and compares the worst setup and hold
+slack at every ``dac_*``, ``seq_*``, ``ahb_*``, ``irq``, reset and scan port
+with the block's own timing. Setup fails above 20 ps, which is about the
+smallest slack that sign-off left in the block (setup +15 ps, hold +19 ps), so
+that a larger error could hide a failing port path at the chip. Hold
+differences are printed, not bounded, because a Liberty arc has one delay
+where the block has an early and a late one. A positive difference means that
+the view gives more slack than the routed block.
+
+.. list-table:: Liberty views against the routed block (144 ports)
    :header-rows: 1
 
-   * - corner
+   * - revision and corner
      - setup at inputs
      - setup at outputs
      - hold at inputs
      - hold at outputs
-   * - slow
-     - -25 to +106 ps
-     - -5 to +49 ps
-     - +166 to +342 ps
-     - -54 to -8 ps
-   * - typ
-     - -10 to +68 ps
-     - -15 to 0 ps
-     - +98 to +189 ps
-     - -9 to +3 ps
-   * - fast
-     - +1 to +51 ps
-     - -28 to -10 ps
-     - +58 to +105 ps
-     - +4 to +20 ps
+   * - base, slow
+     - -1.9 to -0.2 ps
+     - +0.1 to +1.8 ps
+     - +0.1 to +1.6 ps
+     - -1.4 to -0.1 ps
+   * - base, typ
+     - -1.2 to 0.0 ps
+     - 0.0 to +0.9 ps
+     - 0.0 to +1.1 ps
+     - -0.7 to 0.0 ps
+   * - base, fast
+     - -0.7 to 0.0 ps
+     - 0.0 to +0.4 ps
+     - +0.1 to +0.9 ps
+     - -0.3 to 0.0 ps
+   * - ECO, slow
+     - -1.9 to -0.1 ps
+     - +0.1 to +1.8 ps
+     - +0.1 to +1.6 ps
+     - -1.3 to -0.1 ps
+   * - ECO, typ
+     - -1.2 to -0.1 ps
+     - 0.0 to +0.9 ps
+     - +0.1 to +1.1 ps
+     - -0.7 to -0.1 ps
+   * - ECO, fast
+     - -0.8 to -0.1 ps
+     - +0.1 to +0.4 ps
+     - 0.0 to +0.9 ps
+     - -0.3 to +0.1 ps
 
-Each view was written with its corner alone, and the fast view has fast
-clock-to-output values (``dac_valid`` at 20 fF: 1.33 ns fast, 2.97 ns slow),
-so the corners are not mixed. The differences have three causes, found by
-writing the slow view again with one setting changed at a time:
+The largest input differences are at ``rst_smp_n``, whose net is the largest
+of the data inputs, and the largest output difference is the interpolation
+between the 1 and 23.4 fF columns at the 20 fF load of the hand-off SDC. The
+check drives every input with ``sg13g2_buf_2``, which is one of the measured
+clock drivers. With every input driven instead by ``sg13g2_buf_1``,
+``sg13g2_buf_4``, ``sg13g2_buf_8`` or ``sg13g2_buf_16`` at input transitions
+up to 0.8 ns, on both sides, twelve ports of the base view stayed within 6 ps
+of the block at the slow corner. The check fails on a fast view that holds
+the slow corner's values (``make check-views-cases``), with all 144 ports
+missed and the largest difference at -2752.6 ps.
 
-- ``write_timing_model`` leaves out the 5% early and late derates. The view
-  is the same byte for byte with and without them. Setup and hold values are
-  timing checks, which the chip's derates do not scale, so the view is
-  optimistic at the inputs, most of all for hold.
-- The clock ports are characterized with an ideal edge, while the
-  constraints drive them with ``sg13g2_buf_2`` (0.55 ns of transition on
-  ``clk_smp`` at the slow corner). With the driver the modelled clock comes
-  about 0.1 ns later, apart from the driver's own delay.
-- With the derates off and the clocks ideal on both sides, setup at the
-  inputs agrees within 25 ps, but the clock-to-output values are 91 to 117 ps
-  larger than the routed block's at the slow corner (``dac_data1[11]``:
-  4.229 ns against 4.113 ns at 21 fF). Removing the 20 fF output load before
-  the view is written changes nothing, and we have not found the cause.
+The views were written with ``write_timing_model`` before. They gave up to
+106 ps more setup slack and 342 ps more hold slack at the inputs than the
+block at the slow corner, for three reasons that no setting of its session
+mends:
 
-Until the views pass, the chip should time the block's port paths with the
-netlist, SPEF and hand-off SDC views, which agree with the block, and use the
-Liberty views only for estimates. The ECO revision's Liberty views have not
-been checked.
+- It leaves out ``set_timing_derate``, and the view is the same with and
+  without the derates. The chip's derates do not scale setup and hold values,
+  so those lost the block's on-chip variation.
+- Its tables have no clock transition axis. With the clock ports undriven the
+  clock edge is ideal, about 0.1 ns early against the 0.55 ns transition that
+  ``sg13g2_buf_2`` gives on ``clk_smp`` at the slow corner. With the driver
+  set, every arc holds the driver's own delay, which the chip's STA adds again.
+- The constraints' 20 fF output load stays in each output net's reduced
+  parasitics, and the command adds its table load on top, so every point was
+  timed 20 fF too heavy. ``dac_data0[3]`` gave 3.501 ns at 23.4 fF, where the
+  block has 3.413 ns (slow, nominal). OpenSTA keeps a port load that is set
+  before the first timing update inside that reduction, so a later
+  ``set_load 0`` changes nothing.
+
+An ideal ramp at the clock pin is no cure for the second fault. ``clk_smp``
+runs about 1.1 mm from its pin to its first buffer, and OpenSTA degrades a
+0.55 ns ramp along that line to 0.65 ns at the buffer, where ``sg13g2_buf_2``
+with the same transition at the pin gives 0.57 ns. Views measured from an
+ideal clock ramp put the ``clk_smp`` edge about 32 ps late at the slow corner,
+which is why the clock tables are measured with real drivers.
 
 Physical
 --------

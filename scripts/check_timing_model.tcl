@@ -1,6 +1,6 @@
 set side $::env(CHECK_SIDE)
 set bound 0.020                      ;# ns, on setup at inputs and outputs
-set port_patterns {dac_* seq_* ahb_* irq}
+set port_patterns {dac_* seq_* ahb_* irq rst_* scan_*}
 
 switch -- $side {
   model {
