@@ -301,14 +301,18 @@ $(STAMPS)/gds.$(GDS_HASH): | $(STAMPS)/eco.$(ECO_HASH)
 	touch $@
 
 # write_views,FOLDER writes FOLDER/views from FOLDER/final.odb and final.gds. Each Liberty view is written in a
-# session that loads its own corner alone.
+# session that loads its own corner alone, and the three sessions run side by side at four threads each.
 define write_views
 	rm -rf $(1)/views
 	@mkdir -p $(1)/views
 	NSG_BUILD=$(1) $(OPENROAD) -log $(1)/logs/13_views.log flow/scripts/views.tcl
+	models=""; \
 	for corner in $(VIEW_CORNERS); do \
-	  NSG_BUILD=$(1) VIEW_CORNER=$$corner $(OPENROAD) -log $(1)/logs/13_model_$$corner.log flow/scripts/timing_model.tcl; \
-	done
+	  NSG_BUILD=$(1) VIEW_CORNER=$$corner VIEWS_THREADS=4 $(OPENROAD) -log $(1)/logs/13_model_$$corner.log \
+	    flow/scripts/timing_model.tcl > /dev/null & models="$$models $$!"; \
+	done; \
+	status=0; for model in $$models; do wait $$model || status=1; done; \
+	[ $$status = 0 ] || { echo "views: a timing model failed, see $(1)/logs/13_model_*.log"; exit 1; }
 	cp $(1)/final.gds $(1)/views/$(DESIGN_NAME).gds
 	cp constraints/nsg_func.sdc constraints/nsg_shift.sdc $(1)/views
 	$(MAKE) --no-print-directory handoff-sdc BUILD=$(1)
