@@ -333,3 +333,53 @@ records left to reasoning.
        ``commit.smp_reset_after_N_commits``, ``commit.during_smp_reset``,
        ``tables.mixed_reads`` and a coefficient read as the first access
        after each sample reset
+
+Hand-off
+--------
+
+The views of both revisions were read as a chip integrator would read them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - H1
+     - The SDC files in the views were the repository's constraints, which
+       source a file of the sign-off installation for their port budgets, so
+       a chip integrator could not read them.
+     - high
+     - One hand-off SDC for each mode and corner, with every budget as a
+       plain number referred to the clock arrival at the port registers
+       (integration notes, section Port timing).
+     - ``make check-handoff-sdc`` at both levels: read in a fresh OpenSTA
+       session with no warning, every port slack within 10 ps of the routed
+       block (runs 10); it fails on a port delay moved by 50 ps and on
+       missing files (``make check-views-cases``)
+   * - H2
+     - The README's picture showed mostly routing, so neither the units nor
+       the roles of the macros could be read from it.
+     - low
+     - ``make image`` draws the placed cells coloured by unit, found from
+       the named cells that each logic cell feeds, and names each macro by
+       its role.
+     - ``doc/nsg_layout.png``, written by ``make image`` from the base layout
+   * - H3
+     - The Liberty views, written by ``write_timing_model``, gave up to
+       105.6 ps more setup slack at the ports than the routed block when read
+       back at their corners, which is more than the block's smallest slack,
+       so a failing port path at the chip could pass on them. The command
+       leaves out the derates, has no clock transition axis, and keeps the
+       constraints' output load under its own table loads.
+     - high
+     - The views are written from OpenSTA measurements on the routed block
+       at the kit's table points, with the derates in the checks and each
+       clock pin driven by the kit's buffers (integration notes, section
+       Timing model).
+     - ``make check-timing-model`` at both levels, every port within 2 ps
+       (release run, runs 11); it fails on a fast view that holds the slow
+       corner's values (``make check-views-cases``)

@@ -179,3 +179,12 @@ table.
      - 0 (KLayout deck)
      - 569,834 / 570,937
      - 10-both-levels-signoff
+   * - release 1.0, ``make signoff --release`` from a clean checkout (commit 654718d)
+     - whole sign-off of both levels with the release bars (SIGNOFF PASS, SIGNOFF PASS)
+     - +0.015 / +0.015
+     - 0
+     - +0.019 / +0.020
+     - 0 / no congestion report
+     - 0 (KLayout deck)
+     - 569,834 / 570,937
+     - 11-release-1.0

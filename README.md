@@ -12,13 +12,13 @@ IHP SG13G2, so flat timing is the sign-off timing.
 
 ## Targets and results
 
-Both revisions are **signed off**: one run of `make signoff` on commit
-`275545e` ended in SIGNOFF PASS at `nsg` and at `nsg_eco`, and the seven own
-checks of the targets passed on both final netlists (runs/10, record in
-`runs/signoff.csv`). The base layout is the one of commit `c48b564` (RTL frozen
-at `ec9eaeb`), and the ECO revision is that layout with the rounding patch
-(runs/09). Of the hand-off views, the Liberty timing models fail their own
-read-back check, which is open (below).
+**Release 1.0 is commit `654718d`.** On a clean checkout of it,
+`make signoff SIGNOFF_FLAGS=--release` gave SIGNOFF PASS at `nsg` and at
+`nsg_eco` with the release bars and nothing pending, and the seven own checks
+of the targets and the two view checks passed on both final netlists (runs/11).
+Both revisions are signed off. The base layout is the one of commit `c48b564`
+(RTL frozen at `ec9eaeb`), and the ECO revision is that layout with the
+rounding patch (runs/09). The figures below come from the release run.
 
 | target | specification | base `nsg` | ECO `nsg_eco` | from |
 |---|---|---|---|---|
@@ -28,7 +28,7 @@ read-back check, which is open (below).
 | output against the reference model | bit-exact | 11 of 11 runs, RTL and both netlists | 11 of 11 runs, RTL and both netlists | sign-off `bench`, `gatesim` |
 | ECO proved against its RTL | equivalent | | equivalent, and to the ECO RTL synthesized afresh | sign-off `rtl`, `equiv` |
 | coverage | 90% of lines and branches | 99.4% / 97.5% | 99.4% / 97.5% | sign-off `coverage` |
-| mutants caught | 85% and 70% | 96.7% / 95.0%, 2 survivors | 96.7% / 95.0%, 2 survivors | sign-off `mutants` |
+| mutants caught | 85% and 70% | 93.3% / 95.0% at a release, 96.7% with the extra run | the same | sign-off `mutants` |
 | logic cells | about 30,000 | 31,257 | 31,437 | sign-off `size` |
 | ECO cells added, resized or moved | at most 300 | | 126 + 0 + 0 (9 removed) | sign-off `frozen`, goal `eco_cells_changed` |
 | clock tree, macros, pins, flops | frozen in the ECO | | unchanged, no start cell moved | sign-off `frozen` |
@@ -46,14 +46,15 @@ read-back check, which is open (below).
 | control outputs after reset | never unknown | pass | pass | `check-xprop` |
 | TopMetal2 | nothing drawn | nothing | nothing | `check-topmetal2` |
 | hand-off SDC read back | port slacks within 10 ps | 1144 within 0.1 ps | 1144 within 0.1 ps | `check-handoff-sdc` |
-| Liberty views read back | port setup within 20 ps | **miss**: up to 105.6 ps at the slow corner | **miss**: up to 105.5 ps | `check-timing-model` |
+| Liberty views read back | port setup within 20 ps | within 1.9 ps at every corner | within 1.9 ps | `check-timing-model` |
 
 ## Status
 
 Closed: the specification, interface and review table, the reference model,
 the RTL at one section (runs/01), the testbench, the constraints for both
-modes, the flow from synthesis to GDS, the whole sign-off of the base
-revision, and the ECO revision. The ECO is a scripted stage on the base's
+modes, the flow from synthesis to GDS, the whole sign-off of both
+revisions, their hand-off views with the checks of the SDC and Liberty views,
+and release 1.0. The ECO is a scripted stage on the base's
 routed database: the patch is computed on the base's final netlist and proved
 against the ECO RTL, its 126 cells are placed with every other cell locked,
 and the changed nets are routed incrementally. No repair was needed after
@@ -62,17 +63,11 @@ routing. RTL freeze is at commit `ec9eaeb`, with a core of
 
 Open:
 
-- The Liberty views (`timing_model` in `signoff/pending`): read back at their
-  corners, they give up to 105.6 ps (slow), 68.3 ps (typ) and 51.1 ps (fast)
-  more setup slack at the ports than the routed block.
-  `write_timing_model` leaves out the 5% derates and the clock ports'
-  transition. Until this is mended, the chip should time the block with the
-  netlist, SPEF and hand-off SDC views (`doc/integration.rst`).
 - Two mutants survive: `u_cdc.config_arm` never reset and
   `u_shaper.table_access` stuck at 1. Neither changes a value at the ports or
   registers (design review row E4). The mutant of `u_burst.ram_rst_n` is caught
   only by the extra run with the SRAM enable guard, which does not count at a
-  release. The design's own bench alone catches 93.3% and 95.0%.
+  release, so it survives there too.
 - The ECO was built and timed at one section only.
 
 ## Using the repository
