@@ -69,6 +69,8 @@ Open:
   only by the extra run with the SRAM enable guard, which does not count at a
   release, so it survives there too.
 - The ECO was built and timed at one section only.
+- The eleven main bench runs all draw a fabric clock offset of 0 ns against
+  the sample clock. Only the extra run uses another (5 ns).
 
 ## Using the repository
 
@@ -85,7 +87,8 @@ SG13G2 kit in `$PDK_ROOT`.
 | `make dplace`, `make route`, `make gds`, `make views` | the base flow up to a stage, each stage redone only when the content of its inputs changes |
 | `make handoff-sdc`, `make check-handoff-sdc`, `make check-timing-model` | the hand-off SDC and the read-back checks of the views, for the base or with `BUILD=build/nsg_eco` |
 | `make checks` | the project's own checks (scan shift, four-state run, power ratio, gated flops, latencies, outline, TopMetal2) |
-| `make check-cases` | each own check on its bad and clean inputs under `tests/cases` |
+| `make check-cases`, `make check-views-cases` | each own check and each view check on its bad and clean inputs |
+| `make image` | the picture above, from the routed base |
 
 `build/` holds every generated file and is never committed. The hand-off
 views (GDS, LEF, Liberty at three corners, netlist, SPEF, SDC for each mode
