@@ -1,4 +1,3 @@
-include = "signoff/nsg.limits.toml"
 patience = 4
 
 # MODES

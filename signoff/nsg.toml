@@ -1,4 +1,4 @@
-include = "signoff/nsg.common.toml"
+include = ["signoff/nsg.limits.toml", "signoff/nsg.common.toml"]
 design = "design.json"
 
 # The layout that is judged. An earlier stage can be given with -D stage=7_dplace, and a copy of the

@@ -1,4 +1,4 @@
-include = "signoff/nsg.common.toml"
+include = ["signoff/nsg.limits.toml", "signoff/nsg.common.toml"]
 design = "build/nsg_eco/design.json"
 
 # The ECO's RTL, bench and model are the committed ones with the patches of eco/ applied, in a copy that make
