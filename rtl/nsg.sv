@@ -1,6 +1,9 @@
 // Colored and impulsive noise synthesizer with its AHB-Lite register slave.
 module nsg #(
-  parameter int SECTIONS = 1
+`ifndef NSG_SECTIONS
+`define NSG_SECTIONS 1  // shaper sections, set by the design description
+`endif
+  parameter int SECTIONS = `NSG_SECTIONS
 ) (
   input  logic        clk_smp,
   input  logic        rst_smp_n,
@@ -405,15 +408,18 @@ module nsg #(
   // IMPULSE PATH
   // Pair k steps the lanes in cycle c0+2+k, and its impulse pair must meet
   // the shaper output in cycle c0+5+DEPTH+k, DEPTH being the shaper's depth
-  // in cycles (a single section has a feed stage in front). At depth 2:
+  // in cycles. One section has a feed stage in front of it and two sections
+  // have one each, so the depth is 2, 4 and 3 for one, two and three
+  // sections. At depth 2:
   //   c0+2+k  Markov state, alias address and burst position
   //   c0+3+k  alias read, burst address register
   //   c0+4+k  alias entry capture, burst read
   //   c0+5+k  scale select and product, burst capture
   //   c0+6+k  impulse sum with the burst samples
-  // Depth 3 adds a pad register after the sum. The envelope macro reads
-  // phase(c0+2+DEPTH+k) and its gain is registered in c0+4+DEPTH+k.
-  localparam int DEPTH = (SECTIONS < 2) ? 2 : SECTIONS;
+  // Every further cycle of depth adds a pad register after the sum. The
+  // envelope macro reads phase(c0+2+DEPTH+k) and its gain is registered in
+  // c0+4+DEPTH+k.
+  localparam int DEPTH = (SECTIONS == 2) ? 4 : ((SECTIONS < 2) ? 2 : SECTIONS);
 
   logic [3:0]  state;
   logic        entry;

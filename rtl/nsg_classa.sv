@@ -1,6 +1,6 @@
 // Middleton class-A draw from the alias table, and the impulse sum.
 module nsg_classa #(
-  parameter int DEPTH = 2        // shaper depth in cycles, 2 or 3
+  parameter int DEPTH = 2        // shaper depth in cycles, 2 to 4
 ) (
   input  logic        clk,              // impulse gate
   input  logic        rst_n,
@@ -126,8 +126,8 @@ module nsg_classa #(
   logic [15:0] imp0_q [PAD+1];
   logic [15:0] imp1_q [PAD+1];
 
-  // A three-cycle shaper delivers its pair one cycle later, so the impulse
-  // pair waits in a pad register.
+  // A deeper shaper delivers its pair later, so the impulse pair waits in
+  // one pad register for every cycle of depth beyond two.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       for (int i = 0; i <= PAD; i++) begin

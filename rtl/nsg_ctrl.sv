@@ -103,6 +103,10 @@ module nsg_ctrl #(
   assign mains = mains_q;
 
   // RUN DECISIONS
+  localparam int DEPTH = (SECTIONS == 2) ? 4 : ((SECTIONS < 2) ? 2 : SECTIONS);  // shaper depth in cycles
+  localparam int DRAIN = DEPTH + 4;
+  localparam int DRAIN_BITS = $clog2(DRAIN + 1);
+
   state_t      state_q;
   state_t      state_next;
   logic [1:0]  load_count_q;
@@ -111,7 +115,7 @@ module nsg_ctrl #(
   logic        stepping_delay_q;
   logic        first_q;
   logic        draining_q;
-  logic [2:0]  drain_count_q;
+  logic [DRAIN_BITS-1:0] drain_count_q;
   logic [31:0] run_count_q;
   logic [31:0] run_count_next;
   logic        disarm;
@@ -124,11 +128,7 @@ module nsg_ctrl #(
 
   // BAND-STEP WINDOW
   // A band step is taken only when its swap reaches the last section with
-  // pair 1 or later of the run, so that every accepted step has the same
-  // latency and pair 0 uses BAND.FIRST. That is the stepping window delayed
-  // by the shaper depth and two cycles.
-  localparam int DEPTH = (SECTIONS < 2) ? 2 : SECTIONS;
-
+  // pair 1 or later of the run, so pair 0 always uses BAND.FIRST.
   logic [DEPTH+1:0] band_window_q;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -146,11 +146,11 @@ module nsg_ctrl #(
 
   assign run_count_next = first_q ? 32'd1 : run_count_q + 32'd1;
   assign last_step      = stepping_q & (disarm | ((config_length != 32'd0) & (run_count_next == config_length)));
-  assign drain_end      = draining_q & (drain_count_q == 3'd0);
+  assign drain_end      = draining_q & (drain_count_q == DRAIN_BITS'(0));
 
-  // The end of a run fetches BAND.FIRST again in cycle c0+N+6, after the
-  // last band step that the window can accept has started its fetch.
-  assign reload = draining_q & (drain_count_q == 3'd2) & (state_q == RUNNING);
+  // The end of a run fetches BAND.FIRST again in cycle c0+N+4+DEPTH, after
+  // the last band step that the window can accept has started its fetch.
+  assign reload = draining_q & (drain_count_q == DRAIN_BITS'(2)) & (state_q == RUNNING);
 
   always_comb begin
     state_next = state_q;
@@ -186,9 +186,9 @@ module nsg_ctrl #(
   end
 
   // RUN STATE
-  // The drain keeps the run state for 7 cycles after the last step, which
-  // covers the last table read of the impulse path and the reload of the
-  // first band.
+  // The drain keeps the run state for DRAIN + 1 cycles after the last step,
+  // which covers the shaper, the last table read of the impulse path and the
+  // reload of the first band.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       state_q          <= IDLE;
@@ -198,7 +198,7 @@ module nsg_ctrl #(
       stepping_delay_q <= 1'b0;
       first_q          <= 1'b0;
       draining_q       <= 1'b0;
-      drain_count_q    <= 3'd0;
+      drain_count_q    <= DRAIN_BITS'(0);
     end else begin
       state_q          <= state_next;
       arm_q            <= arm;
@@ -219,11 +219,11 @@ module nsg_ctrl #(
 
       if (last_step) begin
         draining_q    <= 1'b1;
-        drain_count_q <= 3'd6;
+        drain_count_q <= DRAIN_BITS'(DRAIN);
       end else if (drain_end) begin
         draining_q <= 1'b0;
       end else if (draining_q) begin
-        drain_count_q <= drain_count_q - 3'd1;
+        drain_count_q <= drain_count_q - DRAIN_BITS'(1);
       end
     end
   end

@@ -1,6 +1,6 @@
 // Mains phase accumulator, envelope read and envelope gain.
 module nsg_envelope #(
-  parameter int DEPTH = 2        // shaper depth in cycles, 2 or 3
+  parameter int DEPTH = 2        // shaper depth in cycles, 2 to 4
 ) (
   input  logic        clk,                  // ungated, for the phase
   input  logic        impulse_clk,          // impulse gate

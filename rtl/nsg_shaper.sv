@@ -49,13 +49,13 @@ module nsg_shaper #(
   );
 
   // STAGE ENABLES
-  // A single section takes each pair one cycle early into its feed stage,
-  // so that the shaper is two cycles deep with one or two sections and the
-  // impulse path keeps its stage budget. busy[t] is high in the cycles in
-  // which stage t takes a pair, and starting[t] in the cycle of the first
-  // pair of a run.
+  // busy[t] is high in the cycles in which stage t takes a pair, and
+  // starting[t] in the cycle of the first pair of a run. One section has a
+  // feed stage in front (stage 0). At two sections stage 2s is the feed
+  // stage of section s and stage 2s+1 its recursion.
+  localparam bit FEED_EACH = SECTIONS == 2;
   localparam int PAD = (SECTIONS < 2) ? 1 : 0;
-  localparam int STAGES = SECTIONS + PAD;
+  localparam int STAGES = FEED_EACH ? 2 * SECTIONS : SECTIONS + PAD;
 
   logic [STAGES-1:0] busy;
   logic [STAGES-1:0] starting;
@@ -110,13 +110,18 @@ module nsg_shaper #(
   // SECTION CHAIN
   // The states of a section are cleared in the cycle before it takes the
   // first pair of a run, so that the recursion carries no first-pair mask.
-  // A single section takes its pairs one cycle early into its feed stage.
-  logic [STAGES:0]    clearing;
-  logic               load;
-  logic               feed_clk;
-  logic [15:0]        chain0 [SECTIONS+1];
-  logic [15:0]        chain1 [SECTIONS+1];
-  logic [31:0]        table_half [SECTIONS];
+  // A section with a feed stage takes its pairs one cycle early into it, and
+  // at two sections the feed stage of section 1 takes the registered states
+  // of section 0.
+  localparam bit FEED_STAGE = (PAD == 1) || FEED_EACH;
+  localparam int FEED_CLOCKS = FEED_EACH ? SECTIONS : 1;
+
+  logic [STAGES:0]        clearing;
+  logic                   load;
+  logic [FEED_CLOCKS-1:0] feed_clk;
+  logic [15:0]            chain0 [SECTIONS+1];
+  logic [15:0]            chain1 [SECTIONS+1];
+  logic [31:0]            table_half [SECTIONS];
 
   assign clearing = {starting, pre_first};
   assign load = coef_enable & swap;
@@ -130,11 +135,13 @@ module nsg_shaper #(
       .scan_en   (scan_en),
       .gated_clk (feed_clk)
     );
-  end else begin : g_no_pad
+  end else if (!FEED_EACH) begin : g_no_pad
     assign feed_clk = 1'b0;
   end
 
   for (genvar s = 0; s < SECTIONS; s++) begin : g_section
+    localparam int STAGE = FEED_EACH ? 2 * s + 1 : PAD + s;  // stage of the recursion
+
     logic [63:0] shadow;
     logic        section_clk;
 
@@ -151,23 +158,32 @@ module nsg_shaper #(
       .rdata      (shadow)
     );
 
+    if (FEED_EACH) begin : g_feed
+      nsg_clock_gate u_gate (
+        .clk       (clk),
+        .enable    (busy[2*s]),
+        .scan_en   (scan_en),
+        .gated_clk (feed_clk[s])
+      );
+    end
+
     nsg_clock_gate u_gate (
       .clk       (clk),
-      .enable    (busy[PAD+s] | clearing[PAD+s]),
+      .enable    (busy[STAGE] | clearing[STAGE]),
       .scan_en   (scan_en),
       .gated_clk (section_clk)
     );
 
     nsg_section #(
-      .FEED_STAGE (PAD == 1)
+      .FEED_STAGE (FEED_STAGE)
     ) u_section (
       .clk        (section_clk),
       .active_clk (active_clk),
-      .feed_clk   (feed_clk),
+      .feed_clk   (feed_clk[FEED_EACH ? s : 0]),
       .rst_n      (rst_n),
       .shadow     (shadow[59:0]),
       .load       (load),
-      .clear      (clearing[PAD+s]),
+      .clear      (clearing[STAGE]),
       .x0         (chain0[s]),
       .x1         (chain1[s]),
       .y0         (chain0[s+1]),
