@@ -2,21 +2,32 @@ SHELL := /bin/bash
 .SHELLFLAGS := -eu -o pipefail -c
 .DEFAULT_GOAL := ci-flow
 
+# LEVELS
+# LEVEL=nsg_s2 builds the two-section derivative from the same sources. Its flow configuration and settings
+# lie in flow/nsg_s2 and start from the base's, which they include, so the base's stages never see them.
+LEVEL ?= nsg
+LEVEL_DIR := $(if $(filter nsg,$(LEVEL)),flow,flow/$(LEVEL))
+LEVEL_CONFIG := $(LEVEL_DIR)/config.mk
+FLOW_SETTINGS := $(LEVEL_DIR)/settings.tcl
+LEVEL_FILES := $(sort flow/config.mk $(LEVEL_CONFIG))
+SETTINGS_FILES := $(sort flow/settings.tcl $(FLOW_SETTINGS))
+
 # PATHS
 NSG_ROOT := $(CURDIR)
-BUILD := build/nsg
+BUILD := build/$(LEVEL)
 STAMPS := $(BUILD)/stamps
 RTL_LIST ?= rtl/files.f
 NSG_RTL_FILES := $(foreach file,$(shell cat $(RTL_LIST) 2>/dev/null),$(abspath $(file)))
 
-include flow/config.mk
+include $(LEVEL_CONFIG)
 
 # TOOLS
 export NSG_BUILD := $(BUILD)
+export NSG_SETTINGS := $(FLOW_SETTINGS)
 OPENROAD := openroad -no_init -no_splash -threads $(NUM_CORES) -exit
 TIMED = /usr/bin/time -f '$(notdir $(basename $@)) %e s' -a -o $(BUILD)/logs/runtimes.txt
 ORFS := $(MAKE) --no-print-directory -C $(FLOW_HOME) \
-  DESIGN_CONFIG=$(NSG_ROOT)/flow/config.mk NSG_ROOT=$(NSG_ROOT) NSG_RTL_FILES="$(NSG_RTL_FILES)" \
+  DESIGN_CONFIG=$(NSG_ROOT)/$(LEVEL_CONFIG) NSG_ROOT=$(NSG_ROOT) NSG_RTL_FILES="$(NSG_RTL_FILES)" \
   WORK_HOME=$(NSG_ROOT)/$(BUILD)/orfs RESULTS_DIR=$(NSG_ROOT)/$(BUILD) LOG_DIR=$(NSG_ROOT)/$(BUILD)/logs \
   REPORTS_DIR=$(NSG_ROOT)/$(BUILD)/reports OBJECTS_DIR=$(NSG_ROOT)/$(BUILD)/objects
 
@@ -25,9 +36,9 @@ ORFS := $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 # while build/ survives. Each hash takes in the one before it, so a change reruns every later stage.
 stage_hash = $(shell (echo '$(1)'; cat $(2) 2>&1) | sha256sum | cut -c1-16)
 TOOL_VERSIONS := $(shell yosys -V; openroad -version 2>&1 | tail -1)
-STAGE_COMMON := flow/scripts/common.tcl flow/settings.tcl constraints/nsg_func.sdc
+STAGE_COMMON := flow/scripts/common.tcl flow/scripts/back_end.tcl $(SETTINGS_FILES) constraints/nsg_func.sdc
 
-SYNTH_HASH := $(call stage_hash,$(TOOL_VERSIONS),$(RTL_LIST) $(NSG_RTL_FILES) flow/config.mk constraints/nsg_func.sdc)
+SYNTH_HASH := $(call stage_hash,$(TOOL_VERSIONS),$(RTL_LIST) $(NSG_RTL_FILES) $(LEVEL_FILES) constraints/nsg_func.sdc)
 FLOORPLAN_HASH := $(call stage_hash,$(SYNTH_HASH),flow/scripts/floorplan.tcl $(STAGE_COMMON))
 SCAN_HASH := $(call stage_hash,$(FLOORPLAN_HASH),flow/scripts/scan.tcl $(STAGE_COMMON))
 PDN_HASH := $(call stage_hash,$(SCAN_HASH),flow/scripts/pdn.tcl $(STAGE_COMMON))
@@ -119,7 +130,7 @@ image: timing-eco
 # The targets that sign-off does not measure. Each prints one PASS or FAIL line and fails on a miss, with its
 # logs under CHECK_LOGS. Until routing exists they read the detail-placed netlist, and the routed views are
 # given on the command line: make check-power CHECK_NETLIST=... CHECK_SPEF=..., make check-topmetal2 CHECK_GDS=...
-CHECKS := build/checks
+CHECKS := build/checks$(if $(filter nsg,$(LEVEL)),,/$(LEVEL))
 CHECK_LOGS ?= $(CHECKS)
 CHECK_THREADS ?= 4
 CHECK_NETLIST ?= $(CHECKS)/7_dplace.v
@@ -128,7 +139,8 @@ CHECK_SPEF ?=
 ALLOW_NO_SPEF ?= 0
 CHECK_GDS ?= $(BUILD)/final.gds
 CHECK_FLOORPLAN_DB ?= $(BUILD)/2_floorplan.odb
-CHECK_LATENCY_SOURCE ?= build/signoff/nsg/report.json
+CHECK_LATENCY_SOURCE ?= build/signoff/$(LEVEL)/report.json
+LATENCY_EXPECT ?= start=10 band_step=6 mains=8
 CHECK_BENCH ?= model/nsg_model.sv tb/nsg_tb.sv
 # design.json's workload run, with the first clock's period that sign-off adds to every run
 CHECK_WORKLOAD := +test=workload +period_ns=10
@@ -175,7 +187,7 @@ check-gating: $(CHECK_GATING_INPUT)
 
 check-latency:
 	@$(CHECK_RUN) latency $(CHECK_LOGS)/latency.log \
-	  scripts/check_latency.py $(CHECK_LATENCY_SOURCE) --expect start=10 band_step=6 mains=8 --max 12
+	  scripts/check_latency.py $(CHECK_LATENCY_SOURCE) --expect $(LATENCY_EXPECT) --max 12
 
 check-outline:
 	@CHECK_FLOORPLAN_DB=$(CHECK_FLOORPLAN_DB) CHECK_UTILIZATION=54 CHECK_UTILIZATION_TOLERANCE=0.5 CHECK_ASPECT=1.5 \
@@ -233,7 +245,7 @@ check-cases: $(CASES)/chain_cut.v $(CASES)/scan_enable_lost.v $(CASES)/unreset_o
 
 # BACK END
 # Clock tree, routing, stream-out and hand-off views, keyed by content hashes like the stages above.
-BACK_END_COMMON := $(STAGE_COMMON) flow/scripts/back_end.tcl
+BACK_END_COMMON := $(STAGE_COMMON)
 CTS_HASH := $(call stage_hash,$(DPLACE_HASH),flow/scripts/cts.tcl $(BACK_END_COMMON))
 GRT_HASH := $(call stage_hash,$(CTS_HASH),flow/scripts/grt.tcl $(BACK_END_COMMON))
 ROUTE_HASH := $(call stage_hash,$(GRT_HASH),flow/scripts/route.tcl $(BACK_END_COMMON))
@@ -411,12 +423,21 @@ $(ECO_STAMPS)/views.$(ECO_VIEWS_HASH): | $(ECO_STAMPS)/gds.$(ECO_GDS_HASH)
 
 eco: eco-synth eco-views
 
+# DERIVATIVE
+# nsg_s2 is the two-section shaper with seven macros, built by the base's stages with LEVEL=nsg_s2: make s2-place,
+# s2-views and so on. The rounding trial computes the ECO's patch on its routed netlist, without a layout.
+S2_MAKE := $(MAKE) --no-print-directory LEVEL=nsg_s2
+
+s2-%:
+	$(S2_MAKE) $*
+
 # SIGN-OFF
-# Both revisions to GDS and their hand-off views, the whole sign-off run of each, the project's own checks on
-# each final netlist with its typical-corner SPEF, and the checks of each level's hand-off SDC and Liberty views. Each part runs even when an earlier one misses, and the
-# target fails if any did. The two sign-off runs share the machine, six threads each.
-SIGNOFF_CHECKS := CHECK_NETLIST=$(CHECKS)/final.v CHECK_SPEF=$(VIEWS)/nsg_typ.spef CHECK_GATING_INPUT=$(BUILD)/final.odb \
-  CHECK_GDS=$(BUILD)/final.gds CHECK_LATENCY_SOURCE=build/signoff/nsg/report.json
+# Every level to GDS with its hand-off views, the whole sign-off run of each, the project's own checks on each
+# final netlist with its typical-corner SPEF, and the checks of each level's hand-off SDC and Liberty views. Each
+# part runs even when an earlier one misses, and the target fails if any did. The three sign-off runs share the
+# machine, five threads each.
+LEVEL_CHECKS := CHECK_NETLIST=$(CHECKS)/final.v CHECK_SPEF=$(VIEWS)/nsg_typ.spef CHECK_GATING_INPUT=$(BUILD)/final.odb \
+  CHECK_GDS=$(BUILD)/final.gds
 ECO_CHECKS := $(CHECKS)/nsg_eco
 ECO_SIGNOFF_CHECKS := CHECK_NETLIST=$(ECO_CHECKS)/final.v CHECK_SPEF=$(ECO_BUILD)/views/nsg_typ.spef \
   CHECK_GATING_INPUT=$(ECO_BUILD)/final.odb CHECK_GDS=$(ECO_BUILD)/final.gds CHECK_LOGS=$(ECO_CHECKS) \
@@ -427,43 +448,71 @@ $(ECO_CHECKS)/final.v: $(ECO_BUILD)/final.odb
 	@mkdir -p $(@D)
 	CHECK_ODB=$< CHECK_OUT=$@ $(CHECK_OPENROAD) -log $(ECO_CHECKS)/final.write.log scripts/write_netlist.tcl > /dev/null
 
+.PHONY: final-checks eco-final-checks view-checks signoff
+
+# The own checks and the view checks of one level's routed database
+final-checks:
+	$(MAKE) --no-print-directory -k checks $(LEVEL_CHECKS)
+
+eco-final-checks:
+	$(MAKE) --no-print-directory -k checks $(ECO_SIGNOFF_CHECKS)
+
+view-checks:
+	$(MAKE) --no-print-directory -k handoff-sdc check-handoff-sdc check-timing-model
+
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv after a change that moves the main figures.
 SIGNOFF_FLAGS ?=
 signoff: views eco
-	mkdir -p build/signoff; status=0; \
-	signoff run signoff/nsg.toml -j 6 $(SIGNOFF_FLAGS) > build/signoff/nsg.log 2>&1 & base=$$!; \
-	signoff run signoff/nsg_eco.toml -j 6 $(SIGNOFF_FLAGS) > build/signoff/nsg_eco.log 2>&1 & eco=$$!; \
-	wait $$base || status=1; \
-	wait $$eco || status=1; \
-	cat build/signoff/nsg.log build/signoff/nsg_eco.log; \
-	$(MAKE) --no-print-directory -k checks $(SIGNOFF_CHECKS) || status=1; \
-	$(MAKE) --no-print-directory -k checks $(ECO_SIGNOFF_CHECKS) || status=1; \
-	for level in $(BUILD) $(ECO_BUILD); do \
-	  $(MAKE) --no-print-directory -k handoff-sdc check-handoff-sdc check-timing-model BUILD=$$level || status=1; \
+	$(S2_MAKE) views
+	mkdir -p build/signoff; status=0; pids=""; \
+	for level in nsg nsg_eco nsg_s2; do \
+	  signoff run signoff/$$level.toml -j 5 $(SIGNOFF_FLAGS) > build/signoff/$$level.log 2>&1 & pids="$$pids $$!"; \
 	done; \
+	for pid in $$pids; do wait $$pid || status=1; done; \
+	cat build/signoff/nsg.log build/signoff/nsg_eco.log build/signoff/nsg_s2.log; \
+	$(MAKE) --no-print-directory final-checks || status=1; \
+	$(MAKE) --no-print-directory eco-final-checks || status=1; \
+	$(S2_MAKE) final-checks || status=1; \
+	$(MAKE) --no-print-directory view-checks || status=1; \
+	$(MAKE) --no-print-directory view-checks BUILD=$(ECO_BUILD) || status=1; \
+	$(S2_MAKE) view-checks || status=1; \
 	exit $$status
 
-.PHONY: signoff
-
 # CI
-# The landing test: the function checks of the sign-off command at both levels, the flow through global
-# placement with its own checks, and the early sign-off of the placed base and of the synthesized ECO.
-SIGNOFF := signoff run signoff/nsg.toml -j 8
-ECO_SIGNOFF := signoff run signoff/nsg_eco.toml -j 8
+# The landing test, with the levels side by side: the function checks of the sign-off command at every level,
+# the flow through global placement with its own checks at both layouts, and the early sign-off of the placed
+# base and of the synthesized ECO and derivative.
+CI_LOGS := build/ci
 
 ci-function:
-	$(SIGNOFF) --only lock,design,bench,coverage,mutants --out build/signoff/ci-function
+	signoff run signoff/$(LEVEL).toml -j 4 --only lock,design,bench,coverage,mutants --out build/signoff/ci-$(LEVEL)-function
 
 ci-early: place
-	$(SIGNOFF) --early $(BUILD)/5_gplace.odb --out build/signoff/ci-early
+	signoff run signoff/$(LEVEL).toml -j 4 --early $(BUILD)/5_gplace.odb --out build/signoff/ci-$(LEVEL)-early
+
+ci-synth-early: synth
+	signoff run signoff/$(LEVEL).toml -j 4 --early $(BUILD)/1_2_yosys.v --out build/signoff/ci-$(LEVEL)-synth-early
 
 ci-eco-function: eco-tree
-	$(ECO_SIGNOFF) --only lock,design,bench,coverage,mutants --out build/signoff/ci-eco-function
+	signoff run signoff/nsg_eco.toml -j 4 --only lock,design,bench,coverage,mutants --out build/signoff/ci-nsg_eco-function
 
 ci-eco-early: eco-synth
-	$(ECO_SIGNOFF) --early $(ECO_BUILD)/synth/1_2_yosys.v --out build/signoff/ci-eco-early
+	signoff run signoff/nsg_eco.toml -j 4 --early $(ECO_BUILD)/synth/1_2_yosys.v --out build/signoff/ci-nsg_eco-early
 
-ci: ci-function ci-flow ci-early ci-eco-function ci-eco-early
-	@echo "CI PASS: function at both levels, flow through global placement, floorplan check and early sign-off"
+ci-base: ci-function ci-flow ci-early
+ci-eco: ci-eco-function ci-eco-early
+ci-s2: ci-function ci-flow ci-synth-early
 
-.PHONY: ci ci-function ci-early ci-eco-function ci-eco-early
+# Each level's part runs in the background with its own log, and every part runs to its end.
+ci:
+	mkdir -p $(CI_LOGS); status=0; pids=""; start=$$(date +%s); \
+	$(MAKE) --no-print-directory ci-base > $(CI_LOGS)/nsg.log 2>&1 & pids="$$pids $$!"; \
+	$(MAKE) --no-print-directory ci-eco > $(CI_LOGS)/nsg_eco.log 2>&1 & pids="$$pids $$!"; \
+	$(S2_MAKE) ci-s2 > $(CI_LOGS)/nsg_s2.log 2>&1 & pids="$$pids $$!"; \
+	for pid in $$pids; do wait $$pid || status=1; done; \
+	for level in nsg nsg_eco nsg_s2; do echo "== $$level"; grep -E '^(SIGNOFF|PASS|FAIL|make.*Error)' $(CI_LOGS)/$$level.log || true; done; \
+	echo "ci: $$(( $$(date +%s) - start )) s"; \
+	[ $$status = 0 ] || { echo "CI FAIL: see $(CI_LOGS)/*.log"; exit 1; }; \
+	echo "CI PASS: function at every level, flow through global placement at both layouts, early sign-off"
+
+.PHONY: ci ci-base ci-eco ci-s2 ci-function ci-early ci-synth-early ci-eco-function ci-eco-early

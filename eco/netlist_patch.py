@@ -398,6 +398,7 @@ def main():
     parser.add_argument('--scope', default='u_shaper.g_section', help='registers whose next state may change')
     parser.add_argument('--seed', type=int, default=1)
     parser.add_argument('--rounds', type=int, default=8, help='proofs allowed before the patch is given up')
+    parser.add_argument('--define', action='append', default=[], help='NAME=VALUE for both RTL reads')
     args = parser.parse_args()
 
     os.makedirs(args.out, exist_ok=True)
@@ -408,8 +409,8 @@ def main():
     # READ AND ELABORATE
     tools.read_netlist(args.netlist, out('base.json'), out('read_netlist.log'))
     files = lambda f: [os.path.abspath(line.strip()) for line in open(f) if line.strip()]
-    tools.elaborate(files(args.base_rtl), out('gold_base.json'), out('gold_base.log'))
-    tools.elaborate(files(args.eco_rtl), out('gold_eco.json'), out('gold_eco.log'))
+    tools.elaborate(files(args.base_rtl), out('gold_base.json'), out('gold_base.log'), args.define)
+    tools.elaborate(files(args.eco_rtl), out('gold_eco.json'), out('gold_eco.log'), args.define)
     gate = tools.Design(out('base.json'), liberty)
     gold_base = tools.Design(out('gold_base.json'), liberty, aliases)
     gold_eco = tools.Design(out('gold_eco.json'), liberty, aliases)

@@ -310,10 +310,11 @@ def write_netlist(json_path, verilog, log):
     run(['yosys', '-q', '-p', '; '.join(script)], log)
 
 
-def elaborate(files, json_path, log):
+def elaborate(files, json_path, log, defines=()):
     """The RTL in plain gates, with every register named after its wire as the flow names it."""
     script = liberty_reads() + [
-        'read_slang -D SYNTHESIS --compat=vcs --ignore-assertions --top nsg ' + ' '.join(files),
+        'read_slang -D SYNTHESIS ' + ''.join('-D %s ' % define for define in defines)
+        + '--compat=vcs --ignore-assertions --top nsg ' + ' '.join(files),
         'hierarchy -top nsg',
         'synth -flatten -top nsg -noabc',
         'dffunmap',

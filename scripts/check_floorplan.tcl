@@ -34,7 +34,7 @@ proc um {dbu} {
 }
 
 # INPUTS
-foreach name {CHECK_DB CHECK_STAGE NSG_BUILD} {
+foreach name {CHECK_DB CHECK_STAGE NSG_BUILD NSG_SETTINGS} {
   if {![info exists ::env($name)]} {
     puts "FAIL $name is not set"
     exit 1
@@ -46,13 +46,13 @@ if {$::env(CHECK_STAGE) ni {global detailed}} {
 }
 set detailed [expr {$::env(CHECK_STAGE) eq "detailed"}]
 set floorplan_db $::env(NSG_BUILD)/2_floorplan.odb
-foreach file [list $::env(CHECK_DB) $floorplan_db flow/settings.tcl] {
+foreach file [list $::env(CHECK_DB) $floorplan_db $::env(NSG_SETTINGS)] {
   if {![file readable $file]} {
     puts "FAIL $file is missing"
     exit 1
   }
 }
-source flow/settings.tcl
+source $::env(NSG_SETTINGS)
 read_db $::env(CHECK_DB)
 set block [ord::get_db_block]
 set core [$block getCoreArea]
@@ -190,6 +190,86 @@ if {$burst0 ne "NULL" && $burst1 ne "NULL"} {
     pass "burst[1] stands [um $channel] um above burst[0]"
   } else {
     fail "burst[1] is [um $channel] um above burst[0] and [um [expr {[$high xMin] - [$low xMin]}]] um across"
+  }
+}
+
+# SHAPER SECTIONS
+# With two sections the plan sets the coefficient macros 40 um apart (rounded up to the site grid), and places the sections' state registers
+# side by side in the middle half of the core's width above its centre line, section 0 to the west, each feed
+# stage within 100 um of its section's states, each shadow word within 150 um of its own macro's pin edge and
+# inside its span, and lanes 0 and 1 west of section 0.
+proc centroid {pattern} {
+  set count 0
+  set sum_x 0
+  set sum_y 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match $pattern [string map {\\ ""} [$inst getName]]]} continue
+    lassign [$inst getLocation] x y
+    incr count
+    incr sum_x $x
+    incr sum_y $y
+  }
+  return [expr {$count ? [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]] : ""}]
+}
+set coef_macros [lsort -integer -index 0 [lmap inst $macros {
+  if {[[$inst getMaster] getName] ne "RM_IHPSG13_1P_256x64_c2_bm_bist"} continue
+  list [[$inst getBBox] xMin] $inst
+}]]
+if {[llength $coef_macros] == 2} {
+  set west_box [[lindex $coef_macros 0 1] getBBox]
+  set east_box [[lindex $coef_macros 1 1] getBBox]
+  set gap [expr {[$east_box xMin] - [$west_box xMax]}]
+  set line "coefficient macros [um $gap] um apart"
+  set site [[[lindex [$block getRows] 0] getSite] getWidth]
+  if {$gap >= [ord::microns_to_dbu $target_halo] && $gap < [ord::microns_to_dbu $target_halo] + $site} {
+    pass "$line, 40 um on the site grid"
+  } else {
+    fail $line
+  }
+  set middle_x [expr {([$core xMin] + [$core xMax]) / 2}]
+  set middle_y [expr {([$core yMin] + [$core yMax]) / 2}]
+  set quarter [expr {[$core dx] / 4}]
+  set states {}
+  foreach section {0 1} {
+    set states_at [centroid "u_shaper.g_section\\\[$section\\\].u_section.y*"]
+    set feed_at [centroid "u_shaper.g_section\\\[$section\\\].u_section.g_feed.*"]
+    set shadow_at [centroid "u_shaper.g_section\\\[$section\\\].u_coef.*"]
+    if {$states_at eq "" || $feed_at eq "" || $shadow_at eq ""} {
+      fail "section $section has no state, feed-stage or shadow registers by name"
+      set states_at [list 0 0]
+      lappend states $states_at
+      continue
+    }
+    lappend states $states_at
+    lassign $states_at x y
+    set line "section $section states at [um $x] [um $y] um"
+    if {$y > $middle_y && abs($x - $middle_x) <= $quarter} {
+      pass "$line, in the middle of the north half"
+    } else {
+      fail "$line, outside the middle of the north half"
+    }
+    set distance [expr {round(hypot([lindex $feed_at 0] - $x, [lindex $feed_at 1] - $y))}]
+    set line "section $section feed stage [um $distance] um from its states"
+    if {$distance <= [ord::microns_to_dbu 100]} { pass $line } else { fail $line }
+    set macro_box [[lindex $coef_macros $section 1] getBBox]
+    lassign $shadow_at x y
+    set line "section $section shadow word [um [expr {[$macro_box yMin] - $y}]] um below its macro"
+    if {$x >= [$macro_box xMin] && $x <= [$macro_box xMax] && [$macro_box yMin] - $y <= [ord::microns_to_dbu 150]} {
+      pass $line
+    } else {
+      fail "$line, or outside its span"
+    }
+  }
+  set line "section states at x [um [lindex $states 0 0]] and [um [lindex $states 1 0]] um"
+  if {[lindex $states 0 0] < [lindex $states 1 0]} { pass "$line, section 0 to the west" } else { fail "$line, section 0 not to the west" }
+  foreach lane {0 1} {
+    set lane_at [centroid "g_lane\\\[$lane\\\].u_lane.*"]
+    if {$lane_at eq ""} {
+      fail "lane $lane has no registers by name"
+      continue
+    }
+    set line "lane $lane at x [um [lindex $lane_at 0]] um"
+    if {[lindex $lane_at 0] < [lindex $states 0 0]} { pass "$line, west of section 0" } else { fail "$line, not west of section 0" }
   }
 }
 

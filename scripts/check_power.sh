@@ -31,7 +31,7 @@ fi
 models=("$netlist" "$CHECK_CELL_MODELS" tb/sg13g2_slgcp_1.sv $CHECK_SRAM_MODELS)
 bench=(${CHECK_BENCH:-model/nsg_model.sv tb/nsg_tb.sv})
 flags=(--binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style --x-initial unique --x-assign unique
-  -DFUNCTIONAL)
+  -DFUNCTIONAL ${VERILOG_DEFINES:-})
 rm -rf "$work/record_obj" "$work/replay_obj"
 verilator "${flags[@]}" -j "$half" --top-module nsg_tb --Mdir "$work/record_obj" -o record \
   scripts/power_record.sv "${bench[@]}" "${models[@]}" > "$work/record_build.log" 2>&1 &

@@ -145,31 +145,98 @@ proc repair_setup {margin parasitics} {
 
 # LOOP RESERVE
 # Repair holds the section recursion to a bound that keeps the 1.5 ns for the ECO's rounding. The bound is the
-# flow's own, and the sign-off constraints time the recursion against the period.
+# flow's own, and the sign-off constraints time the recursion against the period. With loop_any_start set it
+# holds every path into the state registers, whatever its start point.
 proc reserve_loop {} {
   set registers [get_cells $::section_registers]
   if {[llength $registers] == 0} {
     error "reserve_loop: no section state register matches $::section_registers"
   }
-  set_max_delay $::loop_max_delay -from $registers -to $registers
+  if {[info exists ::loop_any_start] && $::loop_any_start} {
+    set_max_delay $::loop_max_delay -to $registers
+  } else {
+    set_max_delay $::loop_max_delay -from $registers -to $registers
+  }
 }
 
 # SECTION LOOP
 # The loop's logic is the delay from the launching register's output to the capturing register's input, with
 # the 5% derate. The plan holds it to 7.0 ns without the derate. Its slack counts against the reserve's bound
 # where that is set.
+proc path_logic {path} {
+  set points [get_property $path points]
+  set logic [expr {[get_property [lindex $points end] arrival] - [get_property [lindex $points 0] arrival]}]
+  return [list $logic [get_full_name [get_property [lindex $points 0] pin]] [get_full_name [get_property [lindex $points end] pin]]]
+}
+
+# Start points into a section's states: its own states, its feed stage, its active coefficient word, another
+# section's registers, or any other register or port.
+proc loop_start_class {start section} {
+  if {![regexp {g_section\[(\d+)\]\.u_section\.(\S+)} $start -> from rest]} {
+    return other
+  }
+  if {$from != $section} {
+    return "section $from"
+  }
+  if {[string match y* $rest]} {
+    return states
+  }
+  if {[string match g_feed.* $rest]} {
+    return "feed stage"
+  }
+  return coefficients
+}
+
+proc report_loop_path {label section class path} {
+  lassign [path_logic $path] logic from to
+  puts [format "%s: into section %s states from %-12s %.3f ns of logic with the derate, %.3f ns without, from %s to %s, slack %.3f ns" \
+    $label $section $class $logic [expr {$logic / 1.05}] $from $to [get_property $path slack]]
+}
+
 proc report_loop {label} {
   set registers [get_cells $::section_registers]
   set path [lindex [find_timing_paths -path_delay max -from $registers -to $registers] 0]
   if {$path eq ""} {
     error "report_loop: no path between the section state registers"
   }
-  set points [get_property $path points]
-  set logic [expr {[get_property [lindex $points end] arrival] - [get_property [lindex $points 0] arrival]}]
+  lassign [path_logic $path] logic from to
   puts [format "%s: section loop %.3f ns of logic with the derate, %.3f ns without, from %s to %s, slack %.3f ns" \
-    $label $logic [expr {$logic / 1.05}] \
-    [get_full_name [get_property [lindex $points 0] pin]] [get_full_name [get_property [lindex $points end] pin]] \
-    [get_property $path slack]]
+    $label $logic [expr {$logic / 1.05}] $from $to [get_property $path slack]]
+
+  # Worst path into each section's states by start point. Each named class is searched on its own, and the
+  # rest among the worst paths into the states.
+  set starts {}
+  set sections {}
+  foreach cell [all_registers] {
+    set name [get_full_name $cell]
+    if {![regexp {g_section\[(\d+)\]\.u_section\.} $name -> section]} continue
+    dict lappend starts $section $cell
+    if {[string match *.u_section.y* $name]} {
+      dict lappend sections $section $cell
+    }
+  }
+  foreach section [lsort -integer [dict keys $sections]] {
+    set states [dict get $sections $section]
+    set classes {}
+    dict for {from cells} $starts {
+      foreach cell $cells {
+        dict lappend classes [loop_start_class "[get_full_name $cell]/Q" $section] $cell
+      }
+    }
+    # A path object lives only until the next search, so each is printed at once.
+    dict for {class cells} $classes {
+      set path [lindex [find_timing_paths -path_delay max -from $cells -to $states] 0]
+      if {$path ne ""} {
+        report_loop_path $label $section $class $path
+      }
+    }
+    foreach path [find_timing_paths -path_delay max -to $states -group_path_count 500 -endpoint_path_count 20] {
+      if {[loop_start_class [lindex [path_logic $path] 1] $section] eq "other"} {
+        report_loop_path $label $section other $path
+        break
+      }
+    }
+  }
 }
 
 # STAGE SUMMARY

@@ -1,5 +1,5 @@
 set_thread_count 8
-source flow/settings.tcl
+source $::env(NSG_SETTINGS)
 set build $::env(NSG_BUILD)
 
 # STAGE LOADING

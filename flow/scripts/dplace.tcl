@@ -1,4 +1,5 @@
 source flow/scripts/common.tcl
+source flow/scripts/back_end.tcl
 load_stage $build/6_stitch.odb
 set block [ord::get_db_block]
 set_routing_layers -signal $signal_layers
@@ -47,6 +48,7 @@ foreach group {clk_smp clk_fab asynchronous {path delay}} {
   puts [format "timing: %-12s setup WNS %s ns, TNS %.3f ns, %d failing endpoints" $group \
     [expr {$worst eq "" ? "none" : [format %.3f $worst]}] $total $failing]
 }
+report_loop dplace
 report_checks -path_delay max -group_path_count 1 -format full_clock_expanded -fields {slew capacitance fanout}
 report_worst_slack -min -digits 3
 report_check_types -max_slew -max_capacitance -max_fanout -violators

@@ -66,6 +66,12 @@ set row_height [ord::dbu_to_microns [$site getHeight]]
 set core_target [expr {($cell_area + $macro_area) / $core_utilization}]
 set core_height [expr {round(sqrt($core_target / $core_aspect) / $row_height) * $row_height}]
 set core_width [expr {round($core_target / $core_height / $site_width) * $site_width}]
+puts [format "core: %.2f x %.2f um from the rule" $core_width $core_height]
+
+# An outline fixed at a level's first floorplan stands in its settings as core_size {width height}.
+if {[info exists core_size]} {
+  lassign $core_size core_width core_height
+}
 lassign $core_margin margin_x margin_y
 set die_width [expr {$core_width + 2 * $margin_x}]
 set die_height [expr {$core_height + 2 * $margin_y}]

@@ -1,4 +1,5 @@
 source flow/scripts/common.tcl
+source flow/scripts/back_end.tcl
 load_stage $build/4_pdn.odb
 set block [ord::get_db_block]
 
@@ -23,8 +24,68 @@ set density [expr {min(0.90, $cell_area / $row_area + $place_density_margin)}]
 puts [format "place: %.4f mm2 of cells in %.4f mm2 of rows (%.1f%%), target density %.2f" \
   [expr {$cell_area / 1e6}] [expr {$row_area / 1e6}] [expr {100 * $cell_area / $row_area}] $density]
 
+# SECTION ANCHORS
+# With section_spacing set, the feed-stage and state registers of each section are locked in a block of rows at
+# the section's place in the middle of the north half, section 0 west of section 1, so that the placer gathers
+# each tree round its registers and the cascade between sections stays short. They are free again after global
+# placement.
+set anchored {}
+if {[info exists section_spacing]} {
+  set sections {}
+  foreach inst [$block getInsts] {
+    set name [string map {\\ ""} [$inst getName]]
+    if {[regexp {^u_shaper\.g_section\[(\d+)\]\.u_section\.(g_feed\.|y[01]\[)} $name -> section kind]} {
+      dict lappend sections $section [list [expr {$kind eq "g_feed." ? 0 : 1}] $name $inst]
+    }
+  }
+  set core [$block getCoreArea]
+  set north [$core yMax]
+  foreach inst [macro_insts] {
+    if {[[$inst getBBox] yMax] == [$core yMax]} {
+      set north [expr {min($north, [[$inst getBBox] yMin] - [ord::microns_to_dbu $macro_halo])}]
+    }
+  }
+  set centre_y [expr {(([$core yMin] + [$core yMax]) / 2 + $north) / 2}]
+  set count [dict size $sections]
+  set rows [lsort -integer -index 0 [lmap row [$block getRows] {list [[$row getBBox] yMin] $row}]]
+  foreach section [lsort -integer [dict keys $sections]] {
+    set registers [lmap entry [lsort -integer -index 0 [lsort -index 1 [dict get $sections $section]]] {lindex $entry 2}]
+    set width [[[lindex $registers 0] getMaster] getWidth]
+    set height [[[lindex $registers 0] getMaster] getHeight]
+    set block_rows [expr {([llength $registers] + $section_block_columns - 1) / $section_block_columns}]
+    set centre_x [expr {([$core xMin] + [$core xMax]) / 2 + round(($section - ($count - 1) / 2.0) * [ord::microns_to_dbu $section_spacing])}]
+    set left [expr {$centre_x - $section_block_columns * $width / 2}]
+    set bottom [expr {$centre_y - $block_rows * $height / 2}]
+    set index 0
+    foreach entry $rows {
+      lassign $entry y row
+      set box [$row getBBox]
+      if {$y < $bottom || [$box xMin] > $left || [$box xMax] < $left + $section_block_columns * $width} continue
+      set site [[$row getSite] getWidth]
+      set x [expr {[$box xMin] + (($left - [$box xMin]) / $site) * $site}]
+      foreach inst [lrange $registers $index [expr {$index + $section_block_columns - 1}]] {
+        $inst setOrient [$row getOrient]
+        $inst setLocation $x $y
+        $inst setPlacementStatus LOCKED
+        lappend anchored $inst
+        incr x $width
+      }
+      incr index $section_block_columns
+      if {$index >= [llength $registers]} break
+    }
+    if {$index < [llength $registers]} {
+      error "place: no free rows for the registers of section $section"
+    }
+    puts [format "place: section %d, %d registers anchored round %.1f %.1f um" $section [llength $registers] \
+      [ord::dbu_to_microns $centre_x] [ord::dbu_to_microns $centre_y]]
+  }
+}
+
 # GLOBAL PLACEMENT
 global_placement -density $density -timing_driven -routability_driven
+foreach inst $anchored {
+  $inst setPlacementStatus PLACED
+}
 
 # The timing-driven placer keeps the buffers of its last virtual repair, and they need their supplies.
 global_connect
@@ -32,5 +93,6 @@ global_connect
 estimate_parasitics -placement
 report_worst_slack -max -digits 3
 report_tns -digits 3
+report_loop place
 
 finish_stage $build/5_gplace.odb macros

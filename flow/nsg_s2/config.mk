@@ -1,0 +1,4 @@
+include $(NSG_ROOT)/flow/config.mk
+
+# SECTIONS
+export VERILOG_DEFINES = -DNSG_SECTIONS=2

@@ -1,0 +1,14 @@
+source flow/settings.tcl
+
+# FLOORPLAN
+# The outline is fixed at the derivative's first floorplan, where the plan's rule gave this core.
+set core_size {1813.92 1209.60}
+
+# PLACEMENT
+# The two sections stand side by side about the core's centre line, with room for each tree between them.
+set section_spacing 300.0            ;# between the sections' register blocks, centre to centre
+set section_block_columns 6          ;# registers in each row of a block
+
+# CLOCK TREE
+# Every path into a section's states keeps the ECO's reserve, the lanes' path into section 0 included.
+set loop_any_start 1
