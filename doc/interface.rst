@@ -4,7 +4,10 @@ Noise synthesizer interface
 This is what the chip and software see of ``nsg``: its ports, its AHB-Lite
 registers and tables, and the outcome wherever two requests meet on one
 address or resource. The function behind the registers is given in the
-specification (doc/specification.rst).
+specification (doc/specification.rst). The derivative ``nsg_s2`` has the same
+ports, registers and tables. It differs in the section count that ``ID``
+reports, in its second coefficient table, and in the shaper depth ``D`` that
+two of the rules below depend on.
 
 Ports
 -----
@@ -229,7 +232,7 @@ not listed read 0 and ignore writes. Every register resets to 0 but ``ID``.
      - ``ID``
      - RO
      - 
-     - 31:8 ``0x4E5347``, 7:0 ``SECTIONS``
+     - 31:8 ``0x4E5347``, 7:0 ``SECTIONS`` (1 in the base, 2 in ``nsg_s2``)
    * - 0x004
      - ``CTRL``
      - RW
@@ -320,7 +323,8 @@ Tables
      - band ``b`` at 0x1000 + 8b (bits 31:0) and 0x1004 + 8b (bits 63:32)
    * - 0x1800 to 0x1FFF
      - ``coef[1]``
-     - as ``coef[0]``, only with two or more sections (ERROR otherwise)
+     - as ``coef[0]``, only with two or more sections as in ``nsg_s2``
+       (ERROR otherwise)
    * - 0x2000 to 0x27FF
      - ``coef[2]``
      - as ``coef[0]``, only with three sections (ERROR otherwise)
@@ -361,9 +365,10 @@ Outcome of colliding requests
        advances
    * - a band step in the first ``2 + D`` cycles after the start, or more than
        ``1 + D`` cycles after the run's last pair was stepped (``D`` is the
-       shaper depth, 2 with one section)
+       shaper depth, 2 in the base and 4 in ``nsg_s2``)
      - ignored, so that every accepted band step has the latency of 6 clocks
-   * - ``seq_start`` while not ready, including the 7 cycles after a run ends
+   * - ``seq_start`` while not ready, including the ``5 + D`` cycles after a
+       run ends (7 in the base, 9 in ``nsg_s2``)
      - ignored, ``EVENTS.START_IGNORED`` set
    * - a table access around arming
      - a coefficient table access is served only if the sample domain decides

@@ -18,7 +18,9 @@ reference model in ``model/`` follows this document and nothing else.
 
 We build one revision with truncating state write-back (the base) and one with
 round-half-to-even write-back (the ECO revision, section ECO). ``SECTIONS`` is 1,
-chosen from the first synthesis (section Size).
+chosen from the first synthesis (section Size). The derivative ``nsg_s2`` is the
+base with two sections, each with its own feed stage (section Derivative
+nsg_s2).
 
 Size
 ----
@@ -208,18 +210,23 @@ Spectrum shaper
 ---------------
 
 The shaper input pair for pair ``k`` is ``(g_0[k], g_1[k])``, lane 0 holding the
-earlier sample. The shaper is ``D = max(SECTIONS, 2)`` cycles deep, so that the
-shaper and the impulse path take the same number of cycles with one or two
-sections. A single section spends the extra cycle on a feed stage: it takes
-the input pair one cycle ahead and registers ``p0`` and the feed-forward terms
-of ``acc1`` (``(p1 << 12) - a1*p0`` with the constant row, in carry-save form),
-so that the recursion adds only registered input terms. The feed stage uses
-the coefficient word that is active in the cycle in which the section computes
-the pair, which is the shadow word when a swap falls in between.
+earlier sample. Every section has a feed stage in front of its recursion. The
+feed stage takes the input pair one cycle ahead and registers ``p0`` and the
+feed-forward terms of ``acc1`` (``(p1 << 12) - a1*p0`` with the constant row,
+in carry-save form), so that the recursion adds only registered input terms.
+It uses the coefficient word that is active in the cycle in which its section
+computes the pair, which is the shadow word when a swap falls in between. The
+shaper is therefore ``D = 2 * SECTIONS`` cycles deep, 2 in the base and 4 in
+``nsg_s2``. The RTL and the model also accept three sections, built without
+feed stages (``D = 3``, section ``s`` at ``c0 + 5 + s + k`` below), which no
+revision uses.
 
 Section ``s`` (0 to ``SECTIONS - 1``) takes the output pair of
 section ``s - 1`` as its input. Each section holds two 16-bit signed states,
 ``s1 = y1`` and ``s2 = y0`` of the pair before, and one active coefficient word.
+With two sections the feed stage of section 1 takes the output of section 0
+in the cycle after section 0 has computed it, so section 1 works on pair ``k``
+while section 0 already works on pair ``k + 2``.
 
 Coefficient word
 ~~~~~~~~~~~~~~~~
@@ -274,9 +281,10 @@ for the first pair of every run. They are cleared in the cycle before the
 first pair reaches the section, so the products carry no first-pair mask.
 
 The recursion closes in one clock: the states written by one edge feed the next
-cycle's products, sum, write-back and saturation. The cascade from section
-``s`` into section ``s + 1`` is also one register, because the section output
-is the state register itself.
+cycle's products, sum, write-back and saturation. The section output is the
+state register itself. With two sections it feeds the next section's feed
+stage, so no path runs from the states of one section into the recursion of
+the next within one cycle.
 
 Coefficient double buffer
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -307,9 +315,11 @@ A swap that comes before its shadow was refreshed (two swaps visible in cycles
 already active, so that band is applied again and the next one is skipped,
 because the band index advances on every swap. Longer chains of early swaps
 follow the same cycle rules. Section ``s`` computes pair ``k`` in cycle
-``c0 + 5 + (D - SECTIONS) + s + k`` of a run started in cycle ``c0``, and uses the active word
-visible in that cycle. A band boundary therefore reaches section ``s`` one
-pair earlier than section ``s - 1``, as in any pipelined cascade.
+``c0 + 6 + 2s + k`` of a run started in cycle ``c0``, its feed stage one cycle
+earlier, and uses the active word visible in that cycle. The last section
+computes pair ``k`` in cycle ``c0 + 4 + D + k``. A band boundary therefore
+reaches section ``s`` two pairs earlier than section ``s - 1``, as in any
+pipelined cascade.
 
 Impulse path
 ------------
@@ -451,7 +461,7 @@ state of pair ``k`` already known in the step cycle.
      - scale selected and lanes 2 and 3 scaled
      - burst word captured
    * - ``c0 + 7 + k``
-     - impulse sum ``imp0``, ``imp1`` (one pad register more at depth 3)
+     - impulse sum ``imp0``, ``imp1``, followed by ``D - 2`` pad registers
      - 
 
 Mixer
@@ -505,14 +515,15 @@ Start
 ``seq_start`` in cycle ``c0`` is accepted in state ready. The run then generates
 ``LENGTH`` pairs, or pairs until a disarm when ``LENGTH = 0``. Pair ``k`` is
 visible at the outputs in cycle ``c0 + 8 + D + k``, which is a start
-latency of 10 clocks with one or two sections (11 with three). The lanes take their steps
+latency of 10 clocks in the base and 12 in ``nsg_s2``. The lanes take their steps
 for the pairs in cycles ``c0 + 2`` to ``c0 + 1 + LENGTH``.
 
 A start strobe that is not accepted is ignored and sets
 ``EVENTS.START_IGNORED``. After a run of ``N = LENGTH`` pairs started in cycle
-``c0``, strobes in cycles ``c0 + 1`` to ``c0 + N + 7`` are ignored and a strobe in
-cycle ``c0 + N + 8`` or later is accepted, because the end of a run preloads
-``BAND.FIRST`` again. The Markov chain restarts in ``IMP.STATE``, the burst
+``c0``, strobes in cycles ``c0 + 1`` to ``c0 + N + 5 + D`` are ignored and a strobe
+in cycle ``c0 + N + 6 + D`` or later is accepted, because the end of a run
+preloads ``BAND.FIRST`` again. That is cycle ``c0 + N + 8`` in the base and
+``c0 + N + 10`` in ``nsg_s2``. The Markov chain restarts in ``IMP.STATE``, the burst
 position restarts and the shaper states are zero for every run. The lanes go
 on from where the last run left them.
 
@@ -533,7 +544,7 @@ so every accepted band step changes one of pairs 1 to ``N - 1`` with the same
 latency, and pair 0 always uses ``BAND.FIRST``. A band step in any other cycle,
 including the cycle of the start strobe, is ignored, and so is a band step
 after a disarm has been applied. The end of a run fetches
-``BAND.FIRST`` again in cycle ``c0 + N + 6``, after the last accepted swap has
+``BAND.FIRST`` again in cycle ``c0 + N + 4 + D``, after the last accepted swap has
 started its fetch.
 
 Mains zero crossing
@@ -555,16 +566,28 @@ one cycle does both.
 
    * - strobe
      - registers on the path
-     - clocks
+     - base (clocks)
+     - ``nsg_s2`` (clocks)
    * - ``seq_start``
      - input, gate enable, lane (3), shaper (``D``), mixer (2), output
      - 10
+     - 12
    * - ``seq_band_step``
      - input, active word, last section state, mixer (2), output
+     - 6
      - 6
    * - ``seq_mains_zc``
      - input, phase, SRAM read, capture, envelope gain, mixer (2), output
      - 8
+     - 8
+
+Only the start latency depends on the depth. A band step changes the active
+word of every section in one clock, and each feed stage already uses the word
+of its section's cycle, so the path runs through the last section's state
+alone. The envelope read is timed from the mixer
+(``phase(t - 6)`` for the output of cycle ``t``), so the mains path is the same
+at any depth. Every latency is fixed and within the limit of 12 clocks, which
+the start latency of ``nsg_s2`` reaches.
 
 Memories
 --------
@@ -613,7 +636,7 @@ cycle that it sees it.
 - A coefficient table request is refused in every state but idle.
 - Any other table request is served only in states idle and ready, and is
   refused in the cycle in which a start is accepted. The cycles after a run
-  (``c0 + N + 1`` to ``c0 + N + 7``), in which the last pairs still read the
+  (``c0 + N + 1`` to ``c0 + N + 5 + D``), in which the last pairs still read the
   tables, belong to no such state.
 - Otherwise the access is made in the next cycle, with a read captured two
   cycles later, and the request is acknowledged.
@@ -676,7 +699,7 @@ Clock gating
    * - lanes
      - ``clk_smp``
      - from the start's gate-enable flop until the lanes stop, and while arming
-   * - section feed stage (one section)
+   * - feed stage of section ``s``
      - ``clk_smp``
      - while pairs are in the stage, one cycle ahead of the section
    * - section ``s``
@@ -813,3 +836,38 @@ round-half-to-even at 16 bits, with saturation unchanged. The change is a
 patch in ``eco/`` applied to a copy of the RTL, and the ECO is a script on the
 routed base database with the clock tree, macros, pins and every flop frozen.
 At most 300 cells may be added, resized or moved.
+
+Derivative nsg_s2
+-----------------
+
+``nsg_s2`` is the base RTL built with two shaper sections and truncating
+write-back. The section count comes from the define ``NSG_SECTIONS`` (default
+1), which the derivative's design description sets to 2 for the RTL and the
+testbench. Each section has its own feed stage and coefficient macro, so the
+block has seven macros, and each section and each feed stage has its own root
+clock gate. Ports, clocks, modes, port
+budgets and the targets of the base stand unchanged. Every rule above holds
+with the figures below, and the latencies are given in the table Strobe
+latencies.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - base
+     - ``nsg_s2``
+   * - ``SECTIONS``, ``ID[7:0]``
+     - 1
+     - 2
+   * - shaper depth ``D``
+     - 2
+     - 4
+   * - band steps accepted in cycles
+     - ``c0 + 5`` to ``c0 + 3 + N``
+     - ``c0 + 7`` to ``c0 + 5 + N``
+   * - coefficient tables
+     - ``coef[0]`` at 0x1000
+     - ``coef[0]`` at 0x1000, ``coef[1]`` at 0x1800
+   * - SRAM macros
+     - 6
+     - 7

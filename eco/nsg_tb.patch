@@ -1,15 +1,15 @@
 --- a/tb/nsg_tb.sv
 +++ b/tb/nsg_tb.sv
-@@ -4,7 +4,7 @@
+@@ -8,7 +8,7 @@
  
    // SETTINGS
-   localparam int SECTIONS = 1;
+   localparam int SECTIONS = `NSG_SECTIONS;
 -  localparam bit ROUND_EVEN = 1'b0;
 +  localparam bit ROUND_EVEN = 1'b1;
-   localparam int DEPTH = (SECTIONS < 2) ? 2 : SECTIONS;     // shaper cycles
+   localparam int DEPTH = (SECTIONS == 1) ? 2 : (SECTIONS == 2) ? 4 : SECTIONS;  // shaper cycles
    localparam int START_LATENCY = 8 + DEPTH;
-   localparam int BAND_STEP_LATENCY = 6;
-@@ -2911,8 +2911,57 @@
+   localparam int BAND_STEP_LATENCY = 6;                      // every section swaps in one clock
+@@ -2942,8 +2942,57 @@
      return 1'b1;
    endfunction
  
@@ -67,7 +67,7 @@
      int          c0;
      int          segment;
      int          reachable [$];
-@@ -2976,6 +3025,88 @@
+@@ -3007,6 +3056,88 @@
        end
      end
      $display("lanes.inverse_cdf_segments: %0d reachable segments, each in the first pair of every lane", reachable.size());

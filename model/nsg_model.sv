@@ -10,8 +10,12 @@ module nsg_model #(parameter int SECTIONS = 1, parameter bit ROUND_EVEN = 1'b0) 
   output logic        valid
 );
 
-  // A single section has a feed stage in front, so the shaper is two cycles deep.
-  localparam int PAD = (SECTIONS < 2) ? 1 : 0;
+  // One and two sections have a feed stage in front of each recursion, three sections have none. The last
+  // section takes pair k in cycle run_start + 4 + DEPTH + k, and each section before it STEP cycles earlier.
+  localparam int DEPTH = (SECTIONS == 1) ? 2 : (SECTIONS == 2) ? 4 : SECTIONS;
+  localparam int STEP = DEPTH / SECTIONS;
+  localparam int FIRST_LEAD = 4 + DEPTH - STEP * (SECTIONS - 1);    // section 0
+  localparam int RESTART = 5 + DEPTH;                                 // ready again at edge run_start + N + RESTART
 
   // CONSTANTS
   localparam int RING = 64;                                  // per-pair records in flight
@@ -131,6 +135,8 @@ module nsg_model #(parameter int SECTIONS = 1, parameter bit ROUND_EVEN = 1'b0) 
 
   logic signed [15:0] section_y0 [SECTIONS];                 // state s2
   logic signed [15:0] section_y1 [SECTIONS];                 // state s1
+  logic signed [15:0] section_out0 [SECTIONS][RING];         // output of each pair
+  logic signed [15:0] section_out1 [SECTIONS][RING];
 
   logic [3:0]  chain_state;
   longint      chain_position;
@@ -485,6 +491,7 @@ module nsg_model #(parameter int SECTIONS = 1, parameter bit ROUND_EVEN = 1'b0) 
     logic       start_taken;
     logic       step_taken;
     longint     pair;
+    int         slot;
     logic [31:0] result;
     swap_entry_t record;
 
@@ -499,21 +506,24 @@ module nsg_model #(parameter int SECTIONS = 1, parameter bit ROUND_EVEN = 1'b0) 
         starts_ignored++;
     end
     // Band steps count only where their swap reaches the last section with pair 1 or later.
-    step_taken = seq_band_step && run_exists && edge_now >= run_start + 3 + longint'(SECTIONS + PAD)
-                 && edge_now <= run_start + 1 + longint'(SECTIONS + PAD) + run_pairs;
+    step_taken = seq_band_step && run_exists && edge_now >= run_start + 3 + longint'(DEPTH)
+                 && edge_now <= run_start + 1 + longint'(DEPTH) + run_pairs;
 
-    // sections, last first so that each takes the state of the one before as it was
-    for (int s = SECTIONS - 1; s >= 0; s--) begin
-      pair = edge_now - run_start - 5 - longint'(PAD + s);
+    // sections, each on the output that the section before gave for the same pair
+    for (int s = 0; s < SECTIONS; s++) begin
+      pair = edge_now - run_start - longint'(FIRST_LEAD + STEP * s);
       if (run_exists && pair >= 0 && pair < run_pairs) begin
+        slot = int'(pair % longint'(RING));
         if (s == 0)
-          result = section_pair(active_words[s], pair_g0[int'(pair % longint'(RING))], pair_g1[int'(pair % longint'(RING))],
+          result = section_pair(active_words[s], pair_g0[slot], pair_g1[slot],
                                 pair == 0 ? 16'sd0 : section_y1[s], pair == 0 ? 16'sd0 : section_y0[s]);
         else
-          result = section_pair(active_words[s], section_y0[s - 1], section_y1[s - 1],
+          result = section_pair(active_words[s], section_out0[s - 1][slot], section_out1[s - 1][slot],
                                 pair == 0 ? 16'sd0 : section_y1[s], pair == 0 ? 16'sd0 : section_y0[s]);
         section_y0[s] = $signed(result[15:0]);
         section_y1[s] = $signed(result[31:16]);
+        section_out0[s][slot] = section_y0[s];
+        section_out1[s][slot] = section_y1[s];
         if (s == SECTIONS - 1)
           mix_pair(edge_now, pair);
       end
@@ -585,7 +595,7 @@ module nsg_model #(parameter int SECTIONS = 1, parameter bit ROUND_EVEN = 1'b0) 
       if (control == RUNNING)
         control = LOADING;
     end
-    if (control == LOADING && edge_now >= run_start + run_pairs + 7) begin
+    if (control == LOADING && edge_now >= run_start + run_pairs + RESTART) begin
       control = READY;
       preload();
     end
@@ -718,7 +728,7 @@ module nsg_model #(parameter int SECTIONS = 1, parameter bit ROUND_EVEN = 1'b0) 
       if (swap_log[i].strobe > run_start + cut)
         first_late = i;
     if (first_late >= 0) begin
-      if (swap_log[first_late].strobe + 2 <= edge_count && swap_log[first_late].strobe + 2 <= run_start + 3 + longint'(SECTIONS + PAD) + cut)
+      if (swap_log[first_late].strobe + 2 <= edge_count && swap_log[first_late].strobe + 2 <= run_start + longint'(FIRST_LEAD - 1) + cut)
         $warning("nsg_model: band step in cycle %0d came after the cut at %0d pairs and was already used",
                  swap_log[first_late].strobe, cut);
       active_words = swap_log[first_late].active_before;
@@ -736,7 +746,7 @@ module nsg_model #(parameter int SECTIONS = 1, parameter bit ROUND_EVEN = 1'b0) 
       if (control == RUNNING)
         control = LOADING;
     end
-    if (control == LOADING && edge_count >= run_start + cut + 7) begin
+    if (control == LOADING && edge_count >= run_start + cut + RESTART) begin
       control = READY;
       preload();
     end

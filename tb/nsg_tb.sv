@@ -1,14 +1,18 @@
 `timescale 1ns/1ps
 
+`ifndef NSG_SECTIONS
+`define NSG_SECTIONS 1
+`endif
+
 module nsg_tb;
 
   // SETTINGS
-  localparam int SECTIONS = 1;
+  localparam int SECTIONS = `NSG_SECTIONS;
   localparam bit ROUND_EVEN = 1'b0;
-  localparam int DEPTH = (SECTIONS < 2) ? 2 : SECTIONS;     // shaper cycles
+  localparam int DEPTH = (SECTIONS == 1) ? 2 : (SECTIONS == 2) ? 4 : SECTIONS;  // shaper cycles
   localparam int START_LATENCY = 8 + DEPTH;
-  localparam int BAND_STEP_LATENCY = 6;
-  localparam int MAINS_LATENCY = 8;
+  localparam int BAND_STEP_LATENCY = 6;                      // every section swaps in one clock
+  localparam int MAINS_LATENCY = 8;                          // the envelope read follows the shaper
   localparam int CAPTURE_DEPTH = 512;
   localparam int XFER_MAX = 8;
   localparam int PRINT_LIMIT = 8;
@@ -899,7 +903,7 @@ module nsg_tb;
       fail($sformatf("run of %0d pairs from cycle %0d gave %0d pairs, last in cycle %0d, expected %0d",
                      pairs, c0, dut_run_pairs, valid_last_cycle, c0 + START_LATENCY + pairs - 1));
     last_run_pairs = pairs;
-    wait_cycle(c0 + pairs + 9);
+    wait_cycle(c0 + pairs + 7 + DEPTH);
     if (armed && !model.is_ready())
       fail("model not ready after the run");
   endtask
@@ -1311,8 +1315,8 @@ module nsg_tb;
     smp_sync();
     c0 = smp_cycle + 1;
     pulse(1'b1, 1'b0, 1'b0);
-    pulse_at(c0 + 5, 1'b0, 1'b1, 1'b0);
-    pulse_at(c0 + 6, 1'b0, 1'b1, 1'b0);
+    pulse_at(c0 + 3 + DEPTH, 1'b0, 1'b1, 1'b0);
+    pulse_at(c0 + 4 + DEPTH, 1'b0, 1'b1, 1'b0);
     run_finish(c0, 16);
     events_check(5'h1F, "after a run with an overrun");
     fab_sync();
@@ -1780,14 +1784,29 @@ module nsg_tb;
     end
     capture_on = 1'b0;
 
+    // The last band step of the window fetches the next band just before the end-of-run reload, and
+    // the next run must still begin with BAND.FIRST. A third band makes the two fetches differ.
+    begin_case("latency.restart_after_last_band_step");
+    disarm_generator();
+    coef_load(0, 2, coef_word(-2000, 1500, 2));
+    coef_load(1, 2, coef_word(1000, 900, 0));
+    reg_write(REG_BAND, {16'h0, 8'd2, 8'd0});
+    arm_generator();
+    start_after_mains(c0);
+    pulse_at(c0 + 1 + DEPTH + 40, 1'b0, 1'b1, 1'b0);
+    c1 = c0 + 40 + 6 + DEPTH;
+    pulse_at(c1, 1'b1, 1'b0, 1'b0);
+    run_finish(c1, 40);
+    status_check("after a restart that followed a band step at the end of the window");
+
     // start-ignored window after a run, then a restart
     begin_case("latency.start_ignored_window");
     events_clear();
     ignored_before = model.start_ignored_count();
     start_after_mains(c0);
     pulse(1'b1, 1'b0, 1'b0);
-    pulse_at(c0 + 40 + 7, 1'b1, 1'b0, 1'b0);
-    c1 = c0 + 40 + 8;
+    pulse_at(c0 + 40 + 5 + DEPTH, 1'b1, 1'b0, 1'b0);
+    c1 = c0 + 40 + 6 + DEPTH;
     pulse_at(c1, 1'b1, 1'b0, 1'b0);
     if (model.start_ignored_count() != ignored_before + 2)
       fail($sformatf("the model ignored %0d starts, expected 2", model.start_ignored_count() - ignored_before));
@@ -2485,6 +2504,17 @@ module nsg_tb;
     events_clear();
   endtask
 
+  task automatic reset_wait(input realtime t, input bit smp_edge, input real sub_cycle);
+    if (smp_edge) begin
+      #(t - $realtime);
+      @(posedge clk_smp);
+      #(sub_cycle);
+    end
+    else begin
+      #(t + sub_cycle - $realtime);
+    end
+  endtask
+
   // Issues one transfer between the clocks and hits it with a reset a given number of sample cycles
   // after its start. Operation 0 is an arm commit, 1 a status event, 2 a table write.
   task automatic reset_during(input int kind, input int operation, input int offset, input int target_index);
@@ -2499,7 +2529,8 @@ module nsg_tb;
     logic        write_resp;
     real         sub_cycle;
     smp = (kind != 1);
-    // Even offsets assert just after a clock edge, which gives pulses of exactly 160 ns.
+    // Even offsets assert just after a clock edge, which gives pulses of exactly 160 ns. A sample reset
+    // timed from a clk_fab edge waits for the next clk_smp edge first, because the fabric phase varies.
     sub_cycle = (offset % 2 == 0) ? 1.0 : 3.0;
     fab = (kind != 0);
     smp_strobe = (operation == 0) && smp;
@@ -2520,7 +2551,7 @@ module nsg_tb;
       fork
         ahb_run();
         begin
-          #(t0 + real'(offset) * smp_period + sub_cycle - $realtime);
+          reset_wait(t0 + real'(offset) * smp_period, smp, sub_cycle);
           reset_pulse(smp, fab, 160.0, smp_strobe, fab);
         end
       join
@@ -2529,7 +2560,7 @@ module nsg_tb;
       smp_sync();
       pulse(1'b1, 1'b0, 1'b0);
       t0 = strobe_edge_time;
-      #(t0 + real'(offset) * smp_period + sub_cycle - $realtime);
+      reset_wait(t0 + real'(offset) * smp_period, 1'b0, sub_cycle);
       reset_pulse(smp, fab, 160.0, 1'b0, fab);
     end
     else begin
@@ -2547,7 +2578,7 @@ module nsg_tb;
           write_resp = x_resp[0];
         end
         begin
-          #(t0 + real'(offset) * smp_period + sub_cycle - $realtime);
+          reset_wait(t0 + real'(offset) * smp_period, smp, sub_cycle);
           reset_pulse(smp, fab, 160.0, 1'b0, fab);
         end
       join
@@ -3006,11 +3037,21 @@ module nsg_tb;
     finish_bench();
   endtask
 
+  // seed of a run without +seed, from the name of its test
+  function automatic int name_seed(input string name);
+    logic [31:0] hash;
+    hash = 32'h811C_9DC5;
+    for (int i = 0; i < name.len(); i++)
+      hash = (hash ^ 32'(name[i])) * 32'h0100_0193;
+    return 100 + int'(hash % 32'd9900);
+  endfunction
+
   initial begin
     if (!$value$plusargs("test=%s", test_name))
       test_name = "";
-    if ($value$plusargs("seed=%d", seed))
-      random_state = 32'h2545_F491 ^ (32'(seed) * 32'h9E37_79B9);
+    if (!$value$plusargs("seed=%d", seed))
+      seed = name_seed(test_name);
+    random_state = 32'h2545_F491 ^ (32'(seed) * 32'h9E37_79B9);
     if (!$value$plusargs("period_ns=%f", smp_period))
       smp_period = 10.0;
     verbose = $test$plusargs("verbose");
@@ -3018,8 +3059,11 @@ module nsg_tb;
       fab_period = 20.0;
     if (random_state == 32'h0)
       random_state = 32'h1;
-    fab_offset = (seed > 1) ? 2.5 * real'(random_range(0, 3)) : 0.0;
-    $display("nsg_tb: test %s, seed %0d, clk_smp %0.2f ns, clk_fab %0.2f ns, fabric offset %0.1f ns",
+    // The fabric phase is drawn in steps of 0.1 ns over a whole fabric period, 40 ps off the grid. The bench
+    // times some actions from clk_fab edges plus whole or quarter nanoseconds, and the offset keeps them
+    // off the clk_smp edges, where the order of events would decide.
+    fab_offset = 0.04 + 0.1 * real'(random_range(0, $rtoi(fab_period * 10.0) - 1));
+    $display("nsg_tb: test %s, seed %0d, clk_smp %0.2f ns, clk_fab %0.2f ns, fabric offset %0.2f ns",
              test_name, seed, smp_period, fab_period, fab_offset);
     fork
       smp_clock();
