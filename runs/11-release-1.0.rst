@@ -1,10 +1,14 @@
 Release 1.0
 ===========
 
-Release 1.0 is commit 654718d. ``make signoff SIGNOFF_FLAGS=--release`` on a
-clean checkout of that commit gave SIGNOFF PASS at ``nsg`` and at ``nsg_eco``
-with the release bars, and every own check and view check passed at both
-levels. ``signoff/pending`` was empty.
+Release 1.0 is commit 654718d. Its flow stages were built from an empty build
+folder at commit c68a3af, and only the views were rebuilt at 654718d, as
+described below. ``make signoff SIGNOFF_FLAGS=--release`` at 654718d on that
+build gave SIGNOFF PASS at ``nsg`` and at ``nsg_eco`` with the release bars,
+and every own check and view check passed at both levels.
+``signoff/pending`` was empty. This record therefore shows a release of
+commit 654718d on layouts built at c68a3af, not a run from an empty folder
+on the release commit itself. Release 1.1 is run that way.
 
 How the run was made
 --------------------

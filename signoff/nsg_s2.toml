@@ -18,3 +18,10 @@ top = "nsg_tb"
 files = ["model/nsg_model.sv", "tb/nsg_tb.sv", "tb/nsg_sram_guard.sv"]
 defines = { NSG_SECTIONS = "2" }
 plusargs = ["+test=resets_smp +seed=4"]
+
+# OUTLINE
+# Fixed at the derivative's first floorplan by the base's rule: a 1.5:1 core at 54% starting utilization,
+# 1813.92 x 1209.60 um, in a die of 1834.08 x 1232.28 um. It stands here until it joins the locked limits.
+[[goal]]
+figure = "die_area_um2"
+max = 2260200
