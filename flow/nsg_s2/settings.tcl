@@ -12,3 +12,6 @@ set section_block_columns 6          ;# registers in each row of a block
 # CLOCK TREE
 # Every path into a section's states keeps the ECO's reserve, the lanes' path into section 0 included.
 set loop_any_start 1
+
+# GLOBAL ROUTE
+set grt_keep_rebuffers 1             ;# the rebuffer runs after setup repair stay

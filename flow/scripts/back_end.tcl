@@ -93,7 +93,8 @@ proc report_clock_arrivals {label} {
 
 # SETUP REPAIR
 # repair_timing can leave runs of rebuffer cells in series, each with one load, which add about 0.1 ns apiece to
-# their paths. The runs are removed after the first pass, and a second pass repairs without new buffers.
+# their paths. The runs are removed after the first pass, and a second pass repairs without new buffers, unless
+# the caller keeps them.
 proc buffer_chains {} {
   set found {}
   foreach inst [[ord::get_db_block] getInsts] {
@@ -122,8 +123,11 @@ proc buffer_chains {} {
   return $found
 }
 
-proc repair_setup {margin parasitics} {
+proc repair_setup {margin parasitics {remove_chains 1}} {
   repair_timing -setup -setup_margin $margin -verbose
+  if {!$remove_chains} {
+    return
+  }
   set names [buffer_chains]
   set cells [get_cells -quiet $names]
   if {[llength $cells] != [llength $names]} {
@@ -143,17 +147,23 @@ proc repair_setup {margin parasitics} {
   repair_timing -setup -setup_margin $margin -sequence unbuffer,sizedown,sizeup,swap,clone,split -verbose
 }
 
+# The D pins of the state registers, where the next-state logic that the ECO changes ends. Scan, reset and
+# clock pins are timed by their own checks.
+proc state_inputs {registers} {
+  return [get_pins -of_objects $registers -filter "direction == input && name == D"]
+}
+
 # LOOP RESERVE
 # Repair holds the section recursion to a bound that keeps the 1.5 ns for the ECO's rounding. The bound is the
 # flow's own, and the sign-off constraints time the recursion against the period. With loop_any_start set it
-# holds every path into the state registers, whatever its start point.
+# holds every path into the states' D pins, whatever its start point.
 proc reserve_loop {} {
   set registers [get_cells $::section_registers]
   if {[llength $registers] == 0} {
     error "reserve_loop: no section state register matches $::section_registers"
   }
   if {[info exists ::loop_any_start] && $::loop_any_start} {
-    set_max_delay $::loop_max_delay -to $registers
+    set_max_delay $::loop_max_delay -to [state_inputs $registers]
   } else {
     set_max_delay $::loop_max_delay -from $registers -to $registers
   }
@@ -203,20 +213,23 @@ proc report_loop {label} {
   puts [format "%s: section loop %.3f ns of logic with the derate, %.3f ns without, from %s to %s, slack %.3f ns" \
     $label $logic [expr {$logic / 1.05}] $from $to [get_property $path slack]]
 
-  # Worst path into each section's states by start point. Each named class is searched on its own, and the
-  # rest among the worst paths into the states.
+  # Worst path into each section's states by start point, each class searched on its own
   set starts {}
   set sections {}
+  set others [all_inputs]
   foreach cell [all_registers] {
     set name [get_full_name $cell]
-    if {![regexp {g_section\[(\d+)\]\.u_section\.} $name -> section]} continue
+    if {![regexp {g_section\[(\d+)\]\.u_section\.} $name -> section]} {
+      lappend others $cell
+      continue
+    }
     dict lappend starts $section $cell
     if {[string match *.u_section.y* $name]} {
       dict lappend sections $section $cell
     }
   }
   foreach section [lsort -integer [dict keys $sections]] {
-    set states [dict get $sections $section]
+    set states [state_inputs [dict get $sections $section]]
     set classes {}
     dict for {from cells} $starts {
       foreach cell $cells {
@@ -230,11 +243,9 @@ proc report_loop {label} {
         report_loop_path $label $section $class $path
       }
     }
-    foreach path [find_timing_paths -path_delay max -to $states -group_path_count 500 -endpoint_path_count 20] {
-      if {[loop_start_class [lindex [path_logic $path] 1] $section] eq "other"} {
-        report_loop_path $label $section other $path
-        break
-      }
+    set path [lindex [find_timing_paths -path_delay max -from $others -to $states] 0]
+    if {$path ne ""} {
+      report_loop_path $label $section other $path
     }
   }
 }

@@ -20,11 +20,16 @@ global_route -congestion_report_file $build/reports/9_congestion.rpt -verbose
 estimate_parasitics -global_routing
 report_stage_summary "grt before repair"
 repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
-repair_setup $grt_setup_margin -global_routing
+# The derivative keeps its rebuffer runs here, because they carry the fanout of the section states: removing
+# them took setup from -0.14 to -0.99 ns, and the second pass left the incremental route congested.
+repair_setup $grt_setup_margin -global_routing [expr {![info exists grt_keep_rebuffers] || !$grt_keep_rebuffers}]
 repair_timing -hold -hold_margin $hold_margin -verbose
 global_route -start_incremental
 detailed_placement
-global_route -end_incremental -congestion_report_file $build/reports/9_congestion_repair.rpt
+if {[catch {global_route -end_incremental -congestion_report_file $build/reports/9_congestion_repair.rpt} message]} {
+  write_db $build/9_grt_failed.odb
+  error "grt: $message, database in $build/9_grt_failed.odb"
+}
 
 # ANTENNAS
 repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin $antenna_ratio_margin
