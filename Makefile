@@ -460,13 +460,21 @@ eco-final-checks:
 view-checks:
 	$(MAKE) --no-print-directory -k handoff-sdc check-handoff-sdc check-timing-model
 
-# SIGNOFF_FLAGS=--record renews runs/signoff.csv after a change that moves the main figures.
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv after a change that moves the main figures, and RECORD_LEVELS does
+# so for the levels it names, such as a new one. The base with its ECO and the derivative are built side by
+# side, each with its log in build/signoff.
 SIGNOFF_FLAGS ?=
-signoff: views eco
-	$(S2_MAKE) views
-	mkdir -p build/signoff; status=0; pids=""; \
+RECORD_LEVELS ?=
+signoff:
+	mkdir -p build/signoff; status=0; \
+	$(MAKE) --no-print-directory views eco > build/signoff/build_nsg.log 2>&1 & base=$$!; \
+	$(S2_MAKE) views > build/signoff/build_nsg_s2.log 2>&1 & derivative=$$!; \
+	wait $$base || { status=1; echo "signoff: the base or ECO build failed, see build/signoff/build_nsg.log"; }; \
+	wait $$derivative || { status=1; echo "signoff: the derivative build failed, see build/signoff/build_nsg_s2.log"; }; \
+	pids=""; \
 	for level in nsg nsg_eco nsg_s2; do \
-	  signoff run signoff/$$level.toml -j 5 $(SIGNOFF_FLAGS) > build/signoff/$$level.log 2>&1 & pids="$$pids $$!"; \
+	  flags="$(SIGNOFF_FLAGS) $$(echo ' $(RECORD_LEVELS) ' | grep -q " $$level " && echo --record || true)"; \
+	  signoff run signoff/$$level.toml -j 5 $$flags > build/signoff/$$level.log 2>&1 & pids="$$pids $$!"; \
 	done; \
 	for pid in $$pids; do wait $$pid || status=1; done; \
 	cat build/signoff/nsg.log build/signoff/nsg_eco.log build/signoff/nsg_s2.log; \
@@ -516,3 +524,5 @@ ci:
 	echo "CI PASS: function at every level, flow through global placement at both layouts, early sign-off"
 
 .PHONY: ci ci-base ci-eco ci-s2 ci-function ci-early ci-synth-early ci-eco-function ci-eco-early
+
+include flow/rounding.mk

@@ -42,4 +42,41 @@ add_pdn_connect -grid sram -layers {Metal5 TopMetal1}
 
 pdngen
 
+# STRAP RAILS
+# pdngen gives a rail under a core Metal5 strap one stack, in the middle of their overlap, so the rail's far ends
+# carry its cells' current along Metal1. With strap_rail_stacks set, the stack is repeated under every TopMetal1
+# strap of the net along the overlap, as on the other rails.
+if {[info exists strap_rail_stacks] && $strap_rail_stacks} {
+  set added 0
+  foreach name {VDD VSS} {
+    set net [[ord::get_db_block] findNet $name]
+    set straps {}
+    set stacks {}
+    foreach swire [$net getSWires] {
+      foreach box [$swire getWires] {
+        if {[$box isVia]} {
+          set via [$box getBlockVia]
+          if {$via eq "NULL" || ![regexp {^via[1-4]_[2-5]_(\d+)_220_1_4_410_410$} [$via getName] -> length]} continue
+          lassign [$box getViaXY] x y
+          dict lappend stacks [list $x $y $length $swire] $via
+        } elseif {[[$box getTechLayer] getName] eq "TopMetal1"} {
+          lappend straps [expr {([$box xMin] + [$box xMax]) / 2}]
+        }
+      }
+    }
+    set clearance [ord::microns_to_dbu 5.0]
+    dict for {stack vias} $stacks {
+      lassign $stack x y length swire
+      foreach strap $straps {
+        if {abs($strap - $x) < $clearance || abs($strap - $x) > $length / 2 - $clearance} continue
+        foreach via $vias {
+          odb::dbSBox_create $swire $via $strap $y STRIPE
+        }
+        incr added
+      }
+    }
+  }
+  puts "strap rails: $added via stacks added under the TopMetal1 straps"
+}
+
 finish_stage $build/4_pdn.odb macros

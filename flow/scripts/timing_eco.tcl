@@ -28,6 +28,20 @@ set before {}
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
+
+# The fillers go out with the decaps, which are noted so that those the new and moved cells leave free can be
+# put back before detailed routing.
+if {![info exists decap_cells]} {
+  set decap_cells {}
+}
+set decaps {}
+if {[llength $decap_cells]} {
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] in $decap_cells} {
+      lappend decaps [list [$inst getName] [$inst getMaster] [$inst getOrient] {*}[$inst getLocation]]
+    }
+  }
+}
 remove_fillers
 global_route -start_incremental
 
@@ -49,6 +63,44 @@ dict for {name source} $overloaded {
     -location [lmap value [$source getLocation] {ord::dbu_to_microns $value}] -buffer_name overload
 }
 puts "eco: [dict size $overloaded] overloaded nets buffered at their drivers"
+
+# A net over the fanout limit keeps the half of its loads nearer the driver, and the rest move to a copy of the
+# driver placed among them. The tree builder hangs every cluster of a compact register block on one buffer, so
+# clock nets are split too.
+set split 0
+for {set round 0} {$round < 4} {incr round} {
+  utl::teeStringBegin
+  report_check_types -max_fanout -violators
+  set violations [utl::teeStringEnd]
+  set found 0
+  foreach line [split $violations \n] {
+    if {![regexp {^(\S+)\s+\d+\s+\d+\s+(-\d+\s+)?\(VIOLATED\)} $line -> name]} continue
+    incr found
+    set net [[sta::sta_to_db_pin [get_pins $name]] getNet]
+    set source [driver $net]
+    if {$source eq "" || ![string match sg13g2_buf_* [[$source getMaster] getName]]} {
+      error "eco: [$net getName] is over the fanout limit and its driver is not a buffer"
+    }
+    lassign [$source getLocation] source_x source_y
+    set loads [lsort -integer -index 0 [lmap iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      lassign [[$iterm getInst] getLocation] x y
+      list [expr {abs($x - $source_x) + abs($y - $source_y)}] $iterm $x $y
+    }]]
+    set far [lrange $loads [expr {[llength $loads] / 2}] end]
+    set x [expr {round([tcl::mathop::+ {*}[lmap load $far {lindex $load 2}]] / double([llength $far]))}]
+    set y [expr {round([tcl::mathop::+ {*}[lmap load $far {lindex $load 3}]] / double([llength $far]))}]
+    set pins [lmap load $far {get_pins [string cat [[[lindex $load 1] getInst] getName] / [[[lindex $load 1] getMTerm] getName]]}]
+    insert_buffer -buffer_cell [[$source getMaster] getName] -net [get_nets [$net getName]] -load_pins $pins \
+      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] -buffer_name fanout_split
+    incr split
+  }
+  if {!$found} break
+}
+if {$found} {
+  error "eco: nets still over the fanout limit after four rounds of splitting"
+}
+puts "eco: $split nets over the fanout limit split"
 
 repair_timing -setup -setup_margin $eco_setup_margin -sequence sizeup -verbose
 repair_timing -hold -hold_margin $eco_hold_margin -verbose
@@ -89,11 +141,86 @@ dict for {name net} $touched {
 }
 global_route -end_incremental -congestion_report_file $build/reports/11_congestion_eco.rpt
 
+# DECAPS
+# A decap goes back only where no new, resized or moved cell took any of its sites. The wires around it were
+# routed with it in place, and the router sees it before it connects the touched nets.
+if {[llength $decaps]} {
+  set taken {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} continue
+    set box [$inst getBBox]
+    dict lappend taken [$box yMin] [list [$box xMin] [$box xMax]]
+  }
+  set restored 0
+  foreach decap $decaps {
+    lassign $decap name master orient x y
+    set right [expr {$x + [$master getWidth]}]
+    set free 1
+    if {[dict exists $taken $y]} {
+      foreach span [dict get $taken $y] {
+        if {[lindex $span 0] < $right && [lindex $span 1] > $x} {
+          set free 0
+          break
+        }
+      }
+    }
+    if {!$free} continue
+    set inst [odb::dbInst_create $block $master $name]
+    $inst setOrient $orient
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    incr restored
+  }
+  global_connect
+  puts "eco: $restored of [llength $decaps] decaps put back, the rest of their sites left to fillers"
+}
+
 # DETAILED ROUTE
 set route_arguments [list -output_drc $build/reports/11_eco_drc.rpt -droute_end_iter $route_iterations -verbose 1]
 detailed_route {*}$route_arguments
 set violations [drt::detailed_route_num_drvs]
 for {set round 0} {$round < $antenna_rounds && [check_antennas]} {incr round} {
+
+  # A diode is placed beside the gate that it protects, and legalization can move it a row up or down. The decaps
+  # within decap_clearance of every gate of a failing net, in its row and the rows above and below, are taken
+  # out first. The sites that no diode takes get plain fillers.
+  if {[llength $decap_cells]} {
+    check_antennas -report_file $build/reports/11_antennas_$round.rpt
+    set report [open $build/reports/11_antennas_$round.rpt]
+    set nets [regexp -all -inline -line {^Net: (\S+)} [read $report]]
+    close $report
+    set clearance [ord::microns_to_dbu $decap_clearance]
+    set row [[[ord::get_db] findMaster sg13g2_antennanp] getHeight]
+    set areas {}
+    foreach {line name} $nets {
+      set net [$block findNet $name]
+      if {$net eq "NULL"} {
+        error "eco: net $name of the antenna report is not in the database"
+      }
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set box [[$iterm getInst] getBBox]
+        lappend areas [list [expr {[$box xMin] - $clearance}] [expr {[$box yMin] - $row}] \
+          [expr {[$box xMax] + $clearance}] [expr {[$box yMax] + $row}]]
+      }
+    }
+    set removed 0
+    foreach inst [$block getInsts] {
+      if {[[$inst getMaster] getName] ni $decap_cells} continue
+      set box [$inst getBBox]
+      foreach area $areas {
+        lassign $area left bottom right top
+        if {[$box xMin] < $right && [$box xMax] > $left && [$box yMin] < $top && [$box yMax] > $bottom} {
+          odb::dbInst_destroy $inst
+          incr removed
+          break
+        }
+      }
+    }
+    puts "eco: $removed decaps taken out beside [llength $areas] gates of [expr {[llength $nets] / 2}] nets that fail the antenna check"
+  }
+
   repair_antennas sg13g2_antennanp -iterations 1
   detailed_route {*}$route_arguments
   set violations [drt::detailed_route_num_drvs]
@@ -112,6 +239,17 @@ if {$violations != 0 || $antennas != 0} {
 }
 puts "eco: no router or antenna violations"
 report_design_area
+if {[llength $decap_cells]} {
+  set count 0
+  set area 0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master getName] ni $decap_cells} continue
+    incr count
+    incr area [expr {[$master getWidth] * [$master getHeight]}]
+  }
+  puts [format "eco: %d decaps, %.0f um^2" $count [expr {$area / double([ord::microns_to_dbu 1]) ** 2}]]
+}
 
 # The database and DEF are written ahead of extraction, which drops the router's patches.
 finish_stage $build/final.odb cells
