@@ -383,3 +383,113 @@ The views of both revisions were read as a chip integrator would read them.
      - ``make check-timing-model`` at both levels, every port within 2 ps
        (release run, runs 11); it fails on a fast view that holds the slow
        corner's values (``make check-views-cases``)
+
+Derivative nsg_s2
+-----------------
+
+The plan's section on the two-section derivative was reviewed before its
+RTL was written, on the released design and its records.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - D1
+     - At two sections the released RTL has no feed stage, so the input
+       shift and the ``a1*p0`` rows sit in the recursion again, the
+       structure that missed the loop by 0.793 ns at global placement in the
+       base's first pass.
+     - high
+     - Every section has its own feed stage and root gate. The shaper is four
+       cycles deep, the start latency is 12 and the band-step and mains
+       latencies stay 6 and 8 (specification, section Derivative nsg_s2). The
+       generate condition leaves the one-section netlist as it was.
+     - first synthesis (runs/12); placement with the loop report (runs/13);
+       bench ``test=latency`` against the model at two sections; the base's
+       synthesized netlist equal byte for byte to release 1.0's, and the
+       clean rebuild of both released levels (runs/16)
+   * - D2
+     - The loop reserve and report timed only state to state. The path from
+       the lanes into section 0 ends in the ECO's cone but was bounded only by
+       the period.
+     - high
+     - In the derivative every path into the states' D pins, whatever its
+       start point, is held to the reserve by the flow, and the worst path
+       into each section's states is reported by start point (states, feed
+       stage, active coefficients, other) at every stage from placement on.
+     - loop report at every stage (runs/13, runs/14)
+   * - D3
+     - The derivative edits files that the released levels share: the bench
+       fixed ``SECTIONS = 1``, ``nsg.sv`` fixed the parameter, the bench line
+       is context of the ECO's bench patch, and the settings and the shared
+       sign-off part feed the released levels.
+     - high
+     - ``NSG_SECTIONS`` with default 1 in ``nsg.sv`` and the bench, set to 2 by
+       the derivative's design description and flow configuration; the ECO's
+       bench patch regenerated; derivative settings in ``flow/nsg_s2``;
+       each level's sign-off configuration includes its own limits.
+     - clean rebuild in which the base's and the ECO's final DEFs equal
+       release 1.0's and ``make eco`` passes (runs/16)
+   * - D4
+     - CI left out the derivative's coverage, mutants and early sign-off.
+     - medium
+     - The derivative's function checks, its flow through global placement
+       with the floorplan check, and its early sign-off on the synthesized
+       netlist join CI, with the three levels side by side.
+     - CI on a clean clone, with its time (runs/15)
+   * - D5
+     - The derivative's rounding revision has no measured budget: four states
+       at the base's 126 cells a section leave little of the 300 for resizes
+       and moves.
+     - medium
+     - The derivative ships truncating. The rounding patch is computed on its
+       routed netlist with the ECO tooling and timed without a layout.
+     - ``make s2-rounding-trial`` (runs/15)
+
+Reading of release 1.0
+----------------------
+
+Release 1.0 was read again for what its runs and records leave unexercised.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - F1
+     - The eleven main bench runs all drew a fabric clock offset of 0 ns, so
+       the crossings were exercised at one alignment only.
+     - medium
+     - Every run draws the fabric clock's phase from its seed, and a run
+       without ``+seed`` gets a fixed seed from its test name, so each run
+       repeats and the runs together meet eleven phases from 0.84 to
+       13.24 ns.
+     - every bench run at both section counts; no run failed with the new
+       phases
+   * - F2
+     - The release 1.0 record said that the release ran on a clean checkout of
+       its commit, while its flow stages had been built at an earlier commit
+       and only the views at the release commit.
+     - low
+     - The record says how it was run. Release 1.1 is built from an empty
+       build folder on the release commit itself.
+     - runs/11 and the release 1.1 record (runs/16)
+   * - F3
+     - The layout has no decap cells, because the fill list leaves them out to
+       keep the rules clean, so about 55,000 filler sites give no decoupling.
+     - low
+     - The derivative places the kit's decap cells before detailed routing,
+       takes them out beside the gates of nets that need an antenna diode, and
+       keeps them through the timing ECO. The released levels stay as they
+       are.
+     - DRC, LVS and antenna of ``nsg_s2`` with decaps, its decap area, idle
+       ratio and IR drop (runs/14)
