@@ -12,11 +12,13 @@ IHP SG13G2, so flat timing is the sign-off timing.
 
 ## Targets and results
 
-**Release 1.0 is commit `654718d`.** On a clean checkout of it,
+**Release 1.0 is commit `654718d`.** Its flow stages were built from an empty
+build folder at commit `c68a3af` and its views at `654718d`, where
 `make signoff SIGNOFF_FLAGS=--release` gave SIGNOFF PASS at `nsg` and at
 `nsg_eco` with the release bars and nothing pending, and the seven own checks
 of the targets and the two view checks passed on both final netlists (runs/11).
-Both revisions are signed off. The base layout is the one of commit `c48b564`
+Both revisions are signed off. The two-section derivative `nsg_s2` is being
+built; its status is under Status. The base layout is the one of commit `c48b564`
 (RTL frozen at `ec9eaeb`), and the ECO revision is that layout with the
 rounding patch (runs/09). The figures below come from the release run.
 
@@ -61,6 +63,12 @@ and the changed nets are routed incrementally. No repair was needed after
 routing. RTL freeze is at commit `ec9eaeb`, with a core of
 1668.48 x 1115.10 um and a die of 1688.64 x 1137.78 um (1,921,301 um2).
 
+The derivative `nsg_s2` (two shaper sections, seven macros) has its RTL,
+specification, model, bench, outline, floorplan and flow settings, and its
+first routed layout passed every sign-off check but `electrical` (clock
+fanout) and `ir` (3.44%), both addressed in the flow since (runs/12, runs/13).
+It is not signed off yet.
+
 Open:
 
 - Two mutants survive: `u_cdc.config_arm` never reset and
@@ -69,8 +77,6 @@ Open:
   only by the extra run with the SRAM enable guard, which does not count at a
   release, so it survives there too.
 - The ECO was built and timed at one section only.
-- The eleven main bench runs all draw a fabric clock offset of 0 ns against
-  the sample clock. Only the extra run uses another (5 ns).
 
 ## Using the repository
 
