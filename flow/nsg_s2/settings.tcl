@@ -21,8 +21,12 @@ set loop_any_start 1
 # GLOBAL ROUTE
 set grt_keep_rebuffers 1             ;# the rebuffer runs after setup repair stay
 
+# TIMING ECO
+# The tree builder gave each feed stage's compact register block one root buffer with 16 loads.
+set eco_fanout_split 1               ;# nets over the fanout limit are split
+
 # FILL
 # Decap cells fill the free sites before detailed routing, and come out beside the gates of nets that need a
-# diode, within decap_clearance on either side in the gate's row.
+# diode, within decap_clearance on either side in the gate's row and the rows above and below.
 set decap_cells {sg13g2_decap_8 sg13g2_decap_4}
 set decap_clearance 10.0             ;# um

@@ -64,43 +64,50 @@ dict for {name source} $overloaded {
 }
 puts "eco: [dict size $overloaded] overloaded nets buffered at their drivers"
 
-# A net over the fanout limit keeps the half of its loads nearer the driver, and the rest move to a copy of the
-# driver placed among them. The tree builder hangs every cluster of a compact register block on one buffer, so
-# clock nets are split too.
-set split 0
-for {set round 0} {$round < 4} {incr round} {
-  utl::teeStringBegin
-  report_check_types -max_fanout -violators
-  set violations [utl::teeStringEnd]
-  set found 0
-  foreach line [split $violations \n] {
-    if {![regexp {^(\S+)\s+\d+\s+\d+\s+(-\d+\s+)?\(VIOLATED\)} $line -> name]} continue
-    incr found
-    set net [[sta::sta_to_db_pin [get_pins $name]] getNet]
-    set source [driver $net]
-    if {$source eq "" || ![string match sg13g2_buf_* [[$source getMaster] getName]]} {
-      error "eco: [$net getName] is over the fanout limit and its driver is not a buffer"
+# With eco_fanout_split set, a net over the fanout limit keeps the half of its loads nearer the driver, and the
+# rest move to a buffer placed among them: a copy of the driver where that is a buffer, else the electrical
+# repair buffer. The tree builder hangs every cluster of a compact register block on one buffer, so clock nets
+# are split too.
+if {[info exists eco_fanout_split] && $eco_fanout_split} {
+  set split 0
+  for {set round 0} {$round < 4} {incr round} {
+    utl::teeStringBegin
+    report_check_types -max_fanout -violators
+    set violations [utl::teeStringEnd]
+    set found 0
+    foreach line [split $violations \n] {
+      if {![regexp {^(\S+)\s+\d+\s+\d+\s+(-\d+\s+)?\(VIOLATED\)} $line -> name]} continue
+      incr found
+      set net [[sta::sta_to_db_pin [get_pins $name]] getNet]
+      set source [driver $net]
+      if {$source eq "" || [[$source getMaster] isBlock]} {
+        error "eco: [$net getName] is over the fanout limit and has no cell driver"
+      }
+      set buffer [[$source getMaster] getName]
+      if {![string match sg13g2_buf_* $buffer]} {
+        set buffer $eco_electrical_buffer
+      }
+      lassign [$source getLocation] source_x source_y
+      set loads [lsort -integer -index 0 [lmap iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        lassign [[$iterm getInst] getLocation] x y
+        list [expr {abs($x - $source_x) + abs($y - $source_y)}] $iterm $x $y
+      }]]
+      set far [lrange $loads [expr {[llength $loads] / 2}] end]
+      set x [expr {round([tcl::mathop::+ {*}[lmap load $far {lindex $load 2}]] / double([llength $far]))}]
+      set y [expr {round([tcl::mathop::+ {*}[lmap load $far {lindex $load 3}]] / double([llength $far]))}]
+      set pins [lmap load $far {get_pins [string cat [[[lindex $load 1] getInst] getName] / [[[lindex $load 1] getMTerm] getName]]}]
+      insert_buffer -buffer_cell $buffer -net [get_nets [$net getName]] -load_pins $pins \
+        -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] -buffer_name fanout_split
+      incr split
     }
-    lassign [$source getLocation] source_x source_y
-    set loads [lsort -integer -index 0 [lmap iterm [$net getITerms] {
-      if {![$iterm isInputSignal]} continue
-      lassign [[$iterm getInst] getLocation] x y
-      list [expr {abs($x - $source_x) + abs($y - $source_y)}] $iterm $x $y
-    }]]
-    set far [lrange $loads [expr {[llength $loads] / 2}] end]
-    set x [expr {round([tcl::mathop::+ {*}[lmap load $far {lindex $load 2}]] / double([llength $far]))}]
-    set y [expr {round([tcl::mathop::+ {*}[lmap load $far {lindex $load 3}]] / double([llength $far]))}]
-    set pins [lmap load $far {get_pins [string cat [[[lindex $load 1] getInst] getName] / [[[lindex $load 1] getMTerm] getName]]}]
-    insert_buffer -buffer_cell [[$source getMaster] getName] -net [get_nets [$net getName]] -load_pins $pins \
-      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] -buffer_name fanout_split
-    incr split
+    if {!$found} break
   }
-  if {!$found} break
+  if {$found} {
+    error "eco: nets still over the fanout limit after four rounds of splitting"
+  }
+  puts "eco: $split nets over the fanout limit split"
 }
-if {$found} {
-  error "eco: nets still over the fanout limit after four rounds of splitting"
-}
-puts "eco: $split nets over the fanout limit split"
 
 repair_timing -setup -setup_margin $eco_setup_margin -sequence sizeup -verbose
 repair_timing -hold -hold_margin $eco_hold_margin -verbose
