@@ -1,9 +1,9 @@
 Runs
 ====
 
-Each row is one run of the flow or of the sign-off command on the design at
-one section. Records of the runs that decided something are beside this
-table.
+Each row is one run of the flow or of the sign-off command, on the design at
+one section in the first table and on the two-section derivative in the
+second. Records of the runs that decided something are beside these tables.
 
 .. list-table::
    :header-rows: 1
@@ -179,7 +179,7 @@ table.
      - 0 (KLayout deck)
      - 569,834 / 570,937
      - 10-both-levels-signoff
-   * - release 1.0, ``make signoff --release`` from a clean checkout (commit 654718d)
+   * - release 1.0, ``make signoff --release``, stages built at c68a3af, views at 654718d
      - whole sign-off of both levels with the release bars (SIGNOFF PASS, SIGNOFF PASS)
      - +0.015 / +0.015
      - 0
@@ -188,3 +188,58 @@ table.
      - 0 (KLayout deck)
      - 569,834 / 570,937
      - 11-release-1.0
+
+Derivative ``nsg_s2``
+---------------------
+
+Runs of the two-section derivative. Setup and hold are the flow's own
+figures unless the row names sign-off.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - stage reached
+     - WNS ``clk_smp`` (ns)
+     - TNS (ns)
+     - worst hold (ns)
+     - overflow
+     - DRC
+     - cell area (um2)
+     - record
+   * - first synthesis and floorplan (commit 1427dfa)
+     - floorplan
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 517,900 at the floorplan
+     - 12-s2-first-synthesis
+   * - first placement, sections where the placer put them
+     - global placement
+     - -0.032 (loop +0.401)
+     - -0.032
+     - 
+     - 
+     - 
+     - 
+     - 13-s2-placement-and-loop
+   * - section anchors (commit be2782b)
+     - global route (stopped, GRT-0116)
+     - -0.917 after repair (loop -0.545 before)
+     - -35.4
+     - +0.080
+     - congested after repair
+     - 
+     - 
+     - 13-s2-placement-and-loop
+   * - rebuffer runs kept, trial from the same tree
+     - GDS, sign-off without the function checks
+     - +0.342 (sign-off)
+     - 0
+     - +0.029 (sign-off)
+     - 0
+     - 0 (KLayout deck)
+     - 682,480
+     - 13-s2-placement-and-loop
