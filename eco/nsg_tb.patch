@@ -67,7 +67,7 @@
      int          c0;
      int          segment;
      int          reachable [$];
-@@ -3007,6 +3056,88 @@
+@@ -3035,6 +3084,88 @@
        end
      end
      $display("lanes.inverse_cdf_segments: %0d reachable segments, each in the first pair of every lane", reachable.size());

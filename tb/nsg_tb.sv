@@ -2951,6 +2951,7 @@ module nsg_tb;
     logic [31:0] care;
     logic [31:0] seed;
     bit          found;
+    int          rails;
 
     // identity sections and a class-A draw of scale 1.0
     begin_case("lanes.setup");
@@ -2981,6 +2982,33 @@ module nsg_tb;
     lanes_statistics(c0, PAIRS, "lanes 2 and 3");
     run_finish(c0, PAIRS);
     disarm_generator();
+
+    // sections in saturation
+    // Full-scale fields, not derived from a1 and a2, hold section 0 in a cycle between the rails. The sums
+    // of section 1 then come near 2^30 in magnitude, where bit 30 of its carry-save pair decides the sign.
+    begin_case("lanes.full_scale_sections");
+    coef_load(0, 0, {8'd0, 14'd0, 14'(-8192), 14'(-2048), 14'(-8192)});
+    coef_load(1, 0, {8'd0, 14'(-2048), 14'(8191), 14'(2048), 14'(8191)});
+    reg_write(REG_GAIN, {16'h0000, 16'h4000});
+    reg_write(REG_LENGTH, 32'd64);
+    arm_generator();
+    start_after_mains(c0);
+    wait_cycle(c0 + START_LATENCY);
+    rails = 0;
+    for (int k = 0; k < 64; k++) begin
+      if (dac_data0 == 16'h7FFF || dac_data0 == 16'h8000)
+        rails++;
+      if (dac_data1 == 16'h7FFF || dac_data1 == 16'h8000)
+        rails++;
+      smp_sync();
+    end
+    run_finish(c0, 64);
+    disarm_generator();
+    $display("lanes.full_scale_sections: %0d of 128 samples at a rail", rails);
+    if (rails < 64)
+      fail($sformatf("full-scale coefficients put only %0d of 128 samples at a rail", rails));
+    coef_load(0, 0, 64'h0);
+    coef_load(1, 0, 64'h0);
 
     // every reachable segment of the inverse CDF in the first pair, on every lane
     begin_case("lanes.inverse_cdf_segments");
