@@ -462,28 +462,46 @@ view-checks:
 
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv after a change that moves the main figures, and RECORD_LEVELS does
 # so for the levels it names, such as a new one. The base with its ECO and the derivative are built side by
-# side, each with its log in build/signoff.
+# side, and each level's sign-off run, own checks and view checks start as soon as its layout is built. Each
+# part runs even when an earlier one misses, and the target fails if any did. Logs are in build/signoff.
 SIGNOFF_FLAGS ?=
 RECORD_LEVELS ?=
-signoff:
+SIGNOFF_RUN = signoff run signoff/$(1).toml -j 5 $(SIGNOFF_FLAGS) $(if $(filter $(1),$(RECORD_LEVELS)),--record) \
+  > build/signoff/$(1).log 2>&1
+
+.PHONY: signoff-base signoff-derivative
+
+signoff-base:
 	mkdir -p build/signoff; status=0; \
-	$(MAKE) --no-print-directory views eco > build/signoff/build_nsg.log 2>&1 & base=$$!; \
-	$(S2_MAKE) views > build/signoff/build_nsg_s2.log 2>&1 & derivative=$$!; \
-	wait $$base || { status=1; echo "signoff: the base or ECO build failed, see build/signoff/build_nsg.log"; }; \
-	wait $$derivative || { status=1; echo "signoff: the derivative build failed, see build/signoff/build_nsg_s2.log"; }; \
-	pids=""; \
-	for level in nsg nsg_eco nsg_s2; do \
-	  flags="$(SIGNOFF_FLAGS) $$(echo ' $(RECORD_LEVELS) ' | grep -q " $$level " && echo --record || true)"; \
-	  signoff run signoff/$$level.toml -j 5 $$flags > build/signoff/$$level.log 2>&1 & pids="$$pids $$!"; \
-	done; \
-	for pid in $$pids; do wait $$pid || status=1; done; \
-	cat build/signoff/nsg.log build/signoff/nsg_eco.log build/signoff/nsg_s2.log; \
+	$(MAKE) --no-print-directory views eco > build/signoff/build_nsg.log 2>&1 || { status=1; \
+	  echo "signoff: the base or ECO build failed, see build/signoff/build_nsg.log"; }; \
+	$(call SIGNOFF_RUN,nsg) & base=$$!; \
+	$(call SIGNOFF_RUN,nsg_eco) & eco=$$!; \
+	wait $$base || status=1; \
+	wait $$eco || status=1; \
 	$(MAKE) --no-print-directory final-checks || status=1; \
 	$(MAKE) --no-print-directory eco-final-checks || status=1; \
-	$(S2_MAKE) final-checks || status=1; \
 	$(MAKE) --no-print-directory view-checks || status=1; \
 	$(MAKE) --no-print-directory view-checks BUILD=$(ECO_BUILD) || status=1; \
-	$(S2_MAKE) view-checks || status=1; \
+	exit $$status
+
+signoff-derivative:
+	mkdir -p build/signoff; status=0; \
+	$(MAKE) --no-print-directory views > build/signoff/build_$(LEVEL).log 2>&1 || { status=1; \
+	  echo "signoff: the $(LEVEL) build failed, see build/signoff/build_$(LEVEL).log"; }; \
+	$(call SIGNOFF_RUN,$(LEVEL)) || status=1; \
+	$(MAKE) --no-print-directory final-checks || status=1; \
+	$(MAKE) --no-print-directory view-checks || status=1; \
+	exit $$status
+
+signoff:
+	mkdir -p build/signoff; status=0; \
+	$(MAKE) --no-print-directory signoff-base > build/signoff/checks_nsg.log 2>&1 & base=$$!; \
+	$(S2_MAKE) signoff-derivative > build/signoff/checks_nsg_s2.log 2>&1 & derivative=$$!; \
+	wait $$base || status=1; \
+	wait $$derivative || status=1; \
+	cat build/signoff/nsg.log build/signoff/nsg_eco.log build/signoff/nsg_s2.log build/signoff/checks_nsg.log \
+	  build/signoff/checks_nsg_s2.log; \
 	exit $$status
 
 # CI

@@ -181,6 +181,20 @@ if {[llength $decaps]} {
   }
   global_connect
   puts "eco: $restored of [llength $decaps] decaps put back, the rest of their sites left to fillers"
+
+  # The placer's view of the rows dates from the legalization above, so filler placement would fill the decaps'
+  # sites again. A placement pass with every cell locked reads the rows afresh and moves nothing.
+  set held {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend held $inst
+    }
+  }
+  detailed_placement
+  foreach inst $held {
+    $inst setPlacementStatus PLACED
+  }
 }
 
 # DETAILED ROUTE
