@@ -441,7 +441,8 @@ RTL was written, on the released design and its records.
      - The derivative's function checks, its flow through global placement
        with the floorplan check, and its early sign-off on the synthesized
        netlist join CI, with the three levels side by side.
-     - CI on a clean clone, with its time (runs/15)
+     - CI on a clean clone, 16.7 minutes with the three levels side by side
+       (runs/15)
    * - D5
      - The derivative's rounding revision has no measured budget: four states
        at the base's 126 cells a section leave little of the 300 for resizes
@@ -449,7 +450,8 @@ RTL was written, on the released design and its records.
      - medium
      - The derivative ships truncating. The rounding patch is computed on its
        routed netlist with the ECO tooling and timed without a layout.
-     - ``make s2-rounding-trial`` (runs/15)
+     - ``make rounding-trial LEVEL=nsg_s2`` (runs/15): 242 cells added and
+       21 removed, loops with the patch at most 7.95 ns
 
 Reading of release 1.0
 ----------------------
