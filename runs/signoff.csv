@@ -1,9 +1,9 @@
 name,figure,value
 nsg,bench_band_step_latency,6
-nsg,bench_idle_end_ns,120306
-nsg,bench_idle_start_ns,117286
-nsg,bench_load_end_ns,132005
-nsg,bench_load_start_ns,121005
+nsg,bench_idle_end_ns,110686
+nsg,bench_idle_start_ns,107666
+nsg,bench_load_end_ns,122365
+nsg,bench_load_start_ns,111365
 nsg,bench_mains_latency,8
 nsg,bench_start_latency,10
 nsg,bench_stream_msps,200
@@ -21,10 +21,10 @@ nsg,synth_cells,38409
 nsg,timed_endpoints,15144
 nsg,wire_length_um,1.89871e+06
 nsg_eco,bench_band_step_latency,6
-nsg_eco,bench_idle_end_ns,120306
-nsg_eco,bench_idle_start_ns,117286
-nsg_eco,bench_load_end_ns,132005
-nsg_eco,bench_load_start_ns,121005
+nsg_eco,bench_idle_end_ns,110686
+nsg_eco,bench_idle_start_ns,107666
+nsg_eco,bench_load_end_ns,122365
+nsg_eco,bench_load_start_ns,111365
 nsg_eco,bench_mains_latency,8
 nsg_eco,bench_start_latency,10
 nsg_eco,bench_stream_msps,200

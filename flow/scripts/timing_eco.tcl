@@ -64,10 +64,10 @@ dict for {name source} $overloaded {
 }
 puts "eco: [dict size $overloaded] overloaded nets buffered at their drivers"
 
-# With eco_fanout_split set, a net over the fanout limit keeps the half of its loads nearer the driver, and the
-# rest move to a buffer placed among them: a copy of the driver where that is a buffer, else the electrical
-# repair buffer. The tree builder hangs every cluster of a compact register block on one buffer, so clock nets
-# are split too.
+# With eco_fanout_split set, a signal net over the fanout limit keeps the half of its loads nearer the driver,
+# and the rest move to a buffer placed among them: a copy of the driver where that is a buffer, else the
+# electrical repair buffer. The tree builder hangs every cluster of a compact register block on one buffer, so
+# clock nets are split too.
 if {[info exists eco_fanout_split] && $eco_fanout_split} {
   set split 0
   for {set round 0} {$round < 4} {incr round} {
@@ -93,13 +93,28 @@ if {[info exists eco_fanout_split] && $eco_fanout_split} {
         lassign [[$iterm getInst] getLocation] x y
         list [expr {abs($x - $source_x) + abs($y - $source_y)}] $iterm $x $y
       }]]
-      set far [lrange $loads [expr {[llength $loads] / 2}] end]
-      set x [expr {round([tcl::mathop::+ {*}[lmap load $far {lindex $load 2}]] / double([llength $far]))}]
-      set y [expr {round([tcl::mathop::+ {*}[lmap load $far {lindex $load 3}]] / double([llength $far]))}]
-      set pins [lmap load $far {get_pins [string cat [[[lindex $load 1] getInst] getName] / [[[lindex $load 1] getMTerm] getName]]}]
-      insert_buffer -buffer_cell $buffer -net [get_nets [$net getName]] -load_pins $pins \
-        -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] -buffer_name fanout_split
-      incr split
+      # A clock net hands all its loads, in groups of at most the limit along x, to new buffers, so every
+      # sink of the tree gets the same extra stage and the skew inside the tree stays as built.
+      if {[$net getSigType] eq "CLOCK"} {
+        set limit [lindex [regexp -inline {^\S+\s+(\d+)} $line] 1]
+        set loads [lsort -integer -index 2 $loads]
+        set count [expr {([llength $loads] + $limit - 1) / $limit}]
+        set size [expr {([llength $loads] + $count - 1) / $count}]
+        set groups {}
+        for {set first 0} {$first < [llength $loads]} {incr first $size} {
+          lappend groups [lrange $loads $first [expr {$first + $size - 1}]]
+        }
+      } else {
+        set groups [list [lrange $loads [expr {[llength $loads] / 2}] end]]
+      }
+      foreach far $groups {
+        set x [expr {round([tcl::mathop::+ {*}[lmap load $far {lindex $load 2}]] / double([llength $far]))}]
+        set y [expr {round([tcl::mathop::+ {*}[lmap load $far {lindex $load 3}]] / double([llength $far]))}]
+        set pins [lmap load $far {get_pins [string cat [[[lindex $load 1] getInst] getName] / [[[lindex $load 1] getMTerm] getName]]}]
+        insert_buffer -buffer_cell $buffer -net [get_nets [$net getName]] -load_pins $pins \
+          -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] -buffer_name fanout_split
+        incr split
+      }
     }
     if {!$found} break
   }
