@@ -4,7 +4,9 @@ Integration notes
 ``nsg`` is delivered as a flat hard block with one supply pair, in two
 revisions with the same ports, outline and clocks. These notes give what the
 chip must provide and what it can rely on. The ports, registers and tables
-are given in the Noise synthesizer interface, section Ports and after.
+are given in the Noise synthesizer interface, section Ports and after. The
+two-section derivative ``nsg_s2`` has the same ports and clocks in a larger
+outline (section Derivative nsg_s2).
 
 Unless a figure names another run, it comes from the signed-off base layout
 of commit ``c48b564`` (``build/nsg``) and the views written from it.
@@ -362,3 +364,59 @@ The static IR drop limit of 3% per rail is shared with the chip's grid. The
 block's own drop, fed from its TopMetal1 pins at the sustained workload, is
 2.60% (31.2 mV) on the worse rail in the sign-off run of commit ``c48b564``,
 so the chip's drop to those pins must stay within 0.40%.
+
+Derivative nsg_s2
+-----------------
+
+``nsg_s2`` is the base with two shaper sections, each with its own feed stage
+and coefficient SRAM, so it holds seven SRAMs. Its ports, port order and
+sides, clocks, modes, constraints, port budgets, resets, scan chains and
+registers are the base's, and the rules of these notes apply to it as they
+stand, with the differences below. Its figures come from the release run of
+commit ``42f6206`` (``build/nsg_s2``, runs/14), whose layout misses hold by
+0.025 ns on one scan path and is not signed off. Its views are written to
+``build/nsg_s2/views`` under the same file names by ``make s2-views``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - base
+     - ``nsg_s2``
+   * - ``ID[7:0]``, coefficient tables
+     - 1, ``coef[0]`` at 0x1000
+     - 2, ``coef[0]`` at 0x1000 and ``coef[1]`` at 0x1800
+   * - start / band-step / mains latency
+     - 10 / 6 / 8 clocks
+     - 12 / 6 / 8 clocks
+   * - next start accepted after a run of ``N`` pairs
+     - ``c0 + N + 8``
+     - ``c0 + N + 10``
+   * - die
+     - 1688.64 x 1137.78 um
+     - 1834.08 x 1232.28 um (core 1813.92 x 1209.60 um)
+   * - mean ``clk_smp`` arrival at the registers, slow / typ / fast
+     - 2.884 / 1.820 / 1.225 ns
+     - 2.788 / 1.764 / 1.191 ns
+   * - TopMetal1 supply straps
+     - 22 ``VDD``, 22 ``VSS``
+     - 24 ``VDD``, 24 ``VSS``, the first ``VSS`` strap from x = 22.58 um and the last ``VDD`` strap from x = 1765.58 um
+   * - static IR drop of the block, worse rail
+     - 2.60%
+     - 0.20% (2.4 mV) on ``VDD``, 0.11% on ``VSS``
+   * - decap cells
+     - none
+     - 46,283 (``sg13g2_decap_4`` and ``_8``), 539,408 um2
+
+- The pins keep the base's order and sides, spread over the longer edges,
+  so their coordinates differ from the base's. Take them from
+  ``nsg.lef`` of the derivative's views.
+- Every rail under a Metal5 strap is joined to its strap under each
+  TopMetal1 strap of its net, where the base has one stack in the middle of
+  the row. The chip's share of the 3% IR limit is what the block leaves:
+  2.80% of the supply, against 0.40% beside the base.
+- The decap cells (``sg13g2_decap_4`` and ``sg13g2_decap_8``) have supply
+  pins only and stay in the netlist view, which leaves out the filler cells
+  alone.
+- The derivative's views passed the same read-back checks as the base's:
+  1144 port slacks of the hand-off SDC within 0.1 ps, and port setup of the Liberty views within 2.3 ps at every corner.
