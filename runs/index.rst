@@ -188,6 +188,15 @@ second. Records of the runs that decided something are beside these tables.
      - 0 (KLayout deck)
      - 569,834 / 570,937
      - 11-release-1.0
+   * - release 1.1 attempt, ``make signoff --release`` from an empty build folder (commit 42f6206)
+     - whole sign-off of both levels (SIGNOFF FAIL on ``record`` alone, bench window times)
+     - +0.015 / +0.015
+     - 0
+     - +0.019 / +0.020
+     - 0 / no congestion report
+     - 0 (KLayout deck)
+     - 569,834 / 570,937
+     - 16-release-1.1-attempt
 
 Derivative ``nsg_s2``
 ---------------------
@@ -243,3 +252,21 @@ figures unless the row names sign-off.
      - 0 (KLayout deck)
      - 682,480
      - 13-s2-placement-and-loop
+   * - release 1.1 attempt, from an empty build folder (commit 42f6206)
+     - GDS, whole sign-off without the release bars (SIGNOFF FAIL on hold)
+     - +0.407 (sign-off)
+     - 0
+     - -0.025 (sign-off)
+     - 0
+     - 0 (KLayout deck)
+     - 680,231
+     - 14-s2-layout-and-signoff, 16-release-1.1-attempt
+   * - balanced clock split, timing ECO on a copy of that route (commit c7639b6)
+     - GDS, sign-off without the function checks
+     - 
+     - 0
+     - +0.023 (flow)
+     - 
+     - 
+     - 
+     - 14-s2-layout-and-signoff

@@ -42,3 +42,24 @@ nsg_eco,setup_slack_ns,0.01524
 nsg_eco,synth_cells,38607
 nsg_eco,timed_endpoints,15144
 nsg_eco,wire_length_um,1.90372e+06
+nsg_s2,bench_band_step_latency,6
+nsg_s2,bench_idle_end_ns,117726
+nsg_s2,bench_idle_start_ns,114706
+nsg_s2,bench_load_end_ns,129425
+nsg_s2,bench_load_start_ns,118425
+nsg_s2,bench_mains_latency,8
+nsg_s2,bench_start_latency,12
+nsg_s2,bench_stream_msps,200
+nsg_s2,cell_area_um2,680231
+nsg_s2,core_area_um2,2.19412e+06
+nsg_s2,die_area_um2,2.2601e+06
+nsg_s2,excepted_endpoints,2221
+nsg_s2,exceptions,15
+nsg_s2,hold_slack_ns,-0.024829
+nsg_s2,max_delays_ns,31
+nsg_s2,period_ns,10
+nsg_s2,power_mw,42.4882
+nsg_s2,setup_slack_ns,0.407488
+nsg_s2,synth_cells,76228
+nsg_s2,timed_endpoints,17076
+nsg_s2,wire_length_um,2.20951e+06
