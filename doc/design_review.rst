@@ -422,7 +422,8 @@ RTL was written, on the released design and its records.
        start point, is held to the reserve by the flow, and the worst path
        into each section's states is reported by start point (states, feed
        stage, active coefficients, other) at every stage from placement on.
-     - loop report at every stage (runs/13, runs/14)
+     - loop report at every stage (runs/13, runs/14): after routing every
+       start point stays within 6.83 ns of logic
    * - D3
      - The derivative edits files that the released levels share: the bench
        fixed ``SECTIONS = 1``, ``nsg.sv`` fixed the parameter, the bench line
@@ -433,8 +434,9 @@ RTL was written, on the released design and its records.
        the derivative's design description and flow configuration; the ECO's
        bench patch regenerated; derivative settings in ``flow/nsg_s2``;
        each level's sign-off configuration includes its own limits.
-     - clean rebuild in which the base's and the ECO's final DEFs equal
-       release 1.0's and ``make eco`` passes (runs/16)
+     - the release 1.1 attempt from an empty build folder: the base's and
+       the ECO's final DEFs equal release 1.0's and ``make eco`` passed
+       (runs/16)
    * - D4
      - CI left out the derivative's coverage, mutants and early sign-off.
      - medium
@@ -484,7 +486,8 @@ Release 1.0 was read again for what its runs and records leave unexercised.
      - low
      - The record says how it was run. Release 1.1 is built from an empty
        build folder on the release commit itself.
-     - runs/11 and the release 1.1 record (runs/16)
+     - runs/11, and the release 1.1 attempt from an empty build folder on its
+       own commit (runs/16)
    * - F3
      - The layout has no decap cells, because the fill list leaves them out to
        keep the rules clean, so about 55,000 filler sites give no decoupling.
@@ -493,5 +496,5 @@ Release 1.0 was read again for what its runs and records leave unexercised.
        takes them out beside the gates of nets that need an antenna diode, and
        keeps them through the timing ECO. The released levels stay as they
        are.
-     - DRC, LVS and antenna of ``nsg_s2`` with decaps, its decap area, idle
-       ratio and IR drop (runs/14)
+     - sign-off of ``nsg_s2`` with 46,283 decaps (539,408 um2): DRC, LVS and
+       antenna clean, idle ratio 11.8%, IR drop 0.20% (runs/14)
