@@ -262,11 +262,11 @@ figures unless the row names sign-off.
      - 680,231
      - 14-s2-layout-and-signoff, 16-release-1.1-attempt
    * - balanced clock split, timing ECO on a copy of that route (commit c7639b6)
-     - GDS, sign-off without the function checks
-     - 
+     - GDS, sign-off without the function checks (23 of 23 passed)
+     - +0.464 (sign-off)
      - 0
-     - +0.023 (flow)
+     - +0.023 (sign-off)
      - 
-     - 
+     - 0 (KLayout deck)
      - 
      - 14-s2-layout-and-signoff

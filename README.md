@@ -17,7 +17,7 @@ with two sections and seven SRAMs.
 
 **Release 1.0, commit `654718d`, stays the signed-off release of `nsg` and `nsg_eco`.** Its flow stages were built from an empty build folder at commit `c68a3af` and its views at `654718d`, where `make signoff SIGNOFF_FLAGS=--release` gave SIGNOFF PASS at both levels with the release bars and nothing pending (runs/11).
 
-**Release 1.1 was not reached.** A run of `make signoff SIGNOFF_FLAGS=--release RECORD_LEVELS=nsg_s2` on commit `42f6206` from an empty build folder (runs/16) rebuilt the base and the ECO revision with final DEFs byte for byte those of release 1.0. Both passed every check but `record`, whose four bench window times had moved with the bench's new per-test seeds, and every own and view check. Those figures are renewed in `runs/signoff.csv` since. The derivative `nsg_s2` fails hold by 0.025 ns on one scan path and is **not signed off** (runs/14, `signoff/pending`). The fix is in the flow (commit `c7639b6`) and passed `slack` on a copy of that layout, but no clean rebuild has been run with it.
+**Release 1.1 was not reached.** A run of `make signoff SIGNOFF_FLAGS=--release RECORD_LEVELS=nsg_s2` on commit `42f6206` from an empty build folder (runs/16) rebuilt the base and the ECO revision with final DEFs byte for byte those of release 1.0. Both passed every check but `record`, whose four bench window times had moved with the bench's new per-test seeds, and every own and view check. Those figures are renewed in `runs/signoff.csv` since. The derivative `nsg_s2` fails hold by 0.025 ns on one scan path and is **not signed off** (runs/14, `signoff/pending`). The fix is in the flow (commit `c7639b6`). On a copy of that layout's route it gave hold +0.023 ns, and sign-off passed all 23 layout, timing and logic checks that it ran there, but no clean rebuild has been run with it.
 
 The base and ECO columns come from release 1.0. The release 1.1 attempt rebuilt the same layouts, and with the new bench its power check gave 12.6% (3.848 / 30.452 mW) at the base. The derivative column comes from the run of commit `42f6206` (`signoff run signoff/nsg_s2.toml --record` on its build) and its own checks.
 
@@ -35,7 +35,7 @@ The base and ECO columns come from release 1.0. The release 1.1 attempt rebuilt 
 | ECO cells added, resized or moved | at most 300 | | 126 + 0 + 0 (9 removed) | | sign-off `frozen`, goal `eco_cells_changed` |
 | outline | 54% start, 1.5:1 | 54.00%, 1.496, die 1688.64 x 1137.78 um | the same | 53.99%, 1.4996, die 1834.08 x 1232.28 um | `check-outline`, goal `die_area_um2` |
 | setup, slow corner, both modes | slack at least 0 | +0.015 ns | +0.015 ns | +0.407 ns | sign-off `slack` |
-| hold, slow and fast, both modes | slack at least 0 | +0.019 ns | +0.020 ns | **-0.025 ns (fails)**; +0.023 ns (flow) with the fix of `c7639b6` on a copy | sign-off `slack` |
+| hold, slow and fast, both modes | slack at least 0 | +0.019 ns | +0.020 ns | **-0.025 ns (fails)**; +0.023 ns with the fix of `c7639b6` on a copy of the route | sign-off `slack` |
 | logic into the section states, routed | 7.0 ns, 1.5 ns kept for the ECO | loop 6.82 ns | loop 7.81 ns | 6.83 ns (section 0), 6.62 ns (section 1), every start point | flow reports (runs/06, runs/09, runs/14) |
 | slew, capacitance, fanout | Liberty and SDC limits | no pin over | no pin over | no pin over | sign-off `electrical` |
 | DRC, LVS, antenna | clean | clean | clean | clean | sign-off `drc`, `lvs`, `antenna` |
