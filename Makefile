@@ -461,7 +461,7 @@ view-checks:
 	$(MAKE) --no-print-directory -k handoff-sdc check-handoff-sdc check-timing-model
 
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv after a change that moves the main figures, and RECORD_LEVELS does
-# so for the levels it names, such as a new one. The base with its ECO and the derivative are built side by
+# so for the levels it names, such as a new one. Neither goes with --release, which refuses to record. The base with its ECO and the derivative are built side by
 # side, and each level's sign-off run, own checks and view checks start as soon as its layout is built. Each
 # part runs even when an earlier one misses, and the target fails if any did. Logs are in build/signoff.
 SIGNOFF_FLAGS ?=

@@ -87,7 +87,7 @@ SG13G2 kit in `$PDK_ROOT`.
 | command | what it does |
 |---|---|
 | `make ci` | the landing test that `.ci/run` calls: lock, design, bench, coverage and mutants at every level, the flow through global placement with the floorplan and constraint checks at the base and the derivative, the early sign-off of the placed base and of the synthesized ECO and derivative, the three levels side by side |
-| `make signoff` | every level from a clean checkout to GDS and the hand-off views, the base with its ECO beside the derivative, the whole sign-off run of each, the project's own checks on each final netlist and the view checks; about two and a half hours (`SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`, `RECORD_LEVELS=nsg_s2` does so for one level) |
+| `make signoff` | every level from a clean checkout to GDS and the hand-off views, the base with its ECO beside the derivative, the whole sign-off run of each, the project's own checks on each final netlist and the view checks; about two and a half hours (`SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` and `RECORD_LEVELS=nsg_s2` one level's rows, in a run without `--release`, which compares with the record and refuses to write it) |
 | `make eco` | the ECO revision: the patched copy of the RTL and bench, its fresh synthesis, the patch on the base's final netlist, placement and incremental routing, repair, GDS and views in `build/nsg_eco` |
 | `make dplace`, `make route`, `make gds`, `make views` | the base flow up to a stage, each stage redone only when the content of its inputs changes |
 | `make s2-dplace`, `make s2-views` and so on | the same stages of the derivative (`LEVEL=nsg_s2`), in `build/nsg_s2` |
