@@ -39,9 +39,12 @@ jobs ran beside it::
      - 
      - 180
 
-The whole run took 16.7 minutes, inside the 20-minute aim. Later commits
-added the derivative's grid stacks and one bench case. They were not timed
-again here, and the landing's own CI run gives the time for each landing.
+The whole run took 16.7 minutes, inside the 20-minute aim. A second run on a
+clean clone of commit d68ae95, with the derivative's grid stacks, the new
+bench case and a quieter machine, passed in 12.3 minutes::
+
+    CI PASS: function at every level, flow through global placement at both layouts, early sign-off
+    real    12m19.346s
 
 Rounding at two sections
 ------------------------
