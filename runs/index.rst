@@ -197,6 +197,15 @@ second. Records of the runs that decided something are beside these tables.
      - 0 (KLayout deck)
      - 569,834 / 570,937
      - 16-release-1.1-attempt
+   * - release 1.1, ``make signoff --release`` from an empty build folder (commit 39fdf9e)
+     - whole sign-off of both levels with the release bars (SIGNOFF PASS, SIGNOFF PASS)
+     - +0.015 / +0.015
+     - 0
+     - +0.019 / +0.020
+     - 0 / no congestion report
+     - 0 (KLayout deck)
+     - 569,834 / 570,937
+     - 17-release-1.1
 
 Derivative ``nsg_s2``
 ---------------------
@@ -270,3 +279,12 @@ figures unless the row names sign-off.
      - 0 (KLayout deck)
      - 
      - 14-s2-layout-and-signoff
+   * - release 1.1, ``make signoff --release`` from an empty build folder (commit 39fdf9e)
+     - whole sign-off with the release bars (SIGNOFF PASS)
+     - +0.464 (sign-off)
+     - 0
+     - +0.023 (sign-off)
+     - 0
+     - 0 (KLayout deck)
+     - 680,231
+     - 17-release-1.1
