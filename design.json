@@ -61,6 +61,7 @@
       "+test=registers",
       "+test=tables",
       "+test=latency",
+      "+test=band_window",
       "+test=markov",
       "+test=envelope",
       "+test=commit",

@@ -412,7 +412,7 @@ RTL was written, on the released design and its records.
      - first synthesis (runs/12); placement with the loop report (runs/13);
        bench ``test=latency`` against the model at two sections; the base's
        synthesized netlist equal byte for byte to release 1.0's, and the
-       clean rebuild of both released levels (runs/16)
+       clean rebuilds of both released levels (runs/16, runs/17)
    * - D2
      - The loop reserve and report timed only state to state. The path from
        the lanes into section 0 ends in the ECO's cone but was bounded only by
@@ -422,8 +422,8 @@ RTL was written, on the released design and its records.
        start point, is held to the reserve by the flow, and the worst path
        into each section's states is reported by start point (states, feed
        stage, active coefficients, other) at every stage from placement on.
-     - loop report at every stage (runs/13, runs/14): after routing every
-       start point stays within 6.83 ns of logic
+     - loop report at every stage (runs/13, runs/14, runs/17): after routing
+       every start point stays within 6.83 ns of logic
    * - D3
      - The derivative edits files that the released levels share: the bench
        fixed ``SECTIONS = 1``, ``nsg.sv`` fixed the parameter, the bench line
@@ -434,9 +434,9 @@ RTL was written, on the released design and its records.
        the derivative's design description and flow configuration; the ECO's
        bench patch regenerated; derivative settings in ``flow/nsg_s2``;
        each level's sign-off configuration includes its own limits.
-     - the release 1.1 attempt from an empty build folder: the base's and
-       the ECO's final DEFs equal release 1.0's and ``make eco`` passed
-       (runs/16)
+     - the release 1.1 attempt and release 1.1, both from an empty build
+       folder: the base's and the ECO's final DEFs equal release 1.0's and
+       ``make eco`` passed (runs/16, runs/17)
    * - D4
      - CI left out the derivative's coverage, mutants and early sign-off.
      - medium
@@ -486,8 +486,8 @@ Release 1.0 was read again for what its runs and records leave unexercised.
      - low
      - The record says how it was run. Release 1.1 is built from an empty
        build folder on the release commit itself.
-     - runs/11, and the release 1.1 attempt from an empty build folder on its
-       own commit (runs/16)
+     - runs/11, and release 1.1 built from an empty build folder on its own
+       commit (runs/17)
    * - F3
      - The layout has no decap cells, because the fill list leaves them out to
        keep the rules clean, so about 55,000 filler sites give no decoupling.
@@ -498,3 +498,48 @@ Release 1.0 was read again for what its runs and records leave unexercised.
        are.
      - sign-off of ``nsg_s2`` with 46,283 decaps (539,408 um2): DRC, LVS and
        antenna clean, idle ratio 11.8%, IR drop 0.20% (runs/14)
+
+Band-step window probe
+----------------------
+
+After release 1.1 the band-step window and the surviving mutants were probed
+with new bench cases, each checked against the model in every output sample
+and every register that the model predicts (runs/18).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - G1
+     - The RTL takes a band step in cycle ``c0 + 2 + D + N``, one cycle after
+       the window of C5. No output sample changes, but ``STATUS.BAND`` shows
+       one band further, and ``EVENTS.OVERRUN`` is set when a step in
+       ``c0 + 1 + D + N`` came before it. The case of C5 strobed in that
+       cycle but compared only the samples.
+     - low
+     - Open at every level. The acceptance term also needs the window
+       register one stage earlier (``band_window_q[DEPTH]``), which changes
+       the released netlists. The integration notes tell the sequencer to keep
+       its steps inside the window.
+     - ``band_window.edge_*`` and ``band_window.end_pair`` fail at both
+       section counts (``signoff/pending``)
+   * - G2
+     - For a run that a disarm ends, the model took band steps after the
+       disarm up to ``c0 + 1 + D + N`` when it knew the run's length in
+       advance. The specification ignores every step after the disarm.
+     - low
+     - The model closes the window with the disarm, at ``c0 + N + 1``.
+     - ``band_window.disarm_*``, which pass
+   * - G3
+     - Section 1's stage gate enable stuck at 1 survived at ``nsg_s2``. It
+       only costs power, so no output shows it.
+     - low
+     - A checker bound to every clock gate cell fails when a shaper stage
+       gate passes an edge after more quiet cycles than the start latency.
+       It runs in the reset-guard bench, since a bind needs its own bench.
+     - the reset-guard extra bench at every level

@@ -141,6 +141,13 @@ Sequencer strobes
 - The latencies from strobe to first affected output are fixed: 10 clocks for
   ``seq_start``, 6 for ``seq_band_step`` and 8 for ``seq_mains_zc``. They are
   the same in both revisions.
+- Every level as released takes a band step one cycle after the window of
+  the Noise synthesizer specification, section Band step, in cycle
+  ``c0 + 2 + D + N`` of a run of ``N`` pairs. That step changes no sample, but
+  ``STATUS.BAND`` then reads one band further until the next start, and
+  ``EVENTS.OVERRUN`` is set (and ``irq`` with it, where enabled) when a step
+  was taken in the cycle before. The sequencer should keep band steps inside
+  the window.
 
 Software sequence
 -----------------
@@ -372,9 +379,9 @@ Derivative nsg_s2
 and coefficient SRAM, so it holds seven SRAMs. Its ports, port order and
 sides, clocks, modes, constraints, port budgets, resets, scan chains and
 registers are the base's, and the rules of these notes apply to it as they
-stand, with the differences below. Its figures come from the release run of
-commit ``42f6206`` (``build/nsg_s2``, runs/14), whose layout misses hold by
-0.025 ns on one scan path and is not signed off. Its views are written to
+stand, with the differences below. Its figures come from the release 1.1 run
+of commit ``39fdf9e`` (``build/nsg_s2``, runs/17), which signed it off. Its
+views are written to
 ``build/nsg_s2/views`` under the same file names by ``make s2-views``.
 
 .. list-table::
@@ -397,7 +404,7 @@ commit ``42f6206`` (``build/nsg_s2``, runs/14), whose layout misses hold by
      - 1834.08 x 1232.28 um (core 1813.92 x 1209.60 um)
    * - mean ``clk_smp`` arrival at the registers, slow / typ / fast
      - 2.884 / 1.820 / 1.225 ns
-     - 2.788 / 1.764 / 1.191 ns
+     - 2.785 / 1.762 / 1.189 ns
    * - TopMetal1 supply straps
      - 22 ``VDD``, 22 ``VSS``
      - 24 ``VDD``, 24 ``VSS``, the first ``VSS`` strap from x = 22.58 um and the last ``VDD`` strap from x = 1765.58 um
@@ -406,7 +413,7 @@ commit ``42f6206`` (``build/nsg_s2``, runs/14), whose layout misses hold by
      - 0.20% (2.4 mV) on ``VDD``, 0.11% on ``VSS``
    * - decap cells
      - none
-     - 46,283 (``sg13g2_decap_4`` and ``_8``), 539,408 um2
+     - 46,284 (``sg13g2_decap_4`` and ``_8``), 539,416 um2
 
 - The pins keep the base's order and sides, spread over the longer edges,
   so their coordinates differ from the base's. Take them from

@@ -363,10 +363,12 @@ Outcome of colliding requests
      - the second swap installs the shadow as it stands, which is the band
        already active, ``EVENTS.OVERRUN`` is set and the band index still
        advances
-   * - a band step in the first ``2 + D`` cycles after the start, or more than
-       ``1 + D`` cycles after the run's last pair was stepped (``D`` is the
-       shaper depth, 2 in the base and 4 in ``nsg_s2``)
+   * - a band step outside cycles ``c0 + 3 + D`` to ``c0 + 1 + D + N`` of a
+       run of ``N`` pairs started in cycle ``c0`` (``D`` is the shaper depth,
+       2 in the base and 4 in ``nsg_s2``)
      - ignored, so that every accepted band step has the latency of 6 clocks
+       (the released RTL still takes a step in ``c0 + 2 + D + N``, see the
+       integration notes)
    * - ``seq_start`` while not ready, including the ``5 + D`` cycles after a
        run ends (7 in the base, 9 in ``nsg_s2``)
      - ignored, ``EVENTS.START_IGNORED`` set

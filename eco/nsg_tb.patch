@@ -9,7 +9,7 @@
    localparam int DEPTH = (SECTIONS == 1) ? 2 : (SECTIONS == 2) ? 4 : SECTIONS;  // shaper cycles
    localparam int START_LATENCY = 8 + DEPTH;
    localparam int BAND_STEP_LATENCY = 6;                      // every section swaps in one clock
-@@ -2942,8 +2942,57 @@
+@@ -3042,8 +3042,57 @@
      return 1'b1;
    endfunction
  
@@ -67,7 +67,7 @@
      int          c0;
      int          segment;
      int          reachable [$];
-@@ -3035,6 +3084,88 @@
+@@ -3135,6 +3184,88 @@
        end
      end
      $display("lanes.inverse_cdf_segments: %0d reachable segments, each in the first pair of every lane", reachable.size());

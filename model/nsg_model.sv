@@ -161,6 +161,7 @@ module nsg_model #(parameter int SECTIONS = 1, parameter bit ROUND_EVEN = 1'b0) 
   longint run_id;
   longint run_start;
   longint run_pairs;
+  longint run_disarm;                                        // cycle in which a disarm ended the run
   longint steps_done;
 
   output_entry_t output_queue [$];
@@ -449,6 +450,7 @@ module nsg_model #(parameter int SECTIONS = 1, parameter bit ROUND_EVEN = 1'b0) 
     run_cut = 1'b0;
     run_start = 0;
     run_pairs = 0;
+    run_disarm = UNBOUNDED;
     steps_done = 0;
     output_queue.delete();
     shown_out0 = '0;
@@ -507,7 +509,7 @@ module nsg_model #(parameter int SECTIONS = 1, parameter bit ROUND_EVEN = 1'b0) 
     end
     // Band steps count only where their swap reaches the last section with pair 1 or later.
     step_taken = seq_band_step && run_exists && edge_now >= run_start + 3 + longint'(DEPTH)
-                 && edge_now <= run_start + 1 + longint'(DEPTH) + run_pairs;
+                 && edge_now <= run_start + 1 + longint'(DEPTH) + run_pairs && edge_now < run_disarm;
 
     // sections, each on the output that the section before gave for the same pair
     for (int s = 0; s < SECTIONS; s++) begin
@@ -607,6 +609,7 @@ module nsg_model #(parameter int SECTIONS = 1, parameter bit ROUND_EVEN = 1'b0) 
       run_cut = 1'b0;
       run_start = edge_now;
       run_pairs = (length_reg == 32'd0) ? UNBOUNDED : longint'(length_reg);
+      run_disarm = UNBOUNDED;
       steps_done = 0;
       emitted = 0;
       for (int i = 0; i < 4; i++)
@@ -700,6 +703,7 @@ module nsg_model #(parameter int SECTIONS = 1, parameter bit ROUND_EVEN = 1'b0) 
     if (cut >= run_pairs)
       return;
     run_pairs = cut;
+    run_disarm = run_start + 1 + cut;
 
     if (steps_done > cut) begin
       for (int i = 0; i < 4; i++) begin

@@ -13,11 +13,12 @@ odb = "$layout/$stage.odb"
 gds = "$layout/final.gds"
 
 
-# RESET GUARD
+# RESET AND GATE GUARDS
 # The design's bench with a checker bound to every SRAM macro: A_MEN must be low from the edge after which
-# the sample reset clears the table addresses and states. A bind needs its own bench, so the gate-level runs
-# go without it.
+# the sample reset clears the table addresses and states. A second checker, bound to every clock gate cell,
+# fails when a shaper stage gate passes an edge once the generator has been idle for longer than the start
+# latency. A bind needs its own bench, so the gate-level runs go without them.
 [[extra_bench]]
 top = "nsg_tb"
-files = ["model/nsg_model.sv", "tb/nsg_tb.sv", "tb/nsg_sram_guard.sv"]
+files = ["model/nsg_model.sv", "tb/nsg_tb.sv", "tb/nsg_sram_guard.sv", "tb/nsg_gate_guard.sv"]
 plusargs = ["+test=resets_smp +seed=4"]

@@ -30,10 +30,10 @@ figure = "eco_cells_changed"
 value = "cells_added + cells_resized + cells_moved"
 max = 300
 
-# RESET GUARD
+# RESET AND GATE GUARDS
 # The bench of the patched copy, with the checker that every macro is disabled before the sample reset clears
-# the table flops, bound to the macros.
+# the table flops, bound to the macros, and the checker that every shaper stage gate stays closed while idle.
 [[extra_bench]]
 top = "nsg_tb"
-files = ["build/nsg_eco/tree/model/nsg_model.sv", "build/nsg_eco/tree/tb/nsg_tb.sv", "build/nsg_eco/tree/tb/nsg_sram_guard.sv"]
+files = ["build/nsg_eco/tree/model/nsg_model.sv", "build/nsg_eco/tree/tb/nsg_tb.sv", "build/nsg_eco/tree/tb/nsg_sram_guard.sv", "build/nsg_eco/tree/tb/nsg_gate_guard.sv"]
 plusargs = ["+test=resets_smp +seed=4"]

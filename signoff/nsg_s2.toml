@@ -10,12 +10,12 @@ synth = "build/nsg_s2/1_2_yosys.v"
 odb = "$layout/$stage.odb"
 gds = "$layout/final.gds"
 
-# RESET GUARD
+# RESET AND GATE GUARDS
 # The design's bench with the checker that every macro is disabled before the sample reset clears the table
-# flops, bound to the seven macros.
+# flops, bound to the seven macros, and the checker that every shaper stage gate stays closed while idle.
 [[extra_bench]]
 top = "nsg_tb"
-files = ["model/nsg_model.sv", "tb/nsg_tb.sv", "tb/nsg_sram_guard.sv"]
+files = ["model/nsg_model.sv", "tb/nsg_tb.sv", "tb/nsg_sram_guard.sv", "tb/nsg_gate_guard.sv"]
 defines = { NSG_SECTIONS = "2" }
 plusargs = ["+test=resets_smp +seed=4"]
 

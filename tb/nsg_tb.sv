@@ -1672,6 +1672,97 @@ module nsg_tb;
     pulse(1'b1, band_step_too, mains_too);
   endtask
 
+  // BAND-STEP WINDOW EDGES
+  localparam int EDGE_PAIRS = 5;
+
+  // Two short runs with the same band steps, the first followed by a restart in the first cycle that
+  // accepts it. STATUS, EVENTS and RUN_COUNT are read after the second.
+  task automatic band_window_edge(input string name, input int first, input int second = -1);
+    int c0;
+    int c1;
+    begin_case(name);
+    events_clear();
+    for (int run = 0; run < 2; run++) begin
+      start_after_mains(c0);
+      pulse_at(c0 + first, 1'b0, 1'b1, 1'b0);
+      if (second >= 0)
+        pulse_at(c0 + second, 1'b0, 1'b1, 1'b0);
+      if (run == 0) begin
+        c1 = c0 + EDGE_PAIRS + 6 + DEPTH;
+        pulse_at(c1, 1'b1, 1'b0, 1'b0);
+        run_finish(c1, EDGE_PAIRS);
+      end
+      else begin
+        run_finish(c0, EDGE_PAIRS);
+      end
+    end
+    status_check($sformatf("after runs of %0d pairs with band steps %0d%s cycles after the start", EDGE_PAIRS, first,
+                           (second >= 0) ? $sformatf(" and %0d", second) : ""));
+    events_check(5'h1F, "after the band-step window runs");
+    run_count_check(EDGE_PAIRS);
+  endtask
+
+  // A run that a disarm ends. The commit leaves from the same bus phase in every call, so the crossing ends
+  // the run at the same pair, and the model is given that length before the band step comes near it.
+  task automatic band_window_disarm_run(input int offset, input int known, output int pairs);
+    int c0;
+    arm_generator();
+    reg_write(REG_CTRL, 32'h0);                              // sent by the commit below
+    pulse(1'b0, 1'b0, 1'b1);
+    fab_sync();
+    smp_sync();
+    c0 = smp_cycle + 1;
+    pulse(1'b1, 1'b0, 1'b0);
+    if (known > 0)
+      model.end_run(known);
+    fork
+      begin
+        fab_cycles(4);
+        commit();
+      end
+      if (offset > 0)
+        pulse_at(c0 + offset, 1'b0, 1'b1, 1'b0);
+    join
+    pairs = (known > 0) ? dut_run_pairs : last_run_pairs;
+    if (known > 0 && pairs != known)
+      fail($sformatf("the disarm ended the run after %0d pairs, %0d in the first run", pairs, known));
+  endtask
+
+  task automatic band_window_edges();
+    int offsets [$];
+    int pairs;
+    int ended;
+
+    disarm_generator();
+    reg_write(REG_BAND, {16'h0, 8'd2, 8'd0});
+    reg_write(REG_LENGTH, 32'(EDGE_PAIRS));
+    arm_generator();
+    offsets = '{2 + DEPTH, 3 + DEPTH, 1 + DEPTH + EDGE_PAIRS, 2 + DEPTH + EDGE_PAIRS, 3 + DEPTH + EDGE_PAIRS};
+    foreach (offsets[i])
+      band_window_edge($sformatf("band_window.edge_%0d", offsets[i]), offsets[i]);
+    band_window_edge("band_window.end_pair", 1 + DEPTH + EDGE_PAIRS, 2 + DEPTH + EDGE_PAIRS);
+
+    // disarm-ended runs, where the window closes with the disarm
+    begin_case("band_window.disarm_length");
+    disarm_generator();
+    reg_write(REG_LENGTH, 32'd0);
+    commit();
+    band_window_disarm_run(0, 0, pairs);
+    if (pairs < 3 + DEPTH)
+      fail($sformatf("the disarm ended the run after %0d pairs, too few for the band-step window", pairs));
+    offsets = '{pairs, pairs + 1, 1 + DEPTH + pairs, 2 + DEPTH + pairs};
+    foreach (offsets[i]) begin
+      begin_case($sformatf("band_window.disarm_%0d_of_%0d", offsets[i], pairs));
+      events_clear();
+      band_window_disarm_run(offsets[i], pairs, ended);
+      status_check("after a band step near the disarm");
+      events_check(5'h1F, "after a band step near the disarm");
+      run_count_check(pairs);
+    end
+    reg_write(REG_LENGTH, 32'd40);
+    commit();
+  endtask
+
   task automatic test_latency();
     int c0;
     int c1;
@@ -1833,6 +1924,15 @@ module nsg_tb;
     smp_cycles(200);
     reg_write(REG_LENGTH, 32'd40);
     commit();
+  endtask
+
+  // Band 2 is loaded and every run starts soon after a mains crossing, so no output reads an SRAM word that
+  // was never written, which gate-level runs fill at random.
+  task automatic test_band_window();
+    setup_latency();
+    coef_load(0, 2, coef_word(-2000, 1500, 2));
+    coef_load(1, 2, coef_word(1000, 900, 0));
+    band_window_edges();
   endtask
 
   // TEST MARKOV CHAIN
@@ -3051,6 +3151,7 @@ module nsg_tb;
       "registers":   test_registers();
       "tables":      test_tables();
       "latency":     test_latency();
+      "band_window": test_band_window();
       "markov":      test_markov();
       "envelope":    test_envelope();
       "commit":      test_commit();
