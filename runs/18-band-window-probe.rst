@@ -59,7 +59,10 @@ term: the window register ``band_window_q[DEPTH + 1]`` follows the lanes'
 stepping by ``D + 2`` cycles, so it is high for ``N`` cycles, one more than
 the ``N - 1`` pairs that a step can change.
 ANDing it with ``band_window_q[DEPTH]`` would end the window at
-``c0 + 1 + D + N``. That changes the released netlists, so it is not made.
+``c0 + 1 + D + N``. That changes the released netlists, so it is not made. On a scratch copy of
+the repository with that one term added to ``rtl/nsg_ctrl.sv``, all twelve
+bench runs passed at both section counts (``signoff run ... --only
+design,bench``), so the new run tells the two apart.
 The case of design review row C5 had strobed in that cycle with ``N = 40``,
 but it compared only the samples.
 
@@ -126,6 +129,19 @@ the guard benches included:
 The gate guard catches section 1's gate mutant at ``nsg_s2``. At the base,
 ``config_arm`` is the one survivor of the draw. The ECO revision was not
 measured this way.
+
+CI
+--
+
+``.ci/run`` on a clean clone of commit 2819691, with an empty home folder,
+passed in 12.1 minutes (724 s for ``make ci``). Each level's function checks
+read::
+
+    SIGNOFF PARTIAL nsg (not signed off): 2 passed; open: bench, coverage, mutants; ...
+
+Coverage and mutants stop as soon as they find the failing run, so this time
+is not comparable with the 12.3 minutes of runs/15, in which both were
+judged.
 
 What stays open
 ---------------

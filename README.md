@@ -76,7 +76,7 @@ Open:
 - The base as released holds only its state-to-state loop to the 7.0 ns budget. The report by start point, added for the derivative, reads 7.30 ns of logic from the active coefficient words into the base's states (the rounding target's base run on the release 1.0 layout).
 - The base's grid joins each rail under a Metal5 strap at one point, which gives its 2.60% drop. Only the derivative's grid adds the stacks.
 - In the derivative, lane 1 stands 5 um west of section 0, so that item of the floorplan check has little margin.
-- CI took 16.7 minutes on a loaded machine (commit `472c0b9`) and 12.3 minutes on commit `d68ae95` (runs/15), inside the 20-minute aim.
+- CI took 12.3 minutes on a clean clone of commit `d68ae95` with every function check judged (runs/15), and 12.1 minutes on commit `2819691`, where coverage and mutants stop early as open items (runs/18). Both are inside the 20-minute aim.
 
 ## Using the repository
 
