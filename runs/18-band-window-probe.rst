@@ -143,6 +143,20 @@ Coverage and mutants stop as soon as they find the failing run, so this time
 is not comparable with the 12.3 minutes of runs/15, in which both were
 judged.
 
+Whole sign-off with the new run
+-------------------------------
+
+``make signoff`` on commit 2819691, in the clone that built release 1.1, reused
+every layout (only the ECO's patched copy was made again, since its bench
+patch changed) and took 41.5 minutes::
+
+    SIGNOFF OPEN nsg (not signed off): 26 passed; open: bench, coverage, mutants, gatesim; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF OPEN nsg_eco (not signed off): 27 passed; open: bench, coverage, mutants, gatesim; not applicable: rebuilt, levels, faults
+    SIGNOFF OPEN nsg_s2 (not signed off): 26 passed; open: bench, coverage, mutants, gatesim; not applicable: frozen, rebuilt, levels, faults
+
+Nothing failed outside the four pending rows, the record comparison passed at
+every level, and every own check and view check passed at all three levels.
+
 What stays open
 ---------------
 

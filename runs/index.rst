@@ -206,6 +206,15 @@ second. Records of the runs that decided something are beside these tables.
      - 0 (KLayout deck)
      - 569,834 / 570,937
      - 17-release-1.1
+   * - band-step window run added, ``make signoff`` on the release 1.1 build (commit 2819691)
+     - whole sign-off of both levels (SIGNOFF OPEN, SIGNOFF OPEN on ``test=band_window``)
+     - +0.015 / +0.015
+     - 0
+     - +0.019 / +0.020
+     - 0 / no congestion report
+     - 0 (KLayout deck)
+     - 569,834 / 570,937
+     - 18-band-window-probe
 
 Derivative ``nsg_s2``
 ---------------------
@@ -288,3 +297,12 @@ figures unless the row names sign-off.
      - 0 (KLayout deck)
      - 680,231
      - 17-release-1.1
+   * - band-step window run added, ``make signoff`` on the release 1.1 build (commit 2819691)
+     - whole sign-off (SIGNOFF OPEN on ``test=band_window``)
+     - +0.464 (sign-off)
+     - 0
+     - +0.023 (sign-off)
+     - 0
+     - 0 (KLayout deck)
+     - 680,231
+     - 18-band-window-probe
