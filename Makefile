@@ -2,6 +2,34 @@ SHELL := /bin/bash
 .SHELLFLAGS := -eu -o pipefail -c
 .DEFAULT_GOAL := ci-flow
 
+# RELEASED RTL
+# Release 1.1 was laid out from the RTL before the band-step window change, and every layout stage still reads
+# that RTL: a copy of rtl/ with flow/released/band_window.patch applied, under build/released. Make fixes its
+# file lists and stage hashes when it parses the Makefile, so the copy is written in this outer step and every
+# goal then runs in a sub-make that reads it.
+ifndef NSG_STAGES
+RELEASED_RTL := build/released
+GOALS := $(filter-out released-rtl,$(or $(MAKECMDGOALS),$(.DEFAULT_GOAL)))
+
+.PHONY: released-rtl $(GOALS)
+
+# The copy is made in a folder of its own and replaces the old one only when it differs, so that two makes
+# started side by side do not meet in it.
+released-rtl:
+	@mkdir -p $(RELEASED_RTL)
+	@next=$$(mktemp -d $(RELEASED_RTL)/next.XXXXXX); \
+	cp -r rtl $$next; \
+	patch -d $$next -p1 --no-backup-if-mismatch -F0 -s < flow/released/band_window.patch || { rm -rf $$next; exit 1; }; \
+	if ! diff -r -q $$next/rtl $(RELEASED_RTL)/rtl > /dev/null 2>&1; then \
+	  rm -rf $(RELEASED_RTL)/rtl; mv $$next/rtl $(RELEASED_RTL)/rtl; \
+	fi; \
+	rm -rf $$next
+
+$(GOALS): released-rtl
+	@$(MAKE) --no-print-directory NSG_STAGES=1 $@
+
+else
+
 # LEVELS
 # LEVEL=nsg_s2 builds the two-section derivative from the same sources. Its flow configuration and settings
 # lie in flow/nsg_s2 and start from the base's, which they include, so the base's stages never see them.
@@ -17,7 +45,11 @@ NSG_ROOT := $(CURDIR)
 BUILD := build/$(LEVEL)
 STAMPS := $(BUILD)/stamps
 RTL_LIST ?= rtl/files.f
-NSG_RTL_FILES := $(foreach file,$(shell cat $(RTL_LIST) 2>/dev/null),$(abspath $(file)))
+RELEASED_RTL := build/released
+RTL_ROOT ?= $(RELEASED_RTL)
+NSG_RTL_FILES := $(foreach file,$(shell cat $(RTL_LIST) 2>/dev/null),$(abspath $(RTL_ROOT)/$(file)))
+# The design's own RTL, which the bench, the ECO trees and the window change read
+DESIGN_RTL_FILES := $(foreach file,$(shell cat rtl/files.f),$(abspath $(file)))
 
 include $(LEVEL_CONFIG)
 
@@ -120,11 +152,13 @@ ci-flow: check-floorplan check-constraints
 congestion: dplace
 	$(TIMED) $(OPENROAD) -log $(BUILD)/logs/congestion.log flow/scripts/congestion.tcl
 
-# PICTURE
-# The README's picture, doc/nsg_layout.png, shows the placed cells of the routed block coloured by unit and the
-# macros by role. It is written by this target and committed.
-image: timing-eco
-	openroad -no_init -no_splash -threads 2 -exit -log $(BUILD)/logs/image.log flow/scripts/image.tcl
+# PICTURES
+# The README's pictures, doc/nsg_layout.png and doc/nsg_s2_layout.png, show the placed cells of the level's final
+# database coloured by unit, the macros by role, and a ring round each cell of the band-step window change. They
+# are written by this target (LEVEL=nsg_s2 for the derivative) and committed.
+image: window-repair
+	IMAGE_DB=$(BUILD)_window/final.odb IMAGE_OUT=doc/$(LEVEL)_layout.png \
+	  openroad -no_init -no_splash -threads 2 -exit -log $(BUILD)_window/logs/image.log flow/scripts/image.tcl
 
 # OWN CHECKS
 # The targets that sign-off does not measure. Each prints one PASS or FAIL line and fails on a miss, with its
@@ -156,7 +190,8 @@ CHECK_LAYERS := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyp
 CHECK_ENV := CHECK_THREADS=$(CHECK_THREADS) CHECK_LEFS="$(CHECK_LEFS)" CHECK_LIBS="$(TYP_LIB_FILES)" \
   CHECK_SRAM_MODELS="$(CHECK_SRAM_MODELS)" CHECK_CELL_MODELS=$(CHECK_CELL_MODELS)
 
-.PHONY: checks check-scan check-xprop check-power check-gating check-latency check-outline check-topmetal2 check-cases
+.PHONY: checks check-scan check-xprop check-power check-gating check-latency check-outline check-topmetal2 check-cases \
+  check-decaps
 
 checks: check-scan check-xprop check-power check-gating check-latency check-outline check-topmetal2
 
@@ -196,6 +231,17 @@ check-outline:
 check-topmetal2:
 	@$(CHECK_RUN) topmetal2 $(CHECK_LOGS)/topmetal2.log $(PYTHON_EXE) scripts/check_topmetal2.py $(CHECK_GDS) $(CHECK_LAYERS)
 
+# Every decap of the released layout stands in the final one, unless the change's stage names it as displaced.
+CHECK_DIGEST_DEF ?= $(BUILD)/final.def
+CHECK_DECAP_START ?= $(BUILD)/final.odb
+CHECK_DECAP_FINAL ?= $(BUILD)_window/final.odb
+CHECK_DECAP_DISPLACED ?= $(BUILD)_window/displaced_decaps.txt
+
+check-decaps:
+	@CHECK_DECAP_START=$(CHECK_DECAP_START) CHECK_DECAP_FINAL=$(CHECK_DECAP_FINAL) \
+	  CHECK_DECAP_DISPLACED=$(CHECK_DECAP_DISPLACED) $(CHECK_RUN) decaps $(CHECK_LOGS)/decaps.log \
+	  $(CHECK_OPENROAD) scripts/check_decaps.tcl
+
 # BAD INPUTS
 # Every check must fail on its damaged input, and the clean cases must pass. The netlist faults are edits of
 # the detail-placed database, made by tests/cases/netlist_faults.tcl, so that no large netlist is kept.
@@ -212,6 +258,11 @@ $(CASES)/outline_%.odb: tests/cases/outline_core.tcl $(BUILD)/2_floorplan.odb
 	CASE_DB=$(BUILD)/2_floorplan.odb CASE_OUT=$@ CASE_SCALE_X=$(if $(filter wide,$*),1.012,1.006) \
 	  CASE_SCALE_Y=$(if $(filter wide,$*),0.988,1.006) $(CHECK_OPENROAD) -log $(CASES)/outline_$*.log tests/cases/outline_core.tcl > /dev/null
 
+# One cell of the released DEF moved by one database unit
+$(CASES)/changed_final.def: $(BUILD)/final.def
+	@mkdir -p $(@D)
+	awk '!done && /\+ PLACED \( [0-9]+ / {for (i = 1; i < NF; i++) if ($$i == "(") {$$(i + 1) += 1; break}; done = 1} 1' $< > $@
+
 $(CASES)/gating_all_gated.v: tests/cases/gating_one_ungated.v
 	@mkdir -p $(@D)
 	sed 's/\.Q(q\[8\]), \.CLK(clock_buffered)/.Q(q[8]), .CLK(gated)/' $< > $@
@@ -224,7 +275,8 @@ expect = { $(MAKE) --no-print-directory $(2) $(4) CHECK_LOGS=$(CASES)/$(3) 2>&1 
 
 check-cases: $(CASES)/chain_cut.v $(CASES)/scan_enable_lost.v $(CASES)/unreset_output.v $(CASES)/gates_replaced.v \
   $(CASES)/skewed_clocks.v \
-  $(CASES)/outline_wide.odb $(CASES)/outline_large.odb $(CASES)/gating_all_gated.v $(CHECK_CELL_MODELS)
+  $(CASES)/outline_wide.odb $(CASES)/outline_large.odb $(CASES)/gating_all_gated.v $(CHECK_CELL_MODELS) \
+  $(CASES)/changed_final.def
 	@rm -f $(CASES)/misses.txt
 	@$(call expect,FAIL,check-scan,chain_cut,CHECK_NETLIST=$(CASES)/chain_cut.v)
 	@$(call expect,FAIL,check-scan,scan_enable_lost,CHECK_NETLIST=$(CASES)/scan_enable_lost.v)
@@ -240,6 +292,10 @@ check-cases: $(CASES)/chain_cut.v $(CASES)/scan_enable_lost.v $(CASES)/unreset_o
 	@$(call expect,FAIL,check-outline,outline_large,CHECK_FLOORPLAN_DB=$(CASES)/outline_large.odb)
 	@$(call expect,PASS,check-topmetal2,topmetal2_clean,CHECK_GDS=tests/cases/topmetal2_clean.gds)
 	@$(call expect,FAIL,check-topmetal2,topmetal2_one_rect,CHECK_GDS=tests/cases/topmetal2_one_rect.gds)
+	@$(call expect,PASS,check-digest,def_released,CHECK_DIGEST_DEF=$(BUILD)/final.def)
+	@$(call expect,FAIL,check-digest,def_changed,CHECK_DIGEST_DEF=$(CASES)/changed_final.def)
+	@$(call expect,PASS,check-decaps,decaps_kept,)
+	@$(if $(filter nsg_s2,$(LEVEL)),$(call expect,FAIL,check-decaps,no_decaps,CHECK_DECAP_FINAL=$(BUILD)/9_grt.odb))
 	@if [ -s $(CASES)/misses.txt ]; then cat $(CASES)/misses.txt; echo "FAIL cases: $$(wc -l < $(CASES)/misses.txt) misses"; exit 1; fi
 	@echo "PASS cases: every check gave the expected result on its bad and clean inputs"
 
@@ -341,28 +397,164 @@ include flow/views.mk
 clean-flow:
 	rm -rf $(BUILD)
 
+# BAND-STEP WINDOW CHANGE
+# A level's signed-off layout is its release 1.1 layout, built above from the released RTL, with the band-step
+# window change patched into the routed database. The released final DEF must equal its committed digest first.
+# The patch is computed over the whole design on the netlist of that database, against the design's RTL read with
+# the level's defines, and proved on every register and clock gate enable. Its cells are placed with every other
+# cell locked, sign-off proves the placed netlist and runs the change's gate-level case, and only then are the
+# changed nets routed. Everything goes to WINDOW_BUILD, whose final.odb is the level's final database.
+WINDOW_BUILD := $(BUILD)_window
+WINDOW_STAMPS := $(WINDOW_BUILD)/stamps
+WINDOW_DIGESTS := flow/released/final_def.sha256
+WINDOW_PREFIX := window_
+WINDOW_DEFINES := $(patsubst -D%,--define %,$(filter -D%,$(VERILOG_DEFINES)))
+WINDOW_OPENROAD := env NSG_BUILD=$(WINDOW_BUILD) NSG_BASE=$(BUILD) $(OPENROAD)
+WINDOW_TIMED = /usr/bin/time -f '$(notdir $(basename $@)) %e s' -a -o $(WINDOW_BUILD)/logs/runtimes.txt
+WINDOW_CHECK := $(WINDOW_BUILD)/check
+
+WINDOW_PATCH_HASH := $(call stage_hash,$(ECO_HASH) $(VERILOG_DEFINES),rtl/files.f $(DESIGN_RTL_FILES) $(WINDOW_DIGESTS) \
+  scripts/check_digest.sh eco/netlist_patch.py eco/netlist_tools.py eco/netlist_equiv.py eco/netlist_edits.py \
+  scripts/write_netlist.tcl)
+WINDOW_PLACE_HASH := $(call stage_hash,$(WINDOW_PATCH_HASH),flow/scripts/window_place.tcl flow/scripts/eco_patch.tcl \
+  flow/scripts/eco_round.tcl flow/eco_settings.tcl $(BACK_END_COMMON))
+WINDOW_CHECK_HASH := $(call stage_hash,$(WINDOW_PLACE_HASH),eco/window_check.py signoff/$(LEVEL).toml \
+  signoff/$(LEVEL).limits.toml signoff/nsg.common.toml design.json designs/nsg_s2.json $(wildcard tb/*.sv model/*.sv))
+WINDOW_ROUTE_HASH := $(call stage_hash,$(WINDOW_PLACE_HASH),flow/scripts/window_route.tcl)
+WINDOW_REPAIR_HASH := $(call stage_hash,$(WINDOW_ROUTE_HASH),flow/scripts/window_repair.tcl)
+WINDOW_GDS_HASH := $(call stage_hash,$(WINDOW_REPAIR_HASH),$(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.lyt \
+  $(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.map)
+WINDOW_VIEWS_HASH := $(call stage_hash,$(WINDOW_GDS_HASH),$(VIEW_SCRIPTS) $(BACK_END_COMMON))
+
+.PHONY: window-synth window-patch window-place window-check window-route window-repair window-gds window-views check-digest \
+  released-digests window-proof-case
+
+# The design's RTL synthesized by the level's flow: sign-off's files.synth, against which it proves the patch.
+window-synth:
+	$(MAKE) --no-print-directory synth BUILD=$(WINDOW_BUILD)/synth RTL_ROOT=.
+
+check-digest:
+	@$(CHECK_RUN) digest $(CHECK_LOGS)/digest.log scripts/check_digest.sh $(LEVEL) $(CHECK_DIGEST_DEF) $(WINDOW_DIGESTS)
+
+# Written once, from the build folder that made release 1.1, and committed.
+released-digests:
+	{ echo "# SHA-256 of each level's final DEF in release 1.1, written by make released-digests"; \
+	  echo "# tools: $$(yosys -V); $$(openroad -version 2>&1 | tail -1)"; \
+	  for level in nsg nsg_eco nsg_s2; do echo "$$level $$(sha256sum build/$$level/final.def | cut -d' ' -f1)"; done; \
+	} > $(WINDOW_DIGESTS)
+
+window-patch: $(WINDOW_STAMPS)/patch.$(WINDOW_PATCH_HASH)
+# The fresh synthesis of the design's RTL runs beside the patch, which takes longer.
+$(WINDOW_STAMPS)/patch.$(WINDOW_PATCH_HASH): | $(STAMPS)/eco.$(ECO_HASH)
+	rm -rf $(WINDOW_STAMPS)/patch.* $(WINDOW_BUILD)/patch
+	mkdir -p $(WINDOW_BUILD)/patch $(WINDOW_BUILD)/logs $(WINDOW_STAMPS)
+	$(MAKE) --no-print-directory check-digest CHECK_DIGEST_DEF=$(BUILD)/final.def CHECK_LOGS=$(WINDOW_BUILD)/logs
+	cp $(WINDOW_BUILD)/logs/digest.log $(WINDOW_BUILD)/logs/window_patch.log
+	sed 's|^|$(NSG_ROOT)/$(RELEASED_RTL)/|' rtl/files.f > $(WINDOW_BUILD)/patch/released_rtl.f
+	sed 's|^|$(NSG_ROOT)/|' rtl/files.f > $(WINDOW_BUILD)/patch/design_rtl.f
+	CHECK_ODB=$(BUILD)/final.odb CHECK_OUT=$(WINDOW_BUILD)/patch/base.v \
+	  $(CHECK_OPENROAD) -log $(WINDOW_BUILD)/logs/window_base_netlist.log scripts/write_netlist.tcl > /dev/null
+	$(MAKE) --no-print-directory window-synth > $(WINDOW_BUILD)/logs/window_synth.log 2>&1 & synth=$$!; \
+	$(WINDOW_TIMED) python3 eco/netlist_patch.py --netlist $(WINDOW_BUILD)/patch/base.v \
+	  --base-rtl $(WINDOW_BUILD)/patch/released_rtl.f --eco-rtl $(WINDOW_BUILD)/patch/design_rtl.f --scope '' \
+	  --prefix $(WINDOW_PREFIX) $(WINDOW_DEFINES) --out $(WINDOW_BUILD)/patch 2>&1 | tee -a $(WINDOW_BUILD)/logs/window_patch.log; \
+	wait $$synth || { tail -20 $(WINDOW_BUILD)/logs/window_synth.log; exit 1; }
+	python3 eco/netlist_edits.py --prefix $(WINDOW_PREFIX) $(WINDOW_BUILD)/patch/base.json \
+	  $(WINDOW_BUILD)/patch/patched.json $(WINDOW_BUILD)/patch/edits.tcl | tee -a $(WINDOW_BUILD)/logs/window_patch.log
+	touch $@
+
+window-place: $(WINDOW_STAMPS)/place.$(WINDOW_PLACE_HASH)
+$(WINDOW_STAMPS)/place.$(WINDOW_PLACE_HASH): | $(WINDOW_STAMPS)/patch.$(WINDOW_PATCH_HASH)
+	rm -f $(WINDOW_STAMPS)/place.*
+	$(WINDOW_TIMED) $(WINDOW_OPENROAD) -log $(WINDOW_BUILD)/logs/10_window_place.log flow/scripts/window_place.tcl
+	touch $@
+
+# Sign-off's equivalence proof and the change's gate-level run, on the placed netlist and the fresh synthesis
+window-check: $(WINDOW_STAMPS)/check.$(WINDOW_CHECK_HASH)
+$(WINDOW_STAMPS)/check.$(WINDOW_CHECK_HASH): | $(WINDOW_STAMPS)/place.$(WINDOW_PLACE_HASH)
+	rm -rf $(WINDOW_STAMPS)/check.* $(WINDOW_CHECK)
+	mkdir -p $(WINDOW_CHECK)
+	$(MAKE) --no-print-directory window-synth > $(WINDOW_BUILD)/logs/window_synth.log 2>&1 \
+	  || { tail -20 $(WINDOW_BUILD)/logs/window_synth.log; exit 1; }
+	python3 eco/window_check.py signoff/$(LEVEL).toml test=band_window $(WINDOW_CHECK)/design.json \
+	  $(WINDOW_CHECK)/$(LEVEL).toml
+	signoff run $(WINDOW_CHECK)/$(LEVEL).toml -j 4 --only equiv,gatesim -D stage=10_window_place \
+	  --out $(WINDOW_CHECK)/signoff > $(WINDOW_BUILD)/logs/window_check.log 2>&1 || true
+	grep -E '^(PASS|FAIL|SIGNOFF) ' $(WINDOW_BUILD)/logs/window_check.log
+	grep -q '^PASS  equiv ' $(WINDOW_BUILD)/logs/window_check.log
+	grep -q '^PASS  gatesim ' $(WINDOW_BUILD)/logs/window_check.log
+	touch $@
+
+window-route: $(WINDOW_STAMPS)/route.$(WINDOW_ROUTE_HASH)
+$(WINDOW_STAMPS)/route.$(WINDOW_ROUTE_HASH): | $(WINDOW_STAMPS)/check.$(WINDOW_CHECK_HASH)
+	rm -f $(WINDOW_STAMPS)/route.*
+	$(WINDOW_TIMED) $(WINDOW_OPENROAD) -log $(WINDOW_BUILD)/logs/11_window_route.log flow/scripts/window_route.tcl
+	touch $@
+
+# PROOF CASE
+# The patch tooling's proof of the clock gate enables must hold on the patched netlist, and fail once the active
+# coefficient gate takes the coefficient gate's enable.
+PROOF_CASE := $(WINDOW_BUILD)/proof-case
+
+window-proof-case: | $(WINDOW_STAMPS)/patch.$(WINDOW_PATCH_HASH)
+	rm -rf $(PROOF_CASE)
+	mkdir -p $(PROOF_CASE)
+	awk '/u_shaper\.u_active_gate\.u_cell/ {gate = 1} gate && /\.GATE\(/ {sub(/\.GATE\([^)]*\)/, ".GATE(coef_enable)"); gate = 0} 1' \
+	  $(WINDOW_BUILD)/patch/patched.v > $(PROOF_CASE)/enable_swapped.v
+	! cmp -s $(WINDOW_BUILD)/patch/patched.v $(PROOF_CASE)/enable_swapped.v
+	python3 eco/netlist_equiv.py --rtl $(WINDOW_BUILD)/patch/design_rtl.f --netlist $(WINDOW_BUILD)/patch/patched.v \
+	  --scope gate: $(WINDOW_DEFINES) --out $(PROOF_CASE)/patched > $(PROOF_CASE)/patched.log 2>&1 \
+	  || { tail -3 $(PROOF_CASE)/patched.log; echo "FAIL proof case: the patched netlist's gate enables were not proved"; exit 1; }
+	if python3 eco/netlist_equiv.py --rtl $(WINDOW_BUILD)/patch/design_rtl.f --netlist $(PROOF_CASE)/enable_swapped.v \
+	  --scope gate: $(WINDOW_DEFINES) --out $(PROOF_CASE)/swapped > $(PROOF_CASE)/swapped.log 2>&1; then \
+	  echo "FAIL proof case: a swapped gate enable was proved equivalent"; exit 1; fi
+	grep -E '^(EQUIVALENCE|[0-9]+ registers)' $(PROOF_CASE)/patched.log $(PROOF_CASE)/swapped.log
+	grep -q '^EQUIVALENCE FAIL (NOT EQUIVALENT)' $(PROOF_CASE)/swapped.log
+	@echo "PASS proof case: the gate enables of the patched netlist are proved, and a swapped enable is refuted"
+
+# Setup, hold and the electrical limits of the change's nets. Only the new cells and nets may be repaired.
+window-repair: $(WINDOW_STAMPS)/repair.$(WINDOW_REPAIR_HASH)
+$(WINDOW_STAMPS)/repair.$(WINDOW_REPAIR_HASH): | $(WINDOW_STAMPS)/route.$(WINDOW_ROUTE_HASH)
+	rm -f $(WINDOW_STAMPS)/repair.*
+	$(WINDOW_TIMED) $(WINDOW_OPENROAD) -log $(WINDOW_BUILD)/logs/12_window_repair.log flow/scripts/window_repair.tcl
+	touch $@
+
+window-gds: $(WINDOW_STAMPS)/gds.$(WINDOW_GDS_HASH)
+$(WINDOW_STAMPS)/gds.$(WINDOW_GDS_HASH): | $(WINDOW_STAMPS)/repair.$(WINDOW_REPAIR_HASH)
+	rm -f $(WINDOW_STAMPS)/gds.*
+	$(call stream_gds,$(WINDOW_BUILD))
+	touch $@
+
+window-views: $(WINDOW_STAMPS)/views.$(WINDOW_VIEWS_HASH)
+$(WINDOW_STAMPS)/views.$(WINDOW_VIEWS_HASH): | $(WINDOW_STAMPS)/gds.$(WINDOW_GDS_HASH)
+	rm -f $(WINDOW_STAMPS)/views.*
+	$(call write_views,$(WINDOW_BUILD))
+	touch $@
+
 # ECO REVISION
-# nsg_eco is the base's routed database with the rounding write-back patched in. The ECO's RTL and bench are
-# the committed ones with the patches in eco/ applied to a copy, which is synthesized afresh for the proof.
+# nsg_eco is the base's final database, which carries the band-step window change, with the rounding write-back
+# patched in. The ECO's RTL and bench are the committed ones with the patches in eco/ applied to a copy, which is
+# synthesized afresh for the proof.
 ECO_BUILD := build/nsg_eco
 ECO_TREE := $(ECO_BUILD)/tree
 ECO_STAMPS := $(ECO_BUILD)/stamps
 ECO_PATCHES := eco/nsg_section.patch eco/nsg_tb.patch
-ECO_SOURCES := $(RTL_LIST) $(NSG_RTL_FILES) design.json $(wildcard tb/*.sv model/*.sv)
-ECO_OPENROAD := env NSG_BUILD=$(ECO_BUILD) NSG_BASE=$(BUILD) $(OPENROAD)
+ECO_SOURCES := rtl/files.f $(DESIGN_RTL_FILES) design.json $(wildcard tb/*.sv model/*.sv)
+ECO_OPENROAD := env NSG_BUILD=$(ECO_BUILD) NSG_BASE=$(WINDOW_BUILD) $(OPENROAD)
 ECO_TIMED = /usr/bin/time -f '$(notdir $(basename $@)) %e s' -a -o $(ECO_BUILD)/logs/runtimes.txt
 
 # The layout stages follow the RTL patch alone, so that a change of the bench rebuilds no layout.
 ECO_TREE_HASH := $(call stage_hash,$(TOOL_VERSIONS),$(ECO_PATCHES) $(ECO_SOURCES) eco/tree_design.py)
-ECO_RTL_HASH := $(call stage_hash,$(TOOL_VERSIONS),eco/nsg_section.patch $(RTL_LIST) $(NSG_RTL_FILES))
-ECO_PATCH_HASH := $(call stage_hash,$(ECO_RTL_HASH) $(GDS_HASH),eco/netlist_patch.py eco/netlist_tools.py \
+ECO_RTL_HASH := $(call stage_hash,$(TOOL_VERSIONS),eco/nsg_section.patch rtl/files.f $(DESIGN_RTL_FILES))
+ECO_PATCH_HASH := $(call stage_hash,$(ECO_RTL_HASH) $(WINDOW_REPAIR_HASH),eco/netlist_patch.py eco/netlist_tools.py \
   eco/netlist_equiv.py eco/netlist_edits.py scripts/write_netlist.tcl)
-ECO_ROUTE_HASH := $(call stage_hash,$(ECO_PATCH_HASH),flow/scripts/eco_route.tcl flow/eco_settings.tcl $(BACK_END_COMMON))
-ECO_REPAIR_HASH := $(call stage_hash,$(ECO_ROUTE_HASH),flow/scripts/eco_repair.tcl flow/eco_settings.tcl)
+ECO_ROUTE_HASH := $(call stage_hash,$(ECO_PATCH_HASH),flow/scripts/eco_route.tcl flow/scripts/eco_patch.tcl \
+  flow/scripts/eco_round.tcl flow/eco_settings.tcl $(BACK_END_COMMON))
+ECO_REPAIR_HASH := $(call stage_hash,$(ECO_ROUTE_HASH),flow/scripts/eco_repair.tcl flow/scripts/eco_round.tcl flow/eco_settings.tcl)
 ECO_GDS_HASH := $(call stage_hash,$(ECO_REPAIR_HASH),$(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.lyt \
   $(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.map)
 
-.PHONY: eco-tree eco-synth eco-patch eco-route eco-repair eco-gds eco-views eco
+.PHONY: eco-tree eco-synth eco-patch eco-route eco-repair eco-gds eco-views eco eco-name-case
 
 # Patched copy of the RTL, bench and model, with its own design description and files list
 eco-tree: $(ECO_STAMPS)/tree.$(ECO_TREE_HASH)
@@ -372,22 +564,22 @@ $(ECO_STAMPS)/tree.$(ECO_TREE_HASH):
 	cp -r rtl tb model design.json $(ECO_TREE)
 	for patch in $(ECO_PATCHES); do patch -d $(ECO_TREE) -p1 --no-backup-if-mismatch -F0 < $$patch; done
 	python3 eco/tree_design.py design.json $(ECO_TREE) $(ECO_BUILD)/design.json
-	sed 's|^|$(ECO_TREE)/|' $(RTL_LIST) > $(ECO_BUILD)/rtl.f
-	sed 's|^|$(NSG_ROOT)/|' $(RTL_LIST) > $(ECO_BUILD)/base_rtl.f
-	sed 's|^|$(NSG_ROOT)/$(ECO_TREE)/|' $(RTL_LIST) > $(ECO_BUILD)/eco_rtl.f
+	sed 's|^|$(ECO_TREE)/|' rtl/files.f > $(ECO_BUILD)/rtl.f
+	sed 's|^|$(NSG_ROOT)/|' rtl/files.f > $(ECO_BUILD)/base_rtl.f
+	sed 's|^|$(NSG_ROOT)/$(ECO_TREE)/|' rtl/files.f > $(ECO_BUILD)/eco_rtl.f
 	touch $@
 
 # The ECO RTL synthesized by the base flow, for the equivalence proof of the patched layout
 eco-synth: eco-tree
-	$(MAKE) --no-print-directory synth BUILD=$(ECO_BUILD)/synth RTL_LIST=$(ECO_BUILD)/rtl.f
+	$(MAKE) --no-print-directory synth BUILD=$(ECO_BUILD)/synth RTL_LIST=$(ECO_BUILD)/rtl.f RTL_ROOT=.
 
 # The patch is computed on the netlist of the base's final database, so that it meets the nets that repair and
 # routing left, and is proved against the ECO RTL before the database is touched.
 eco-patch: $(ECO_STAMPS)/patch.$(ECO_PATCH_HASH)
-$(ECO_STAMPS)/patch.$(ECO_PATCH_HASH): | $(ECO_STAMPS)/tree.$(ECO_TREE_HASH) $(STAMPS)/gds.$(GDS_HASH)
+$(ECO_STAMPS)/patch.$(ECO_PATCH_HASH): | $(ECO_STAMPS)/tree.$(ECO_TREE_HASH) $(WINDOW_STAMPS)/repair.$(WINDOW_REPAIR_HASH)
 	rm -rf $(ECO_STAMPS)/patch.* $(ECO_BUILD)/patch
 	mkdir -p $(ECO_BUILD)/patch
-	CHECK_ODB=$(BUILD)/final.odb CHECK_OUT=$(ECO_BUILD)/patch/base.v \
+	CHECK_ODB=$(WINDOW_BUILD)/final.odb CHECK_OUT=$(ECO_BUILD)/patch/base.v \
 	  $(CHECK_OPENROAD) -log $(ECO_BUILD)/logs/eco_base_netlist.log scripts/write_netlist.tcl > /dev/null
 	$(ECO_TIMED) python3 eco/netlist_patch.py --netlist $(ECO_BUILD)/patch/base.v --base-rtl $(ECO_BUILD)/base_rtl.f \
 	  --eco-rtl $(ECO_BUILD)/eco_rtl.f --out $(ECO_BUILD)/patch 2>&1 | tee $(ECO_BUILD)/logs/eco_patch.log
@@ -423,6 +615,19 @@ $(ECO_STAMPS)/views.$(ECO_VIEWS_HASH): | $(ECO_STAMPS)/gds.$(ECO_GDS_HASH)
 
 eco: eco-synth eco-views
 
+# NAME CASE
+# The rounding patch computed on the changed base but named with the window change's prefix must be refused
+# before any database is touched, since its first cell would take the name of the window change's gate.
+eco-name-case: | $(ECO_STAMPS)/tree.$(ECO_TREE_HASH) $(WINDOW_STAMPS)/patch.$(WINDOW_PATCH_HASH)
+	rm -rf $(ECO_BUILD)/name-case
+	mkdir -p $(ECO_BUILD)/name-case
+	if python3 eco/netlist_patch.py --netlist $(WINDOW_BUILD)/patch/patched.v --base-rtl $(ECO_BUILD)/base_rtl.f \
+	  --eco-rtl $(ECO_BUILD)/eco_rtl.f --prefix $(WINDOW_PREFIX) --out $(ECO_BUILD)/name-case \
+	  > $(ECO_BUILD)/name-case/patch.log 2>&1; then \
+	  echo "FAIL name case: the rounding patch took names that the window change holds"; exit 1; fi
+	grep '^FAIL: .* already in the netlist' $(ECO_BUILD)/name-case/patch.log
+	@echo "PASS name case: the rounding patch refused names that the window change holds"
+
 # DERIVATIVE
 # nsg_s2 is the two-section shaper with seven macros, built by the base's stages with LEVEL=nsg_s2: make s2-place,
 # s2-views and so on. The rounding trial computes the ECO's patch on its routed netlist, without a layout.
@@ -436,8 +641,10 @@ s2-%:
 # final netlist with its typical-corner SPEF, and the checks of each level's hand-off SDC and Liberty views. Each
 # part runs even when an earlier one misses, and the target fails if any did. The three sign-off runs share the
 # machine, five threads each.
-LEVEL_CHECKS := CHECK_NETLIST=$(CHECKS)/final.v CHECK_SPEF=$(VIEWS)/nsg_typ.spef CHECK_GATING_INPUT=$(BUILD)/final.odb \
-  CHECK_GDS=$(BUILD)/final.gds
+WINDOW_CHECKS := $(CHECKS)/window
+LEVEL_CHECKS := CHECK_NETLIST=$(WINDOW_CHECKS)/final.v CHECK_SPEF=$(WINDOW_BUILD)/views/nsg_typ.spef \
+  CHECK_GATING_INPUT=$(WINDOW_BUILD)/final.odb CHECK_GDS=$(WINDOW_BUILD)/final.gds CHECK_LOGS=$(WINDOW_CHECKS) \
+  CHECK_DECAP_FINAL=$(WINDOW_BUILD)/final.odb
 ECO_CHECKS := $(CHECKS)/nsg_eco
 ECO_SIGNOFF_CHECKS := CHECK_NETLIST=$(ECO_CHECKS)/final.v CHECK_SPEF=$(ECO_BUILD)/views/nsg_typ.spef \
   CHECK_GATING_INPUT=$(ECO_BUILD)/final.odb CHECK_GDS=$(ECO_BUILD)/final.gds CHECK_LOGS=$(ECO_CHECKS) \
@@ -448,11 +655,15 @@ $(ECO_CHECKS)/final.v: $(ECO_BUILD)/final.odb
 	@mkdir -p $(@D)
 	CHECK_ODB=$< CHECK_OUT=$@ $(CHECK_OPENROAD) -log $(ECO_CHECKS)/final.write.log scripts/write_netlist.tcl > /dev/null
 
+$(WINDOW_CHECKS)/final.v: $(WINDOW_BUILD)/final.odb
+	@mkdir -p $(@D)
+	CHECK_ODB=$< CHECK_OUT=$@ $(CHECK_OPENROAD) -log $(WINDOW_CHECKS)/final.write.log scripts/write_netlist.tcl > /dev/null
+
 .PHONY: final-checks eco-final-checks view-checks signoff
 
 # The own checks and the view checks of one level's routed database
 final-checks:
-	$(MAKE) --no-print-directory -k checks $(LEVEL_CHECKS)
+	$(MAKE) --no-print-directory -k checks check-decaps $(LEVEL_CHECKS)
 
 eco-final-checks:
 	$(MAKE) --no-print-directory -k checks $(ECO_SIGNOFF_CHECKS)
@@ -461,9 +672,10 @@ view-checks:
 	$(MAKE) --no-print-directory -k handoff-sdc check-handoff-sdc check-timing-model
 
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv after a change that moves the main figures, and RECORD_LEVELS does
-# so for the levels it names, such as a new one. Neither goes with --release, which refuses to record. The base with its ECO and the derivative are built side by
-# side, and each level's sign-off run, own checks and view checks start as soon as its layout is built. Each
-# part runs even when an earlier one misses, and the target fails if any did. Logs are in build/signoff.
+# so for the levels it names, such as a new one. Neither goes with --release, which refuses to record. The base
+# with its ECO and the derivative are built side by side, and each level's sign-off run, own checks and view checks
+# start as soon as its layout is built. Each part runs even when an earlier one misses, and the target fails if
+# any did. Logs are in build/signoff.
 SIGNOFF_FLAGS ?=
 RECORD_LEVELS ?=
 SIGNOFF_RUN = signoff run signoff/$(1).toml -j 5 $(SIGNOFF_FLAGS) $(if $(filter $(1),$(RECORD_LEVELS)),--record) \
@@ -471,27 +683,32 @@ SIGNOFF_RUN = signoff run signoff/$(1).toml -j 5 $(SIGNOFF_FLAGS) $(if $(filter 
 
 .PHONY: signoff-base signoff-derivative
 
+# The ECO's synthesis needs no layout, so it runs beside the base's build.
 signoff-base:
 	mkdir -p build/signoff; status=0; \
-	$(MAKE) --no-print-directory views eco > build/signoff/build_nsg.log 2>&1 || { status=1; \
-	  echo "signoff: the base or ECO build failed, see build/signoff/build_nsg.log"; }; \
+	$(MAKE) --no-print-directory eco-synth > build/signoff/build_nsg_eco_synth.log 2>&1 & eco_synth=$$!; \
+	$(MAKE) --no-print-directory window-views > build/signoff/build_nsg.log 2>&1 || { status=1; \
+	  echo "signoff: the base build failed, see build/signoff/build_nsg.log"; }; \
+	wait $$eco_synth || { status=1; echo "signoff: the ECO synthesis failed, see build/signoff/build_nsg_eco_synth.log"; }; \
+	$(MAKE) --no-print-directory eco >> build/signoff/build_nsg.log 2>&1 || { status=1; \
+	  echo "signoff: the ECO build failed, see build/signoff/build_nsg.log"; }; \
 	$(call SIGNOFF_RUN,nsg) & base=$$!; \
 	$(call SIGNOFF_RUN,nsg_eco) & eco=$$!; \
 	wait $$base || status=1; \
 	wait $$eco || status=1; \
 	$(MAKE) --no-print-directory final-checks || status=1; \
 	$(MAKE) --no-print-directory eco-final-checks || status=1; \
-	$(MAKE) --no-print-directory view-checks || status=1; \
+	$(MAKE) --no-print-directory view-checks BUILD=$(WINDOW_BUILD) || status=1; \
 	$(MAKE) --no-print-directory view-checks BUILD=$(ECO_BUILD) || status=1; \
 	exit $$status
 
 signoff-derivative:
 	mkdir -p build/signoff; status=0; \
-	$(MAKE) --no-print-directory views > build/signoff/build_$(LEVEL).log 2>&1 || { status=1; \
+	$(MAKE) --no-print-directory window-views > build/signoff/build_$(LEVEL).log 2>&1 || { status=1; \
 	  echo "signoff: the $(LEVEL) build failed, see build/signoff/build_$(LEVEL).log"; }; \
 	$(call SIGNOFF_RUN,$(LEVEL)) || status=1; \
 	$(MAKE) --no-print-directory final-checks || status=1; \
-	$(MAKE) --no-print-directory view-checks || status=1; \
+	$(MAKE) --no-print-directory view-checks BUILD=$(WINDOW_BUILD) || status=1; \
 	exit $$status
 
 signoff:
@@ -544,3 +761,6 @@ ci:
 .PHONY: ci ci-base ci-eco ci-s2 ci-function ci-early ci-synth-early ci-eco-function ci-eco-early
 
 include flow/rounding.mk
+include formal/mutants.mk
+
+endif

@@ -329,10 +329,12 @@ records left to reasoning.
      - extra run ``resets_smp`` seed 4 with ``tb/nsg_sram_guard.sv`` and
        ``resets.smp_during_reads_cycle_N`` (first), ``resets_fab`` seed 2,
        ``resets.fab_during_table_write_cycle_5`` (third); the second and
-       fourth stay listed as survivors, tried with
+       fourth survive the bench, which tried
        ``commit.smp_reset_after_N_commits``, ``commit.during_smp_reset``,
        ``tables.mixed_reads`` and a coefficient read as the first access
-       after each sample reset
+       after each sample reset. ``make mutant-proofs`` proves both equivalent
+       at the ports at both section counts, with every reset held for its
+       specified minimum length (runs/21)
 
 Hand-off
 --------
@@ -522,12 +524,12 @@ and every register that the model predicts (runs/18).
        ``c0 + 1 + D + N`` came before it. The case of C5 strobed in that
        cycle but compared only the samples.
      - low
-     - Open at every level. The acceptance term also needs the window
-       register one stage earlier (``band_window_q[DEPTH]``), which changes
-       the released netlists. The integration notes tell the sequencer to keep
-       its steps inside the window.
-     - ``band_window.edge_*`` and ``band_window.end_pair`` fail at both
-       section counts (``signoff/pending``)
+     - The acceptance term also reads the window register one stage earlier
+       (``band_window_q[DEPTH]``). Release 1.2 makes the change in the RTL
+       and as a functional ECO on each level's released layout (section
+       Band-step window change below).
+     - ``test=band_window`` on the RTL and on both netlists at every level,
+       in the release 1.2 sign-off run (runs/23)
    * - G2
      - For a run that a disarm ends, the model took band steps after the
        disarm up to ``c0 + 1 + D + N`` when it knew the run's length in
@@ -543,3 +545,82 @@ and every register that the model predicts (runs/18).
        gate passes an edge after more quiet cycles than the start latency.
        It runs in the reset-guard bench, since a bind needs its own bench.
      - the reset-guard extra bench at every level
+
+Band-step window change
+-----------------------
+
+The plan for release 1.2 makes the fix of G1 as a functional ECO on the
+routed database of each level, since the layouts are closed and released.
+Its review found the faults below before any database was changed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - W1
+     - The patch tooling ran with the rounding ECO's section scope, so it
+       would stop with ``u_ctrl`` and ``u_shaper`` registers still differing.
+       It refused ``u_ctrl.coef_enable``, which resets to 1 and is kept
+       inverted, its proof compared register D pins only and not the enables
+       of the clock gates, and at ``nsg_s2`` no section define was passed.
+     - high
+     - The patch is computed and proved over the whole design with the
+       level's defines. The proof also covers every clock gate's enable, and
+       a register kept inverted is rebuilt through an inverter. Sign-off
+       ``equiv`` and the gate-level ``test=band_window`` run on the placed,
+       patched netlist before the incremental route.
+     - the change's stage log: 3,021 registers and 67 gate enables proved at
+       ``nsg``, 3,399 and 72 at ``nsg_s2``, then ``equiv`` and ``gatesim``
+       on the placed netlist (runs/19); ``make window-proof-case`` refutes a
+       swapped gate enable. The change needed no register rebuilt, so the
+       inverted rebuild was not exercised.
+   * - W2
+     - The window change and the rounding ECO both named their cells
+       ``eco_cell_N`` and nets ``eco_net_N``, so the rounding patch on the
+       changed base would take the window gate's name and leave its net
+       undriven.
+     - high
+     - Each change has its own prefix (``window_`` and ``eco_``), and the
+       patch refuses a name that the netlist already holds, as does the
+       database edit.
+     - ``make eco-name-case`` (the rounding patch with the window prefix is
+       refused), and ``make eco`` on the changed base (runs/20)
+   * - W3
+     - The kit declares its decaps as spacers, so the ECO stages' filler
+       removal would take all 46,284 decaps of ``nsg_s2`` and a filler-only
+       refill would leave none, which the frozen check does not see.
+     - high
+     - The stages note the decaps, put back before detailed routing every
+       one whose sites no new cell takes, and name the displaced ones. An own
+       check compares the final decaps with the released layout's.
+     - ``check-decaps`` in the own checks of every level, and its case on a
+       layout without decaps in ``make check-cases LEVEL=nsg_s2`` (runs/19)
+   * - W4
+     - A copy of the released RTL made inside the same make is read as
+       missing, because make fixes file lists and stage hashes when it parses
+       the Makefile, which gives an empty synthesis in a clean checkout. A
+       reverse patch among the ECO patches would also undo the change in the
+       rounding tree.
+     - medium
+     - The copy is written in an outer make step and every goal runs in a
+       sub-make that reads it. The reverse patch lies in ``flow/released``,
+       apart from the patches of ``eco/``.
+     - ``.ci/run`` on a fresh clone (runs/22), and the rounding tree, which
+       differs from ``rtl/`` only in the section's write-back
+   * - W5
+     - Nothing committed pinned the released layouts. After a tool update the
+       rebuilt start of the ECO could differ from what the chip received,
+       with every check still passing, and the derivative's DEF of release
+       1.1 had never been compared with anything.
+     - medium
+     - SHA-256 digests of each level's release 1.1 final DEF, with the tool
+       versions, are committed. The change's stage stops when the rebuilt DEF
+       differs.
+     - the digest line of each level's stage log (runs/19), and the case of
+       a DEF with one cell moved in ``make check-cases``
+

@@ -141,13 +141,11 @@ Sequencer strobes
 - The latencies from strobe to first affected output are fixed: 10 clocks for
   ``seq_start``, 6 for ``seq_band_step`` and 8 for ``seq_mains_zc``. They are
   the same in both revisions.
-- Every level as released takes a band step one cycle after the window of
-  the Noise synthesizer specification, section Band step, in cycle
-  ``c0 + 2 + D + N`` of a run of ``N`` pairs. That step changes no sample, but
-  ``STATUS.BAND`` then reads one band further until the next start, and
-  ``EVENTS.OVERRUN`` is set (and ``irq`` with it, where enabled) when a step
-  was taken in the cycle before. The sequencer should keep band steps inside
-  the window.
+- A band step is taken only inside the window of the Noise synthesizer
+  specification, section Band step. Release 1.1 also took one in cycle
+  ``c0 + 2 + D + N`` of a run of ``N`` pairs, one cycle after the window. From
+  release 1.2 every level ignores it, so the sequencer need not keep its steps
+  away from that cycle (section Band-step window change).
 
 Software sequence
 -----------------

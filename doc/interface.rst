@@ -366,9 +366,11 @@ Outcome of colliding requests
    * - a band step outside cycles ``c0 + 3 + D`` to ``c0 + 1 + D + N`` of a
        run of ``N`` pairs started in cycle ``c0`` (``D`` is the shaper depth,
        2 in the base and 4 in ``nsg_s2``)
-     - ignored, so that every accepted band step has the latency of 6 clocks
-       (the released RTL still takes a step in ``c0 + 2 + D + N``, see the
-       integration notes)
+     - ignored, so that every accepted band step has the latency of 6 clocks.
+       Release 1.1 also took a step in ``c0 + 2 + D + N``, which moved
+       ``STATUS.BAND`` and could set ``EVENTS.OVERRUN``. Release 1.2 ignores
+       it at every level (Noise synthesizer specification, section Band-step
+       window change)
    * - ``seq_start`` while not ready, including the ``5 + D`` cycles after a
        run ends (7 in the base, 9 in ``nsg_s2``)
      - ignored, ``EVENTS.START_IGNORED`` set

@@ -837,6 +837,43 @@ patch in ``eco/`` applied to a copy of the RTL, and the ECO is a script on the
 routed base database with the clock tree, macros, pins and every flop frozen.
 At most 300 cells may be added, resized or moved.
 
+Band-step window change
+-----------------------
+
+Release 1.1 took a band step in cycle ``c0 + 2 + D + N`` too, one cycle after
+the window of the section Band step. Its acceptance term read only the last
+tap of the window register, which stays set for ``N`` cycles where the window
+has ``N - 1``. Release 1.2 ANDs that tap with the one before it
+(``band_window_q[DEPTH]``), which exists at every level: synthesis merged it
+with a shaper busy register at both section counts. The function of the
+sections above is unchanged. A step in that cycle is now ignored, so
+``STATUS.BAND``, ``EVENTS.OVERRUN``, the coefficient swap and fetch and the
+coefficient clock enables no longer follow it. No output sample changes.
+
+``rtl/`` carries the change at every level. The layouts of release 1.1 are
+not implemented again. Each level's routed database takes the change as a
+functional ECO, with its ports, pins, outline, clock tree and the place of
+every cell kept. The change is one more input on one gate. We expect the
+patch to add at most two cells and remove one at each level, and to resize
+or move none. The sign-off goal ``window_cells_changed`` allows four cells
+added, resized or moved, which leaves room for one repair buffer on each new
+net.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - patch (from the change's ECO stage)
+   * - ``nsg``
+     - one ``sg13g2_nand4_1`` in place of a ``sg13g2_nand3_1``: 1 cell added,
+       1 removed
+   * - ``nsg_s2``
+     - one ``sg13g2_nand4_1`` and one ``sg13g2_inv_1`` in place of a
+       ``sg13g2_nand4_1``: 2 cells added, 1 removed
+
+The rounding ECO (section ECO) is made on the base's final database, which
+carries this change. Its bound of 300 cells counts the rounding alone.
+
 Derivative nsg_s2
 -----------------
 

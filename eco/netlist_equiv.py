@@ -39,9 +39,10 @@ def cone(design, roots):
 
 
 def cut_module(design, name, registers, source_port, mask_inputs):
-    """Next state of the chosen registers as plain logic of the values both designs share."""
-    flops = design.flops()
-    roots = [design.cells[flops[key]]['conn']['D'][0] for key in registers]
+    """Next state of the chosen registers and clock gate enables as plain logic of the values both designs
+    share."""
+    points = design.points()
+    roots = [design.cells[points[key][0]]['conn'][points[key][1]][0] for key in registers]
     cells, sources = cone(design, roots)
 
     def net(bit):
@@ -74,8 +75,8 @@ def cut_module(design, name, registers, source_port, mask_inputs):
                           else m.group(1), expr)
             lines.append('  wire %s = %s;' % (net(bits[0]), expr))
     for i, key in enumerate(registers):
-        cell = flops[key]
-        d = design.cells[cell]['conn']['D'][0]
+        cell, pin = points[key]
+        d = design.cells[cell]['conn'][pin][0]
         lines.append('  assign d%d = %s%s;' % (i, '~' if cell in design.inverted else '', net(d)))
     lines.append('endmodule')
     return '\n'.join(lines) + '\n', sources
@@ -89,13 +90,14 @@ def main():
     parser.add_argument('--scope', default='u_shaper.g_section', help='registers to compare (a part of their name)')
     parser.add_argument('--alias', action='append', default=[], help='OLD=NEW as for netlist_patch.py')
     parser.add_argument('--seed', type=int, default=7)
+    parser.add_argument('--define', action='append', default=[], help='NAME=VALUE for the RTL read')
     args = parser.parse_args()
 
     os.makedirs(args.out, exist_ok=True)
     out = lambda name: os.path.join(args.out, name)
     liberty = tools.parse_liberty()
     files = [os.path.abspath(line.strip()) for line in open(args.rtl) if line.strip()]
-    tools.elaborate(files, out('gold.json'), out('gold.log'))
+    tools.elaborate(files, out('gold.json'), out('gold.log'), args.define)
     tools.read_netlist(args.netlist, out('gate.json'), out('read_netlist.log'))
     aliases = [tuple(reversed(a.split('=', 1))) for a in args.alias]
     gold = tools.Design(out('gold.json'), liberty, aliases)
@@ -105,11 +107,15 @@ def main():
         raise SystemExit('FAIL: %d netlist registers have no RTL partner, first %s' % (len(gate_only), gate_only[0]))
     tools.merge_duplicates(gate, gold, WIDTH, args.seed)
 
-    registers = sorted(k for k in gate.flops() if args.scope in k and k in gold.flops())
-    missing = sorted(k[len('gold-only:'):] for k in gold.flops() if k.startswith('gold-only:') and args.scope in k)
+    gold_points = gold.points()
+    registers = sorted(k for k in gate.points() if args.scope in k and k in gold_points)
+    missing = sorted(k[len('gold-only:'):] for k in gold_points if k.startswith('gold-only:') and args.scope in k)
+    missing += sorted(k for k in gold_points if k.startswith('gate:') and k not in gate.points() and args.scope in k)
     verdict, vector, wrong = prove(gold, gate, registers, args.out)
-    print('%d registers compared (%s), %d RTL registers in scope that the netlist lacks'
-          % (len(registers), args.scope, len(missing)))
+    print('%d registers and %d clock gate enables compared (%s), %d RTL registers or gates in scope that the '
+          'netlist lacks' % (len([k for k in registers if not k.startswith('gate:')]),
+                             len([k for k in registers if k.startswith('gate:')]), args.scope or 'whole design',
+                             len(missing)))
     if missing:
         print('lacking: %s' % ', '.join(missing[:8]))
     if verdict == 'NOT EQUIVALENT':
@@ -126,11 +132,10 @@ def prove(gold, gate, registers, folder):
     os.makedirs(folder, exist_ok=True)
     if not registers:
         raise SystemExit('FAIL: no register to compare')
-    gold_flops = gold.flops()
-    gate_flops = gate.flops()
     keys = set()
-    for design, flops in ((gold, gold_flops), (gate, gate_flops)):
-        cells, sources = cone(design, [design.cells[flops[k]]['conn']['D'][0] for k in registers])
+    for design in (gold, gate):
+        points = design.points()
+        cells, sources = cone(design, [design.cells[points[k][0]]['conn'][points[k][1]][0] for k in registers])
         keys |= {design.source_key(b) for b in sources}
     if any(k.startswith('flop:gold-only:') for k in keys):
         raise SystemExit('FAIL: the RTL cone reads registers that the netlist lacks: %s'
@@ -186,10 +191,10 @@ def differing(gold, gate, registers, vector):
         fixed[key] = 0
     gold_value = gold.simulate(1, 0, fixed)
     gate_value = gate.simulate(1, 0, fixed)
-    gold_flops = gold.flops()
-    gate_flops = gate.flops()
-    return [k for k in registers if tools.next_state(gold, gold_value, gold_flops[k], 1)
-            != tools.next_state(gate, gate_value, gate_flops[k], 1)]
+    gold_points = gold.points()
+    gate_points = gate.points()
+    return [k for k in registers if tools.next_state(gold, gold_value, gold_points[k][0], 1)
+            != tools.next_state(gate, gate_value, gate_points[k][0], 1)]
 
 
 if __name__ == '__main__':

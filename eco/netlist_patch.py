@@ -137,16 +137,16 @@ def cone_crosses(gold, start, changed, available, gold_value, limit=400):
 
 
 def flop_mismatches(gate, gold, gate_value, gold_value, scope):
-    gate_flops = gate.flops()
-    gold_flops = gold.flops()
+    """Registers and clock gate enables whose next value differs."""
+    gate_points = gate.points()
     mask = (1 << WIDTH) - 1
     wrong = []
-    for key, name in gold_flops.items():
+    for key, (name, pin) in gold.points().items():
         if scope and scope not in key:
             continue
-        if key not in gate_flops:
+        if key not in gate_points:
             continue
-        if tools.next_state(gate, gate_value, gate_flops[key], mask) != tools.next_state(gold, gold_value, name, mask):
+        if tools.next_state(gate, gate_value, gate_points[key][0], mask) != tools.next_state(gold, gold_value, name, mask):
             wrong.append(key)
     return wrong
 
@@ -220,8 +220,9 @@ def map_patch(verilog, json_path, log):
     tools.run(['yosys', '-q', '-p', '; '.join(script)], log)
 
 
-def splice(gate, patch, mapped_json):
-    """Replaces the generic patch cells by the mapped ones."""
+def splice(gate, patch, mapped_json, prefix):
+    """Replaces the generic patch cells by the mapped ones, named with the prefix of the change. A name that the
+    netlist already holds is refused, since the database would then join the new pins to the old cell or net."""
     data = json.load(open(mapped_json))
     module = data['modules']['eco_patch']
     port_bit = {}
@@ -241,16 +242,22 @@ def splice(gate, patch, mapped_json):
     foreign = sorted({c['type'] for c in module['cells'].values() if c['type'] not in gate.liberty})
     if foreign:
         raise SystemExit('the mapped patch holds cells that the kit lacks: %s' % ', '.join(foreign))
+    cell_names = ['%scell_%d' % (prefix, i + 1) for i in range(len(module['cells']))]
+    net_names = ['%snet_%d' % (prefix, bit) for bit in sorted(set(local.values()) | set(port_bit.values()))]
+    clashes = [n for n in cell_names if n in gate.cells] + [n for n in net_names if n in gate.netnames]
+    if clashes:
+        raise SystemExit('FAIL: %d new names are already in the netlist, first %s; give the change a prefix of '
+                         'its own' % (len(clashes), clashes[0]))
     for name in patch.cells:
         del gate.cells[name]
     added = []
     for i, (name, cell) in enumerate(sorted(module['cells'].items())):
-        new_name = 'eco_cell_%d' % (i + 1)
+        new_name = cell_names[i]
         conn = {pin: [outer(b) for b in bits] for pin, bits in cell['connections'].items()}
         gate.cells[new_name] = {'type': cell['type'], 'conn': conn, 'dir': cell['port_directions']}
         added.append(new_name)
     for bit in set(local.values()) | set(port_bit.values()):
-        gate.netnames.setdefault('eco_net_%d' % bit, {'hide_name': 0, 'bits': [bit], 'attributes': {}})
+        gate.netnames.setdefault('%snet_%d' % (prefix, bit), {'hide_name': 0, 'bits': [bit], 'attributes': {}})
     gate.index()
     return added
 
@@ -360,15 +367,17 @@ def build(gate, gold_base, gold_eco, scope, seed, pinned, log):
     # REBUILD THE REGISTERS THAT STILL DIFFER
     gate_value = gate.simulate(WIDTH, seed, pinned=pinned)
     sigs = Signatures(gate, gate_value, mask)
+    # A register kept inverted in the netlist takes the new value through an inverter.
     rebuilt = []
-    gate_flops = gate.flops()
+    gate_points = gate.points()
+    gold_points = gold_eco.points()
     for key in flop_mismatches(gate, gold_eco, gate_value, eco_value, scope):
-        gold_d = gold_eco.cells[gold_eco.flops()[key]]['conn']['D'][0]
-        new = patch.materialize(gold_d, sigs, eco_value)
-        name = gate_flops[key]
+        gold_cell, gold_pin = gold_points[key]
+        new = patch.materialize(gold_eco.cells[gold_cell]['conn'][gold_pin][0], sigs, eco_value)
+        name, pin = gate_points[key]
         if name in gate.inverted:
-            raise SystemExit('%s is kept inverted in the netlist, which the patch does not handle' % key)
-        gate.cells[name]['conn']['D'] = [new]
+            new = patch.add_cell('$_NOT_', {'A': new})
+        gate.cells[name]['conn'][pin] = [new]
         gate.index()
         rebuilt.append(key)
     gate_value = gate.simulate(WIDTH, seed, pinned=pinned)
@@ -399,6 +408,7 @@ def main():
     parser.add_argument('--seed', type=int, default=1)
     parser.add_argument('--rounds', type=int, default=8, help='proofs allowed before the patch is given up')
     parser.add_argument('--define', action='append', default=[], help='NAME=VALUE for both RTL reads')
+    parser.add_argument('--prefix', default='eco_', help='start of the names of new cells and nets')
     args = parser.parse_args()
 
     os.makedirs(args.out, exist_ok=True)
@@ -423,7 +433,14 @@ def main():
     base_cells = collections.Counter(c['type'] for c in gate.cells.values())
     base_loads = {bit: len(loads) for bit, loads in gate.loads.items()}
     idle = idle_cells(gate)
-    registers = sorted(k for k in gate.flops() if args.scope in k and k in gold_eco.flops())
+    gold_points = gold_eco.points()
+    registers = sorted(k for k in gate.points() if args.scope in k and k in gold_points)
+    lacking = sorted(k for k in gold_points if k.startswith('gate:') and k not in gate.points())
+    if lacking:
+        raise SystemExit('%d clock gates of the RTL are not in the netlist, first %s' % (len(lacking), lacking[0]))
+    print('proof scope: %d registers and %d clock gate enables (%s)'
+          % (len([k for k in registers if not k.startswith('gate:')]), len([k for k in registers if k.startswith('gate:')]),
+             args.scope or 'whole design'))
 
     # PATCH UNTIL THE PROOF HOLDS
     # Simulation finds the entry points and the registers to rebuild. A counterexample from the
@@ -448,7 +465,7 @@ def main():
     # MAP THE PATCH TO THE KIT
     inputs, outputs = write_patch_module(gate, patch, out('eco_patch.v'))
     map_patch(out('eco_patch.v'), out('eco_patch.json'), out('map_patch.log'))
-    added = splice(gate, patch, out('eco_patch.json'))
+    added = splice(gate, patch, out('eco_patch.json'), args.prefix)
     removed = sweep(gate, idle)
     added = [name for name in added if name in gate.cells]
 
@@ -464,7 +481,7 @@ def main():
     for bit, loads in gate.loads.items():
         before = base_loads.get(bit, 0)
         source = gate.driver.get(bit)
-        if before and len(loads) > before and source and source[0] and not source[0].startswith('eco_cell_'):
+        if before and len(loads) > before and source and source[0] and not source[0].startswith(args.prefix + 'cell_'):
             grown.append({'net': gate_net_name(gate, bit), 'driver': source[0],
                           'type': gate.cells[source[0]]['type'], 'loads_before': before, 'loads_after': len(loads)})
     report = {

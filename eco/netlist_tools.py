@@ -34,6 +34,7 @@ GENERIC = {
 }
 
 FLOP = re.compile(r'^(\$_DFF|\$_SDFF|\$_DFFE|sg13g2_s?dfrbpq?_|sg13g2_dfrbp_)')
+CLOCK_GATE = re.compile(r'^sg13g2_s?lgcp_')
 FLOP_SUFFIX = re.compile(r'\$_[A-Z0-9]+_[A-Z0-9]*_?$')
 
 
@@ -175,6 +176,17 @@ class Design:
 
     def flops(self):
         return {self.canon.get(name, self.key(name)): name for name in self.cells if self.is_flop(name)}
+
+    def is_clock_gate(self, name):
+        return bool(CLOCK_GATE.match(self.cells[name]['type']))
+
+    def points(self):
+        """Every state input by key: the D pin of each register and the enable pin of each clock gate."""
+        points = {key: (name, 'D') for key, name in self.flops().items()}
+        for name in self.cells:
+            if self.is_clock_gate(name):
+                points['gate:' + self.wire_name(name)] = (name, 'GATE')
+        return points
 
     def flop_names(self):
         """Every name of every register bit: its cell and each wire on its output."""
@@ -358,8 +370,8 @@ def match_flops(gate, gold):
 
 
 def next_state(design, value, cell, mask):
-    """Value of the register at its D pin, the right way up."""
-    d = design.cells[cell]['conn']['D'][0]
+    """Value of the register at its D pin, the right way up, or of a clock gate at its enable."""
+    d = design.cells[cell]['conn']['GATE' if design.is_clock_gate(cell) else 'D'][0]
     v = value.get(d, 0) if d not in ('0', '1') else (mask if d == '1' else 0)
     return v ^ mask if cell in design.inverted else v
 

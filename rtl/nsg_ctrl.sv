@@ -128,7 +128,9 @@ module nsg_ctrl #(
 
   // BAND-STEP WINDOW
   // A band step is taken only when its swap reaches the last section with
-  // pair 1 or later of the run, so pair 0 always uses BAND.FIRST.
+  // pair 1 or later of the run, so pair 0 always uses BAND.FIRST. The
+  // newer tap closes the window one cycle before the older tap alone would,
+  // so a step in the cycle after the window is ignored.
   logic [DEPTH+1:0] band_window_q;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -142,7 +144,7 @@ module nsg_ctrl #(
   assign disarm       = (config_update & ~config_arm) | fabric_in_reset;
   assign arm          = config_update & config_arm & ~fabric_in_reset & (state_q == IDLE);
   assign start_accept = start_q & (state_q == READY) & ~disarm;
-  assign band_accept  = band_step_q & band_window_q[DEPTH+1] & (state_q == RUNNING);
+  assign band_accept  = band_step_q & band_window_q[DEPTH] & band_window_q[DEPTH+1] & (state_q == RUNNING);
 
   assign run_count_next = first_q ? 32'd1 : run_count_q + 32'd1;
   assign last_step      = stepping_q & (disarm | ((config_length != 32'd0) & (run_count_next == config_length)));

@@ -55,3 +55,9 @@ output_ns = [0.0, 10.0]
 [[goal]]
 figure = "bench_stream_msps"
 min = 200
+
+# OUTLINE
+# Fixed at the derivative's first floorplan: a 1.5:1 core at 54% starting utilization, 1813.92 x 1209.60 um, in a die of 1834.08 x 1232.28 um.
+[[goal]]
+figure = "die_area_um2"
+max = 2260200

@@ -90,3 +90,69 @@ proc route_changes {before extra label reports} {
   puts "$label: no router or antenna violations"
   report_design_area
 }
+
+# DECAPS
+# The kit declares its decaps as spacers, so remove_fillers takes them with the fillers. They are noted first,
+# and each one goes back once the changed cells are legal, unless one of them took any of its sites.
+proc decap_record {} {
+  set decaps {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match sg13g2_decap_* [[$inst getMaster] getName]]} {
+      lappend decaps [list [$inst getName] [$inst getMaster] [$inst getOrient] {*}[$inst getLocation]]
+    }
+  }
+  return $decaps
+}
+
+# Returns the names of the decaps that stay out.
+proc decap_restore {decaps before} {
+  set block [ord::get_db_block]
+  set taken {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} continue
+    set box [$inst getBBox]
+    dict lappend taken [$box yMin] [list [$box xMin] [$box xMax]]
+  }
+  set displaced {}
+  foreach decap $decaps {
+    lassign $decap name master orient x y
+    set right [expr {$x + [$master getWidth]}]
+    set free 1
+    if {[dict exists $taken $y]} {
+      foreach span [dict get $taken $y] {
+        if {[lindex $span 0] < $right && [lindex $span 1] > $x} {
+          set free 0
+          break
+        }
+      }
+    }
+    if {!$free} {
+      lappend displaced $name
+      continue
+    }
+    set inst [odb::dbInst_create $block $master $name]
+    $inst setOrient $orient
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+  }
+  global_connect
+
+  # The placer's view of the rows dates from the last legalization, so filler placement would fill the decaps'
+  # sites again. A placement pass with every cell locked reads the rows afresh and moves nothing.
+  if {[llength $decaps]} {
+    set held {}
+    foreach inst [$block getInsts] {
+      if {[$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend held $inst
+      }
+    }
+    detailed_placement
+    foreach inst $held {
+      $inst setPlacementStatus PLACED
+    }
+  }
+  puts "decaps: [expr {[llength $decaps] - [llength $displaced]}] of [llength $decaps] put back, [llength $displaced] displaced[expr {[llength $displaced] ? {: } : {}}][join $displaced {, }]"
+  return $displaced
+}

@@ -28,6 +28,7 @@ layout.dbu = 1.0 / units_per_micron
 top = layout.create_cell("nsg")
 layers = {key: layout.layer(number, 0) for number, (key, _, _) in enumerate(UNITS)}
 macro_layer = layout.layer(100, 0)
+change_layer = layout.layer(103, 0)
 die_layer = layout.layer(101, 0)
 text_layer = layout.layer(102, 0)
 
@@ -51,6 +52,9 @@ for line in sys.stdin:
     elif kind == "macro":
         top.shapes(macro_layer).insert(box)
         label(name, box.center().x, box.center().y, True)
+    elif kind == "change":
+        top.shapes(change_layer).insert(box)
+        used.add("change")
     else:
         top.shapes(layers[name]).insert(box)
         used.add(name)
@@ -66,6 +70,9 @@ for key, name, _ in UNITS:
         top.shapes(layers[key]).insert(db.Box(x, y - swatch, x + swatch, y))
         label(name, x + row, y - swatch // 2, False)
         y -= row
+if "change" in used:
+    top.shapes(change_layer).insert(db.Box(x, y - swatch, x + swatch, y))
+    label("band-step window change", x + row, y - swatch // 2, False)
 
 # VIEW
 view = lay.LayoutView()
@@ -91,6 +98,7 @@ def style(layer, fill, frame, pattern=0, width=1):
 for key, _, colour in UNITS:
     style(layers[key], colour, colour)
 style(macro_layer, "#f4f4f4", "#333333", width=2)
+style(change_layer, "#ff0000", "#ff0000", pattern=1, width=3)
 style(die_layer, "#ffffff", "#333333", pattern=1)
 style(text_layer, "#000000", "#000000")
 

@@ -1,4 +1,4 @@
-set database [expr {[info exists ::env(IMAGE_DB)] ? $::env(IMAGE_DB) : "build/nsg/final.odb"}]
+set database [expr {[info exists ::env(IMAGE_DB)] ? $::env(IMAGE_DB) : "build/nsg_window/final.odb"}]
 set picture [expr {[info exists ::env(IMAGE_OUT)] ? $::env(IMAGE_OUT) : "doc/nsg_layout.png"}]
 read_db $database
 set block [ord::get_db_block]
@@ -11,6 +11,7 @@ set unit_prefixes {
   u_mixer mixer u_ctrl control u_reset control u_lane_gate control u_impulse_gate control u_cdc cdc u_ahb ahb
 }
 set clock_prefixes {clkbuf_ clkload delaybuf_}
+set change_ring 25.0
 set macro_roles {
   *u_coef.u_macro coef u_markov.* markov u_classa.* alias u_burst.u_table0.* {burst 0}
   u_burst.u_table1.* {burst 1} u_envelope.* envelope
@@ -49,8 +50,16 @@ foreach inst [$block getInsts] {
       set kind($inst) clock
     }
   }
-  if {[regexp {^(_[0-9]+_|eco_cell_.*)$} $name]} {
+  if {[regexp {^(_[0-9]+_|eco_cell_.*|window_cell_.*)$} $name]} {
     set kind($inst) logic
+  }
+
+  # The cells of the band-step window change are too small to see, so each gets a ring of change_ring um.
+  if {[string match window_cell_* $name]} {
+    set ring [ord::microns_to_dbu $change_ring]
+    set box [$inst getBBox]
+    lappend boxes "change window [expr {[$box xMin] - $ring}] [expr {[$box yMin] - $ring}] \
+      [expr {[$box xMax] + $ring}] [expr {[$box yMax] + $ring}]"
   }
 }
 
