@@ -9,7 +9,9 @@ two-section derivative ``nsg_s2`` has the same ports and clocks in a larger
 outline (section Derivative nsg_s2).
 
 Unless a figure names another run, it comes from the signed-off base layout
-of commit ``c48b564`` (``build/nsg``) and the views written from it.
+of commit ``c48b564`` (release 1.0) and the views written from it. Release 1.2
+changes one gate of that layout and nothing that these figures describe,
+except where section Release 1.2 says so.
 
 Revisions and views
 -------------------
@@ -27,7 +29,7 @@ are the same, so one set of integration rules serves both. Every view is
 written per revision, because the netlist, the parasitics and the timing
 differ.
 
-.. list-table:: Views, in ``build/nsg/views`` (base) and ``build/nsg_eco/views`` (ECO)
+.. list-table:: Views, in ``build/nsg_window/views`` (base) and ``build/nsg_eco/views`` (ECO)
    :header-rows: 1
 
    * - file
@@ -35,7 +37,7 @@ differ.
      - written by
    * - ``nsg.gds``
      - the layout, standard cells and SRAMs merged
-     - ``make views``, ``make eco-views``
+     - ``make window-views``, ``make eco-views``
    * - ``nsg.lef``
      - abstract: outline, pins, and every layer from Metal1 to TopMetal1
        blocked over the whole block
@@ -55,17 +57,67 @@ differ.
        ``typ`` and ``fast``)
      - hand-off constraints with every budget as a plain number (section
        Port timing)
-     - ``make handoff-sdc``, with ``BUILD=build/nsg_eco`` for the ECO
+     - ``make handoff-sdc BUILD=build/nsg_window``, with ``BUILD=build/nsg_eco`` for the ECO
    * - ``nsg_func.sdc``, ``nsg_shift.sdc``
      - the repository's constraints as signed off. They source a file of the
        sign-off installation and can't be read without it
-     - ``make views``, ``make eco-views``
+     - ``make window-views``, ``make eco-views``
 
 The netlist view leaves out the filler cells (``sg13g2_fill_1``, ``_2``,
 ``_4`` and ``_8``), which hold no logic: 55,639 of the 94,264 instances of the
 base layout, leaving 38,625. The antenna diodes (98 ``sg13g2_antennanp``) and
 the tie cells (769 ``sg13g2_tiehi``, 532 ``sg13g2_tielo``) stay, since they
 are connected to nets. The layout has no tap or decap cells.
+
+Release 1.2
+-----------
+
+Release 1.2 makes the band-step window change of the Noise synthesizer
+specification (section Band-step window change) at every level. The chip sees
+it only in two registers: ``STATUS.BAND`` and ``EVENTS.OVERRUN`` (and ``irq``
+through it, where enabled) no longer follow a band step in cycle
+``c0 + 2 + D + N`` of a run, one cycle after the specified window. Every output
+sample and every other register behaves as in release 1.1.
+
+- Ports, pins, pin order, outline, clock tree, scan chains, constraints and
+  port budgets are those of release 1.1, and every cell of the released
+  layouts keeps its place. The change adds one gate at ``nsg`` and two at
+  ``nsg_s2``, and removes one at each.
+- ``nsg_eco`` is the rounding ECO made again on the changed base. Its final
+  DEF is not that of release 1.0 or 1.1.
+- Every view is written again, since the netlist, parasitics and GDS change:
+  ``build/nsg_window/views``, ``build/nsg_eco/views`` and
+  ``build/nsg_s2_window/views``, under the file names of section Revisions
+  and views.
+
+.. list-table:: Release 1.2 figures that moved (whole sign-off, runs/22)
+   :header-rows: 1
+
+   * - figure
+     - ``nsg``
+     - ``nsg_eco``
+     - ``nsg_s2``
+   * - cells of the change
+     - ``window_cell_1`` (``sg13g2_nand4_1``)
+     - the base's, and 126 rounding cells
+     - ``window_cell_1`` (``sg13g2_inv_1``), ``window_cell_2``
+       (``sg13g2_nand4_1``)
+   * - setup slack, slow corner
+     - +0.014 ns (release 1.1: +0.015)
+     - +0.014 ns (+0.015)
+     - +0.463 ns (+0.464)
+   * - hold slack, slow and fast
+     - +0.019 ns (+0.019)
+     - +0.020 ns (+0.020)
+     - +0.022 ns (+0.023)
+   * - power on the workload
+     - 37.0 mW
+     - 37.1 mW
+     - 42.5 mW
+   * - decap cells
+     - none
+     - none
+     - 46,283, 539,403 um2 (one displaced by the change)
 
 Clocks
 ------
@@ -378,9 +430,11 @@ and coefficient SRAM, so it holds seven SRAMs. Its ports, port order and
 sides, clocks, modes, constraints, port budgets, resets, scan chains and
 registers are the base's, and the rules of these notes apply to it as they
 stand, with the differences below. Its figures come from the release 1.1 run
-of commit ``39fdf9e`` (``build/nsg_s2``, runs/17), which signed it off. Its
+of commit ``39fdf9e`` (runs/17), and those that release 1.2 moved are given in
+section Release 1.2. Its
 views are written to
-``build/nsg_s2/views`` under the same file names by ``make s2-views``.
+``build/nsg_s2_window/views`` under the same file names by ``make
+s2-window-views``.
 
 .. list-table::
    :header-rows: 1
@@ -411,7 +465,7 @@ views are written to
      - 0.20% (2.4 mV) on ``VDD``, 0.11% on ``VSS``
    * - decap cells
      - none
-     - 46,284 (``sg13g2_decap_4`` and ``_8``), 539,416 um2
+     - 46,283 (``sg13g2_decap_4`` and ``_8``), 539,403 um2
 
 - The pins keep the base's order and sides, spread over the longer edges,
   so their coordinates differ from the base's. Take them from

@@ -181,6 +181,15 @@ coupling to the ``clk_smp`` input net and to ``_48043_`` on that path. No
 cell of the path moved. With the first placement the flow printed +0.015 ns,
 to three digits.
 
+The stage logs also give the logic into the section states, as the flow
+reports it. At ``nsg`` the worst-slack loop path now starts at ``y0[3]``, with
+6.893 ns of logic and a slack of +1.761 ns, where release 1.1 reported the
+path from ``y0[13]`` with 6.815 ns and +1.760 ns: the slack is the same, and
+only the path that the report picks changed. The active coefficient words
+reach the base's states in 7.296 ns of logic, as in release 1.1. At
+``nsg_s2`` the figures are those of release 1.1: 6.830 ns into section 0 and
+6.619 ns into section 1.
+
 Decaps at ``nsg_s2``
 --------------------
 

@@ -49,19 +49,19 @@ Results
 
 ``make mutant-proofs`` (four proofs side by side, one core each)::
 
-    PASS mutant table_access_stuck level 1: equivalent at the ports (ABC dprove, block miter, 292 s)
-    PASS mutant config_arm_no_reset level 1: equivalent at the ports (ABC dprove in three steps, masked read of the block and of the mutant, then nsg_cdc, 333 s)
-    PASS mutant table_access_stuck level 2: equivalent at the ports (ABC dprove, block miter, 384 s)
-    PASS mutant config_arm_no_reset level 2: equivalent at the ports (ABC dprove in three steps, masked read of the block and of the mutant, then nsg_cdc, 562 s)
+    PASS mutant table_access_stuck level 1: equivalent at the ports (ABC dprove, block miter, 300 s)
+    PASS mutant config_arm_no_reset level 1: equivalent at the ports (ABC dprove in three steps, masked read of the block and of the mutant, then nsg_cdc, 351 s)
+    PASS mutant table_access_stuck level 2: equivalent at the ports (ABC dprove, block miter, 373 s)
+    PASS mutant config_arm_no_reset level 2: equivalent at the ports (ABC dprove in three steps, masked read of the block and of the mutant, then nsg_cdc, 559 s)
 
-The target took 9 min 22 s (26.6 CPU-minutes).
+The target took 9 min 20 s (27.1 CPU-minutes).
 
 The proofs are seen to fail on a mutant that is not equivalent. ``make
 mutant-proofs-case`` inverts the half select of the coefficient read port
 (``high_q`` loads ``~table_high``), and passes only when that proof ends in a
-counterexample::
+counterexample (3 min 20 s)::
 
-    FAIL mutant high_select_inverted level 1: counterexample, Output 0 of miter ".../miter" was asserted in frame 63. (209 s)
+    FAIL mutant high_select_inverted level 1: counterexample, Output 0 of miter ".../miter" was asserted in frame 63. (199 s)
 
 Step 3 of the ``config_arm`` proof was also seen to fail by hand, on
 ``config_arm <= ~reg_arm`` (a counterexample in frame 45). That case is not a

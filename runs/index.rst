@@ -215,6 +215,42 @@ second. Records of the runs that decided something are beside these tables.
      - 0 (KLayout deck)
      - 569,834 / 570,937
      - 18-band-window-probe
+   * - band-step window change on the released base, first placement (mean of neighbours)
+     - change's route and repair stages
+     - +0.015 (flow)
+     - 0
+     - +0.019 (flow)
+     - 
+     - 0 (router)
+     - 
+     - 19-window-eco
+   * - band-step window change, new cell in the removed cell's place
+     - change's route and repair stages, nothing to repair
+     - +0.014 (flow)
+     - 0
+     - +0.019 (flow)
+     - 
+     - 0 (router)
+     - 
+     - 19-window-eco
+   * - rounding ECO on the changed base (``make eco``)
+     - ECO route and repair, nothing to repair
+     - +0.014 (flow)
+     - 0
+     - +0.020 (flow)
+     - 
+     - 0 (router)
+     - 
+     - 20-eco-on-changed-base
+   * - whole sign-off of the changed base and ECO, recorded (``make signoff RECORD_LEVELS=...``)
+     - whole sign-off of both levels (SIGNOFF PASS, SIGNOFF PASS)
+     - +0.0145 / +0.0143 (sign-off)
+     - 0
+     - +0.019 / +0.020 (sign-off)
+     - 0 / no congestion report
+     - 0 (KLayout deck)
+     - 569,836 / 570,939
+     - 22-window-signoff-and-ci
 
 Derivative ``nsg_s2``
 ---------------------
@@ -306,3 +342,48 @@ figures unless the row names sign-off.
      - 0 (KLayout deck)
      - 680,231
      - 18-band-window-probe
+   * - band-step window change on the released derivative, first placement (mean of neighbours)
+     - change's route stage (setup missed)
+     - -0.160 (flow), 10 endpoints
+     - -0.863
+     - +0.022 (flow)
+     - 
+     - 0 (router)
+     - 
+     - 19-window-eco
+   * - the same, repair with every released cell and net held
+     - change's repair stage (stopped, ODB-0372)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 19-window-eco
+   * - the same, a buffer on every far input of the new gate
+     - change's repair stage (setup missed)
+     - -0.390 (flow), 54 endpoints
+     - -7.673
+     - +0.023 (flow)
+     - 
+     - 0 (router)
+     - 
+     - 19-window-eco
+   * - band-step window change, new cells in the removed cell's place
+     - change's route and repair stages, nothing to repair
+     - +0.463 (flow)
+     - 0
+     - +0.022 (flow)
+     - 
+     - 0 (router)
+     - 
+     - 19-window-eco
+   * - whole sign-off of the changed derivative, recorded
+     - whole sign-off (SIGNOFF PASS)
+     - +0.463 (sign-off)
+     - 0
+     - +0.022 (sign-off)
+     - 0
+     - 0 (KLayout deck)
+     - 680,237
+     - 22-window-signoff-and-ci

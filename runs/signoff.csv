@@ -7,19 +7,20 @@ nsg,bench_load_start_ns,111365
 nsg,bench_mains_latency,8
 nsg,bench_start_latency,10
 nsg,bench_stream_msps,200
-nsg,cell_area_um2,569834
+nsg,cell_area_um2,569836
 nsg,core_area_um2,1.86052e+06
 nsg,die_area_um2,1.9213e+06
 nsg,excepted_endpoints,2221
 nsg,exceptions,15
-nsg,hold_slack_ns,0.019179
+nsg,hold_slack_ns,0.019164
 nsg,max_delays_ns,31
 nsg,period_ns,10
-nsg,power_mw,37.0148
-nsg,setup_slack_ns,0.015462
-nsg,synth_cells,38409
+nsg,power_mw,37.0197
+nsg,setup_slack_ns,0.014484
+nsg,synth_cells,38252
 nsg,timed_endpoints,15144
-nsg,wire_length_um,1.89871e+06
+nsg,window_cells_changed,1
+nsg,wire_length_um,1.8987e+06
 nsg_eco,bench_band_step_latency,6
 nsg_eco,bench_idle_end_ns,110686
 nsg_eco,bench_idle_start_ns,107666
@@ -28,20 +29,20 @@ nsg_eco,bench_load_start_ns,111365
 nsg_eco,bench_mains_latency,8
 nsg_eco,bench_start_latency,10
 nsg_eco,bench_stream_msps,200
-nsg_eco,cell_area_um2,570937
+nsg_eco,cell_area_um2,570939
 nsg_eco,core_area_um2,1.86052e+06
 nsg_eco,die_area_um2,1.9213e+06
 nsg_eco,eco_cells_changed,126
 nsg_eco,excepted_endpoints,2221
 nsg_eco,exceptions,15
-nsg_eco,hold_slack_ns,0.019528
+nsg_eco,hold_slack_ns,0.019589
 nsg_eco,max_delays_ns,31
 nsg_eco,period_ns,10
-nsg_eco,power_mw,37.0631
-nsg_eco,setup_slack_ns,0.01524
-nsg_eco,synth_cells,38607
+nsg_eco,power_mw,37.0702
+nsg_eco,setup_slack_ns,0.01425
+nsg_eco,synth_cells,38577
 nsg_eco,timed_endpoints,15144
-nsg_eco,wire_length_um,1.90372e+06
+nsg_eco,wire_length_um,1.90376e+06
 nsg_s2,bench_band_step_latency,6
 nsg_s2,bench_idle_end_ns,117726
 nsg_s2,bench_idle_start_ns,114706
@@ -50,16 +51,17 @@ nsg_s2,bench_load_start_ns,118425
 nsg_s2,bench_mains_latency,8
 nsg_s2,bench_start_latency,12
 nsg_s2,bench_stream_msps,200
-nsg_s2,cell_area_um2,680231
+nsg_s2,cell_area_um2,680237
 nsg_s2,core_area_um2,2.19412e+06
 nsg_s2,die_area_um2,2.2601e+06
 nsg_s2,excepted_endpoints,2221
 nsg_s2,exceptions,15
-nsg_s2,hold_slack_ns,-0.024829
+nsg_s2,hold_slack_ns,0.02203
 nsg_s2,max_delays_ns,31
 nsg_s2,period_ns,10
-nsg_s2,power_mw,42.4882
-nsg_s2,setup_slack_ns,0.407488
-nsg_s2,synth_cells,76228
+nsg_s2,power_mw,42.4857
+nsg_s2,setup_slack_ns,0.463394
+nsg_s2,synth_cells,75997
 nsg_s2,timed_endpoints,17076
-nsg_s2,wire_length_um,2.20951e+06
+nsg_s2,window_cells_changed,2
+nsg_s2,wire_length_um,2.20986e+06

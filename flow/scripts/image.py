@@ -72,7 +72,7 @@ for key, name, _ in UNITS:
         y -= row
 if "change" in used:
     top.shapes(change_layer).insert(db.Box(x, y - swatch, x + swatch, y))
-    label("band-step window change", x + row, y - swatch // 2, False)
+    label("window change", x + row, y - swatch // 2, False)
 
 # VIEW
 view = lay.LayoutView()
