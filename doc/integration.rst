@@ -90,7 +90,7 @@ sample and every other register behaves as in release 1.1.
   ``build/nsg_s2_window/views``, under the file names of section Revisions
   and views.
 
-.. list-table:: Release 1.2 figures that moved (whole sign-off, runs/22)
+.. list-table:: Release 1.2 figures that moved (release run of commit ``d8350c3``, runs/23)
    :header-rows: 1
 
    * - figure

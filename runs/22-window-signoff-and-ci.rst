@@ -35,8 +35,10 @@ level, renewed ``runs/signoff.csv`` and ran the own checks and view checks::
     SIGNOFF PASS nsg_s2: 30 passed; not applicable: rebuilt, levels, faults, record
 
 ``record`` is not applicable in a run that writes the record. Every figure of
-the old record lay within its 2% of the new one, the derivative's apart, whose
-old rows came from the release 1.1 attempt (hold -0.025 ns, runs/16).
+the old record lies within its 2% of the new one (for a slack, 0.2 ns). The
+largest moves are the fresh synthesis's cell count (-0.41% at ``nsg``) and the
+derivative's slacks, whose old rows came from the release 1.1 attempt (hold
+-0.025 ns, runs/16). The new figure ``window_cells_changed`` joins the record.
 
 .. list-table::
    :header-rows: 1
@@ -138,6 +140,10 @@ inputs, with the two new cases among them::
     PASS decaps: 46283 decaps of 539403 um2 in the final layout, 46284 of 539416 um2 at the start, 1 displaced by new cells
     FAIL decaps: 0 decaps of 0 um2 in the final layout, 46284 of 539416 um2 at the start, 1 displaced by new cells; 46283 misses
     PASS cases: every check gave the expected result on its bad and clean inputs
+
+``make check-cases`` at the base gave the same, with the digest case failing
+on its changed DEF (SHA-256 ``4ca5499d...``). Its decap case is not run there,
+since the base has no decaps.
 
 Not run here
 ------------

@@ -251,6 +251,15 @@ second. Records of the runs that decided something are beside these tables.
      - 0 (KLayout deck)
      - 569,836 / 570,939
      - 22-window-signoff-and-ci
+   * - release 1.2, ``make signoff --release`` from an empty build folder (commit d8350c3)
+     - whole sign-off of both levels with the release bars (SIGNOFF PASS, SIGNOFF PASS)
+     - +0.0145 / +0.0143 (sign-off)
+     - 0
+     - +0.019 / +0.020 (sign-off)
+     - 0 / no congestion report
+     - 0 (KLayout deck)
+     - 569,836 / 570,939
+     - 23-release-1.2
 
 Derivative ``nsg_s2``
 ---------------------
@@ -387,3 +396,12 @@ figures unless the row names sign-off.
      - 0 (KLayout deck)
      - 680,237
      - 22-window-signoff-and-ci
+   * - release 1.2, ``make signoff --release`` from an empty build folder (commit d8350c3)
+     - whole sign-off with the release bars (SIGNOFF PASS)
+     - +0.463 (sign-off)
+     - 0
+     - +0.022 (sign-off)
+     - 0
+     - 0 (KLayout deck)
+     - 680,237
+     - 23-release-1.2

@@ -19,7 +19,7 @@ The red ring marks the cells of the band-step window change of release 1.2.
 
 ## Targets and results
 
-**Release 1.1, commit `39fdf9e`, is the signed-off release of `nsg`, `nsg_eco` and `nsg_s2` (runs/17).** Release 1.2 below passed the whole sign-off at all three levels, with every own and view check passing, in the recorded run of runs/22. Its release run, with the release bars from an empty build folder, follows in runs/23.
+**Release 1.2, commit `d8350c3`, is the signed-off release of `nsg`, `nsg_eco` and `nsg_s2`.** From an empty build folder on that commit, `make signoff SIGNOFF_FLAGS=--release` gave SIGNOFF PASS at all three levels with the release bars and nothing pending, and every own check and view check passed (runs/23, 123.6 minutes). Release 1.1 is commit `39fdf9e` (runs/17).
 
 Release 1.2 takes the band-step window fix (design review row G1) into `rtl/`
 and makes it as a functional ECO on the routed database of each released level.
@@ -28,7 +28,7 @@ released RTL, checked against their committed SHA-256 digests, and patched with
 one gate (two at `nsg_s2`). The rounding ECO `nsg_eco` is made again on the
 changed base, so its final DEF is no longer that of releases 1.0 and 1.1.
 
-Every column comes from the recorded whole sign-off run on commit `7f95232` and its own checks (runs/22), unless a row says otherwise.
+Every column comes from the release 1.2 run of commit `d8350c3` and its own checks (runs/23), unless a row says otherwise. Its final DEFs equal those of the recorded run on commit `7f95232` (runs/22) byte for byte.
 
 | target | specification | base `nsg` | ECO `nsg_eco` | derivative `nsg_s2` | from |
 |---|---|---|---|---|---|
@@ -39,9 +39,9 @@ Every column comes from the recorded whole sign-off run on commit `7f95232` and 
 | output against the reference model | bit-exact | 12 of 12 runs, RTL and both netlists | 12 of 12 runs, RTL and both netlists | 12 of 12 runs, RTL and both netlists | sign-off `bench`, `gatesim` |
 | band-step window | steps outside `c0 + 3 + D` to `c0 + 1 + D + N` ignored | ignored, `test=band_window` passes | the same | the same | bench and gate-level `test=band_window` |
 | layout against its RTL | equivalent | patched netlist equivalent to `rtl/` synthesized afresh | equivalent to the ECO RTL synthesized afresh | as the base | sign-off `equiv`, `rtl` |
-| released layout rebuilt | equal to release 1.1 | DEF equals its digest | built on the changed base | DEF equals its digest | `check-digest` in the change's stage |
+| released layout rebuilt | equal to release 1.1 | DEF equals its digest | built again on the changed base | DEF equals its digest | `check-digest` in the change's stage, from an empty build folder |
 | coverage | 90% of lines and branches | 99.4% / 97.5% | 99.4% / 97.5% | 99.4% / 97.5% | sign-off `coverage` |
-| mutants caught | 85% and 70% | 96.7% / 95.0% with the guard benches | 96.7% / 95.0% with the guard benches | 96.7% / 95.0% with the guard benches | sign-off `mutants` |
+| mutants caught | 85% and 70% | 93.3% / 95.0% at the release; 96.7% / 95.0% with the guard benches (runs/22) | 93.3% / 95.0% at the release | 90.0% / 95.0% at the release; 96.7% / 95.0% with the guard benches (runs/22) | sign-off `mutants` |
 | the two surviving mutants | | proved equivalent at the ports | not run | proved equivalent at the ports | `make mutant-proofs` (runs/21) |
 | logic cells | about 30,000; derivative at most 74,000 | 31,226 | 31,416 | 37,406 | sign-off `size` |
 | window change: cells added, resized or moved | at most 4 (the change's size) | 1 + 0 + 0 (1 removed) | | 2 + 0 + 0 (1 removed) | sign-off `frozen`, goal `window_cells_changed` |
@@ -69,8 +69,8 @@ Closed at every level: the specification, interface and review table, the
 reference model, the RTL (one section in the base and ECO, two in the
 derivative), the testbench, the constraints for both modes, the flow from
 synthesis to GDS, the whole sign-off, the hand-off views with the checks of
-the SDC and Liberty views, releases 1.0 and 1.1, and the band-step window
-change of release 1.2 (design review rows G1 and W1 to W5). RTL freeze of the
+the SDC and Liberty views, and releases 1.0, 1.1 and 1.2, the last with the
+band-step window change (design review rows G1 and W1 to W5). RTL freeze of the
 base is at commit `ec9eaeb`, with a core of 1668.48 x 1115.10 um and a die of
 1688.64 x 1137.78 um (1,921,301 um2). The derivative's outline is fixed at its
 first floorplan (runs/12) and is now a locked limit.
@@ -103,7 +103,7 @@ SG13G2 kit in `$PDK_ROOT`.
 | command | what it does |
 |---|---|
 | `make ci` | the landing test that `.ci/run` calls: lock, design, bench, coverage and mutants at every level, the flow through global placement with the floorplan and constraint checks at the base and the derivative, the early sign-off of the placed base and of the synthesized ECO and derivative, the three levels side by side |
-| `make signoff` | every level from a clean checkout to GDS and the hand-off views, the base with its ECO beside the derivative, the whole sign-off run of each, the project's own checks on each final netlist and the view checks; 103.5 minutes for release 1.1 (`SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` and `RECORD_LEVELS=nsg_s2` one level's rows, in a run without `--release`, which compares with the record and refuses to write it) |
+| `make signoff` | every level from a clean checkout to GDS and the hand-off views, the base with its ECO beside the derivative, the whole sign-off run of each, the project's own checks on each final netlist and the view checks; 123.6 minutes for release 1.2 (`SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` and `RECORD_LEVELS=nsg_s2` one level's rows, in a run without `--release`, which compares with the record and refuses to write it) |
 | `make dplace`, `make route`, `make timing-eco` | the release 1.1 layout up to a stage, from the released RTL that the outer make step writes to `build/released`, in `build/nsg`; each stage is redone only when the content of its inputs changes |
 | `make window-patch`, `window-place`, `window-check`, `window-route`, `window-repair`, `window-views` | the band-step window change on the released layout, in `build/nsg_window`: digest check and patch, placement, sign-off `equiv` and gate-level `test=band_window` before routing, incremental route, repair of the change's nets, GDS and views |
 | `make eco` | the ECO revision: the patched copy of the RTL and bench, its fresh synthesis, the patch on the changed base's final netlist, placement and incremental routing, repair, GDS and views in `build/nsg_eco` |
