@@ -17,6 +17,9 @@ and the whole sign-off below shared the machine::
     ci: 951 s
     real	15m51.455s
 
+After the release run, ``.ci/run`` on a fresh clone of commit ``7eab3e0``,
+with the machine otherwise idle, passed in 12.8 minutes (``ci: 765 s``).
+
 Lock, design, bench, coverage and mutants passed at every level, with coverage
 and mutants judged again now that ``test=band_window`` passes (99.4% of lines
 and 97.5% of branches, mutants 96.7% and 95.0% with the guard benches). The
