@@ -263,6 +263,10 @@ $(CASES)/changed_final.def: $(BUILD)/final.def
 	@mkdir -p $(@D)
 	awk '!done && /\+ PLACED \( [0-9]+ / {for (i = 1; i < NF; i++) if ($$i == "(") {$$(i + 1) += 1; break}; done = 1} 1' $< > $@
 
+$(CASES)/changed_window_final.def: $(WINDOW_BUILD)/final.def
+	@mkdir -p $(@D)
+	awk '!done && /\+ PLACED \( [0-9]+ / {for (i = 1; i < NF; i++) if ($$i == "(") {$$(i + 1) += 1; break}; done = 1} 1' $< > $@
+
 $(CASES)/gating_all_gated.v: tests/cases/gating_one_ungated.v
 	@mkdir -p $(@D)
 	sed 's/\.Q(q\[8\]), \.CLK(clock_buffered)/.Q(q[8]), .CLK(gated)/' $< > $@
@@ -276,7 +280,7 @@ expect = { $(MAKE) --no-print-directory $(2) $(4) CHECK_LOGS=$(CASES)/$(3) 2>&1 
 check-cases: $(CASES)/chain_cut.v $(CASES)/scan_enable_lost.v $(CASES)/unreset_output.v $(CASES)/gates_replaced.v \
   $(CASES)/skewed_clocks.v \
   $(CASES)/outline_wide.odb $(CASES)/outline_large.odb $(CASES)/gating_all_gated.v $(CHECK_CELL_MODELS) \
-  $(CASES)/changed_final.def
+  $(CASES)/changed_final.def $(CASES)/changed_window_final.def
 	@rm -f $(CASES)/misses.txt
 	@$(call expect,FAIL,check-scan,chain_cut,CHECK_NETLIST=$(CASES)/chain_cut.v)
 	@$(call expect,FAIL,check-scan,scan_enable_lost,CHECK_NETLIST=$(CASES)/scan_enable_lost.v)
@@ -294,6 +298,10 @@ check-cases: $(CASES)/chain_cut.v $(CASES)/scan_enable_lost.v $(CASES)/unreset_o
 	@$(call expect,FAIL,check-topmetal2,topmetal2_one_rect,CHECK_GDS=tests/cases/topmetal2_one_rect.gds)
 	@$(call expect,PASS,check-digest,def_released,CHECK_DIGEST_DEF=$(BUILD)/final.def)
 	@$(call expect,FAIL,check-digest,def_changed,CHECK_DIGEST_DEF=$(CASES)/changed_final.def)
+	@$(call expect,PASS,check-digest,window_def_released,CHECK_DIGEST_KEY=$(notdir $(WINDOW_BUILD)) \
+	  CHECK_DIGEST_DEF=$(WINDOW_BUILD)/final.def CHECK_DIGEST_FILE=$(RELEASE_DIGESTS))
+	@$(call expect,FAIL,check-digest,window_def_changed,CHECK_DIGEST_KEY=$(notdir $(WINDOW_BUILD)) \
+	  CHECK_DIGEST_DEF=$(CASES)/changed_window_final.def CHECK_DIGEST_FILE=$(RELEASE_DIGESTS))
 	@$(call expect,PASS,check-decaps,decaps_kept,)
 	@$(if $(filter nsg_s2,$(LEVEL)),$(call expect,FAIL,check-decaps,no_decaps,CHECK_DECAP_FINAL=$(BUILD)/9_grt.odb))
 	@if [ -s $(CASES)/misses.txt ]; then cat $(CASES)/misses.txt; echo "FAIL cases: $$(wc -l < $(CASES)/misses.txt) misses"; exit 1; fi
@@ -433,8 +441,12 @@ WINDOW_VIEWS_HASH := $(call stage_hash,$(WINDOW_GDS_HASH),$(VIEW_SCRIPTS) $(BACK
 window-synth:
 	$(MAKE) --no-print-directory synth BUILD=$(WINDOW_BUILD)/synth RTL_ROOT=.
 
+CHECK_DIGEST_KEY ?= $(LEVEL)
+CHECK_DIGEST_FILE ?= $(WINDOW_DIGESTS)
+
 check-digest:
-	@$(CHECK_RUN) digest $(CHECK_LOGS)/digest.log scripts/check_digest.sh $(LEVEL) $(CHECK_DIGEST_DEF) $(WINDOW_DIGESTS)
+	@$(CHECK_RUN) digest $(CHECK_LOGS)/digest.log scripts/check_digest.sh $(CHECK_DIGEST_KEY) $(CHECK_DIGEST_DEF) \
+	  $(CHECK_DIGEST_FILE)
 
 # Written once, from the build folder that made release 1.1, and committed.
 released-digests:
@@ -639,8 +651,9 @@ s2-%:
 # SIGN-OFF
 # Every level to GDS with its hand-off views, the whole sign-off run of each, the project's own checks on each
 # final netlist with its typical-corner SPEF, and the checks of each level's hand-off SDC and Liberty views. Each
-# part runs even when an earlier one misses, and the target fails if any did. The three sign-off runs share the
-# machine, five threads each.
+# part runs even when an earlier one misses, and the target fails if any did. The sign-off runs share the machine,
+# five threads each. The three levels that the derivative's rounding revision leaves unchanged are compared with
+# their release 1.2 digests at the end.
 WINDOW_CHECKS := $(CHECKS)/window
 LEVEL_CHECKS := CHECK_NETLIST=$(WINDOW_CHECKS)/final.v CHECK_SPEF=$(WINDOW_BUILD)/views/nsg_typ.spef \
   CHECK_GATING_INPUT=$(WINDOW_BUILD)/final.odb CHECK_GDS=$(WINDOW_BUILD)/final.gds CHECK_LOGS=$(WINDOW_CHECKS) \
@@ -673,7 +686,7 @@ view-checks:
 
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv after a change that moves the main figures, and RECORD_LEVELS does
 # so for the levels it names, such as a new one. Neither goes with --release, which refuses to record. The base
-# with its ECO and the derivative are built side by side, and each level's sign-off run, own checks and view checks
+# with its ECO and the derivative with its rounding revision are built side by side, and each level's sign-off run, own checks and view checks
 # start as soon as its layout is built. Each part runs even when an earlier one misses, and the target fails if
 # any did. Logs are in build/signoff.
 SIGNOFF_FLAGS ?=
@@ -681,7 +694,7 @@ RECORD_LEVELS ?=
 SIGNOFF_RUN = signoff run signoff/$(1).toml -j 5 $(SIGNOFF_FLAGS) $(if $(filter $(1),$(RECORD_LEVELS)),--record) \
   > build/signoff/$(1).log 2>&1
 
-.PHONY: signoff-base signoff-derivative
+.PHONY: signoff-base signoff-derivative signoff-rounding
 
 # The ECO's synthesis needs no layout, so it runs beside the base's build.
 signoff-base:
@@ -702,13 +715,28 @@ signoff-base:
 	$(MAKE) --no-print-directory view-checks BUILD=$(ECO_BUILD) || status=1; \
 	exit $$status
 
+# The rounding revision starts from the derivative's final database, and is built and signed off beside the
+# derivative's views and sign-off.
 signoff-derivative:
 	mkdir -p build/signoff; status=0; \
-	$(MAKE) --no-print-directory window-views > build/signoff/build_$(LEVEL).log 2>&1 || { status=1; \
+	$(MAKE) --no-print-directory window-repair > build/signoff/build_$(LEVEL).log 2>&1 || { status=1; \
 	  echo "signoff: the $(LEVEL) build failed, see build/signoff/build_$(LEVEL).log"; }; \
+	$(MAKE) --no-print-directory signoff-rounding > build/signoff/checks_$(ROUNDING_LEVEL).log 2>&1 & rounding=$$!; \
+	$(MAKE) --no-print-directory window-views >> build/signoff/build_$(LEVEL).log 2>&1 || { status=1; \
+	  echo "signoff: the $(LEVEL) views failed, see build/signoff/build_$(LEVEL).log"; }; \
 	$(call SIGNOFF_RUN,$(LEVEL)) || status=1; \
 	$(MAKE) --no-print-directory final-checks || status=1; \
 	$(MAKE) --no-print-directory view-checks BUILD=$(WINDOW_BUILD) || status=1; \
+	wait $$rounding || { status=1; echo "signoff: $(ROUNDING_LEVEL) missed, see build/signoff/checks_$(ROUNDING_LEVEL).log"; }; \
+	exit $$status
+
+signoff-rounding:
+	status=0; \
+	$(MAKE) --no-print-directory rounding > build/signoff/build_$(ROUNDING_LEVEL).log 2>&1 || { status=1; \
+	  echo "signoff: the $(ROUNDING_LEVEL) build failed, see build/signoff/build_$(ROUNDING_LEVEL).log"; }; \
+	$(call SIGNOFF_RUN,$(ROUNDING_LEVEL)) || status=1; \
+	$(MAKE) --no-print-directory rounding-final-checks || status=1; \
+	$(MAKE) --no-print-directory view-checks BUILD=$(ROUNDING_BUILD) || status=1; \
 	exit $$status
 
 signoff:
@@ -717,14 +745,16 @@ signoff:
 	$(S2_MAKE) signoff-derivative > build/signoff/checks_nsg_s2.log 2>&1 & derivative=$$!; \
 	wait $$base || status=1; \
 	wait $$derivative || status=1; \
-	cat build/signoff/nsg.log build/signoff/nsg_eco.log build/signoff/nsg_s2.log build/signoff/checks_nsg.log \
-	  build/signoff/checks_nsg_s2.log; \
+	$(MAKE) --no-print-directory check-release-digests > build/signoff/release_digests.log 2>&1 || status=1; \
+	cat build/signoff/nsg.log build/signoff/nsg_eco.log build/signoff/nsg_s2.log build/signoff/nsg_s2_eco.log \
+	  build/signoff/checks_nsg.log build/signoff/checks_nsg_s2.log build/signoff/checks_nsg_s2_eco.log \
+	  build/signoff/release_digests.log; \
 	exit $$status
 
 # CI
 # The landing test, with the levels side by side: the function checks of the sign-off command at every level,
 # the flow through global placement with its own checks at both layouts, and the early sign-off of the placed
-# base and of the synthesized ECO and derivative.
+# base and of the synthesized derivative and both rounding revisions.
 CI_LOGS := build/ci
 
 ci-function:
@@ -742,9 +772,18 @@ ci-eco-function: eco-tree
 ci-eco-early: eco-synth
 	signoff run signoff/nsg_eco.toml -j 4 --early $(ECO_BUILD)/synth/1_2_yosys.v --out build/signoff/ci-nsg_eco-early
 
+ci-rounding-function: rounding-tree
+	signoff run signoff/$(ROUNDING_LEVEL).toml -j 4 --only lock,design,bench,coverage,mutants \
+	  --out build/signoff/ci-$(ROUNDING_LEVEL)-function
+
+ci-rounding-early: rounding-synth
+	signoff run signoff/$(ROUNDING_LEVEL).toml -j 4 --early $(ROUNDING_BUILD)/synth/1_2_yosys.v \
+	  --out build/signoff/ci-$(ROUNDING_LEVEL)-early
+
 ci-base: ci-function ci-flow ci-early
 ci-eco: ci-eco-function ci-eco-early
 ci-s2: ci-function ci-flow ci-synth-early
+ci-s2-eco: ci-rounding-function ci-rounding-early
 
 # Each level's part runs in the background with its own log, and every part runs to its end.
 ci:
@@ -752,15 +791,19 @@ ci:
 	$(MAKE) --no-print-directory ci-base > $(CI_LOGS)/nsg.log 2>&1 & pids="$$pids $$!"; \
 	$(MAKE) --no-print-directory ci-eco > $(CI_LOGS)/nsg_eco.log 2>&1 & pids="$$pids $$!"; \
 	$(S2_MAKE) ci-s2 > $(CI_LOGS)/nsg_s2.log 2>&1 & pids="$$pids $$!"; \
+	$(S2_MAKE) ci-s2-eco > $(CI_LOGS)/nsg_s2_eco.log 2>&1 & pids="$$pids $$!"; \
 	for pid in $$pids; do wait $$pid || status=1; done; \
-	for level in nsg nsg_eco nsg_s2; do echo "== $$level"; grep -E '^(SIGNOFF|PASS|FAIL|make.*Error)' $(CI_LOGS)/$$level.log || true; done; \
+	for level in nsg nsg_eco nsg_s2 nsg_s2_eco; do echo "== $$level"; grep -E '^(SIGNOFF|PASS|FAIL|make.*Error)' $(CI_LOGS)/$$level.log || true; done; \
 	echo "ci: $$(( $$(date +%s) - start )) s"; \
 	[ $$status = 0 ] || { echo "CI FAIL: see $(CI_LOGS)/*.log"; exit 1; }; \
 	echo "CI PASS: function at every level, flow through global placement at both layouts, early sign-off"
 
-.PHONY: ci ci-base ci-eco ci-s2 ci-function ci-early ci-synth-early ci-eco-function ci-eco-early
+.PHONY: ci ci-base ci-eco ci-s2 ci-s2-eco ci-function ci-early ci-synth-early ci-eco-function ci-eco-early \
+  ci-rounding-function ci-rounding-early
 
 include flow/rounding.mk
+include flow/derivative_eco.mk
+include eco/tie_case.mk
 include formal/mutants.mk
 
 endif

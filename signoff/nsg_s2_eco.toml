@@ -1,0 +1,43 @@
+include = ["signoff/nsg_s2.limits.toml", "signoff/nsg.common.toml"]
+design = "build/nsg_s2_eco/design.json"
+
+# The rounding revision's RTL, bench and model are the committed ones with the patches of eco/ applied, in a copy
+# that make writes under build/nsg_s2_eco/tree and reads at two sections.
+[vars]
+stage = "final"
+layout = "build/nsg_s2_eco"
+
+[files]
+synth = "build/nsg_s2_eco/synth/1_2_yosys.v"
+odb = "$layout/$stage.odb"
+gds = "$layout/final.gds"
+
+# FROZEN RELEASE 1.2 LAYOUT
+# The rounding is patched into the derivative's final database, which carries the band-step window change. The
+# decaps are spacers, which the frozen placement does not compare: the own check of decaps does.
+[frozen]
+start = "build/nsg_s2_window/final.odb"
+keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
+reason = "the specification freezes the clock tree, macros, pins and all flops for the rounding ECO"
+# Cells that the patch leaves without loads are removed. The last gates of the old next-state logic of y0[0] and
+# y1[0] in both sections, with the placement buffer in front of section 0's y0[0] and the repair buffer in front
+# of one of its gates, give way to the rebuilt logic that takes the tie test. In each section the gate into bit 44
+# of the feed register and one gate of the sum 0 logic of y0 give way to the rounded feed-stage terms.
+except = ["_101528_", "_101530_", "_101532_", "_105127_", "_106597_", "_106599_", "_106601_", "_112766_", "_112768_",
+          "_112770_", "_112772_", "_112774_", "_115096_", "_117649_", "_117651_", "_117653_", "_136874_", "_137200_",
+          "place10145", "rebuffer14850"]
+
+# The specification's bound on the ECO: at most 300 cells added, resized or moved.
+[[goal]]
+figure = "eco_cells_changed"
+value = "cells_added + cells_resized + cells_moved"
+max = 300
+
+# RESET AND GATE GUARDS
+# The bench of the patched copy, with the checker that every macro is disabled before the sample reset clears
+# the table flops, bound to the seven macros, and the checker that every shaper stage gate stays closed while idle.
+[[extra_bench]]
+top = "nsg_tb"
+files = ["build/nsg_s2_eco/tree/model/nsg_model.sv", "build/nsg_s2_eco/tree/tb/nsg_tb.sv", "build/nsg_s2_eco/tree/tb/nsg_sram_guard.sv", "build/nsg_s2_eco/tree/tb/nsg_gate_guard.sv"]
+defines = { NSG_SECTIONS = "2" }
+plusargs = ["+test=resets_smp +seed=4"]
