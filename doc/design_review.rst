@@ -624,3 +624,70 @@ Its review found the faults below before any database was changed.
      - the digest line of each level's stage log (runs/19), and the case of
        a DEF with one cell moved in ``make check-cases``
 
+
+Derivative rounding revision
+----------------------------
+
+The plan for release 1.3 makes the rounding ECO at two sections as a
+functional ECO on the derivative's release 1.2 routed database. Its review
+found the faults below before any database was changed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - The shared incremental route repairs antennas with every decap in
+       place and stops on any antenna left. The derivative's own route had
+       to take out 55 decaps beside 17 gates before its diodes fitted, and
+       the rounding reroutes about twice the base ECO's nets in the densest
+       part of the core. The base ECO's repair stage also removes the
+       fillers without keeping the decaps, so it would drop all 46,283.
+     - high
+     - The rounding revision has its own route and repair stages. The
+       incremental route takes out the decaps beside the gates of a net that
+       fails the antenna check before each diode repair and names them as
+       displaced. Any diode counts as an added cell. Every stage that removes
+       fillers records the decaps and puts back those whose sites no new cell
+       takes.
+     - the route and repair logs of ``nsg_s2_eco`` with their antenna and
+       decap counts, and ``check-decaps`` at ``nsg_s2_eco`` (runs/24)
+   * - R2
+     - A release run compares every figure with ``runs/signoff.csv`` and
+       refuses to write it. That file had no ``nsg_s2_eco`` rows, so the
+       release run could not pass at the new level.
+     - medium
+     - A recording run of ``nsg_s2_eco`` without the release bars, on the
+       release sources, whose rows land before the release commit.
+     - ``record`` passing at ``nsg_s2_eco`` in the release run
+   * - R3
+     - The digest check takes every line whose first field is the level.
+       Release 1.2 digests added to the release 1.1 file would give
+       ``nsg_eco`` two lines, so its check would always fail, and the file
+       is an input of the window stages' hashes, so editing it would rerun
+       both levels' patches.
+     - medium
+     - The release 1.2 digests stand in a file of their own, keyed by build
+       folder (``nsg_window``, ``nsg_eco``, ``nsg_s2_window``), which no
+       window stage reads.
+     - the digest lines of the release run and of the rounding patch stage,
+       and the case of a changed derivative DEF against the release 1.2
+       file in ``make s2-check-cases``
+   * - R4
+     - The base's tie cases load section 0 only and leave section 1 with
+       zero coefficients, whose sums are never a tie, so section 1's round
+       half to even went untested at two sections.
+     - medium
+     - ``lanes.write_back_ties_section1`` in the ECO's bench patch passes
+       section 0's samples through and gives section 1 a coefficient that
+       makes both of its sums exact ties, up, down and at the rails. It is
+       skipped below two sections. ``nsg_eco``'s function checks are judged
+       again with the changed bench, and its DEF stays equal to its digest.
+     - the new case on the RTL and both netlists at ``nsg_s2_eco``, and
+       ``make tie-mutant-case``, in which a mutant that rounds section 1's
+       ties half up is caught by the new case alone

@@ -908,3 +908,70 @@ latencies.
    * - SRAM macros
      - 6
      - 7
+
+Derivative rounding revision nsg_s2_eco
+---------------------------------------
+
+``nsg_s2_eco`` is ``nsg_s2`` with the write-back of the section ECO in both
+sections: each section's states round half to even at 16 bits, with
+saturation unchanged. Nothing else changes, so ports, registers, latencies
+(12, 6 and 8 clocks) and the band-step window are those of ``nsg_s2``. The
+change is made as a functional ECO on the derivative's release 1.2 routed
+database, which carries the band-step window change, under the freeze of the
+section ECO. Its bound of 300 cells added, resized or moved counts the
+rounding alone.
+
+The patch is the base's: both sums of a section take half an output LSB in
+the feed-stage constant rows, and the write-back clears the LSB of an exact
+tie. At two sections every section has its own feed stage, so each section
+takes its own copy of the change.
+
+.. list-table::
+   :header-rows: 1
+
+   * - part of the patch
+     - cells added
+     - cells removed
+   * - section 0: tie test and rebuilt ``y0[0]``, ``y1[0]`` logic, rounded
+       feed terms
+     - 124
+     - 12
+   * - section 1: the same
+     - 118
+     - 8
+   * - diodes of the incremental route
+     - 2
+     - 0
+   * - buffer that takes the patch's two loads of section 0's clear register,
+       which the patch brought to a fanout of 9
+     - 1
+     - 0
+
+The logic into each section's states stays within 8.5 ns at the slow corner
+without the derate, which is the 7.0 ns budget of the section Timing budget
+with the 1.5 ns kept for this change.
+
+.. list-table::
+   :header-rows: 1
+
+   * - logic into the states, routed, without the derate (ns)
+     - ``nsg_s2``
+     - ``nsg_s2_eco``
+   * - section 0, from its states
+     - 6.83
+     - 7.71
+   * - section 0, from its coefficients
+     - 6.68
+     - 7.34
+   * - section 0, from its feed stage
+     - 5.77
+     - 6.29
+   * - section 1, from its states
+     - 6.62
+     - 7.40
+   * - section 1, from its coefficients
+     - 6.48
+     - 7.28
+   * - section 1, from its feed stage
+     - 5.64
+     - 6.36

@@ -9,38 +9,72 @@ load_routed $build/11_eco_route.odb $build/objects/route
 set block [ord::get_db_block]
 set displaced [read_names $build/route_displaced_decaps.txt]
 
-# Misses: negative setup or hold slack anywhere, and a slew, load or fanout violation on a net of the patch
+# Misses: negative setup or hold slack anywhere, and a slew, load or fanout violation on a net of the patch. The
+# nets of the patch's violations are left in ::overloaded.
 proc patch_misses {label} {
   utl::teeStringBegin
   report_check_types -max_slew -max_capacitance -max_fanout -violators
   set electrical [utl::teeStringEnd]
   set nets [patch_nets]
-  set violations {}
+  set ::overloaded {}
   foreach line [split $electrical \n] {
     if {![regexp {^(\S+)\s+.*\(VIOLATED\)} $line -> name]} continue
     set pin [get_pins -quiet $name]
     if {$pin eq ""} continue
     set net [[sta::sta_to_db_pin $pin] getNet]
     if {$net ne "NULL" && [dict exists $nets [$net getName]]} {
-      lappend violations $name
+      dict set ::overloaded [$net getName] $net
     }
   }
   set setup [sta::worst_slack -max]
   set hold [sta::worst_slack -min]
-  puts [format "%s: setup %.3f ns, hold %.3f ns, %d violations on the patch's nets" $label $setup $hold [llength $violations]]
-  expr {$setup < 0 || $hold < 0 || [llength $violations]}
+  puts [format "%s: setup %.3f ns, hold %.3f ns, %d nets of the patch with a slew, load or fanout violation" \
+    $label $setup $hold [dict size $::overloaded]]
+  expr {$setup < 0 || $hold < 0 || [dict size $::overloaded]}
+}
+
+proc centre {insts} {
+  set x 0.0
+  set y 0.0
+  foreach inst $insts {
+    set box [$inst getBBox]
+    set x [expr {$x + ([$box xMin] + [$box xMax]) / 2.0}]
+    set y [expr {$y + ([$box yMin] + [$box yMax]) / 2.0}]
+  }
+  list [ord::dbu_to_microns [expr {round($x / [llength $insts])}]] [ord::dbu_to_microns [expr {round($y / [llength $insts])}]]
 }
 
 # REPAIR
-# A new cell's input on a released net with negative setup slack takes a buffer beside the net's driver, so that
-# the released net keeps its own loads and the new branch is driven afresh. Then only the patch's cells may be
-# sized and only its nets buffered, with every cell and net of the released layout held. The decaps go out with
-# the fillers and come back as in the place stage.
+# A released net that breaks a limit because the patch loads it gives the patch's loads to a buffer among them,
+# so that the released driver is back to its own loads and one more. A new cell's input on a released net with
+# negative setup slack takes a buffer beside the net's driver, so that the new branch is driven afresh. Then only
+# the patch's cells may be sized, with every cell of the released layout held. The decaps go out with the fillers
+# and come back as in the place stage.
 if {[patch_misses "eco repair before"]} {
   set before [instance_record]
   set decaps [decap_record]
   remove_fillers
   global_route -start_incremental
+  dict for {name net} $overloaded {
+    set source [driver $net]
+    if {$source eq ""} {
+      error "eco repair: $name breaks a limit and is driven by a port"
+    }
+    if {[string match $rounding_prefix* [$source getName]]} {
+      error "eco repair: $name breaks a limit and is driven by the patch's [$source getName], which this stage does not size"
+    }
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal] && [string match $rounding_prefix* [[$iterm getInst] getName]]} {
+        lappend loads $iterm
+      }
+    }
+    set pins [get_pins [lmap iterm $loads {string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]}]]
+    set location [centre [lmap iterm $loads {$iterm getInst}]]
+    insert_buffer -buffer_cell $eco_electrical_buffer -net [get_nets $name] -load_pins $pins -location $location \
+      -buffer_name ${rounding_prefix}load_buffer -net_name ${rounding_prefix}load_net
+    puts "eco repair: $name, driven by [$source getName], gives its [llength $loads] loads in the patch to a buffer at $location um"
+  }
   foreach inst [patch_cells] {
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
@@ -59,25 +93,18 @@ if {[patch_misses "eco repair before"]} {
         [$inst getName] [[$iterm getMTerm] getName] [$net getName] $slack $distance [$source getName]]
     }
   }
-  set patch [patch_nets]
-  set held {}
-  foreach inst [$block getInsts] {
-    if {![string match $rounding_prefix* [$inst getName]]} {
-      $inst setDoNotTouch 1
-      lappend held $inst
+  if {[sta::worst_slack -max] < 0} {
+    set held {}
+    foreach inst [$block getInsts] {
+      if {![string match $rounding_prefix* [$inst getName]]} {
+        $inst setDoNotTouch 1
+        lappend held $inst
+      }
     }
-  }
-  foreach net [$block getNets] {
-    if {![dict exists $patch [$net getName]] && [$net getSigType] ni {POWER GROUND}} {
-      $net setDoNotTouch 1
-      lappend held $net
+    repair_timing -setup -setup_margin $eco_repair_setup_margin -sequence sizeup -verbose
+    foreach inst $held {
+      $inst setDoNotTouch 0
     }
-  }
-  repair_design -verbose
-  repair_timing -setup -setup_margin $eco_repair_setup_margin -sequence sizeup,buffer -verbose
-  repair_timing -hold -hold_margin $eco_repair_hold_margin -verbose
-  foreach object $held {
-    $object setDoNotTouch 0
   }
   place_changed $before
   lappend displaced {*}[decap_restore $decaps $before]
