@@ -11,7 +11,9 @@ outline (section Derivative nsg_s2).
 Unless a figure names another run, it comes from the signed-off base layout
 of commit ``c48b564`` (release 1.0) and the views written from it. Release 1.2
 changes one gate of that layout and nothing that these figures describe,
-except where section Release 1.2 says so.
+except where section Release 1.2 says so. Release 1.3 adds the derivative's
+rounding revision ``nsg_s2_eco`` and changes nothing at the other three
+levels (section Release 1.3).
 
 Revisions and views
 -------------------

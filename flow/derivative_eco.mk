@@ -34,7 +34,7 @@ ROUNDING_GDS_HASH := $(call stage_hash,$(ROUNDING_REPAIR_HASH),$(FLOW_HOME)/plat
 ROUNDING_VIEWS_HASH := $(call stage_hash,$(ROUNDING_GDS_HASH),$(VIEW_SCRIPTS) $(BACK_END_COMMON))
 
 .PHONY: rounding-tree rounding-synth rounding-patch rounding-place rounding-check rounding-route rounding-repair \
-  rounding-gds rounding-views rounding release-digests check-release-digests
+  rounding-gds rounding-views rounding release-digests check-release-digests rounding-image
 
 # Written once, from the build folder that made release 1.2 (DIGEST_BUILD), and committed.
 DIGEST_BUILD ?= build
@@ -137,7 +137,8 @@ $(ROUNDING_STAMPS)/views.$(ROUNDING_VIEWS_HASH): | $(ROUNDING_STAMPS)/gds.$(ROUN
 	$(call write_views,$(ROUNDING_BUILD))
 	touch $@
 
-rounding: rounding-synth rounding-views
+# The synthesis runs inside the patch stage, so it is named last here.
+rounding: rounding-views rounding-synth
 
 # OWN CHECKS
 # The own checks of the routed revision, the decap check against the release 1.2 derivative layout included
@@ -157,3 +158,10 @@ $(ROUNDING_CHECKS)/final.v: $(ROUNDING_BUILD)/final.odb
 
 rounding-final-checks:
 	$(MAKE) --no-print-directory -k checks check-decaps $(ROUNDING_SIGNOFF_CHECKS)
+
+# PICTURE
+# doc/nsg_s2_eco_layout.png: the level's picture with a ring round each cell of the rounding patch and its repair
+rounding-image: rounding-repair
+	IMAGE_DB=$(ROUNDING_BUILD)/final.odb IMAGE_OUT=doc/$(ROUNDING_LEVEL)_layout.png IMAGE_CHANGE=eco_ \
+	  IMAGE_CHANGE_LABEL="rounding ECO" IMAGE_RING=8 \
+	  openroad -no_init -no_splash -threads 2 -exit -log $(ROUNDING_LOGS)/image.log flow/scripts/image.tcl

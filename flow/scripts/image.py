@@ -22,7 +22,7 @@ UNITS = [
 ]
 WIDTH = 800
 
-picture, units_per_micron, database = sys.argv[1], int(sys.argv[2]), sys.argv[3]
+picture, units_per_micron, database, change_label = sys.argv[1], int(sys.argv[2]), sys.argv[3], sys.argv[4]
 layout = db.Layout()
 layout.dbu = 1.0 / units_per_micron
 top = layout.create_cell("nsg")
@@ -72,7 +72,7 @@ for key, name, _ in UNITS:
         y -= row
 if "change" in used:
     top.shapes(change_layer).insert(db.Box(x, y - swatch, x + swatch, y))
-    label("window change", x + row, y - swatch // 2, False)
+    label(change_label, x + row, y - swatch // 2, False)
 
 # VIEW
 view = lay.LayoutView()

@@ -11,7 +11,9 @@ set unit_prefixes {
   u_mixer mixer u_ctrl control u_reset control u_lane_gate control u_impulse_gate control u_cdc cdc u_ahb ahb
 }
 set clock_prefixes {clkbuf_ clkload delaybuf_}
-set change_ring 25.0
+set change_prefix [expr {[info exists ::env(IMAGE_CHANGE)] ? $::env(IMAGE_CHANGE) : "window_"}]
+set change_label [expr {[info exists ::env(IMAGE_CHANGE_LABEL)] ? $::env(IMAGE_CHANGE_LABEL) : "window change"}]
+set change_ring [expr {[info exists ::env(IMAGE_RING)] ? $::env(IMAGE_RING) : 25.0}]
 set macro_roles {
   *u_coef.u_macro coef u_markov.* markov u_classa.* alias u_burst.u_table0.* {burst 0}
   u_burst.u_table1.* {burst 1} u_envelope.* envelope
@@ -54,8 +56,8 @@ foreach inst [$block getInsts] {
     set kind($inst) logic
   }
 
-  # The cells of the band-step window change are too small to see, so each gets a ring of change_ring um.
-  if {[string match window_cell_* $name]} {
+  # The cells of a change are too small to see, so each gets a ring of change_ring um.
+  if {[string match $change_prefix* $name]} {
     set ring [ord::microns_to_dbu $change_ring]
     set box [$inst getBBox]
     lappend boxes "change window [expr {[$box xMin] - $ring}] [expr {[$box yMin] - $ring}] \
@@ -108,6 +110,6 @@ puts "image: cells by unit: [lsort -stride 2 $counts]"
 # DRAWING
 set die "die block [corners [$block getDieArea]]"
 set python [expr {[info exists ::env(PYTHON_EXE)] ? $::env(PYTHON_EXE) : "python3"}]
-exec $python flow/scripts/image.py $picture [$block getDbUnitsPerMicron] $database \
+exec $python flow/scripts/image.py $picture [$block getDbUnitsPerMicron] $database $change_label \
   << [join [list $die {*}$boxes] \n] 2>@ stderr
 puts "image: $picture written"
