@@ -65,3 +65,25 @@ nsg_s2,synth_cells,75997
 nsg_s2,timed_endpoints,17076
 nsg_s2,window_cells_changed,2
 nsg_s2,wire_length_um,2.20986e+06
+nsg_s2_eco,bench_band_step_latency,6
+nsg_s2_eco,bench_idle_end_ns,117726
+nsg_s2_eco,bench_idle_start_ns,114706
+nsg_s2_eco,bench_load_end_ns,129425
+nsg_s2_eco,bench_load_start_ns,118425
+nsg_s2_eco,bench_mains_latency,8
+nsg_s2_eco,bench_start_latency,12
+nsg_s2_eco,bench_stream_msps,200
+nsg_s2_eco,cell_area_um2,682392
+nsg_s2_eco,core_area_um2,2.19412e+06
+nsg_s2_eco,die_area_um2,2.2601e+06
+nsg_s2_eco,eco_cells_changed,243
+nsg_s2_eco,excepted_endpoints,2221
+nsg_s2_eco,exceptions,15
+nsg_s2_eco,hold_slack_ns,0.022743
+nsg_s2_eco,max_delays_ns,31
+nsg_s2_eco,period_ns,10
+nsg_s2_eco,power_mw,42.6042
+nsg_s2_eco,setup_slack_ns,0.463533
+nsg_s2_eco,synth_cells,77162
+nsg_s2_eco,timed_endpoints,17076
+nsg_s2_eco,wire_length_um,2.22175e+06
