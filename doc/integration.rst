@@ -121,6 +121,49 @@ sample and every other register behaves as in release 1.1.
      - none
      - 46,283, 539,403 um2 (one displaced by the change)
 
+Release 1.3
+-----------
+
+Release 1.3 adds ``nsg_s2_eco``, the derivative's rounding revision, beside
+``nsg_s2`` as ``nsg_eco`` stands beside ``nsg`` (Noise synthesizer
+specification, section Derivative rounding revision nsg_s2_eco). The chip sees
+no new port, register or timing rule. Only the samples change: each section's
+states round half to even where ``nsg_s2`` truncates, so the output stream
+differs from ``nsg_s2``'s from the first sum that is not a whole LSB, and the
+reference model with rounding gives it bit for bit.
+
+- Ports, pins, pin order, outline, clock tree, scan chains, constraints, port
+  budgets and the place of every released cell are those of ``nsg_s2`` in
+  release 1.2. The patch adds 243 logic cells and 2 antenna diodes and removes
+  20, in the shaper's two sections.
+- ``nsg``, ``nsg_eco`` and ``nsg_s2`` are unchanged: their final DEFs equal
+  those of release 1.2, whose digests the repository keeps.
+- The views of ``nsg_s2_eco`` are written to ``build/nsg_s2_eco/views`` by
+  ``make s2-rounding-views``, under the file names of section Revisions and
+  views.
+
+.. list-table:: ``nsg_s2_eco`` against ``nsg_s2`` (recorded sign-off of commit ``9406349``, runs/24)
+   :header-rows: 1
+
+   * - figure
+     - ``nsg_s2``
+     - ``nsg_s2_eco``
+   * - setup slack, slow corner
+     - +0.463 ns
+     - +0.463 ns
+   * - hold slack, slow and fast
+     - +0.022 ns
+     - +0.023 ns
+   * - power on the workload
+     - 42.5 mW
+     - 42.6 mW
+   * - static IR drop, worse rail
+     - 0.20%
+     - 0.20%
+   * - decap cells
+     - 46,283, 539,403 um2
+     - 45,964, 535,722 um2 (319 displaced by the patch and its diodes)
+
 Clocks
 ------
 
@@ -436,7 +479,8 @@ of commit ``39fdf9e`` (runs/17), and those that release 1.2 moved are given in
 section Release 1.2. Its
 views are written to
 ``build/nsg_s2_window/views`` under the same file names by ``make
-s2-window-views``.
+s2-window-views``, and those of its rounding revision to
+``build/nsg_s2_eco/views`` (section Release 1.3).
 
 .. list-table::
    :header-rows: 1

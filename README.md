@@ -6,20 +6,22 @@ block: Gaussian noise shaped by all-pole sections, plus impulsive noise from a
 16-state Markov chain that gates Middleton class-A draws, recorded bursts and a
 mains-synchronous envelope. An AHB-Lite slave on a 50 MHz fabric clock holds
 the configuration and loads the SRAM tables. The block is built flat in IHP
-SG13G2, so flat timing is the sign-off timing. Three levels are built from one
+SG13G2, so flat timing is the sign-off timing. Four levels are built from one
 set of sources: the base `nsg` with one shaper section and six SRAMs, its ECO
-revision `nsg_eco` with rounding state write-back, and the derivative `nsg_s2`
-with two sections and seven SRAMs.
+revision `nsg_eco` with rounding state write-back, the derivative `nsg_s2`
+with two sections and seven SRAMs, and the derivative's rounding revision
+`nsg_s2_eco`.
 
-| base `nsg` | derivative `nsg_s2` |
-|---|---|
-| ![placed cells of the base by unit, macros by role](doc/nsg_layout.png) | ![placed cells of the derivative by unit, macros by role](doc/nsg_s2_layout.png) |
+| base `nsg` | derivative `nsg_s2` | derivative rounding `nsg_s2_eco` |
+|---|---|---|
+| ![placed cells of the base by unit, macros by role](doc/nsg_layout.png) | ![placed cells of the derivative by unit, macros by role](doc/nsg_s2_layout.png) | ![placed cells of the derivative's rounding revision, the patch ringed](doc/nsg_s2_eco_layout.png) |
 
-The red ring marks the cells of the band-step window change of release 1.2.
+The red rings mark the cells of the band-step window change of release 1.2
+(first two pictures) and of the rounding patch of `nsg_s2_eco` (third).
 
 ## Targets and results
 
-**Release 1.2, commit `d8350c3`, is the signed-off release of `nsg`, `nsg_eco` and `nsg_s2`.** From an empty build folder on that commit, `make signoff SIGNOFF_FLAGS=--release` gave SIGNOFF PASS at all three levels with the release bars and nothing pending, and every own check and view check passed (runs/23, 123.6 minutes). Release 1.1 is commit `39fdf9e` (runs/17).
+**Release 1.2, commit `d8350c3`, is the signed-off release of `nsg`, `nsg_eco` and `nsg_s2`.** Release 1.3 adds `nsg_s2_eco`. Its layout passed a recorded whole sign-off (SIGNOFF PASS) and every own and view check on the development build of commit `9406349` (runs/24), and its release run from an empty build folder is the next step. From an empty build folder on that commit, `make signoff SIGNOFF_FLAGS=--release` gave SIGNOFF PASS at all three levels with the release bars and nothing pending, and every own check and view check passed (runs/23, 123.6 minutes). Release 1.1 is commit `39fdf9e` (runs/17).
 
 Release 1.2 takes the band-step window fix (design review row G1) into `rtl/`
 and makes it as a functional ECO on the routed database of each released level.
@@ -28,40 +30,40 @@ released RTL, checked against their committed SHA-256 digests, and patched with
 one gate (two at `nsg_s2`). The rounding ECO `nsg_eco` is made again on the
 changed base, so its final DEF is no longer that of releases 1.0 and 1.1.
 
-Every column comes from the release 1.2 run of commit `d8350c3` and its own checks (runs/23), unless a row says otherwise. Its final DEFs equal those of the recorded run on commit `7f95232` (runs/22) byte for byte.
+The first three columns come from the release 1.2 run of commit `d8350c3` and its own checks (runs/23), unless a row says otherwise. Its final DEFs equal those of the recorded run on commit `7f95232` (runs/22) byte for byte. The `nsg_s2_eco` column comes from the recorded sign-off of commit `9406349` on the development build and the own and view checks of that layout (runs/24).
 
-| target | specification | base `nsg` | ECO `nsg_eco` | derivative `nsg_s2` | from |
-|---|---|---|---|---|---|
-| shaper sections, SRAMs | 1 (base, ECO), 2 (derivative) | 1, 6 | 1, 6 | 2, 7 | design |
-| state write-back | truncation (base, derivative), round half to even (ECO) | truncation | round half to even | truncation | bench, `lanes.write_back_ties*` |
-| stream rate | 200 MS/s | 200.0 MS/s | 200.0 MS/s | 200.0 MS/s | bench `test=workload` |
-| start / band-step / mains latency | at most 12, fixed | 10 / 6 / 8 clocks | 10 / 6 / 8 clocks | 12 / 6 / 8 clocks | bench `test=latency`, `check-latency` |
-| output against the reference model | bit-exact | 12 of 12 runs, RTL and both netlists | 12 of 12 runs, RTL and both netlists | 12 of 12 runs, RTL and both netlists | sign-off `bench`, `gatesim` |
-| band-step window | steps outside `c0 + 3 + D` to `c0 + 1 + D + N` ignored | ignored, `test=band_window` passes | the same | the same | bench and gate-level `test=band_window` |
-| layout against its RTL | equivalent | patched netlist equivalent to `rtl/` synthesized afresh | equivalent to the ECO RTL synthesized afresh | as the base | sign-off `equiv`, `rtl` |
-| released layout rebuilt | equal to release 1.1 | DEF equals its digest | built again on the changed base | DEF equals its digest | `check-digest` in the change's stage, from an empty build folder |
-| coverage | 90% of lines and branches | 99.4% / 97.5% | 99.4% / 97.5% | 99.4% / 97.5% | sign-off `coverage` |
-| mutants caught | 85% and 70% | 93.3% / 95.0% at the release; 96.7% / 95.0% with the guard benches (runs/22) | 93.3% / 95.0% at the release | 90.0% / 95.0% at the release; 96.7% / 95.0% with the guard benches (runs/22) | sign-off `mutants` |
-| the two surviving mutants | | proved equivalent at the ports | not run | proved equivalent at the ports | `make mutant-proofs` (runs/21) |
-| logic cells | about 30,000; derivative at most 74,000 | 31,226 | 31,416 | 37,406 | sign-off `size` |
-| window change: cells added, resized or moved | at most 4 (the change's size) | 1 + 0 + 0 (1 removed) | | 2 + 0 + 0 (1 removed) | sign-off `frozen`, goal `window_cells_changed` |
-| ECO cells added, resized or moved | at most 300 | | 126 + 0 + 0 (9 removed) | | sign-off `frozen`, goal `eco_cells_changed` |
-| outline | 54% start, 1.5:1 | 54.00%, 1.496, die 1688.64 x 1137.78 um | the same | 53.99%, 1.4996, die 1834.08 x 1232.28 um | `check-outline`, goal `die_area_um2` |
-| setup, slow corner, both modes | slack at least 0 | +0.014 ns | +0.014 ns | +0.463 ns | sign-off `slack` |
-| hold, slow and fast, both modes | slack at least 0 | +0.019 ns | +0.020 ns | +0.022 ns | sign-off `slack` |
-| logic into the section states, routed | 7.0 ns, 1.5 ns kept for the ECO | loop 6.89 ns, slack +1.76 ns as released | loop 7.83 ns | 6.83 ns (section 0), 6.62 ns (section 1), every start point | the change's and the ECO's stage logs (runs/19, runs/20) |
-| slew, capacitance, fanout | Liberty and SDC limits | no pin over | no pin over | no pin over | sign-off `electrical` |
-| DRC, LVS, antenna | clean | clean | clean | clean | sign-off `drc`, `lvs`, `antenna` |
-| static IR drop | at most 3% per rail | 2.60% (31.2 mV) | 2.60% (31.2 mV) | 0.20% (2.4 mV) | sign-off `ir` |
-| power on the workload | | 37.0 mW | 37.1 mW | 42.5 mW | sign-off `power` |
-| idle / full-load standard-cell power | at most 15% | 12.6% (3.848 / 30.452 mW) | 12.6% (3.848 / 30.503 mW) | 11.8% (4.235 / 35.952 mW) | `check-power` |
-| flops behind clock gates | at least 90% | 95.4% (2883 of 3021) | 95.4% (2883 of 3021) | 95.8% (3256 of 3399) | `check-gating` |
-| decap cells | kept through the change | none | none | 46,283 of the released 46,284, 539,403 um2 (one displaced) | `check-decaps` |
-| scan shift through 8 chains | every chain | pass, 294 to 406 flops a chain | pass | pass, 294 to 469 flops a chain | `check-scan` |
-| control outputs after reset | never unknown | pass | pass | pass | `check-xprop` |
-| TopMetal2 | nothing drawn | nothing | nothing | nothing | `check-topmetal2` |
-| hand-off SDC read back | port slacks within 10 ps | 1144 within 0.0 ps | 1144 within 0.0 ps | 1144 within 0.1 ps | `check-handoff-sdc` |
-| Liberty views read back | port setup within 20 ps | within 1.8 ps at every corner | within 1.8 ps | within 2.3 ps at every corner | `check-timing-model` |
+| target | specification | base `nsg` | ECO `nsg_eco` | derivative `nsg_s2` | derivative rounding `nsg_s2_eco` | from |
+|---|---|---|---|---|---|---|
+| shaper sections, SRAMs | 1 (base, ECO), 2 (derivative) | 1, 6 | 1, 6 | 2, 7 | 2, 7 | design |
+| state write-back | truncation (base, derivative), round half to even (both rounding revisions) | truncation | round half to even | truncation | round half to even | bench, `lanes.write_back_ties*` (section 1 from two sections) |
+| stream rate | 200 MS/s | 200.0 MS/s | 200.0 MS/s | 200.0 MS/s | 200.0 MS/s | bench `test=workload` |
+| start / band-step / mains latency | at most 12, fixed | 10 / 6 / 8 clocks | 10 / 6 / 8 clocks | 12 / 6 / 8 clocks | 12 / 6 / 8 clocks | bench `test=latency`, `check-latency` |
+| output against the reference model | bit-exact | 12 of 12 runs, RTL and both netlists | 12 of 12 runs, RTL and both netlists | 12 of 12 runs, RTL and both netlists | 12 of 12 runs, RTL and both netlists | sign-off `bench`, `gatesim` |
+| band-step window | steps outside `c0 + 3 + D` to `c0 + 1 + D + N` ignored | ignored, `test=band_window` passes | the same | the same | the same | bench and gate-level `test=band_window` |
+| layout against its RTL | equivalent | patched netlist equivalent to `rtl/` synthesized afresh | equivalent to the ECO RTL synthesized afresh | as the base | equivalent to the rounding copy synthesized afresh | sign-off `equiv`, `rtl` |
+| released layout rebuilt | equal to release 1.1 | DEF equals its digest | built again on the changed base | DEF equals its digest | the derivative's release 1.2 DEF equals its digest | `check-digest` in the change's stage, from an empty build folder |
+| coverage | 90% of lines and branches | 99.4% / 97.5% | 99.4% / 97.5% | 99.4% / 97.5% | 99.4% / 97.5% | sign-off `coverage` |
+| mutants caught | 85% and 70% | 93.3% / 95.0% at the release; 96.7% / 95.0% with the guard benches (runs/22) | 93.3% / 95.0% at the release | 90.0% / 95.0% at the release; 96.7% / 95.0% with the guard benches (runs/22) | 90.0% / 90.0% by the design's own bench | sign-off `mutants` |
+| the two surviving mutants | | proved equivalent at the ports | not run | proved equivalent at the ports | not run | `make mutant-proofs` (runs/21) |
+| logic cells | about 30,000; derivative at most 74,000 | 31,226 | 31,416 | 37,406 | 37,988 | sign-off `size` |
+| window change: cells added, resized or moved | at most 4 (the change's size) | 1 + 0 + 0 (1 removed) | | 2 + 0 + 0 (1 removed) | | sign-off `frozen`, goal `window_cells_changed` |
+| ECO cells added, resized or moved | at most 300 | | 126 + 0 + 0 (9 removed) | | 243 + 0 + 0 (20 removed), 245 with the 2 antenna diodes that sign-off's count leaves out | sign-off `frozen`, goal `eco_cells_changed` |
+| outline | 54% start, 1.5:1 | 54.00%, 1.496, die 1688.64 x 1137.78 um | the same | 53.99%, 1.4996, die 1834.08 x 1232.28 um | as the derivative | `check-outline`, goal `die_area_um2` |
+| setup, slow corner, both modes | slack at least 0 | +0.014 ns | +0.014 ns | +0.463 ns | +0.463 ns | sign-off `slack` |
+| hold, slow and fast, both modes | slack at least 0 | +0.019 ns | +0.020 ns | +0.022 ns | +0.023 ns | sign-off `slack` |
+| logic into the section states, routed | 7.0 ns, 1.5 ns kept for the ECO | loop 6.89 ns, slack +1.76 ns as released | loop 7.83 ns | 6.83 ns (section 0), 6.62 ns (section 1), every start point | 7.71 ns (section 0), 7.40 ns (section 1), every start point | the stage logs of the changes and ECOs (runs/19, runs/20, runs/24) |
+| slew, capacitance, fanout | Liberty and SDC limits | no pin over | no pin over | no pin over | no pin over | sign-off `electrical` |
+| DRC, LVS, antenna | clean | clean | clean | clean | clean | sign-off `drc`, `lvs`, `antenna` |
+| static IR drop | at most 3% per rail | 2.60% (31.2 mV) | 2.60% (31.2 mV) | 0.20% (2.4 mV) | 0.20% (2.4 mV) | sign-off `ir` |
+| power on the workload | | 37.0 mW | 37.1 mW | 42.5 mW | 42.6 mW | sign-off `power` |
+| idle / full-load standard-cell power | at most 15% | 12.6% (3.848 / 30.452 mW) | 12.6% (3.848 / 30.503 mW) | 11.8% (4.235 / 35.952 mW) | 11.7% (4.236 / 36.070 mW) | `check-power` |
+| flops behind clock gates | at least 90% | 95.4% (2883 of 3021) | 95.4% (2883 of 3021) | 95.8% (3256 of 3399) | 95.8% (3256 of 3399) | `check-gating` |
+| decap cells | kept through the change | none | none | 46,283 of the released 46,284, 539,403 um2 (one displaced) | 45,964 of the released 46,283, 535,722 um2 (319 displaced) | `check-decaps` |
+| scan shift through 8 chains | every chain | pass, 294 to 406 flops a chain | pass | pass, 294 to 469 flops a chain | pass, 294 to 469 flops a chain | `check-scan` |
+| control outputs after reset | never unknown | pass | pass | pass | pass | `check-xprop` |
+| TopMetal2 | nothing drawn | nothing | nothing | nothing | nothing | `check-topmetal2` |
+| hand-off SDC read back | port slacks within 10 ps | 1144 within 0.0 ps | 1144 within 0.0 ps | 1144 within 0.1 ps | 1144 within 0.0 ps | `check-handoff-sdc` |
+| Liberty views read back | port setup within 20 ps | within 1.8 ps at every corner | within 1.8 ps | within 2.3 ps at every corner | within 2.3 ps at every corner | `check-timing-model` |
 
 ## Status
 
@@ -75,16 +77,25 @@ base is at commit `ec9eaeb`, with a core of 1668.48 x 1115.10 um and a die of
 1688.64 x 1137.78 um (1,921,301 um2). The derivative's outline is fixed at its
 first floorplan (runs/12) and is now a locked limit.
 
-Both ECOs are scripted stages on a routed database. The band-step window
+Every ECO is a scripted stage on a routed database. The band-step window
 change patches each released layout (`make window-views`, runs/19): the patch
 is computed over the whole design, proved on every register and clock gate
 enable, placed with every other cell locked and checked by sign-off's `equiv`
 and the gate-level `test=band_window` before the incremental route. The
 rounding ECO patches the changed base's final database (`make eco`, runs/20).
+The derivative's rounding revision patches the derivative's release 1.2
+database the same way (`make s2-rounding-views`, runs/24), after its DEF is
+compared with the release 1.2 digest, keeps every decap that no new cell
+displaces, clears the decaps beside the gates of a net that needs a diode, and
+repairs only the patch's nets.
 
 Open:
 
-- The ECO revision exists at one section only. At two sections the rounding patch was counted and timed without a layout (242 cells added, 21 removed, loops at most 7.95 ns, runs/15), on the trial layout of runs/13 rather than a released one.
+- `nsg_s2_eco` is signed off on the development build only (recorded run, runs/24). Its release run from an empty build folder, with the three other levels, is still to be made.
+- Sign-off's `eco_cells_changed` at `nsg_s2_eco` reads 243 and leaves out the 2 antenna diodes of the incremental route, which count as added cells here: 245 of the 300.
+- The rounding patch at `nsg_s2_eco` is the patch tool's result (ABC `&deepsyn` and an area map, four registers rebuilt, the fewest the proof accepted). No other mapping of the patch was tried.
+- The window and base ECO stages take the list of touched nets straight from the patch script, which can hold the handle of a net that the patch destroyed (runs/24). They passed as released, and only the rounding stages of the derivative filter the list.
+- The code of the derivative's incremental route repeats the shared one of the base ECO with the decap clearance added, and the decap clearance repeats the derivative's own route, whose scripts are frozen with the released layouts.
 - The base as released holds only its state-to-state loop to the 7.0 ns budget. The report by start point, added for the derivative, reads 7.30 ns of logic from the active coefficient words into the base's states (runs/19).
 - The base's grid joins each rail under a Metal5 strap at one point, which gives its 2.60% drop. Only the derivative's grid adds the stacks.
 - In the derivative, lane 1 stands 5 um west of section 0, so that item of the floorplan check has little margin.
@@ -102,28 +113,32 @@ SG13G2 kit in `$PDK_ROOT`.
 
 | command | what it does |
 |---|---|
-| `make ci` | the landing test that `.ci/run` calls: lock, design, bench, coverage and mutants at every level, the flow through global placement with the floorplan and constraint checks at the base and the derivative, the early sign-off of the placed base and of the synthesized ECO and derivative, the three levels side by side |
-| `make signoff` | every level from a clean checkout to GDS and the hand-off views, the base with its ECO beside the derivative, the whole sign-off run of each, the project's own checks on each final netlist and the view checks; 123.6 minutes for release 1.2 (`SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` and `RECORD_LEVELS=nsg_s2` one level's rows, in a run without `--release`, which compares with the record and refuses to write it) |
+| `make ci` | the landing test that `.ci/run` calls: lock, design, bench, coverage and mutants at every level, the flow through global placement with the floorplan and constraint checks at the base and the derivative, the early sign-off of the placed base and of the synthesized derivative and both rounding revisions, the four levels side by side |
+| `make signoff` | every level from a clean checkout to GDS and the hand-off views, the base with its ECO beside the derivative with its rounding revision, the whole sign-off run of each, the project's own checks on each final netlist, the view checks, and the three unchanged levels against their release 1.2 digests; 123.6 minutes for release 1.2 (`SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` and `RECORD_LEVELS=nsg_s2` one level's rows, in a run without `--release`, which compares with the record and refuses to write it) |
 | `make dplace`, `make route`, `make timing-eco` | the release 1.1 layout up to a stage, from the released RTL that the outer make step writes to `build/released`, in `build/nsg`; each stage is redone only when the content of its inputs changes |
 | `make window-patch`, `window-place`, `window-check`, `window-route`, `window-repair`, `window-views` | the band-step window change on the released layout, in `build/nsg_window`: digest check and patch, placement, sign-off `equiv` and gate-level `test=band_window` before routing, incremental route, repair of the change's nets, GDS and views |
 | `make eco` | the ECO revision: the patched copy of the RTL and bench, its fresh synthesis, the patch on the changed base's final netlist, placement and incremental routing, repair, GDS and views in `build/nsg_eco` |
 | `make s2-window-views` and so on | the same stages of the derivative (`LEVEL=nsg_s2`), in `build/nsg_s2` and `build/nsg_s2_window` |
+| `make s2-rounding-patch`, `s2-rounding-place`, `s2-rounding-check`, `s2-rounding-route`, `s2-rounding-repair`, `s2-rounding-views` | the derivative's rounding revision in `build/nsg_s2_eco`: digest check against release 1.2 and patch, placement with the decaps kept, sign-off `equiv` and gate-level `test=lanes` before routing, incremental route, repair of the patch's nets, GDS and views; `make s2-rounding-final-checks` runs its own checks |
+| `make tie-mutant-case` | the rounding copy at two sections with a mutant that rounds section 1's ties half up, which only `lanes.write_back_ties_section1` must catch |
 | `make mutant-proofs`, `make mutant-proofs-case` | the formal proofs of the two surviving mutants at both section counts, and the proof of a mutant that is not equivalent, which must fail (runs/21) |
 | `make window-proof-case`, `make eco-name-case` | the patch tool's proof of clock gate enables on a swapped enable, and its refusal of a clashing name |
 | `make rounding-trial LEVEL=nsg_s2` | the ECO's rounding patch computed on the derivative's routed netlist and timed without a layout (runs/15) |
 | `make handoff-sdc`, `make check-handoff-sdc`, `make check-timing-model` | the hand-off SDC and the read-back checks of the views, for the base, with `BUILD=build/nsg_eco`, or at `LEVEL=nsg_s2` |
 | `make checks` | the project's own checks (scan shift, four-state run, power ratio, gated flops, latencies, outline, TopMetal2), with `check-decaps` and `check-digest` for the change |
 | `make check-cases`, `make check-views-cases` | each own check and each view check on its bad and clean inputs |
-| `make image` | the pictures above, from each level's final database (`LEVEL=nsg_s2` for the derivative) |
+| `make image`, `make s2-rounding-image` | the pictures above, from each level's final database (`LEVEL=nsg_s2` for the derivative) |
 
 `build/` holds every generated file and is never committed. The hand-off
 views (GDS, LEF, Liberty at three corners, netlist, SPEF, SDC for each mode
-and corner) are written to `build/nsg_window/views/`, `build/nsg_eco/views/`
-and `build/nsg_s2_window/views/`. The layout stages read the released RTL,
-which is `rtl/` with `flow/released/band_window.patch` applied, and the
-released DEFs are pinned by `flow/released/final_def.sha256`. The ECO's RTL
-and bench changes are the patches in `eco/`, which make applies to a copy in
-`build/nsg_eco/tree`. The derivative's
+and corner) are written to `build/nsg_window/views/`, `build/nsg_eco/views/`,
+`build/nsg_s2_window/views/` and `build/nsg_s2_eco/views/`. The layout stages
+read the released RTL, which is `rtl/` with `flow/released/band_window.patch`
+applied. The release 1.1 DEFs are pinned by `flow/released/final_def.sha256`,
+and the release 1.2 DEFs, keyed by build folder, by
+`flow/released/final_def_1.2.sha256`. The ECO's RTL and bench changes are the
+patches in `eco/`, which make applies to a copy in `build/nsg_eco/tree` and
+`build/nsg_s2_eco/tree`. The derivative's
 section count comes from `designs/nsg_s2.json` and `flow/nsg_s2/config.mk`
 (`NSG_SECTIONS=2`), and its flow settings are in `flow/nsg_s2/settings.tcl`.
 
