@@ -263,7 +263,8 @@ $(CASES)/changed_final.def: $(BUILD)/final.def
 	@mkdir -p $(@D)
 	awk '!done && /\+ PLACED \( [0-9]+ / {for (i = 1; i < NF; i++) if ($$i == "(") {$$(i + 1) += 1; break}; done = 1} 1' $< > $@
 
-$(CASES)/changed_window_final.def: $(WINDOW_BUILD)/final.def
+# The window build's name is set further down, so the rule spells it out.
+$(CASES)/changed_window_final.def: $(BUILD)_window/final.def
 	@mkdir -p $(@D)
 	awk '!done && /\+ PLACED \( [0-9]+ / {for (i = 1; i < NF; i++) if ($$i == "(") {$$(i + 1) += 1; break}; done = 1} 1' $< > $@
 
