@@ -194,5 +194,45 @@ Failed attempts
   loads are held. The repair now buffers the patch's loads of an overloaded
   released net itself.
 
-Not run here: the own checks, the view checks and the whole sign-off, which
-the recorded run and the release run give.
+Recorded sign-off, own checks and views
+---------------------------------------
+
+``signoff run signoff/nsg_s2_eco.toml -j 8 --record`` on this layout, with
+the sources of commit ``9406349``, gave SIGNOFF PASS with 30 checks passed and
+wrote the level's 22 figures to ``runs/signoff.csv`` (commit ``dbb94ea``), so
+that a release run can compare them. It took 1,430 s, most of it the kit's
+extra DRC rules, which a release run leaves out above 10,000 cells::
+
+    PASS  frozen       7 of 7 items passed, 188 s
+            note: placement: frozen.except allows 20 changes
+    PASS  slack        36 of 36 items passed, 299 s
+    PASS  gatesim      24 of 24 items passed, 526 s
+    PASS  goals        3 of 3 items passed, 0 s
+    SIGNOFF PASS nsg_s2_eco: 30 passed; not applicable: rebuilt, levels, faults, record
+
+Sign-off's ``eco_cells_changed`` reads 243: the 242 cells of the patch and
+the repair buffer. It leaves out the two antenna diodes, which this record
+counts as added cells, for 245 of the 300.
+
+``make s2-rounding-final-checks`` and ``make s2-view-checks
+BUILD=build/nsg_s2_eco`` passed on the same layout::
+
+    PASS scan: 8 chains of 294 to 469 flops each shift their pattern out after exactly their length
+    PASS xprop: every control output known at 29 falling clock edges, from 160 ns into both resets through 8 idle AHB cycles
+    PASS power: idle 4.236 mW over full load 36.070 mW of standard cells is 11.7%, at most 15% (...)
+    PASS gating: 3256 of 3399 flops (95.8%) behind sg13g2_slgcp_1 in build/nsg_s2_eco/final.odb, at least 90% required
+    PASS latency: start 12 (specified 12), band_step 6 (specified 6), mains 8 (specified 8) clocks, at most 12, ...
+    PASS outline: utilization 53.99% (target 54.0%) and aspect 1.4996 (target 1.50) on a 1813.92 x 1209.60 um core, ...
+    PASS topmetal2: no shape on TopMetal2 or TopVia2 (...) in build/nsg_s2_eco/final.gds, top nsg
+    PASS decaps: 45964 decaps of 535722 um2 in the final layout, 46283 of 539403 um2 at the start, 319 displaced by new cells
+    PASS handoff-sdc: 1144 port slacks in func_slow func_fast shift_slow shift_fast within 0.0 ps of the routed block (at most 10 ps)
+    PASS timing-model: setup at every port within 20 ps of the routed block, largest: slow -2.3, typ -1.6, fast -1.6 ps
+
+The case of a derivative DEF with one cell moved fails against the release
+1.2 digest file, as it must::
+
+    FAIL digest: build/checks/nsg_s2/cases/changed_window_final.def of nsg_s2_window has SHA-256 fa7aa0a7..., and the released one dd211433...
+
+That case first met a fault of its own: its rule named the window build
+before the Makefile sets ``WINDOW_BUILD``, so make looked for ``/final.def``.
+Commit ``75755f1`` spells the folder out.

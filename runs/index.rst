@@ -405,3 +405,68 @@ figures unless the row names sign-off.
      - 0 (KLayout deck)
      - 680,237
      - 23-release-1.2
+
+Derivative rounding revision ``nsg_s2_eco``
+-------------------------------------------
+
+Runs of the rounding ECO on the derivative's release 1.2 database. Setup and
+hold are the flow's own figures unless the row names sign-off. Cell area is
+sign-off's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - stage reached
+     - WNS ``clk_smp`` (ns)
+     - TNS (ns)
+     - worst hold (ns)
+     - overflow
+     - DRC
+     - cell area (um2)
+     - record
+   * - patch and placement (commit 5814eb5)
+     - placement, stopped on a destroyed net's handle
+     - +0.463
+     - 0
+     - +0.022
+     - 
+     - 
+     - 
+     - 24-s2-rounding-eco
+   * - placement with live nets, checks before routing, incremental route (commit 5814eb5)
+     - route, sign-off ``equiv`` and ``gatesim`` on the placed netlist
+     - +0.463
+     - 0
+     - +0.023
+     - 0
+     - 0 (router)
+     - 
+     - 24-s2-rounding-eco
+   * - repair with ``repair_design`` on held cells and nets (commit 5814eb5)
+     - stopped with RSZ-3006
+     - +0.463
+     - 0
+     - +0.023
+     - 
+     - 
+     - 
+     - 24-s2-rounding-eco
+   * - repair by a buffer for the patch's loads (commit 39d20c2)
+     - repair, GDS and views
+     - +0.463
+     - 0
+     - +0.023
+     - 0
+     - 0 (router)
+     - 
+     - 24-s2-rounding-eco
+   * - whole sign-off of ``nsg_s2_eco``, recorded (commit 9406349)
+     - whole sign-off (SIGNOFF PASS)
+     - +0.463 (sign-off)
+     - 0
+     - +0.023 (sign-off)
+     - 0
+     - 0 (KLayout deck)
+     - 682,392
+     - 24-s2-rounding-eco
