@@ -228,11 +228,14 @@ BUILD=build/nsg_s2_eco`` passed on the same layout::
     PASS handoff-sdc: 1144 port slacks in func_slow func_fast shift_slow shift_fast within 0.0 ps of the routed block (at most 10 ps)
     PASS timing-model: setup at every port within 20 ps of the routed block, largest: slow -2.3, typ -1.6, fast -1.6 ps
 
-The case of a derivative DEF with one cell moved fails against the release
-1.2 digest file, as it must::
-
-    FAIL digest: build/checks/nsg_s2/cases/changed_window_final.def of nsg_s2_window has SHA-256 fa7aa0a7..., and the released one dd211433...
-
+A derivative DEF with one cell moved must fail against the release 1.2
+digest file.
 That case first met a fault of its own: its rule named the window build
 before the Makefile sets ``WINDOW_BUILD``, so make looked for ``/final.def``.
-Commit ``75755f1`` spells the folder out.
+Commit ``75755f1`` spells the folder out, and ``make s2-check-cases`` on that
+commit then gave every check its expected result, the release 1.2 digest
+cases among them::
+
+    PASS digest: build/nsg_s2_window/final.def of nsg_s2_window equals the released DEF (SHA-256 dd211433...)
+    FAIL digest: build/checks/nsg_s2/cases/changed_window_final.def of nsg_s2_window has SHA-256 fa7aa0a7..., and the released one dd211433...
+    PASS cases: every check gave the expected result on its bad and clean inputs
