@@ -21,7 +21,7 @@ The red rings mark the cells of the band-step window change of release 1.2
 
 ## Targets and results
 
-**Release 1.2, commit `d8350c3`, is the signed-off release of `nsg`, `nsg_eco` and `nsg_s2`.** Release 1.3 adds `nsg_s2_eco`. Its layout passed a recorded whole sign-off (SIGNOFF PASS) and every own and view check on the development build of commit `9406349` (runs/24), and its release run from an empty build folder is the next step. From an empty build folder on that commit, `make signoff SIGNOFF_FLAGS=--release` gave SIGNOFF PASS at all three levels with the release bars and nothing pending, and every own check and view check passed (runs/23, 123.6 minutes). Release 1.1 is commit `39fdf9e` (runs/17).
+**Release 1.2, commit `d8350c3`, is the signed-off release of `nsg`, `nsg_eco` and `nsg_s2`.** From an empty build folder on that commit, `make signoff SIGNOFF_FLAGS=--release` gave SIGNOFF PASS at all three levels with the release bars and nothing pending, and every own check and view check passed (runs/23, 123.6 minutes). Release 1.1 is commit `39fdf9e` (runs/17). Release 1.3 adds `nsg_s2_eco`, whose layout passed a recorded whole sign-off (SIGNOFF PASS) and every own and view check on the development build of commit `9406349` (runs/24). The release run of all four levels from an empty build folder is the next step.
 
 Release 1.2 takes the band-step window fix (design review row G1) into `rtl/`
 and makes it as a functional ECO on the routed database of each released level.
