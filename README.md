@@ -95,7 +95,7 @@ Open:
 - Sign-off's `eco_cells_changed` at `nsg_s2_eco` reads 243 and leaves out the 2 antenna diodes of the incremental route, which count as added cells here: 245 of the 300.
 - The rounding patch at `nsg_s2_eco` is the patch tool's result (ABC `&deepsyn` and an area map, four registers rebuilt, the fewest the proof accepted). No other mapping of the patch was tried.
 - The window and base ECO stages take the list of touched nets straight from the patch script, which can hold the handle of a net that the patch destroyed (runs/24). They passed as released, and only the rounding stages of the derivative filter the list.
-- The code of the derivative's incremental route repeats the shared one of the base ECO with the decap clearance added, and the decap clearance repeats the derivative's own route, whose scripts are frozen with the released layouts.
+- The rounding stages of the derivative repeat code of stages that are frozen with the released layouts: the incremental route of the base ECO (with the decap clearance added), the decap clearance of the derivative's own route, and the loading, placement check and repair of the window stages. `duplicates --change` lists the pairs.
 - The base as released holds only its state-to-state loop to the 7.0 ns budget. The report by start point, added for the derivative, reads 7.30 ns of logic from the active coefficient words into the base's states (runs/19).
 - The base's grid joins each rail under a Metal5 strap at one point, which gives its 2.60% drop. Only the derivative's grid adds the stacks.
 - In the derivative, lane 1 stands 5 um west of section 0, so that item of the floorplan check has little margin.
