@@ -142,7 +142,7 @@ reference model with rounding gives it bit for bit.
   ``make s2-rounding-views``, under the file names of section Revisions and
   views.
 
-.. list-table:: ``nsg_s2_eco`` against ``nsg_s2`` (recorded sign-off of commit ``9406349``, runs/24)
+.. list-table:: ``nsg_s2_eco`` against ``nsg_s2`` (release 1.3 run of commit ``73eff42``, runs/25)
    :header-rows: 1
 
    * - figure

@@ -470,3 +470,12 @@ sign-off's.
      - 0 (KLayout deck)
      - 682,392
      - 24-s2-rounding-eco
+   * - release 1.3, ``make signoff --release`` from an empty build folder (commit 73eff42)
+     - whole sign-off with the release bars (SIGNOFF PASS)
+     - +0.463 (sign-off)
+     - 0
+     - +0.023 (sign-off)
+     - 0
+     - 0 (KLayout deck)
+     - 682,392
+     - 25-release-1.3

@@ -21,7 +21,7 @@ The red rings mark the cells of the band-step window change of release 1.2
 
 ## Targets and results
 
-**Release 1.2, commit `d8350c3`, is the signed-off release of `nsg`, `nsg_eco` and `nsg_s2`.** From an empty build folder on that commit, `make signoff SIGNOFF_FLAGS=--release` gave SIGNOFF PASS at all three levels with the release bars and nothing pending, and every own check and view check passed (runs/23, 123.6 minutes). Release 1.1 is commit `39fdf9e` (runs/17). Release 1.3 adds `nsg_s2_eco`, whose layout passed a recorded whole sign-off (SIGNOFF PASS) and every own and view check on the development build of commit `9406349` (runs/24). The release run of all four levels from an empty build folder is the next step.
+**Release 1.3, commit `73eff42`, is the signed-off release of `nsg`, `nsg_eco`, `nsg_s2` and `nsg_s2_eco`.** From an empty build folder on that commit, `make signoff SIGNOFF_FLAGS=--release` gave SIGNOFF PASS at all four levels with the release bars and nothing pending, every own check and view check passed, and the final DEFs of `nsg`, `nsg_eco` and `nsg_s2` came out equal to their release 1.2 digests (runs/25, 176.1 minutes). Release 1.2 is commit `d8350c3` (runs/23) and release 1.1 commit `39fdf9e` (runs/17).
 
 Release 1.2 takes the band-step window fix (design review row G1) into `rtl/`
 and makes it as a functional ECO on the routed database of each released level.
@@ -29,8 +29,12 @@ No layout is implemented again: the release 1.1 layouts are rebuilt from the
 released RTL, checked against their committed SHA-256 digests, and patched with
 one gate (two at `nsg_s2`). The rounding ECO `nsg_eco` is made again on the
 changed base, so its final DEF is no longer that of releases 1.0 and 1.1.
+Release 1.3 adds the derivative's rounding revision `nsg_s2_eco`, made the
+same way on the derivative's release 1.2 database (245 cells added with two
+antenna diodes, 20 removed, every decap kept that no new cell displaced), and
+leaves the other three levels byte for byte as released.
 
-The first three columns come from the release 1.2 run of commit `d8350c3` and its own checks (runs/23), unless a row says otherwise. Its final DEFs equal those of the recorded run on commit `7f95232` (runs/22) byte for byte. The `nsg_s2_eco` column comes from the recorded sign-off of commit `9406349` on the development build and the own and view checks of that layout (runs/24).
+The first three columns come from the release 1.2 run of commit `d8350c3` and its own checks (runs/23), unless a row says otherwise. Release 1.3 rebuilt those three layouts byte for byte, and its run gave the same figures. The `nsg_s2_eco` column comes from the release 1.3 run of commit `73eff42` and its own checks (runs/25). Its final DEF differs from that of the recorded sign-off (runs/24) in the wires of one net, and every sign-off figure is the same to six significant digits.
 
 | target | specification | base `nsg` | ECO `nsg_eco` | derivative `nsg_s2` | derivative rounding `nsg_s2_eco` | from |
 |---|---|---|---|---|---|---|
@@ -71,8 +75,10 @@ Closed at every level: the specification, interface and review table, the
 reference model, the RTL (one section in the base and ECO, two in the
 derivative), the testbench, the constraints for both modes, the flow from
 synthesis to GDS, the whole sign-off, the hand-off views with the checks of
-the SDC and Liberty views, and releases 1.0, 1.1 and 1.2, the last with the
-band-step window change (design review rows G1 and W1 to W5). RTL freeze of the
+the SDC and Liberty views, and releases 1.0, 1.1, 1.2 and 1.3: release 1.2
+with the band-step window change (design review rows G1 and W1 to W5), and
+release 1.3 with the derivative's rounding revision `nsg_s2_eco` (rows R1 to
+R4). RTL freeze of the
 base is at commit `ec9eaeb`, with a core of 1668.48 x 1115.10 um and a die of
 1688.64 x 1137.78 um (1,921,301 um2). The derivative's outline is fixed at its
 first floorplan (runs/12) and is now a locked limit.
@@ -91,7 +97,7 @@ repairs only the patch's nets.
 
 Open:
 
-- `nsg_s2_eco` is signed off on the development build only (recorded run, runs/24). Its release run from an empty build folder, with the three other levels, is still to be made.
+- Two builds of `nsg_s2_eco` from equal start DEFs gave final DEFs that differ in the wires of the repair buffer's output net (runs/25). The start databases already differed in their bytes, and the cause of the different route was not found, so the rounding revision's DEF is not pinned by a digest.
 - Sign-off's `eco_cells_changed` at `nsg_s2_eco` reads 243 and leaves out the 2 antenna diodes of the incremental route, which count as added cells here: 245 of the 300.
 - The rounding patch at `nsg_s2_eco` is the patch tool's result (ABC `&deepsyn` and an area map, four registers rebuilt, the fewest the proof accepted). No other mapping of the patch was tried.
 - The window and base ECO stages take the list of touched nets straight from the patch script, which can hold the handle of a net that the patch destroyed (runs/24). They passed as released, and only the rounding stages of the derivative filter the list.
@@ -102,7 +108,7 @@ Open:
 - The base's worst setup path (envelope phase to macro address) lost 1.0 ps to the coupling of the change's rerouted nets (+0.0155 to +0.0145 ns at sign-off, runs/19). No cell of it moved.
 - The two surviving mutants are proved equivalent only with every reset held for its specified minimum length, and the `config_arm` proof rests on one connection read from `rtl/nsg.sv` rather than checked by a tool (runs/21). Sign-off still counts them as survivors. `u_burst.ram_rst_n` stuck at 1 and section 1's stage gate enable stuck at 1 at `nsg_s2` are caught only by the guard benches, which do not count at a release.
 - The patch tooling's rebuild of a register kept inverted was written for this change but not exercised, since the change reached every register through one entry point.
-- CI took 15.9 minutes on a fresh clone of commit `7f95232` with every function check judged, while the machine was also running a sign-off, and 12.8 minutes on commit `7eab3e0` on an idle machine (runs/22), inside the 20-minute aim.
+- CI with four levels took 12.9 minutes on a fresh clone of commit `dbb94ea`, with the own checks of one layout sharing the machine for its first eight minutes (runs/25), inside the 20-minute aim.
 
 ## Using the repository
 
