@@ -120,7 +120,7 @@ SG13G2 kit in `$PDK_ROOT`.
 | command | what it does |
 |---|---|
 | `make ci` | the landing test that `.ci/run` calls: lock, design, bench, coverage and mutants at every level, the flow through global placement with the floorplan and constraint checks at the base and the derivative, the early sign-off of the placed base and of the synthesized derivative and both rounding revisions, the four levels side by side |
-| `make signoff` | every level from a clean checkout to GDS and the hand-off views, the base with its ECO beside the derivative with its rounding revision, the whole sign-off run of each, the project's own checks on each final netlist, the view checks, and the three unchanged levels against their release 1.2 digests; 123.6 minutes for release 1.2 (`SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` and `RECORD_LEVELS=nsg_s2` one level's rows, in a run without `--release`, which compares with the record and refuses to write it) |
+| `make signoff` | every level from a clean checkout to GDS and the hand-off views, the base with its ECO beside the derivative with its rounding revision, the whole sign-off run of each, the project's own checks on each final netlist, the view checks, and the three unchanged levels against their release 1.2 digests; 176.1 minutes for release 1.3 (`SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` and `RECORD_LEVELS=nsg_s2` one level's rows, in a run without `--release`, which compares with the record and refuses to write it) |
 | `make dplace`, `make route`, `make timing-eco` | the release 1.1 layout up to a stage, from the released RTL that the outer make step writes to `build/released`, in `build/nsg`; each stage is redone only when the content of its inputs changes |
 | `make window-patch`, `window-place`, `window-check`, `window-route`, `window-repair`, `window-views` | the band-step window change on the released layout, in `build/nsg_window`: digest check and patch, placement, sign-off `equiv` and gate-level `test=band_window` before routing, incremental route, repair of the change's nets, GDS and views |
 | `make eco` | the ECO revision: the patched copy of the RTL and bench, its fresh synthesis, the patch on the changed base's final netlist, placement and incremental routing, repair, GDS and views in `build/nsg_eco` |
