@@ -26,9 +26,11 @@ shared the machine for about its first eight minutes::
     ci: 772 s
     CI PASS: function at every level, flow through global placement at both layouts, early sign-off
 
-With three levels it took 12.8 minutes on an idle machine (runs/22), so the
-fourth level's job runs within the time of the others and CI stays inside the
-20-minute aim.
+A fresh clone of commit ``272b507``, which records this release, ran it
+again with the machine idle in 12 minutes 30 seconds (``ci: 750 s``), with
+every level's function checks and early sign-off passing. With three levels
+it took 12.8 minutes on an idle machine (runs/22), so the fourth level's job
+runs within the time of the others and CI stays inside the 20-minute aim.
 
 Release 1.3
 -----------
