@@ -3,7 +3,7 @@ source flow/scripts/common.tcl
 source flow/scripts/back_end.tcl
 source flow/scripts/eco_round.tcl
 source flow/eco_settings.tcl
-load_routed $build/10_route.odb $build/objects/route
+load_routed $build/10_route.def $build/objects/route $build/10_route.guides
 set block [ord::get_db_block]
 report_stage_summary "eco repair before"
 

@@ -1,9 +1,36 @@
 # ROUTED DATABASE
+# A change stage starts from the DEF of the stage before it, read into a fresh database. A database written by
+# an earlier session keeps what the DEF leaves out, such as the numbering of wires that the router's threads
+# created in their own order, and the next router run follows that numbering. The DEF carries only the layout,
+# so two builds with equal DEFs start from equal databases. The detailed router reroutes a neighbour only inside
+# its global route, which the DEF does not hold: guides names the file of the stage before, or is "global" for a
+# fresh global route of every net.
+#
+# The band-step window stages of release 1.2 keep their start from the base's final database, since their DEF
+# must come out as released: read from the DEF, the same stage routed one net differently.
+#
 # The database is timed with the parasitics extracted from it, and the SDC is read after them so that the port
 # budgets count from the extracted clock arrivals.
-proc load_routed {db parasitics} {
+proc load_routed {start parasitics {guides ""}} {
   read_libraries
-  read_db $db
+  if {[file extension $start] eq ".odb"} {
+    read_db $start
+  } else {
+    read_lef $::env(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef
+    read_lef $::env(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef
+    foreach lef $::env(ADDITIONAL_LEFS) {
+      read_lef $lef
+    }
+    read_def $start
+
+    # The DEF keeps no supply rules, and new cells need them.
+    add_global_connection -net VDD -pin_pattern {^VDD$} -power
+    add_global_connection -net VDD -pin_pattern {^VDD!$} -power
+    add_global_connection -net VDD -pin_pattern {^VDDARRAY!$} -power
+    add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+    add_global_connection -net VSS -pin_pattern {^VSS!$} -ground
+    set_voltage_domain -name CORE -power VDD -ground VSS
+  }
   set_dont_use [get_lib_cells [lmap cell $::dont_use_cells {string cat */ $cell}]]
   read_spef -corner slow $parasitics/nsg_slow.spef
   read_spef -corner fast $parasitics/nsg_fast.spef
@@ -13,6 +40,11 @@ proc load_routed {db parasitics} {
   set_routing_layers -signal $::signal_layers
   foreach {layer adjustment} $::layer_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
+  }
+  if {$guides eq "global"} {
+    global_route
+  } elseif {$guides ne ""} {
+    read_guides $guides
   }
 }
 

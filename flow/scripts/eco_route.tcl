@@ -5,7 +5,7 @@ source flow/scripts/eco_round.tcl
 source flow/eco_settings.tcl
 set base $::env(NSG_BASE)
 file mkdir $build/reports $build/objects
-load_routed $base/final.odb $base/objects/final
+load_routed $base/final.def $base/objects/final global
 set block [ord::get_db_block]
 report_stage_summary "eco base"
 
@@ -19,6 +19,8 @@ source flow/scripts/eco_patch.tcl
 # ROUTE
 route_changes $before $extra "eco route" $build/reports
 finish_stage $build/10_route.odb cells
+write_def $build/10_route.def
+write_guides $build/10_route.guides
 
 # TIMING
 extract_corners $build/objects/route

@@ -9,7 +9,7 @@ set_thread_count $::env(TRIAL_THREADS)
 
 # ROUTED DATABASE
 set base $::env(NSG_BASE)
-load_routed $base/final.odb $base/objects/final
+load_routed $base/final.def $base/objects/final
 set block [ord::get_db_block]
 
 # The estimator crashes on a single net until it has run once over the whole design. It runs once here, and

@@ -8,7 +8,7 @@ set eco_place_at_removed 1
 set rounding_prefix eco_
 set base $::env(NSG_BASE)
 file mkdir $build/reports
-load_routed $base/final.odb $base/objects/final
+load_routed $base/final.def $base/objects/final
 set block [ord::get_db_block]
 
 # The estimator crashes on a single net until it has run once over the whole design, so it runs once here and

@@ -5,7 +5,7 @@ source flow/scripts/eco_round.tcl
 source flow/scripts/rounding_round.tcl
 source flow/eco_settings.tcl
 set rounding_prefix eco_
-load_routed $build/11_eco_route.odb $build/objects/route
+load_routed $build/11_eco_route.def $build/objects/route $build/11_eco_route.guides
 set block [ord::get_db_block]
 set displaced [read_names $build/route_displaced_decaps.txt]
 

@@ -8,7 +8,7 @@ set eco_place_at_removed 1
 set rounding_prefix eco_
 set base $::env(NSG_BASE)
 file mkdir $build/reports $build/objects
-load_routed $base/final.odb $base/objects/final
+load_routed $base/final.def $base/objects/final global
 set block [ord::get_db_block]
 report_decaps "eco base"
 utl::teeStringBegin
@@ -43,6 +43,8 @@ lappend displaced {*}[route_patch $before $extra "eco route" $build/reports]
 write_names $build/route_displaced_decaps.txt $displaced
 report_decaps "eco route"
 finish_stage $build/11_eco_route.odb cells
+write_def $build/11_eco_route.def
+write_guides $build/11_eco_route.guides
 
 # TIMING
 # The misses are judged and repaired in the next stage, on this database as written before extraction.
