@@ -48,8 +48,11 @@ RTL_LIST ?= rtl/files.f
 RELEASED_RTL := build/released
 RTL_ROOT ?= $(RELEASED_RTL)
 NSG_RTL_FILES := $(foreach file,$(shell cat $(RTL_LIST) 2>/dev/null),$(abspath $(RTL_ROOT)/$(file)))
-# The design's own RTL, which the bench, the ECO trees and the window change read
-DESIGN_RTL_FILES := $(foreach file,$(shell cat rtl/files.f),$(abspath $(file)))
+# The design's own RTL as the change stages read it: the window change, the spares and both rounding revisions.
+# It is rtl/ itself until a later change to rtl/ must stay out of these stages' rebuild. STAGE_RTL_ROOT then names
+# a copy of the release's RTL, made like build/released, which holds rtl/ with its own files.f.
+STAGE_RTL_ROOT ?= .
+DESIGN_RTL_FILES := $(foreach file,$(shell cat $(STAGE_RTL_ROOT)/rtl/files.f),$(abspath $(STAGE_RTL_ROOT)/$(file)))
 
 include $(LEVEL_CONFIG)
 
@@ -154,11 +157,11 @@ congestion: dplace
 
 # PICTURES
 # The README's pictures, doc/nsg_layout.png and doc/nsg_s2_layout.png, show the placed cells of the level's final
-# database coloured by unit, the macros by role, and a ring round each cell of the band-step window change. They
-# are written by this target (LEVEL=nsg_s2 for the derivative) and committed.
-image: window-repair
-	IMAGE_DB=$(BUILD)_window/final.odb IMAGE_OUT=doc/$(LEVEL)_layout.png \
-	  openroad -no_init -no_splash -threads 2 -exit -log $(BUILD)_window/logs/image.log flow/scripts/image.tcl
+# database coloured by unit, the macros by role, a ring round each cell of the band-step window change and a frame
+# round each spare cluster. They are written by this target (LEVEL=nsg_s2 for the derivative) and committed.
+image: spare-route
+	IMAGE_DB=$(BUILD)_spare/final.odb IMAGE_OUT=doc/$(LEVEL)_layout.png \
+	  openroad -no_init -no_splash -threads 2 -exit -log $(BUILD)_spare/logs/image.log flow/scripts/image.tcl
 
 # OWN CHECKS
 # The targets that sign-off does not measure. Each prints one PASS or FAIL line and fails on a miss, with its
@@ -191,7 +194,7 @@ CHECK_ENV := CHECK_THREADS=$(CHECK_THREADS) CHECK_LEFS="$(CHECK_LEFS)" CHECK_LIB
   CHECK_SRAM_MODELS="$(CHECK_SRAM_MODELS)" CHECK_CELL_MODELS=$(CHECK_CELL_MODELS)
 
 .PHONY: checks check-scan check-xprop check-power check-gating check-latency check-outline check-topmetal2 check-cases \
-  check-decaps
+  check-decaps check-spares
 
 checks: check-scan check-xprop check-power check-gating check-latency check-outline check-topmetal2
 
@@ -233,14 +236,24 @@ check-topmetal2:
 
 # Every decap of the released layout stands in the final one, unless the change's stage names it as displaced.
 CHECK_DIGEST_DEF ?= $(BUILD)/final.def
-CHECK_DECAP_START ?= $(BUILD)/final.odb
-CHECK_DECAP_FINAL ?= $(BUILD)_window/final.odb
-CHECK_DECAP_DISPLACED ?= $(BUILD)_window/displaced_decaps.txt
+CHECK_DECAP_START ?= $(BUILD)_window/final.odb
+CHECK_DECAP_FINAL ?= $(BUILD)_spare/final.odb
+CHECK_DECAP_DISPLACED ?= $(BUILD)_spare/displaced_decaps.txt
 
 check-decaps:
 	@CHECK_DECAP_START=$(CHECK_DECAP_START) CHECK_DECAP_FINAL=$(CHECK_DECAP_FINAL) \
 	  CHECK_DECAP_DISPLACED=$(CHECK_DECAP_DISPLACED) $(CHECK_RUN) decaps $(CHECK_LOGS)/decaps.log \
 	  $(CHECK_OPENROAD) scripts/check_decaps.tcl
+
+# Spare clusters of the spare layout against its plan, and the reach of every logic cell to a cluster point. The
+# ECO levels are checked with CHECK_SPARE_DB=build/nsg_eco/final.odb and so on, against their base's plan.
+CHECK_SPARE_DB ?= $(BUILD)_spare/final.odb
+CHECK_SPARE_PLAN ?= $(BUILD)_spare/spare_plan.tsv
+CHECK_SPARE_SETTINGS ?= $(LEVEL_DIR)/spare_settings.tcl
+
+check-spares:
+	@CHECK_SPARE_DB=$(CHECK_SPARE_DB) CHECK_SPARE_PLAN=$(CHECK_SPARE_PLAN) CHECK_SPARE_SETTINGS=$(CHECK_SPARE_SETTINGS) \
+	  $(CHECK_RUN) spares $(CHECK_LOGS)/spares.log $(CHECK_OPENROAD) scripts/check_spares.tcl
 
 # BAD INPUTS
 # Every check must fail on its damaged input, and the clean cases must pass. The netlist faults are edits of
@@ -268,6 +281,12 @@ $(CASES)/changed_window_final.def: $(BUILD)_window/final.def
 	@mkdir -p $(@D)
 	awk '!done && /\+ PLACED \( [0-9]+ / {for (i = 1; i < NF; i++) if ($$i == "(") {$$(i + 1) += 1; break}; done = 1} 1' $< > $@
 
+# One spare gate destroyed, and one spare gate input moved from its tie net onto the nearest logic cell's output
+$(CASES)/spare_removed.odb $(CASES)/spare_input_on_logic.odb: $(CASES)/%.odb: tests/cases/spare_faults.tcl $(CHECK_SPARE_DB)
+	@mkdir -p $(@D)
+	CASE_DB=$(CHECK_SPARE_DB) CASE_SETTINGS=$(CHECK_SPARE_SETTINGS) CASE_FAULT=$* CASE_OUT=$@ \
+	  $(CHECK_OPENROAD) -log $(CASES)/$*.log tests/cases/spare_faults.tcl > /dev/null
+
 $(CASES)/gating_all_gated.v: tests/cases/gating_one_ungated.v
 	@mkdir -p $(@D)
 	sed 's/\.Q(q\[8\]), \.CLK(clock_buffered)/.Q(q[8]), .CLK(gated)/' $< > $@
@@ -279,13 +298,14 @@ expect = { $(MAKE) --no-print-directory $(2) $(4) CHECK_LOGS=$(CASES)/$(3) 2>&1 
   grep -q '^$(1) ' $(CASES)/result.txt || echo "$(2) $(4) did not give $(1)" >> $(CASES)/misses.txt
 
 check-cases: $(CASES)/chain_cut.v $(CASES)/scan_enable_lost.v $(CASES)/unreset_output.v $(CASES)/gates_replaced.v \
-  $(CASES)/skewed_clocks.v \
+  $(CASES)/skewed_clocks.v $(CASES)/flop_off_chain.v $(CASES)/spare_removed.odb $(CASES)/spare_input_on_logic.odb \
   $(CASES)/outline_wide.odb $(CASES)/outline_large.odb $(CASES)/gating_all_gated.v $(CHECK_CELL_MODELS) \
   $(CASES)/changed_final.def $(CASES)/changed_window_final.def
 	@rm -f $(CASES)/misses.txt
 	@$(call expect,FAIL,check-scan,chain_cut,CHECK_NETLIST=$(CASES)/chain_cut.v)
 	@$(call expect,FAIL,check-scan,scan_enable_lost,CHECK_NETLIST=$(CASES)/scan_enable_lost.v)
 	@$(call expect,PASS,check-scan,skewed_clocks,CHECK_NETLIST=$(CASES)/skewed_clocks.v)
+	@$(call expect,FAIL,check-scan,flop_off_chain,CHECK_NETLIST=$(CASES)/flop_off_chain.v)
 	@$(call expect,FAIL,check-xprop,unreset_output,CHECK_NETLIST=$(CASES)/unreset_output.v)
 	@$(call expect,PASS,check-xprop,skewed_clocks,CHECK_NETLIST=$(CASES)/skewed_clocks.v)
 	@$(call expect,FAIL,check-power,no_spef,CHECK_SPEF= ALLOW_NO_SPEF=0)
@@ -305,6 +325,9 @@ check-cases: $(CASES)/chain_cut.v $(CASES)/scan_enable_lost.v $(CASES)/unreset_o
 	  CHECK_DIGEST_DEF=$(CASES)/changed_window_final.def CHECK_DIGEST_FILE=$(RELEASE_DIGESTS))
 	@$(call expect,PASS,check-decaps,decaps_kept,)
 	@$(if $(filter nsg_s2,$(LEVEL)),$(call expect,FAIL,check-decaps,no_decaps,CHECK_DECAP_FINAL=$(BUILD)/9_grt.odb))
+	@$(call expect,PASS,check-spares,spares_placed,)
+	@$(call expect,FAIL,check-spares,spare_removed,CHECK_SPARE_DB=$(CASES)/spare_removed.odb)
+	@$(call expect,FAIL,check-spares,spare_input_on_logic,CHECK_SPARE_DB=$(CASES)/spare_input_on_logic.odb)
 	@if [ -s $(CASES)/misses.txt ]; then cat $(CASES)/misses.txt; echo "FAIL cases: $$(wc -l < $(CASES)/misses.txt) misses"; exit 1; fi
 	@echo "PASS cases: every check gave the expected result on its bad and clean inputs"
 
@@ -318,6 +341,7 @@ ECO_HASH := $(call stage_hash,$(ROUTE_HASH),flow/scripts/timing_eco.tcl $(BACK_E
 GDS_HASH := $(call stage_hash,$(ECO_HASH),$(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.lyt \
   $(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.map)
 VIEW_SCRIPTS := flow/scripts/views.tcl flow/scripts/timing_model.tcl flow/scripts/driver_delay.tcl flow/scripts/handoff_sdc.tcl \
+  flow/scripts/spare_list.tcl \
   constraints/nsg_shift.sdc
 VIEWS_HASH := $(call stage_hash,$(GDS_HASH),$(VIEW_SCRIPTS) $(BACK_END_COMMON))
 VIEWS := $(BUILD)/views
@@ -378,11 +402,15 @@ $(STAMPS)/gds.$(GDS_HASH): | $(STAMPS)/eco.$(ECO_HASH)
 	touch $@
 
 # write_views,FOLDER writes FOLDER/views from FOLDER/final.odb and final.gds. Each Liberty view is written in a
-# session that loads its own corner alone, and the three sessions run side by side at four threads each.
+# session that loads its own corner alone, and the three sessions run side by side at four threads each. The
+# levels that hold spare cells set SPARE_LIST=1 for their views, which then list the spares.
+SPARE_LIST ?= 0
+
 define write_views
 	rm -rf $(1)/views
 	@mkdir -p $(1)/views
 	NSG_BUILD=$(1) $(OPENROAD) -log $(1)/logs/13_views.log flow/scripts/views.tcl
+	$(if $(filter 1,$(SPARE_LIST)),NSG_BUILD=$(1) $(OPENROAD) -log $(1)/logs/13_spares.log flow/scripts/spare_list.tcl)
 	models=""; \
 	for corner in $(VIEW_CORNERS); do \
 	  NSG_BUILD=$(1) VIEW_CORNER=$$corner VIEWS_THREADS=4 $(OPENROAD) -log $(1)/logs/13_model_$$corner.log \
@@ -422,7 +450,7 @@ WINDOW_OPENROAD := env NSG_BUILD=$(WINDOW_BUILD) NSG_BASE=$(BUILD) $(OPENROAD)
 WINDOW_TIMED = /usr/bin/time -f '$(notdir $(basename $@)) %e s' -a -o $(WINDOW_BUILD)/logs/runtimes.txt
 WINDOW_CHECK := $(WINDOW_BUILD)/check
 
-WINDOW_PATCH_HASH := $(call stage_hash,$(ECO_HASH) $(VERILOG_DEFINES),rtl/files.f $(DESIGN_RTL_FILES) $(WINDOW_DIGESTS) \
+WINDOW_PATCH_HASH := $(call stage_hash,$(ECO_HASH) $(VERILOG_DEFINES),$(STAGE_RTL_ROOT)/rtl/files.f $(DESIGN_RTL_FILES) $(WINDOW_DIGESTS) \
   scripts/check_digest.sh eco/netlist_patch.py eco/netlist_tools.py eco/netlist_equiv.py eco/netlist_edits.py \
   scripts/write_netlist.tcl)
 WINDOW_PLACE_HASH := $(call stage_hash,$(WINDOW_PATCH_HASH),flow/scripts/window_place.tcl flow/scripts/eco_patch.tcl \
@@ -440,7 +468,8 @@ WINDOW_VIEWS_HASH := $(call stage_hash,$(WINDOW_GDS_HASH),$(VIEW_SCRIPTS) $(BACK
 
 # The design's RTL synthesized by the level's flow: sign-off's files.synth, against which it proves the patch.
 window-synth:
-	$(MAKE) --no-print-directory synth BUILD=$(WINDOW_BUILD)/synth RTL_ROOT=.
+	$(MAKE) --no-print-directory synth BUILD=$(WINDOW_BUILD)/synth RTL_LIST=$(STAGE_RTL_ROOT)/rtl/files.f \
+	  RTL_ROOT=$(STAGE_RTL_ROOT)
 
 CHECK_DIGEST_KEY ?= $(LEVEL)
 CHECK_DIGEST_FILE ?= $(WINDOW_DIGESTS)
@@ -464,7 +493,7 @@ $(WINDOW_STAMPS)/patch.$(WINDOW_PATCH_HASH): | $(STAMPS)/eco.$(ECO_HASH)
 	$(MAKE) --no-print-directory check-digest CHECK_DIGEST_DEF=$(BUILD)/final.def CHECK_LOGS=$(WINDOW_BUILD)/logs
 	cp $(WINDOW_BUILD)/logs/digest.log $(WINDOW_BUILD)/logs/window_patch.log
 	sed 's|^|$(NSG_ROOT)/$(RELEASED_RTL)/|' rtl/files.f > $(WINDOW_BUILD)/patch/released_rtl.f
-	sed 's|^|$(NSG_ROOT)/|' rtl/files.f > $(WINDOW_BUILD)/patch/design_rtl.f
+	sed 's|^|$(abspath $(STAGE_RTL_ROOT))/|' $(STAGE_RTL_ROOT)/rtl/files.f > $(WINDOW_BUILD)/patch/design_rtl.f
 	CHECK_ODB=$(BUILD)/final.odb CHECK_OUT=$(WINDOW_BUILD)/patch/base.v \
 	  $(CHECK_OPENROAD) -log $(WINDOW_BUILD)/logs/window_base_netlist.log scripts/write_netlist.tcl > /dev/null
 	$(MAKE) --no-print-directory window-synth > $(WINDOW_BUILD)/logs/window_synth.log 2>&1 & synth=$$!; \
@@ -491,7 +520,7 @@ $(WINDOW_STAMPS)/check.$(WINDOW_CHECK_HASH): | $(WINDOW_STAMPS)/place.$(WINDOW_P
 	  || { tail -20 $(WINDOW_BUILD)/logs/window_synth.log; exit 1; }
 	python3 eco/window_check.py signoff/$(LEVEL).toml test=band_window $(WINDOW_CHECK)/design.json \
 	  $(WINDOW_CHECK)/$(LEVEL).toml
-	signoff run $(WINDOW_CHECK)/$(LEVEL).toml -j 4 --only equiv,gatesim -D stage=10_window_place \
+	signoff run $(WINDOW_CHECK)/$(LEVEL).toml -j 4 --only equiv,gatesim -D layout=$(WINDOW_BUILD) -D stage=10_window_place \
 	  --out $(WINDOW_CHECK)/signoff > $(WINDOW_BUILD)/logs/window_check.log 2>&1 || true
 	grep -E '^(PASS|FAIL|SIGNOFF) ' $(WINDOW_BUILD)/logs/window_check.log
 	grep -q '^PASS  equiv ' $(WINDOW_BUILD)/logs/window_check.log
@@ -544,22 +573,24 @@ $(WINDOW_STAMPS)/views.$(WINDOW_VIEWS_HASH): | $(WINDOW_STAMPS)/gds.$(WINDOW_GDS
 	$(call write_views,$(WINDOW_BUILD))
 	touch $@
 
+include flow/spares.mk
+
 # ECO REVISION
-# nsg_eco is the base's final database, which carries the band-step window change, with the rounding write-back
-# patched in. The ECO's RTL and bench are the committed ones with the patches in eco/ applied to a copy, which is
+# nsg_eco is the base's final database, which carries the band-step window change and the spare cells, with the
+# rounding write-back patched in. The ECO's RTL and bench are the committed ones with the patches in eco/ applied to a copy, which is
 # synthesized afresh for the proof.
 ECO_BUILD := build/nsg_eco
 ECO_TREE := $(ECO_BUILD)/tree
 ECO_STAMPS := $(ECO_BUILD)/stamps
 ECO_PATCHES := eco/nsg_section.patch eco/nsg_tb.patch
-ECO_SOURCES := rtl/files.f $(DESIGN_RTL_FILES) design.json $(wildcard tb/*.sv model/*.sv)
-ECO_OPENROAD := env NSG_BUILD=$(ECO_BUILD) NSG_BASE=$(WINDOW_BUILD) $(OPENROAD)
+ECO_SOURCES := $(STAGE_RTL_ROOT)/rtl/files.f $(DESIGN_RTL_FILES) design.json $(wildcard tb/*.sv model/*.sv)
+ECO_OPENROAD := env NSG_BUILD=$(ECO_BUILD) NSG_BASE=$(SPARE_BUILD) $(OPENROAD)
 ECO_TIMED = /usr/bin/time -f '$(notdir $(basename $@)) %e s' -a -o $(ECO_BUILD)/logs/runtimes.txt
 
 # The layout stages follow the RTL patch alone, so that a change of the bench rebuilds no layout.
 ECO_TREE_HASH := $(call stage_hash,$(TOOL_VERSIONS),$(ECO_PATCHES) $(ECO_SOURCES) eco/tree_design.py)
-ECO_RTL_HASH := $(call stage_hash,$(TOOL_VERSIONS),eco/nsg_section.patch rtl/files.f $(DESIGN_RTL_FILES))
-ECO_PATCH_HASH := $(call stage_hash,$(ECO_RTL_HASH) $(WINDOW_REPAIR_HASH),eco/netlist_patch.py eco/netlist_tools.py \
+ECO_RTL_HASH := $(call stage_hash,$(TOOL_VERSIONS),eco/nsg_section.patch $(STAGE_RTL_ROOT)/rtl/files.f $(DESIGN_RTL_FILES))
+ECO_PATCH_HASH := $(call stage_hash,$(ECO_RTL_HASH) $(SPARE_ROUTE_HASH),eco/netlist_patch.py eco/netlist_tools.py \
   eco/netlist_equiv.py eco/netlist_edits.py scripts/write_netlist.tcl)
 ECO_ROUTE_HASH := $(call stage_hash,$(ECO_PATCH_HASH),flow/scripts/eco_route.tcl flow/scripts/eco_patch.tcl \
   flow/scripts/eco_round.tcl flow/eco_settings.tcl $(BACK_END_COMMON))
@@ -574,12 +605,12 @@ eco-tree: $(ECO_STAMPS)/tree.$(ECO_TREE_HASH)
 $(ECO_STAMPS)/tree.$(ECO_TREE_HASH):
 	rm -rf $(ECO_TREE) $(ECO_STAMPS)/tree.*
 	mkdir -p $(ECO_TREE) $(ECO_STAMPS) $(ECO_BUILD)/logs
-	cp -r rtl tb model design.json $(ECO_TREE)
+	cp -r $(STAGE_RTL_ROOT)/rtl tb model design.json $(ECO_TREE)
 	for patch in $(ECO_PATCHES); do patch -d $(ECO_TREE) -p1 --no-backup-if-mismatch -F0 < $$patch; done
 	python3 eco/tree_design.py design.json $(ECO_TREE) $(ECO_BUILD)/design.json
-	sed 's|^|$(ECO_TREE)/|' rtl/files.f > $(ECO_BUILD)/rtl.f
-	sed 's|^|$(NSG_ROOT)/|' rtl/files.f > $(ECO_BUILD)/base_rtl.f
-	sed 's|^|$(NSG_ROOT)/$(ECO_TREE)/|' rtl/files.f > $(ECO_BUILD)/eco_rtl.f
+	sed 's|^|$(ECO_TREE)/|' $(STAGE_RTL_ROOT)/rtl/files.f > $(ECO_BUILD)/rtl.f
+	sed 's|^|$(abspath $(STAGE_RTL_ROOT))/|' $(STAGE_RTL_ROOT)/rtl/files.f > $(ECO_BUILD)/base_rtl.f
+	sed 's|^|$(NSG_ROOT)/$(ECO_TREE)/|' $(STAGE_RTL_ROOT)/rtl/files.f > $(ECO_BUILD)/eco_rtl.f
 	touch $@
 
 # The ECO RTL synthesized by the base flow, for the equivalence proof of the patched layout
@@ -589,10 +620,10 @@ eco-synth: eco-tree
 # The patch is computed on the netlist of the base's final database, so that it meets the nets that repair and
 # routing left, and is proved against the ECO RTL before the database is touched.
 eco-patch: $(ECO_STAMPS)/patch.$(ECO_PATCH_HASH)
-$(ECO_STAMPS)/patch.$(ECO_PATCH_HASH): | $(ECO_STAMPS)/tree.$(ECO_TREE_HASH) $(WINDOW_STAMPS)/repair.$(WINDOW_REPAIR_HASH)
+$(ECO_STAMPS)/patch.$(ECO_PATCH_HASH): | $(ECO_STAMPS)/tree.$(ECO_TREE_HASH) $(SPARE_STAMPS)/route.$(SPARE_ROUTE_HASH)
 	rm -rf $(ECO_STAMPS)/patch.* $(ECO_BUILD)/patch
 	mkdir -p $(ECO_BUILD)/patch
-	CHECK_ODB=$(WINDOW_BUILD)/final.odb CHECK_OUT=$(ECO_BUILD)/patch/base.v \
+	CHECK_ODB=$(SPARE_BUILD)/final.odb CHECK_OUT=$(ECO_BUILD)/patch/base.v \
 	  $(CHECK_OPENROAD) -log $(ECO_BUILD)/logs/eco_base_netlist.log scripts/write_netlist.tcl > /dev/null
 	$(ECO_TIMED) python3 eco/netlist_patch.py --netlist $(ECO_BUILD)/patch/base.v --base-rtl $(ECO_BUILD)/base_rtl.f \
 	  --eco-rtl $(ECO_BUILD)/eco_rtl.f --out $(ECO_BUILD)/patch 2>&1 | tee $(ECO_BUILD)/logs/eco_patch.log
@@ -621,6 +652,7 @@ $(ECO_STAMPS)/gds.$(ECO_GDS_HASH): | $(ECO_STAMPS)/repair.$(ECO_REPAIR_HASH)
 	touch $@
 
 eco-views: $(ECO_STAMPS)/views.$(ECO_VIEWS_HASH)
+$(ECO_STAMPS)/views.$(ECO_VIEWS_HASH): SPARE_LIST = 1
 $(ECO_STAMPS)/views.$(ECO_VIEWS_HASH): | $(ECO_STAMPS)/gds.$(ECO_GDS_HASH)
 	rm -f $(ECO_STAMPS)/views.*
 	$(call write_views,$(ECO_BUILD))
@@ -655,10 +687,9 @@ s2-%:
 # part runs even when an earlier one misses, and the target fails if any did. The sign-off runs share the machine,
 # five threads each. The three levels that the derivative's rounding revision leaves unchanged are compared with
 # their release 1.2 digests at the end.
-WINDOW_CHECKS := $(CHECKS)/window
-LEVEL_CHECKS := CHECK_NETLIST=$(WINDOW_CHECKS)/final.v CHECK_SPEF=$(WINDOW_BUILD)/views/nsg_typ.spef \
-  CHECK_GATING_INPUT=$(WINDOW_BUILD)/final.odb CHECK_GDS=$(WINDOW_BUILD)/final.gds CHECK_LOGS=$(WINDOW_CHECKS) \
-  CHECK_DECAP_FINAL=$(WINDOW_BUILD)/final.odb
+SPARE_CHECKS := $(CHECKS)/spare
+LEVEL_CHECKS := CHECK_NETLIST=$(SPARE_CHECKS)/final.v CHECK_SPEF=$(SPARE_BUILD)/views/nsg_typ.spef \
+  CHECK_GATING_INPUT=$(SPARE_BUILD)/final.odb CHECK_GDS=$(SPARE_BUILD)/final.gds CHECK_LOGS=$(SPARE_CHECKS)
 ECO_CHECKS := $(CHECKS)/nsg_eco
 ECO_SIGNOFF_CHECKS := CHECK_NETLIST=$(ECO_CHECKS)/final.v CHECK_SPEF=$(ECO_BUILD)/views/nsg_typ.spef \
   CHECK_GATING_INPUT=$(ECO_BUILD)/final.odb CHECK_GDS=$(ECO_BUILD)/final.gds CHECK_LOGS=$(ECO_CHECKS) \
@@ -669,18 +700,18 @@ $(ECO_CHECKS)/final.v: $(ECO_BUILD)/final.odb
 	@mkdir -p $(@D)
 	CHECK_ODB=$< CHECK_OUT=$@ $(CHECK_OPENROAD) -log $(ECO_CHECKS)/final.write.log scripts/write_netlist.tcl > /dev/null
 
-$(WINDOW_CHECKS)/final.v: $(WINDOW_BUILD)/final.odb
+$(SPARE_CHECKS)/final.v: $(SPARE_BUILD)/final.odb
 	@mkdir -p $(@D)
-	CHECK_ODB=$< CHECK_OUT=$@ $(CHECK_OPENROAD) -log $(WINDOW_CHECKS)/final.write.log scripts/write_netlist.tcl > /dev/null
+	CHECK_ODB=$< CHECK_OUT=$@ $(CHECK_OPENROAD) -log $(SPARE_CHECKS)/final.write.log scripts/write_netlist.tcl > /dev/null
 
 .PHONY: final-checks eco-final-checks view-checks signoff
 
 # The own checks and the view checks of one level's routed database
 final-checks:
-	$(MAKE) --no-print-directory -k checks check-decaps $(LEVEL_CHECKS)
+	$(MAKE) --no-print-directory -k checks check-decaps check-spares $(LEVEL_CHECKS)
 
 eco-final-checks:
-	$(MAKE) --no-print-directory -k checks $(ECO_SIGNOFF_CHECKS)
+	$(MAKE) --no-print-directory -k checks check-spares $(ECO_SIGNOFF_CHECKS) CHECK_SPARE_DB=$(ECO_BUILD)/final.odb
 
 view-checks:
 	$(MAKE) --no-print-directory -k handoff-sdc check-handoff-sdc check-timing-model
@@ -701,7 +732,7 @@ SIGNOFF_RUN = signoff run signoff/$(1).toml -j 5 $(SIGNOFF_FLAGS) $(if $(filter 
 signoff-base:
 	mkdir -p build/signoff; status=0; \
 	$(MAKE) --no-print-directory eco-synth > build/signoff/build_nsg_eco_synth.log 2>&1 & eco_synth=$$!; \
-	$(MAKE) --no-print-directory window-views > build/signoff/build_nsg.log 2>&1 || { status=1; \
+	$(MAKE) --no-print-directory spare-views > build/signoff/build_nsg.log 2>&1 || { status=1; \
 	  echo "signoff: the base build failed, see build/signoff/build_nsg.log"; }; \
 	wait $$eco_synth || { status=1; echo "signoff: the ECO synthesis failed, see build/signoff/build_nsg_eco_synth.log"; }; \
 	$(MAKE) --no-print-directory eco >> build/signoff/build_nsg.log 2>&1 || { status=1; \
@@ -712,22 +743,22 @@ signoff-base:
 	wait $$eco || status=1; \
 	$(MAKE) --no-print-directory final-checks || status=1; \
 	$(MAKE) --no-print-directory eco-final-checks || status=1; \
-	$(MAKE) --no-print-directory view-checks BUILD=$(WINDOW_BUILD) || status=1; \
+	$(MAKE) --no-print-directory view-checks BUILD=$(SPARE_BUILD) || status=1; \
 	$(MAKE) --no-print-directory view-checks BUILD=$(ECO_BUILD) || status=1; \
 	exit $$status
 
-# The rounding revision starts from the derivative's final database, and is built and signed off beside the
-# derivative's views and sign-off.
+# The rounding revision starts from the derivative's final database, the spares included, and is built and
+# signed off beside the derivative's views and sign-off.
 signoff-derivative:
 	mkdir -p build/signoff; status=0; \
-	$(MAKE) --no-print-directory window-repair > build/signoff/build_$(LEVEL).log 2>&1 || { status=1; \
+	$(MAKE) --no-print-directory spare-route > build/signoff/build_$(LEVEL).log 2>&1 || { status=1; \
 	  echo "signoff: the $(LEVEL) build failed, see build/signoff/build_$(LEVEL).log"; }; \
 	$(MAKE) --no-print-directory signoff-rounding > build/signoff/checks_$(ROUNDING_LEVEL).log 2>&1 & rounding=$$!; \
-	$(MAKE) --no-print-directory window-views >> build/signoff/build_$(LEVEL).log 2>&1 || { status=1; \
+	$(MAKE) --no-print-directory spare-views >> build/signoff/build_$(LEVEL).log 2>&1 || { status=1; \
 	  echo "signoff: the $(LEVEL) views failed, see build/signoff/build_$(LEVEL).log"; }; \
 	$(call SIGNOFF_RUN,$(LEVEL)) || status=1; \
 	$(MAKE) --no-print-directory final-checks || status=1; \
-	$(MAKE) --no-print-directory view-checks BUILD=$(WINDOW_BUILD) || status=1; \
+	$(MAKE) --no-print-directory view-checks BUILD=$(SPARE_BUILD) || status=1; \
 	wait $$rounding || { status=1; echo "signoff: $(ROUNDING_LEVEL) missed, see build/signoff/checks_$(ROUNDING_LEVEL).log"; }; \
 	exit $$status
 

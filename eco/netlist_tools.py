@@ -201,7 +201,8 @@ class Design:
                     by_bit[bit].append(wire)
         names = {}
         for name in self.cells:
-            if self.is_flop(name):
+            # A flop with nothing on its output, such as a spare, holds none of the design's state.
+            if self.is_flop(name) and self.cells[name]['conn'].get('Q'):
                 q = self.cells[name]['conn']['Q'][0]
                 names[name] = [self.key(name)] + by_bit.get(q, [])
         return names

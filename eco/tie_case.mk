@@ -14,7 +14,7 @@ TIE_FAILURE := ^\(CHECK FAILED\|MISMATCH\) \[
 tie-mutant-case:
 	rm -rf $(TIE_CASE)
 	mkdir -p $(TIE_CASE)/tree
-	cp -r rtl tb model $(TIE_CASE)/tree
+	cp -r $(STAGE_RTL_ROOT)/rtl tb model $(TIE_CASE)/tree
 	for patch in eco/nsg_section.patch eco/nsg_tb.patch $(TIE_MUTANT); do \
 	  patch -d $(TIE_CASE)/tree -p1 --forward --no-backup-if-mismatch -F0 < $$patch \
 	  || { echo "FAIL tie mutant case: $$patch does not apply"; exit 1; }; \

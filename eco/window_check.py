@@ -16,5 +16,9 @@ if not runs:
     raise SystemExit('%s has no bench run with %s' % (match.group(1), run))
 design['bench']['plusargs'] = runs
 json.dump(design, open(design_out, 'w'), indent=2)
-open(config_out, 'w').write(text.replace(match.group(0), 'design = "%s"' % design_out))
+text = text.replace(match.group(0), 'design = "%s"' % design_out)
+
+# The checks ahead of routing compare nothing with a start layout, which may not be built yet.
+text = re.sub(r'^\[frozen\]\n(?:.+\n)*\n', '', text, flags=re.M)
+open(config_out, 'w').write(text)
 print('%s: %s with the runs %s' % (config_out, config, ', '.join(runs)))

@@ -1,7 +1,7 @@
 # DERIVATIVE ROUNDING REVISION
-# nsg_s2_eco is the derivative's release 1.2 database, build/nsg_s2_window/final.odb, with the rounding write-back
-# of eco/ patched in. Its stages run with LEVEL=nsg_s2 (make s2-rounding-views and so on) and write only into
-# build/nsg_s2_eco. The released DEF must equal its release 1.2 digest first. The patch is computed over the whole
+# nsg_s2_eco is the derivative's final database, build/nsg_s2_spare/final.odb, which is its release 1.2 layout with
+# the spare cells, with the rounding write-back of eco/ patched in. Its stages run with LEVEL=nsg_s2 (make
+# s2-rounding-views and so on) and write only into build/nsg_s2_eco. The patch is computed over the whole
 # design on the netlist of that database and proved on every register and clock gate enable. Its cells are placed
 # with every other cell locked and the decaps kept, sign-off proves the placed netlist and runs the rounding cases
 # at gate level, and only then are the changed nets routed. Only the patch's nets may be repaired.
@@ -13,13 +13,15 @@ ROUNDING_CHECK := $(ROUNDING_BUILD)/check
 ROUNDING_LEVEL := $(LEVEL)_eco
 RELEASE_DIGESTS := flow/released/final_def_1.2.sha256
 RELEASE_FOLDERS := nsg_window nsg_eco nsg_s2_window
-ROUNDING_OPENROAD := env NSG_BUILD=$(ROUNDING_BUILD) NSG_BASE=$(WINDOW_BUILD) $(OPENROAD)
+RELEASE_1_4_DIGESTS := flow/released/final_def_1.4.sha256
+RELEASE_1_4_FOLDERS := nsg_spare nsg_eco nsg_s2_spare nsg_s2_eco
+ROUNDING_OPENROAD := env NSG_BUILD=$(ROUNDING_BUILD) NSG_BASE=$(SPARE_BUILD) $(OPENROAD)
 ROUNDING_TIMED = /usr/bin/time -f '$(notdir $(basename $@)) %e s' -a -o $(ROUNDING_LOGS)/runtimes.txt
 ROUNDING_SOURCES := $(ECO_PATCHES) $(ECO_SOURCES) designs/$(LEVEL).json
 
 ROUNDING_TREE_HASH := $(call stage_hash,$(TOOL_VERSIONS),$(ROUNDING_SOURCES) eco/tree_design.py)
-ROUNDING_PATCH_HASH := $(call stage_hash,$(TOOL_VERSIONS) $(VERILOG_DEFINES) $(WINDOW_REPAIR_HASH),eco/nsg_section.patch \
-  rtl/files.f $(DESIGN_RTL_FILES) $(RELEASE_DIGESTS) scripts/check_digest.sh eco/netlist_patch.py eco/netlist_tools.py \
+ROUNDING_PATCH_HASH := $(call stage_hash,$(TOOL_VERSIONS) $(VERILOG_DEFINES) $(SPARE_ROUTE_HASH),eco/nsg_section.patch \
+  $(STAGE_RTL_ROOT)/rtl/files.f $(DESIGN_RTL_FILES) eco/netlist_patch.py eco/netlist_tools.py \
   eco/netlist_equiv.py eco/netlist_edits.py eco/patch_sections.py scripts/write_netlist.tcl)
 ROUNDING_PLACE_HASH := $(call stage_hash,$(ROUNDING_PATCH_HASH),flow/scripts/rounding_place.tcl flow/scripts/eco_patch.tcl \
   flow/scripts/eco_round.tcl flow/eco_settings.tcl $(BACK_END_COMMON))
@@ -34,7 +36,7 @@ ROUNDING_GDS_HASH := $(call stage_hash,$(ROUNDING_REPAIR_HASH),$(FLOW_HOME)/plat
 ROUNDING_VIEWS_HASH := $(call stage_hash,$(ROUNDING_GDS_HASH),$(VIEW_SCRIPTS) $(BACK_END_COMMON))
 
 .PHONY: rounding-tree rounding-synth rounding-patch rounding-place rounding-check rounding-route rounding-repair \
-  rounding-gds rounding-views rounding release-digests check-release-digests rounding-image
+  rounding-gds rounding-views rounding release-digests release-1.4-digests check-release-digests rounding-image
 
 # Written once, from the build folder that made release 1.2 (DIGEST_BUILD), and committed.
 DIGEST_BUILD ?= build
@@ -44,9 +46,16 @@ release-digests:
 	  for folder in $(RELEASE_FOLDERS); do echo "$$folder $$(sha256sum $(DIGEST_BUILD)/$$folder/final.def | cut -d' ' -f1)"; done; \
 	} > $(RELEASE_DIGESTS)
 
-# The three levels that release 1.3 leaves unchanged, against their release 1.2 digests
+# Written once, from the build folder that made release 1.4 (DIGEST_BUILD), and committed.
+release-1.4-digests:
+	{ echo "# SHA-256 of each level's final DEF in release 1.4, keyed by build folder, written by make release-1.4-digests"; \
+	  echo "# tools: $$(yosys -V); $$(openroad -version 2>&1 | tail -1)"; \
+	  for folder in $(RELEASE_1_4_FOLDERS); do echo "$$folder $$(sha256sum $(DIGEST_BUILD)/$$folder/final.def | cut -d' ' -f1)"; done; \
+	} > $(RELEASE_1_4_DIGESTS)
+
+# The two window layouts that the spare stages start from, against their release 1.2 digests
 check-release-digests:
-	@status=0; for folder in $(RELEASE_FOLDERS); do \
+	@status=0; for folder in $(filter %_window,$(RELEASE_FOLDERS)); do \
 	  $(MAKE) --no-print-directory check-digest CHECK_DIGEST_KEY=$$folder CHECK_DIGEST_DEF=build/$$folder/final.def \
 	    CHECK_DIGEST_FILE=$(RELEASE_DIGESTS) CHECK_LOGS=build/checks/release-digests/$$folder || status=1; \
 	done; exit $$status
@@ -56,12 +65,12 @@ rounding-tree: $(ROUNDING_STAMPS)/tree.$(ROUNDING_TREE_HASH)
 $(ROUNDING_STAMPS)/tree.$(ROUNDING_TREE_HASH):
 	rm -rf $(ROUNDING_TREE) $(ROUNDING_STAMPS)/tree.*
 	mkdir -p $(ROUNDING_TREE) $(ROUNDING_STAMPS) $(ROUNDING_LOGS)
-	cp -r rtl tb model $(ROUNDING_TREE)
+	cp -r $(STAGE_RTL_ROOT)/rtl tb model $(ROUNDING_TREE)
 	for patch in $(ECO_PATCHES); do patch -d $(ROUNDING_TREE) -p1 --no-backup-if-mismatch -F0 < $$patch; done
 	python3 eco/tree_design.py designs/$(LEVEL).json $(ROUNDING_TREE) $(ROUNDING_BUILD)/design.json
-	sed 's|^|$(ROUNDING_TREE)/|' rtl/files.f > $(ROUNDING_BUILD)/rtl.f
-	sed 's|^|$(NSG_ROOT)/|' rtl/files.f > $(ROUNDING_BUILD)/base_rtl.f
-	sed 's|^|$(NSG_ROOT)/$(ROUNDING_TREE)/|' rtl/files.f > $(ROUNDING_BUILD)/eco_rtl.f
+	sed 's|^|$(ROUNDING_TREE)/|' $(STAGE_RTL_ROOT)/rtl/files.f > $(ROUNDING_BUILD)/rtl.f
+	sed 's|^|$(abspath $(STAGE_RTL_ROOT))/|' $(STAGE_RTL_ROOT)/rtl/files.f > $(ROUNDING_BUILD)/base_rtl.f
+	sed 's|^|$(NSG_ROOT)/$(ROUNDING_TREE)/|' $(STAGE_RTL_ROOT)/rtl/files.f > $(ROUNDING_BUILD)/eco_rtl.f
 	touch $@
 
 # The patched copy synthesized by the level's flow: sign-off's files.synth
@@ -71,18 +80,15 @@ rounding-synth: rounding-tree
 # The fresh synthesis runs beside the patch, which takes longer.
 rounding-patch: $(ROUNDING_STAMPS)/patch.$(ROUNDING_PATCH_HASH)
 $(ROUNDING_STAMPS)/patch.$(ROUNDING_PATCH_HASH): | $(ROUNDING_STAMPS)/tree.$(ROUNDING_TREE_HASH) \
-  $(WINDOW_STAMPS)/repair.$(WINDOW_REPAIR_HASH)
+  $(SPARE_STAMPS)/route.$(SPARE_ROUTE_HASH)
 	rm -rf $(ROUNDING_STAMPS)/patch.* $(ROUNDING_BUILD)/patch
 	mkdir -p $(ROUNDING_BUILD)/patch $(ROUNDING_LOGS)
-	$(MAKE) --no-print-directory check-digest CHECK_DIGEST_KEY=$(notdir $(WINDOW_BUILD)) \
-	  CHECK_DIGEST_DEF=$(WINDOW_BUILD)/final.def CHECK_DIGEST_FILE=$(RELEASE_DIGESTS) CHECK_LOGS=$(ROUNDING_LOGS)
-	cp $(ROUNDING_LOGS)/digest.log $(ROUNDING_LOGS)/rounding_patch.log
-	CHECK_ODB=$(WINDOW_BUILD)/final.odb CHECK_OUT=$(ROUNDING_BUILD)/patch/base.v \
+	CHECK_ODB=$(SPARE_BUILD)/final.odb CHECK_OUT=$(ROUNDING_BUILD)/patch/base.v \
 	  $(CHECK_OPENROAD) -log $(ROUNDING_LOGS)/rounding_base_netlist.log scripts/write_netlist.tcl > /dev/null
 	$(MAKE) --no-print-directory rounding-synth > $(ROUNDING_LOGS)/rounding_synth.log 2>&1 & synth=$$!; \
 	$(ROUNDING_TIMED) python3 eco/netlist_patch.py --netlist $(ROUNDING_BUILD)/patch/base.v \
 	  --base-rtl $(ROUNDING_BUILD)/base_rtl.f --eco-rtl $(ROUNDING_BUILD)/eco_rtl.f --scope '' $(WINDOW_DEFINES) \
-	  --out $(ROUNDING_BUILD)/patch 2>&1 | tee -a $(ROUNDING_LOGS)/rounding_patch.log; \
+	  --out $(ROUNDING_BUILD)/patch 2>&1 | tee $(ROUNDING_LOGS)/rounding_patch.log; \
 	wait $$synth || { tail -20 $(ROUNDING_LOGS)/rounding_synth.log; exit 1; }
 	python3 eco/netlist_edits.py $(ROUNDING_BUILD)/patch/base.json $(ROUNDING_BUILD)/patch/patched.json \
 	  $(ROUNDING_BUILD)/patch/edits.tcl | tee -a $(ROUNDING_LOGS)/rounding_patch.log
@@ -132,6 +138,7 @@ $(ROUNDING_STAMPS)/gds.$(ROUNDING_GDS_HASH): | $(ROUNDING_STAMPS)/repair.$(ROUND
 	touch $@
 
 rounding-views: $(ROUNDING_STAMPS)/views.$(ROUNDING_VIEWS_HASH)
+$(ROUNDING_STAMPS)/views.$(ROUNDING_VIEWS_HASH): SPARE_LIST = 1
 $(ROUNDING_STAMPS)/views.$(ROUNDING_VIEWS_HASH): | $(ROUNDING_STAMPS)/gds.$(ROUNDING_GDS_HASH)
 	rm -f $(ROUNDING_STAMPS)/views.*
 	$(call write_views,$(ROUNDING_BUILD))
@@ -141,13 +148,13 @@ $(ROUNDING_STAMPS)/views.$(ROUNDING_VIEWS_HASH): | $(ROUNDING_STAMPS)/gds.$(ROUN
 rounding: rounding-views rounding-synth
 
 # OWN CHECKS
-# The own checks of the routed revision, the decap check against the release 1.2 derivative layout included
+# The own checks of the routed revision, the decap check against the derivative's spare layout included
 ROUNDING_CHECKS := $(CHECKS)/eco
 ROUNDING_SIGNOFF_CHECKS := CHECK_NETLIST=$(ROUNDING_CHECKS)/final.v CHECK_SPEF=$(ROUNDING_BUILD)/views/nsg_typ.spef \
   CHECK_GATING_INPUT=$(ROUNDING_BUILD)/final.odb CHECK_GDS=$(ROUNDING_BUILD)/final.gds CHECK_LOGS=$(ROUNDING_CHECKS) \
   CHECK_LATENCY_SOURCE=build/signoff/$(ROUNDING_LEVEL)/report.json \
   CHECK_BENCH="$(ROUNDING_TREE)/model/nsg_model.sv $(ROUNDING_TREE)/tb/nsg_tb.sv" \
-  CHECK_DECAP_START=$(WINDOW_BUILD)/final.odb CHECK_DECAP_FINAL=$(ROUNDING_BUILD)/final.odb \
+  CHECK_DECAP_START=$(SPARE_BUILD)/final.odb CHECK_DECAP_FINAL=$(ROUNDING_BUILD)/final.odb \
   CHECK_DECAP_DISPLACED=$(ROUNDING_BUILD)/displaced_decaps.txt
 
 $(ROUNDING_CHECKS)/final.v: $(ROUNDING_BUILD)/final.odb
@@ -157,7 +164,8 @@ $(ROUNDING_CHECKS)/final.v: $(ROUNDING_BUILD)/final.odb
 .PHONY: rounding-final-checks
 
 rounding-final-checks:
-	$(MAKE) --no-print-directory -k checks check-decaps $(ROUNDING_SIGNOFF_CHECKS)
+	$(MAKE) --no-print-directory -k checks check-decaps check-spares $(ROUNDING_SIGNOFF_CHECKS) \
+	  CHECK_SPARE_DB=$(ROUNDING_BUILD)/final.odb
 
 # PICTURE
 # doc/nsg_s2_eco_layout.png: the level's picture with a ring round each cell of the rounding patch and its repair

@@ -15,10 +15,10 @@ logic_cells = awk '/^ +[0-9]+ +[0-9.E+]+ +(sg13g2_|RM_)/ && $$3 !~ /^(sg13g2_(bu
 
 # Hashing the routed database takes about a second, so it is done only when the trial is asked for.
 ifneq ($(filter rounding-trial round-synth,$(MAKECMDGOALS)),)
-ROUND_TREE_HASH := $(call stage_hash,$(TOOL_VERSIONS),$(ROUND_PATCHES) rtl/files.f $(DESIGN_RTL_FILES) \
+ROUND_TREE_HASH := $(call stage_hash,$(TOOL_VERSIONS),$(ROUND_PATCHES) $(STAGE_RTL_ROOT)/rtl/files.f $(DESIGN_RTL_FILES) \
   $(wildcard tb/*.sv model/*.sv))
 ROUND_RTL_HASH := $(call stage_hash,$(TOOL_VERSIONS) $(VERILOG_DEFINES),$(shell grep -l '^+++ b/rtl/' /dev/null $(ROUND_PATCHES)) \
-  rtl/files.f $(DESIGN_RTL_FILES))
+  $(STAGE_RTL_ROOT)/rtl/files.f $(DESIGN_RTL_FILES))
 ROUND_PATCH_HASH := $(call stage_hash,$(ROUND_RTL_HASH),eco/netlist_patch.py eco/netlist_tools.py eco/netlist_equiv.py \
   eco/netlist_edits.py scripts/write_netlist.tcl $(WINDOW_BUILD)/final.odb)
 ROUND_TIMING_HASH := $(call stage_hash,$(ROUND_PATCH_HASH),flow/scripts/eco_trial.tcl flow/scripts/eco_round.tcl \
@@ -33,12 +33,12 @@ $(ROUND_STAMPS)/tree.$(ROUND_TREE_HASH):
 	@echo "rounding-trial: patched copy in $(ROUND_TREE)"
 	@rm -rf $(ROUND_TREE) $(ROUND_STAMPS)/tree.*
 	@mkdir -p $(ROUND_TREE) $(ROUND_STAMPS) $(ROUND_LOGS)
-	@cp -r rtl tb model $(ROUND_TREE)
+	@cp -r $(STAGE_RTL_ROOT)/rtl tb model $(ROUND_TREE)
 	@(for patch in $(ROUND_PATCHES); do patch -d $(ROUND_TREE) -p1 --no-backup-if-mismatch -F0 < $$patch || exit 1; done) \
 	  > $(ROUND_LOGS)/tree.log 2>&1 || { cat $(ROUND_LOGS)/tree.log; exit 1; }
-	@sed 's|^|$(ROUND_TREE)/|' rtl/files.f > $(ROUND)/rtl.f
-	@sed 's|^|$(NSG_ROOT)/|' rtl/files.f > $(ROUND)/base_rtl.f
-	@sed 's|^|$(NSG_ROOT)/$(ROUND_TREE)/|' rtl/files.f > $(ROUND)/eco_rtl.f
+	@sed 's|^|$(ROUND_TREE)/|' $(STAGE_RTL_ROOT)/rtl/files.f > $(ROUND)/rtl.f
+	@sed 's|^|$(abspath $(STAGE_RTL_ROOT))/|' $(STAGE_RTL_ROOT)/rtl/files.f > $(ROUND)/base_rtl.f
+	@sed 's|^|$(NSG_ROOT)/$(ROUND_TREE)/|' $(STAGE_RTL_ROOT)/rtl/files.f > $(ROUND)/eco_rtl.f
 	@touch $@
 
 # The synthesis stage keeps its own content hash, so it reruns only when the patched copy changes.

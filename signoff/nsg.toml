@@ -1,34 +1,37 @@
 include = ["signoff/nsg.limits.toml", "signoff/nsg.common.toml"]
 design = "design.json"
 
-# The layout that is judged is the release 1.1 layout with the band-step window change. The released stages
-# can be given with -D layout=build/nsg -D stage=7_dplace, and a copy of the build with -D layout=build/FOLDER.
+# The layout that is judged is the release 1.2 layout, the band-step window change included, with the spare
+# cells in its base layers. The released stages can be given with -D layout=build/nsg -D stage=7_dplace, and a
+# copy of the build with -D layout=build/FOLDER.
 [vars]
 stage = "final"
-layout = "build/nsg_window"
+layout = "build/nsg_spare"
 
-# The design's RTL synthesized afresh, so that equiv proves the patched netlist against the changed RTL
+# The design's RTL synthesized afresh, so that equiv proves the spare-equipped netlist against the RTL
 [files]
 synth = "build/nsg_window/synth/1_2_yosys.v"
 odb = "$layout/$stage.odb"
 gds = "$layout/final.gds"
 
-# FROZEN RELEASE 1.1 LAYOUT
-# The change is patched into the routed database of release 1.1, which make rebuilds from the released RTL and
-# holds to its committed digest.
+# FROZEN RELEASE 1.2 LAYOUT
+# The spares go into the routed database of release 1.2, which make rebuilds and holds to its committed digest.
+# The band-step window change was judged against the release 1.1 layout in release 1.2, with its size goal and
+# its one removed cell (runs/22).
 [frozen]
-start = "build/nsg/final.odb"
+start = "build/nsg_window/final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
-reason = "the band-step window change is a late functional change on the released layout, so ports, pins, outline, clock tree and every placed cell stay as delivered"
-# The sg13g2_nand3_1 that formed the old acceptance term loses its loads to the new gate and is removed.
-except = ["_34934_"]
+reason = "spare cells are added to the released layout without changing its function, so ports, pins, outline, clock tree and every placed cell stay as delivered"
+# Each spare flop's clock pin joins a leaf of the tree, which the tool counts as an added clock sink. No clock tree
+# cell or other sink changes.
+except = ["spare_*_sdfrbpq_1_0"]
 
-# The change's size in the specification, section Band-step window change
+# The specification's spare plan, section Spare cells: 43 clusters of 17 cells, six of them without a flop.
 [[goal]]
-figure = "window_cells_changed"
-value = "cells_added + cells_resized + cells_moved"
-max = 4
-
+figure = "spare_cells_added"
+value = "cells_added"
+min = 725
+max = 725
 
 # RESET AND GATE GUARDS
 # The design's bench with a checker bound to every SRAM macro: A_MEN must be low from the edge after which

@@ -1,30 +1,34 @@
 include = ["signoff/nsg_s2.limits.toml", "signoff/nsg.common.toml"]
 design = "designs/nsg_s2.json"
 
-# The release 1.1 layout with the band-step window change, as at the base
+# The release 1.2 layout with the spare cells, as at the base
 [vars]
 stage = "final"
-layout = "build/nsg_s2_window"
+layout = "build/nsg_s2_spare"
 
 [files]
 synth = "build/nsg_s2_window/synth/1_2_yosys.v"
 odb = "$layout/$stage.odb"
 gds = "$layout/final.gds"
 
-# FROZEN RELEASE 1.1 LAYOUT
-# The decaps are spacers, which the frozen placement does not compare: the own check of decaps does.
+# FROZEN RELEASE 1.2 LAYOUT
+# The decaps are spacers, which the frozen placement does not compare: the own check of decaps does. The band-step
+# window change was judged against the release 1.1 layout in release 1.2, with its size goal and its one removed
+# cell (runs/22).
 [frozen]
-start = "build/nsg_s2/final.odb"
+start = "build/nsg_s2_window/final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
-reason = "the band-step window change is a late functional change on the released layout, so ports, pins, outline, clock tree and every placed cell stay as delivered"
-# The sg13g2_nand4_1 that formed the old acceptance term loses its loads to the new gate and is removed.
-except = ["_072265_"]
+reason = "spare cells are added to the released layout without changing its function, so ports, pins, outline, clock tree and every placed cell stay as delivered"
+# Each spare flop's clock pin joins a leaf of the tree, which the tool counts as an added clock sink. No clock tree
+# cell or other sink changes.
+except = ["spare_*_sdfrbpq_1_0"]
 
-# The change's size in the specification, section Band-step window change
+# The specification's spare plan, section Spare cells
 [[goal]]
-figure = "window_cells_changed"
-value = "cells_added + cells_resized + cells_moved"
-max = 4
+figure = "spare_cells_added"
+value = "cells_added"
+min = 0
+max = 0
 
 # RESET AND GATE GUARDS
 # The design's bench with the checker that every macro is disabled before the sample reset clears the table

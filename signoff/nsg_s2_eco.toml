@@ -12,11 +12,11 @@ synth = "build/nsg_s2_eco/synth/1_2_yosys.v"
 odb = "$layout/$stage.odb"
 gds = "$layout/final.gds"
 
-# FROZEN RELEASE 1.2 LAYOUT
-# The rounding is patched into the derivative's final database, which carries the band-step window change. The
-# decaps are spacers, which the frozen placement does not compare: the own check of decaps does.
+# FROZEN DERIVATIVE
+# The rounding is patched into the derivative's final database, which carries the band-step window change and the
+# spare cells. The decaps are spacers, which the frozen placement does not compare: the own check of decaps does.
 [frozen]
-start = "build/nsg_s2_window/final.odb"
+start = "build/nsg_s2_spare/final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
 reason = "the specification freezes the clock tree, macros, pins and all flops for the rounding ECO"
 # Cells that the patch leaves without loads are removed. The last gates of the old next-state logic of y0[0] and
