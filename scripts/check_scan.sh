@@ -17,9 +17,12 @@ command -v verilator >/dev/null || fail "verilator is not on PATH"
 # CHAINS FROM THE NETLIST
 CHECK_NETLIST=$netlist CHECK_CHAINS=8 CHECK_CHAIN_ARGS=$work/chains.args \
   openroad -no_init -no_splash -threads "$threads" -exit scripts/scan_chains.tcl > "$work/chains.log" 2>&1
+grep -E '^(off the chains|spare flops off the chains): ' "$work/chains.log"
 result=$(grep -E '^(PASS|FAIL) ' "$work/chains.log" | tail -1)
 [ -z "$result" ] || { echo "$result"; exit 1; }
 [ -s "$work/chains.args" ] || fail "chain tracing gave no lengths (log $work/chains.log)"
+spares=$(sed -n 's/^spare flops off the chains: //p' "$work/chains.log")
+[ -n "$spares" ] || fail "chain tracing gave no count of spare flops (log $work/chains.log)"
 
 # SIMULATION
 # Cells come from the kit's Liberty, with the clock gate's model from the bench. The SRAMs only need to
@@ -36,5 +39,8 @@ verilator --binary --timing -j "$threads" -Wno-fatal -Wno-lint -Wno-style --top-
 status=$?
 result=$(grep -E '^(PASS|FAIL) ' "$work/sim.log" | tail -1)
 [ -n "$result" ] || fail "simulation gave no verdict, exit $status (log $work/sim.log)"
+if [[ $result == PASS* ]]; then
+  result="$result, $spares spare flops off the chains"
+fi
 echo "$result"
 [ $status -eq 0 ] && [[ $result == PASS* ]]

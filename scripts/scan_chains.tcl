@@ -11,6 +11,9 @@ if {[catch {load_design $design} message]} {
 }
 set block [ord::get_db_block]
 set chain_count $::env(CHECK_CHAINS)
+if {[catch {source flow/spare_settings.tcl} message]} {
+  fail "spare settings: $message"
+}
 
 # CLOCK ROOTS
 # A flop's clock is the port reached from its CLK pin through buffers, inverters and clock gates.
@@ -100,6 +103,28 @@ for {set index 0} {$index < $chain_count} {incr index} {
   lappend arguments "+length$index=[llength $flops]" "+invert$index=$invert" \
     "+fabric$index=[expr {$clock eq {clk_fab}}]"
   lappend lengths [llength $flops]
+}
+
+# FLOPS OFF THE CHAINS
+# Every cell with a CLK pin but no gated clock output is a flop, and must stand in a chain. Spare flops are
+# the exception, since their scan pins are tied until a metal change uses them.
+set spare_flops {}
+set strays {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master findMTerm CLK] eq "NULL" || [$master findMTerm GCLK] ne "NULL" || [dict exists $seen $inst]} continue
+  if {[string equal -length [string length $spare_prefix] [$inst getName] $spare_prefix]} {
+    lappend spare_flops [$inst getName]
+  } else {
+    lappend strays [$inst getName]
+  }
+}
+foreach name [lsort $spare_flops] {
+  puts "off the chains: $name, spare flop, tied, off the chains until a metal change stitches it in"
+}
+puts "spare flops off the chains: [llength $spare_flops]"
+if {[llength $strays]} {
+  fail "[llength $strays] flops outside every chain, such as [join [lrange [lsort $strays] 0 4] {, }]"
 }
 
 set output [open $::env(CHECK_CHAIN_ARGS) w]

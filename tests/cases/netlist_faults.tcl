@@ -50,6 +50,13 @@ switch $fault {
     # One flop of chain 5 loses scan_en, so it takes D while the chain shifts.
     reconnect [chain_flop 5 50] SCE [tie case_sce_low sg13g2_tielo L_LO]
   }
+  flop_off_chain {
+    # Chain 4 bypasses its 60th flop from the end, which keeps its clock, reset and loads. The chain still
+    # shifts, one flop shorter, so only the search for flops outside every chain can catch it.
+    set skipped [chain_flop 4 60]
+    reconnect [chain_flop 4 59] SCD [[$skipped findITerm SCD] getNet]
+    puts "case: [$skipped getName] is off chain 4"
+  }
   unreset_output {
     # The flop behind dac_data0[0] loses its reset.
     set net [[$block findBTerm "dac_data0\[0\]"] getNet]
