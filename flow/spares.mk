@@ -15,9 +15,10 @@ SPARE_SCRIPTS := flow/scripts/spare_common.tcl flow/scripts/eco_round.tcl flow/e
   $(sort flow/spare_settings.tcl $(SPARE_SETTINGS)) $(BACK_END_COMMON)
 
 SPARE_PLACE_HASH := $(call stage_hash,$(WINDOW_REPAIR_HASH),flow/scripts/spare_place.tcl $(SPARE_SCRIPTS) \
-  $(SPARE_DIGESTS) scripts/check_digest.sh)
+  $(SPARE_DIGESTS) scripts/check_digest.sh scripts/write_guides.tcl)
 SPARE_ROUTE_HASH := $(call stage_hash,$(SPARE_PLACE_HASH),flow/scripts/spare_route.tcl flow/scripts/spare_connect.tcl \
-  flow/scripts/spare_final.tcl flow/scripts/rounding_round.tcl scripts/splice_nets.py scripts/compare_nets.py)
+  flow/scripts/spare_final.tcl flow/scripts/rounding_round.tcl scripts/splice_nets.py scripts/compare_nets.py \
+  scripts/merge_guides.py)
 SPARE_GDS_HASH := $(call stage_hash,$(SPARE_ROUTE_HASH),$(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.lyt \
   $(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.map)
 SPARE_VIEWS_HASH := $(call stage_hash,$(SPARE_GDS_HASH),$(VIEW_SCRIPTS) $(BACK_END_COMMON))
@@ -32,18 +33,22 @@ $(SPARE_STAMPS)/place.$(SPARE_PLACE_HASH): | $(WINDOW_STAMPS)/repair.$(WINDOW_RE
 	$(MAKE) --no-print-directory check-digest CHECK_DIGEST_KEY=$(notdir $(WINDOW_BUILD)) \
 	  CHECK_DIGEST_DEF=$(WINDOW_BUILD)/final.def CHECK_DIGEST_FILE=$(SPARE_DIGESTS) CHECK_LOGS=$(SPARE_LOGS)
 	$(SPARE_TIMED) $(SPARE_OPENROAD) -log $(SPARE_LOGS)/10_spare_place.log flow/scripts/spare_place.tcl
+	GUIDES_ODB=$(WINDOW_BUILD)/final.odb GUIDES_OUT=$(SPARE_BUILD)/window.guides \
+	  $(OPENROAD) -log $(SPARE_LOGS)/window_guides.log scripts/write_guides.tcl
 	touch $@
 
 # Every net but the tie nets and the flops' leaves is held while they are routed. The router drops the held nets'
 # wires from its database, so each pass's DEF is the one before with the routed nets' wiring spliced in, and every
 # other section of the routing session's DEF must equal it. The router counts no open pin, so each pass ends with
-# an extraction of the routed nets, and those left open are routed again, in at most SPARE_PASSES passes.
+# an extraction of the routed nets, and those left open are routed again, in at most SPARE_PASSES passes. The
+# final guides are the window layout's with each routed net's from its last pass, for the rounding stages, whose
+# router reroutes a neighbour only inside its guides.
 SPARE_PASSES := 3
 
 spare-route: $(SPARE_STAMPS)/route.$(SPARE_ROUTE_HASH)
 $(SPARE_STAMPS)/route.$(SPARE_ROUTE_HASH): | $(SPARE_STAMPS)/place.$(SPARE_PLACE_HASH)
 	rm -rf $(SPARE_STAMPS)/route.* $(SPARE_BUILD)/final.* $(SPARE_BUILD)/objects/final $(SPARE_BUILD)/pass_*
-	start=$(SPARE_BUILD)/10_spare_place.def; nets=$(SPARE_BUILD)/routed_nets.txt; \
+	start=$(SPARE_BUILD)/10_spare_place.def; nets=$(SPARE_BUILD)/routed_nets.txt; guides=$(SPARE_BUILD)/window.guides; \
 	for pass in $$(seq 1 $(SPARE_PASSES)); do \
 	  folder=$(SPARE_BUILD)/pass_$$pass; mkdir -p $$folder; \
 	  SPARE_ROUTE_IN=$$start SPARE_ROUTE_NETS=$$nets SPARE_ROUTE_OUT=$$folder/route.def \
@@ -53,11 +58,12 @@ $(SPARE_STAMPS)/route.$(SPARE_ROUTE_HASH): | $(SPARE_STAMPS)/place.$(SPARE_PLACE
 	  SPARE_CONNECT_DEF=$$folder/spliced.def SPARE_ROUTE_NETS=$(SPARE_BUILD)/routed_nets.txt SPARE_CONNECT_OPEN=$$folder/open.txt \
 	    $(SPARE_OPENROAD) -log $(SPARE_LOGS)/11_spare_connect_$$pass.log flow/scripts/spare_connect.tcl; \
 	  grep '^spare connect:' $(SPARE_LOGS)/11_spare_connect_$$pass.log; \
-	  start=$$folder/spliced.def; nets=$$folder/open.txt; \
+	  start=$$folder/spliced.def; nets=$$folder/open.txt; guides="$$guides $$folder/route.guides"; \
 	  [ -s $$nets ] || break; \
 	done; \
 	[ ! -s $$nets ] || { echo "spare route: $$(wc -l < $$nets) nets still open after $(SPARE_PASSES) passes"; exit 1; }; \
-	cp $$start $(SPARE_BUILD)/final.def
+	cp $$start $(SPARE_BUILD)/final.def; \
+	python3 scripts/merge_guides.py $(SPARE_BUILD)/final.guides $$guides | tee $(SPARE_LOGS)/merge_guides.log
 	python3 scripts/compare_nets.py $(SPARE_BUILD)/10_spare_place.def $(SPARE_BUILD)/final.def \
 	  $(SPARE_BUILD)/routed_nets.txt | tee $(SPARE_LOGS)/compare_nets.log
 	$(SPARE_TIMED) $(SPARE_OPENROAD) -log $(SPARE_LOGS)/12_spare_final.log flow/scripts/spare_final.tcl
@@ -86,7 +92,7 @@ spare-name-case: | $(SPARE_STAMPS)/route.$(SPARE_ROUTE_HASH)
 	ln -s $(abspath $(SPARE_BUILD))/final.def $(SPARE_BUILD)/name-case/final.def
 	ln -s $(abspath $(SPARE_BUILD))/objects/final $(SPARE_BUILD)/name-case/objects/final
 	if env NSG_BUILD=$(SPARE_BUILD)/name-case/out NSG_BASE=$(SPARE_BUILD)/name-case NSG_SPARE_SETTINGS=$(SPARE_SETTINGS) \
-	  $(OPENROAD) -log $(SPARE_BUILD)/name-case/place.log flow/scripts/spare_place.tcl > /dev/null 2>&1; then \
-	  echo "FAIL spare name case: the insertion ran on a database that holds its names"; exit 1; fi
-	grep -E 'spare: \S+ is already in the netlist' $(SPARE_BUILD)/name-case/place.log
+	  $(OPENROAD) -log $(SPARE_BUILD)/name-case/place.log flow/scripts/spare_place.tcl > $(SPARE_BUILD)/name-case/place.out 2>&1; \
+	  then echo "FAIL spare name case: the insertion ran on a database that holds its names"; exit 1; fi
+	grep -E 'spare: (net )?\S+ is already in the netlist' $(SPARE_BUILD)/name-case/place.out
 	@echo "PASS spare name case: the insertion refused names that the netlist holds"

@@ -5,7 +5,7 @@ source flow/scripts/eco_round.tcl
 source flow/eco_settings.tcl
 set base $::env(NSG_BASE)
 file mkdir $build/reports $build/objects
-load_routed $base/final.def $base/objects/final global
+load_routed $base/final.def $base/objects/final $base/final.guides
 set block [ord::get_db_block]
 report_stage_summary "eco base"
 

@@ -8,7 +8,7 @@ set eco_place_at_removed 1
 set rounding_prefix eco_
 set base $::env(NSG_BASE)
 file mkdir $build/reports $build/objects
-load_routed $base/final.def $base/objects/final global
+load_routed $base/final.def $base/objects/final $base/final.guides
 set block [ord::get_db_block]
 report_decaps "eco base"
 utl::teeStringBegin

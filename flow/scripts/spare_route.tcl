@@ -62,6 +62,7 @@ puts "spare route: [llength $routed] nets routed, [llength $held] held"
 global_route -congestion_report_file $build/reports/congestion.rpt
 detailed_route -output_drc $build/reports/drc.rpt -droute_end_iter $route_iterations -verbose 1
 set violations [drt::detailed_route_num_drvs]
+write_guides [file rootname $::env(SPARE_ROUTE_OUT)].guides
 foreach net $held {
   $net clearSpecial
 }

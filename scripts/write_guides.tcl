@@ -1,0 +1,2 @@
+read_db $::env(GUIDES_ODB)
+write_guides $::env(GUIDES_OUT)
