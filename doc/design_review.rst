@@ -691,3 +691,77 @@ found the faults below before any database was changed.
      - the new case on the RTL and both netlists at ``nsg_s2_eco``, and
        ``make tie-mutant-case``, in which a mutant that rounds section 1's
        ties half up is caught by the new case alone
+
+Spare cells
+-----------
+
+The plan for release 1.4 puts clusters of spare cells into the base layers of
+all four levels. Its review found the faults below before any database was
+changed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - P1
+     - The rounding revisions were made on the release 1.2 databases. A
+       spare-equipped base under them would make sign-off's ``frozen`` count
+       every spare as an added cell of the rounding ECO, 726 at the base
+       against the bound of 300.
+     - high
+     - Each rounding revision is made again on its base's spare database,
+       which is its ``[frozen]`` start, so that ``eco_cells_changed`` counts
+       the rounding alone. Both revisions of a pair carry one spare map.
+     - ``goals`` and ``frozen`` at ``nsg_eco`` and ``nsg_s2_eco``, and
+       ``check-spares`` at both (runs/28)
+   * - P2
+     - A flop's clock pin added to a leaf that already has 8 sinks breaks
+       the fanout limit of the SDC and Liberty. One added to a leaf driven
+       straight by a clock gate loads the gate's output, whose slew and
+       insertion delay reach every branch below it. Added load on a leaf
+       delays its sinks' clock and takes hold slack from paths into them.
+     - high
+     - A flop joins only a leaf of at most 7 sinks that a tree buffer
+       drives, with 40 ps of hold slack at its sinks and 0.3 ns of setup
+       slack over the design's worst path through them. Hold of 10 ps and
+       the worst setup slack are checked again after extraction, and each
+       leaf's fanout, slew and insertion delay are recorded before and
+       after.
+     - the leaf table of each spare stage and ``slack``, ``clocks`` and
+       ``electrical`` at every level (runs/27, runs/28)
+   * - P3
+     - The next release adds a register to ``rtl/``. The window, spare and
+       rounding stages read the design's RTL from ``rtl/``, so that change
+       would rerun every one of them and change their layouts.
+     - medium
+     - The change stages read the design's RTL through ``STAGE_RTL_ROOT``,
+       which is the checkout today and can name a copy of this release's
+       RTL, made like the release 1.1 copy, once ``rtl/`` moves on.
+     - equal stage hashes with ``STAGE_RTL_ROOT`` at its default; the copy
+       itself is made by the next release
+   * - P4
+     - Two builds of ``nsg_s2_eco`` from equal start DEFs routed one net
+       differently, because each stage read a database whose wire numbering
+       followed the router's threads.
+     - high
+     - Every spare and rounding stage reads the DEF of the stage before it
+       into a fresh database at eight threads, with the global-route guides
+       written beside that DEF. The window stages keep their
+       database start, since read from the DEF they no longer give the
+       release 1.2 layout, and their DEF is held to its digest.
+     - runs/26, and two builds from an empty build folder compared DEF for
+       DEF at the four levels in the release record
+   * - P5
+     - A plain flop as the spare register would leave any metal change that
+       uses it with an unscannable flop, and full scan would be lost.
+     - medium
+     - The spare flop is ``sg13g2_sdfrbpq_1``, the chains' own scan flop. It
+       stays off the chains until a change uses it, and ``check-scan`` names
+       the spare flops as the only flops outside a chain.
+     - ``check-scan`` at every level, and its case with a logic flop taken
+       off a chain (``make check-cases``)

@@ -31,7 +31,7 @@ are the same, so one set of integration rules serves both. Every view is
 written per revision, because the netlist, the parasitics and the timing
 differ.
 
-.. list-table:: Views, in ``build/nsg_window/views`` (base) and ``build/nsg_eco/views`` (ECO)
+.. list-table:: Views, in ``build/nsg_spare/views`` (base) and ``build/nsg_eco/views`` (ECO)
    :header-rows: 1
 
    * - file
@@ -39,7 +39,7 @@ differ.
      - written by
    * - ``nsg.gds``
      - the layout, standard cells and SRAMs merged
-     - ``make window-views``, ``make eco-views``
+     - ``make spare-views``, ``make eco-views``
    * - ``nsg.lef``
      - abstract: outline, pins, and every layer from Metal1 to TopMetal1
        blocked over the whole block
@@ -59,17 +59,23 @@ differ.
        ``typ`` and ``fast``)
      - hand-off constraints with every budget as a plain number (section
        Port timing)
-     - ``make handoff-sdc BUILD=build/nsg_window``, with ``BUILD=build/nsg_eco`` for the ECO
+     - ``make handoff-sdc BUILD=build/nsg_spare``, with ``BUILD=build/nsg_eco`` for the ECO
    * - ``nsg_func.sdc``, ``nsg_shift.sdc``
      - the repository's constraints as signed off. They source a file of the
        sign-off installation and can't be read without it
-     - ``make window-views``, ``make eco-views``
+     - ``make spare-views``, ``make eco-views``
+   * - ``nsg_spares.csv``
+     - the spare cells: instance, cell, cluster, lower-left corner in um,
+       tie net and the flop's clock net (section Release 1.4)
+     - same
 
 The netlist view leaves out the filler cells (``sg13g2_fill_1``, ``_2``,
-``_4`` and ``_8``), which hold no logic: 55,639 of the 94,264 instances of the
-base layout, leaving 38,625. The antenna diodes (98 ``sg13g2_antennanp``) and
-the tie cells (769 ``sg13g2_tiehi``, 532 ``sg13g2_tielo``) stay, since they
-are connected to nets. The layout has no tap or decap cells.
+``_4`` and ``_8``), which hold no logic: 55,260 of the 94,611 instances of the
+base layout in release 1.4, leaving 39,351. The antenna cells (141
+``sg13g2_antennanp``, 43 of them spares) and the tie cells (812
+``sg13g2_tiehi``, 575 ``sg13g2_tielo``, 43 of each spares) stay. The base
+layout has no tap or decap cells. The derivative's decap cells are not
+among the removed fillers, so its netlist view holds them.
 
 Release 1.2
 -----------
@@ -163,6 +169,37 @@ reference model with rounding gives it bit for bit.
    * - decap cells
      - 46,283, 539,403 um2
      - 45,964, 535,722 um2 (319 displaced by the patch and its diodes)
+
+Release 1.4
+-----------
+
+Release 1.4 puts spare cells into the base layers of all four levels, so
+that a later change to the block can be made in the metal layers alone
+(Noise synthesizer specification, section Spare cells). The chip sees no new
+port, register or timing rule, and no output sample changes.
+
+- Ports, pins, pin order, outline, clock tree, scan chains, constraints and
+  port budgets are those of release 1.3, and every released cell keeps its
+  master and its place. Each level gains clusters of 16 or 17 spare cells: 43
+  clusters at ``nsg`` and ``nsg_eco``, 47 at ``nsg_s2`` and ``nsg_s2_eco``.
+  At the derivative the spares take the sites of decaps, which are put back
+  wherever no spare took their sites.
+- Every spare input is tied low, every spare output is open, and each spare
+  flop is held in reset with its clock pin on a leaf of a gated clock tree.
+  The spare flops count among the flops behind clock gates and stand outside
+  the scan chains.
+- The rounding revisions are made again on the spare-equipped bases, so the
+  final DEFs of all four levels are new: none is that of release 1.3.
+- Only the tie nets and the leaves that took a spare flop were routed. Every
+  other wire of the release 1.2 layouts is unchanged.
+- Each level's views hold ``nsg_spares.csv``, the list of its spares: the
+  instance, the cell, its cluster, its place, the tie net on its inputs and,
+  for a flop, its clock net.
+
+A metal change uses a spare by cutting its inputs from the cluster's tie net
+and wiring it in Metal1 to Metal5. A spare flop needs its ``RESET_B`` on its
+domain's reset and a place in a scan chain of its clock domain.
+
 
 Clocks
 ------

@@ -975,3 +975,149 @@ with the 1.5 ns kept for this change.
    * - section 1, from its feed stage
      - 5.64
      - 6.36
+
+Spare cells
+-----------
+
+Every level carries clusters of spare cells in its base layers, so that a
+later change can be made in the metal layers alone. The spares add no
+function: every input is tied, every output is open, and ``equiv`` proves
+each level's netlist equal to its RTL with them in place. They are added to
+the release 1.2 layouts of ``nsg`` and ``nsg_s2``, and each rounding
+revision is made again on its base's spare layout, so that a pair of
+revisions shares one spare map.
+
+.. list-table:: Cluster
+   :header-rows: 1
+
+   * - cell
+     - count
+     - cell
+     - count
+   * - ``sg13g2_inv_2``
+     - 2
+     - ``sg13g2_and2_1``
+     - 1
+   * - ``sg13g2_nand2_1``
+     - 2
+     - ``sg13g2_or2_1``
+     - 1
+   * - ``sg13g2_nor2_1``
+     - 2
+     - ``sg13g2_buf_4``
+     - 1
+   * - ``sg13g2_a21oi_1``
+     - 1
+     - ``sg13g2_sdfrbpq_1``
+     - 1
+   * - ``sg13g2_o21ai_1``
+     - 1
+     - ``sg13g2_antennanp``
+     - 1
+   * - ``sg13g2_mux2_1``
+     - 1
+     - ``sg13g2_tielo``
+     - 1
+   * - ``sg13g2_xor2_1``
+     - 1
+     - ``sg13g2_tiehi``
+     - 1
+
+A cluster has 17 cells, or 16 where it has no flop. Each spare is named
+``spare_<cluster>_<type>_<n>``, with the cluster number in two digits, the
+cell name without ``sg13g2_`` and a count from 0 per type, for example
+``spare_07_nand2_1_1``. The prefix is distinct from the ``window_`` and
+``eco_`` cells of the earlier changes, and the insertion stops on a name that
+the netlist already holds.
+
+Grid
+~~~~
+
+The cluster points stand on a regular grid over the core. A point that falls
+in a macro's keep-out or on a blockage moves to the middle of the nearest row
+in its own grid cell, 15 um or more from the row's end and at least the
+cluster radius from any blockage, and is dropped when its grid cell has no
+such place. The grid is sized so that every logic cell lies within 200 um
+(Manhattan) of a cluster point. The cells of a cluster go into free sites
+near its point with every existing cell locked: at the base in place of fill,
+at the derivative in place of decaps, which are put back wherever no spare
+took their sites.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - grid
+     - pitch (um)
+     - clusters
+     - farthest logic cell (um)
+   * - ``nsg``, ``nsg_eco``
+     - 9 by 7
+     - 185.4 by 159.3
+     - 43
+     - 176.3
+   * - ``nsg_s2``, ``nsg_s2_eco``
+     - 8 by 8
+     - 226.7 by 151.2
+     - 47
+     - 186.8
+
+A spare may take only free sites where the released wires leave its
+connected pins reachable, since no released wire moves: no Metal1 shape over
+the cell, and no Metal2 or Via1 shape within 0.36 um of a connected pin
+anywhere across the row. Each cell takes the nearest such place within 75 um
+(Manhattan) of its cluster point, the widest first.
+
+Ties and flops
+~~~~~~~~~~~~~~
+
+Every gate input of a cluster, and the flop's ``D``, ``SCD``, ``SCE`` and
+``RESET_B``, is on the cluster's net ``spare_<cluster>_tie_lo``, driven by its
+``sg13g2_tielo``. The flop is therefore held in reset with its output at 0.
+The ``sg13g2_tiehi`` is left for a change that needs a constant 1, and the
+antenna cell is placed unconnected.
+
+The flop's clock pin joins a leaf of a clock gate's tree in the domain of the
+registers around the cluster, so that the timer sees a clocked register and
+the gate holds it still while the block idles. The leaf is the nearest one,
+within 120 um of the cluster point, that
+
+- is driven by a tree buffer, not by the clock gate itself,
+- has at most 7 sinks, so that the flop keeps it within the fanout limit of 8,
+- keeps 40 ps of hold slack at its sinks before the flop joins, for the 10 ps
+  kept after,
+- has 0.3 ns more setup slack on the paths from and to its sinks than the
+  design's worst path, so that the worst path loses nothing.
+
+A cluster with no such leaf has no flop: clusters 06, 20, 37, 40 and 41 at
+the base, and 06, 09, 18, 20, 34, 35, 45 and 46 at the derivative. Cluster
+25 of the derivative has no flop either, since no free site within its
+radius left the flop's pins reachable. That leaves 38 spare flops at each
+level. The spare flops stay off the scan chains.
+
+Only the tie nets and the chosen leaves are routed, on Metal1 to Metal5.
+Every other net keeps its released wires, which the route stage holds as
+obstacles and checks unchanged afterwards. After extraction the stage
+requires 10 ps of hold slack at every chosen leaf's sinks, and a worst setup
+slack no lower than before at the base. At the derivative, whose worst path
+(the sample reset's recovery at a configuration register) keeps 0.41 ns, the
+new wires may take up to 15 ps of it by coupling.
+
+Use in a metal change
+~~~~~~~~~~~~~~~~~~~~~
+
+A metal change takes a spare by cutting its inputs from the tie net and
+wiring them, and its output, in Metal1 to Metal5. The ``sg13g2_buf_4`` can
+drive a long new net, and the antenna cell can take an antenna violation. A
+change that uses a flop must connect its ``RESET_B`` to the domain's reset and
+stitch it into a scan chain of its clock domain, so that full scan holds. The
+list of spares with their places, tie nets and flop clocks is part of each
+level's views.
+
+A read-only register on the AHB slave, such as a revision code, needs the
+decode of one more read address and, for each bit that the register sets, an
+OR term into the read data ahead of the response flops of ``u_ahb``, whose
+flops hold ``ahb_hrdata`` at the west edge. Two clusters lie within 200 um of
+those flops at each level (21 and 28 at the base, 23 and 29 at the
+derivative), with 26 spare gates between them. A constant with more set bits
+than those gates can serve must reach further clusters.

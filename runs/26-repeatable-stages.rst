@@ -45,11 +45,17 @@ Every stage of a change after release 1.2 now starts from the DEF of the
 stage before it, read into a fresh database at the pinned thread count
 (eight): the spare stages from the window change's ``final.def``, which must
 equal its release 1.2 digest, and the rounding stages of both revisions from
-the spare stage's ``final.def``. Within a revision, the repair stage reads the
-route stage's DEF and the guides that it wrote. The start of the rounding
-route stage has no guides in its DEF, so it routes every net globally first,
-which is deterministic at a fixed thread count. The supply rules, which a DEF
-does not hold, are declared again after the DEF is read.
+the spare stage's ``final.def``. The detailed router reroutes a neighbour of a
+changed net only inside the neighbour's global route, which a DEF does not
+hold, so every such start comes with a guide file written beside its DEF:
+the window layout's guides, read from its database, with those of the nets
+that the spare stage routed put in their place, and within a revision the
+route stage's guides for the repair stage. The supply rules, which a DEF does
+not hold either, are declared again after the DEF is read.
+
+A fresh global route of every net in place of the window's guides did not
+serve. The rounding route at ``nsg`` went 472, 304, 331, 312, 298 and 298
+violations, where with the window's guides it went 443, 320, 317, 3 and 0.
 
 Trials on the window stage
 --------------------------

@@ -479,3 +479,140 @@ sign-off's.
      - 0 (KLayout deck)
      - 682,392
      - 25-release-1.3
+
+Spare cells and repeatable stages
+---------------------------------
+
+Runs of release 1.4 at both layouts and of the stage trials behind it. Setup
+and hold are the flow's own figures with the scan enable free, unless the row
+names sign-off.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - stage reached
+     - WNS ``clk_smp`` (ns)
+     - TNS (ns)
+     - worst hold (ns)
+     - overflow
+     - DRC
+     - cell area (um2)
+     - record
+   * - window stages from the base's DEF, no guides (separate checkout)
+     - window route, stopped at 219 router violations after 13 iterations
+     - 
+     - 
+     - 
+     - 
+     - 219 (router)
+     - 
+     - 26-repeatable-stages
+   * - window stages from the base's DEF with its guides
+     - window repair; final DEF differs from release 1.2
+     - +0.015
+     - 0
+     - +0.019
+     - 
+     - 0 (router)
+     - 
+     - 26-repeatable-stages
+   * - ``nsg`` spares, detailed placer at a 40 um radius
+     - spare placement, stopped: a flop 42 um from its point
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 27-spare-cells-base
+   * - ``nsg`` spares routed with held nets as special nets
+     - final, then trial sign-off: ``routing`` 583 shorts, ``parasitics`` 37 open leaves
+     - +0.014
+     - 0
+     - +0.019
+     - 
+     - 583 shorts (sign-off)
+     - 
+     - 27-spare-cells-base
+   * - ``nsg`` spares, held wires copied as special wires, placed by the detailed placer
+     - spare route, stopped at 441 router violations after 9 iterations
+     - 
+     - 
+     - 
+     - 
+     - 441 (router)
+     - 
+     - 27-spare-cells-base
+   * - ``nsg`` spares placed with one clear point on each pin
+     - spare route, stopped at 22 router violations after 9 iterations
+     - 
+     - 
+     - 
+     - 
+     - 22 (router)
+     - 
+     - 27-spare-cells-base
+   * - ``nsg`` spares with every pin clear, 75 um radius
+     - final; ``spare_19_tie_lo`` open at 8 pins after three passes
+     - 
+     - 
+     - 
+     - 
+     - 0 (router)
+     - 
+     - 27-spare-cells-base
+   * - ``nsg`` spares, tie cells placed first (commit 05647b5)
+     - final, trial sign-off of structure, equiv, frozen, timing, placement, grid, antenna passed
+     - +0.028 (sign-off +0.0279)
+     - 0
+     - +0.019 (sign-off +0.0192)
+     - 
+     - 0 (router)
+     - 
+     - 27-spare-cells-base
+   * - ``nsg_eco`` on the spare base, fresh global route for guides
+     - rounding route, stopped at 298 router violations after 6 iterations
+     - 
+     - 
+     - 
+     - 
+     - 298 (router)
+     - 
+     - 26-repeatable-stages
+   * - ``nsg_eco`` on the spare base, the window's guides (commit 05647b5)
+     - repair (nothing to repair), GDS and views
+     - +0.028
+     - 0
+     - +0.020
+     - 
+     - 0 (router)
+     - 
+     - 28-spare-cells-derivative-and-rounding
+   * - ``nsg_s2`` spares, detailed placer at a 50 um radius
+     - spare placement, stopped: a gate 50.0 um from its point
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 28-spare-cells-derivative-and-rounding
+   * - ``nsg_s2`` spares with every pin clear, 75 um radius
+     - final, stopped: worst setup 0.404 ns against the base's 0.414 ns
+     - +0.463
+     - 0
+     - +0.023
+     - 
+     - 0 (router)
+     - 
+     - 28-spare-cells-derivative-and-rounding
+   * - ``nsg_s2`` spares, tie cells first (commit 05647b5)
+     - final
+     - +0.463 (worst path +0.413)
+     - 0
+     - +0.023
+     - 
+     - 0 (router)
+     - 
+     - 28-spare-cells-derivative-and-rounding
