@@ -29,6 +29,7 @@ top = layout.create_cell("nsg")
 layers = {key: layout.layer(number, 0) for number, (key, _, _) in enumerate(UNITS)}
 macro_layer = layout.layer(100, 0)
 change_layer = layout.layer(103, 0)
+spare_layer = layout.layer(104, 0)
 die_layer = layout.layer(101, 0)
 text_layer = layout.layer(102, 0)
 
@@ -55,6 +56,9 @@ for line in sys.stdin:
     elif kind == "change":
         top.shapes(change_layer).insert(box)
         used.add("change")
+    elif kind == "spare":
+        top.shapes(spare_layer).insert(box)
+        used.add("spare")
     else:
         top.shapes(layers[name]).insert(box)
         used.add(name)
@@ -73,6 +77,10 @@ for key, name, _ in UNITS:
 if "change" in used:
     top.shapes(change_layer).insert(db.Box(x, y - swatch, x + swatch, y))
     label(change_label, x + row, y - swatch // 2, False)
+    y -= row
+if "spare" in used:
+    top.shapes(spare_layer).insert(db.Box(x, y - swatch, x + swatch, y))
+    label("spare cluster", x + row, y - swatch // 2, False)
 
 # VIEW
 view = lay.LayoutView()
@@ -99,6 +107,7 @@ for key, _, colour in UNITS:
     style(layers[key], colour, colour)
 style(macro_layer, "#f4f4f4", "#333333", width=2)
 style(change_layer, "#ff0000", "#ff0000", pattern=1, width=3)
+style(spare_layer, "#0000ff", "#0000ff", pattern=1, width=2)
 style(die_layer, "#ffffff", "#333333", pattern=1)
 style(text_layer, "#000000", "#000000")
 

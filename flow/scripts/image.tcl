@@ -1,4 +1,4 @@
-set database [expr {[info exists ::env(IMAGE_DB)] ? $::env(IMAGE_DB) : "build/nsg_window/final.odb"}]
+set database [expr {[info exists ::env(IMAGE_DB)] ? $::env(IMAGE_DB) : "build/nsg_spare/final.odb"}]
 set picture [expr {[info exists ::env(IMAGE_OUT)] ? $::env(IMAGE_OUT) : "doc/nsg_layout.png"}]
 read_db $database
 set block [ord::get_db_block]
@@ -25,6 +25,8 @@ proc corners {box} {
 
 set boxes {}
 set queue {}
+set clusters {}
+set cluster_ring [ord::microns_to_dbu 8.0]
 foreach inst [$block getInsts] {
   set name [$inst getName]
   foreach {prefix unit} $unit_prefixes {
@@ -46,6 +48,19 @@ foreach inst [$block getInsts] {
   }
   if {[$master getType] ne "CORE"} continue
 
+  # Spare cells are drawn as one frame round each cluster.
+  if {[regexp {^spare_([0-9]+)_} $name -> cluster]} {
+    set box [$inst getBBox]
+    if {[dict exists $clusters $cluster]} {
+      lassign [dict get $clusters $cluster] x1 y1 x2 y2
+      dict set clusters $cluster [list [expr {min($x1, [$box xMin])}] [expr {min($y1, [$box yMin])}] \
+        [expr {max($x2, [$box xMax])}] [expr {max($y2, [$box yMax])}]]
+    } else {
+      dict set clusters $cluster [corners $box]
+    }
+    continue
+  }
+
   set kind($inst) [expr {[info exists reach($inst)] ? $reach($inst) : "buffer"}]
   foreach prefix $clock_prefixes {
     if {[string match $prefix* $name]} {
@@ -64,6 +79,13 @@ foreach inst [$block getInsts] {
       [expr {[$box xMax] + $ring}] [expr {[$box yMax] + $ring}]"
   }
 }
+
+dict for {cluster box} $clusters {
+  lassign $box x1 y1 x2 y2
+  lappend boxes "spare cluster [expr {$x1 - $cluster_ring}] [expr {$y1 - $cluster_ring}] [expr {$x2 + $cluster_ring}] \
+    [expr {$y2 + $cluster_ring}]"
+}
+puts "image: [dict size $clusters] spare clusters"
 
 # LOGIC BY FANOUT
 # Synthesis flattened the block and numbered the logic cells, so each one takes the unit of the nearest named cell
