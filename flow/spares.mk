@@ -11,7 +11,7 @@ SPARE_SETTINGS := $(LEVEL_DIR)/spare_settings.tcl
 SPARE_OPENROAD := env NSG_BUILD=$(SPARE_BUILD) NSG_BASE=$(WINDOW_BUILD) NSG_SPARE_SETTINGS=$(SPARE_SETTINGS) $(OPENROAD)
 SPARE_TIMED = /usr/bin/time -f '$(notdir $(basename $@)) %e s' -a -o $(SPARE_LOGS)/runtimes.txt
 SPARE_DIGESTS := flow/released/final_def_1.2.sha256
-SPARE_SCRIPTS := flow/scripts/spare_common.tcl flow/scripts/eco_round.tcl flow/eco_settings.tcl \
+SPARE_SCRIPTS := flow/scripts/spare_common.tcl scripts/def_patches.py flow/scripts/eco_round.tcl flow/eco_settings.tcl \
   $(sort flow/spare_settings.tcl $(SPARE_SETTINGS)) $(BACK_END_COMMON)
 
 SPARE_PLACE_HASH := $(call stage_hash,$(WINDOW_REPAIR_HASH),flow/scripts/spare_place.tcl $(SPARE_SCRIPTS) \

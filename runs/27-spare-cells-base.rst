@@ -122,9 +122,9 @@ run, runs/25) and after (the trial below):
 
 Neither register of the worst setup path sits on a chosen leaf, and we did
 not trace where its 13 ps came from. Each chosen leaf's figures are in ``build/nsg_spare/leaves.tsv``. Over the
-38 leaves the clock pin slew moved by -1 to +15 ps, the insertion delay by
--2 to +11 ps and the hold slack at the sinks by +1 to -8 ps, and no sink kept
-less than 20 ps of hold slack.
+38 leaves of the final layout the clock pin slew moved by -1 to +15 ps, the
+insertion delay by -1 to +11 ps and the hold slack at the sinks by +2 to
+-8 ps, and no sink kept less than 46 ps of hold slack.
 
 Trial sign-off
 --------------
@@ -138,7 +138,7 @@ listed each spare flop as a clock-tree change::
     fail clock_tree: 37 changes: spare_00_sdfrbpq_1_0 (added), spare_01_sdfrbpq_1_0 (added), ...
 
 and passes with ``except = ["spare_*_sdfrbpq_1_0"]`` and its reason. On the
-final layout::
+layout of commit ``05647b5``, before the fix below::
 
     PASS  structure    7 of 7 items passed, 7 s
     PASS  equiv        6 of 6 items passed, 12 s
@@ -151,5 +151,16 @@ final layout::
     PASS  grid         7 of 7 items passed, 29 s
     PASS  placement    3 of 3 items passed, 86 s
 
-The rest of the layout group (``routing``, ``power``, ``ir``) and the decks
-ran in the whole sign-off, which is recorded with the release.
+The whole sign-off of that layout then failed ``routing`` on eight Metal2
+spacings, each between a rerouted leaf and a held net::
+
+    FAIL  routing      5 of 6 items passed, 445 s
+            fail rules/Metal_Spacing/Metal2: 8 in .../routing/violations.txt: _00404_ and clknet_5_0_0_u_mixer.mixer_clk at 1034.880 716.705 um, ...
+
+At the first of them the leaf's new Metal2 runs 0.17 um below a rectangle
+patch of ``_00404_`` (``RECT ( -100 -570 100 0 )`` on its Via2 landing). The
+wire iterator that copied the held nets' shapes returns segments and vias but
+no patches, so the router never saw them, and neither did the placement's
+blocked spans. The stages now read every net's patches from the DEF (63,110
+at the base) and add them to both. The whole sign-off with this fix is
+recorded with the release.

@@ -571,6 +571,15 @@ names sign-off.
      - 0 (router)
      - 
      - 27-spare-cells-base
+   * - whole sign-off of ``nsg`` and ``nsg_eco`` on that base (stopped after the first groups)
+     - ``routing`` failed: 8 Metal2 spacings between rerouted leaves and held patches
+     - 
+     - 
+     - 
+     - 
+     - 8 (sign-off ``routing``)
+     - 
+     - 27-spare-cells-base
    * - ``nsg_eco`` on the spare base, fresh global route for guides
      - rounding route, stopped at 298 router violations after 6 iterations
      - 

@@ -110,3 +110,17 @@ proc inst_centre {inst} {
 proc spare_name {cluster master index} {
   format "%s%s_%s_%d" $::spare_prefix $cluster [string range $master 7 end] $index
 }
+
+# PATCHES
+# The wire iterator leaves out a wire's rectangle patches, which the DEF lists per net. Returns a dict from net
+# name to a list of {layer x1 y1 x2 y2}.
+proc read_patches {def} {
+  set patches {}
+  foreach line [split [exec python3 scripts/def_patches.py $def 2> /dev/null] \n] {
+    if {[llength $line] != 6} {
+      error "spare: bad patch line '$line' from $def"
+    }
+    dict lappend patches [lindex $line 0] [lrange $line 1 end]
+  }
+  return $patches
+}

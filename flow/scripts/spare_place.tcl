@@ -314,6 +314,21 @@ foreach net [$block getNets] {
   }
 }
 
+foreach {name net_patches} [read_patches $base/final.def] {
+  foreach patch $net_patches {
+    lassign $patch layer x1 y1 x2 y2
+    if {$layer eq "Metal1"} {
+      foreach index [row_range $y1 $y2] {
+        lappend taken($index) [list [expr {$x1 - $clearance}] [expr {$x2 + $clearance}]]
+      }
+    } elseif {$layer eq "Metal2"} {
+      foreach index [row_range $y1 $y2] {
+        lappend blocked($index) [list [expr {$x1 - $clearance}] [expr {$x2 + $clearance}]]
+      }
+    }
+  }
+}
+
 # Free gaps of a row between its occupied spans
 proc gaps {index} {
   lassign [lindex $::row_list $index] y1 y2 x1 x2

@@ -15,11 +15,20 @@ set routed [read_names $::env(SPARE_ROUTE_NETS)]
 # HELD NETS
 # The router moves the wires of neighbouring nets, whatever their wire type, and reads no regular wires of a
 # special net. Every net but the tie nets and the flops' leaves is made special while they are routed, with each
-# of its wire shapes copied as a special wire shape, so that its wires stand as obstacles.
+# of its wire shapes and patches copied as a special wire shape, so that its wires stand as obstacles.
+set patches [read_patches $::env(SPARE_ROUTE_IN)]
+set tech [ord::get_db_tech]
+
 proc hold_net {net} {
   set wire [$net getWire]
   if {$wire ne "NULL"} {
     set swire [odb::dbSWire_create $net ROUTED]
+    if {[dict exists $::patches [$net getName]]} {
+      foreach patch [dict get $::patches [$net getName]] {
+        lassign $patch layer x1 y1 x2 y2
+        odb::dbSBox_create $swire [$::tech findLayer $layer] $x1 $y1 $x2 $y2 NONE
+      }
+    }
     set paths [odb::dbWirePathItr]
     set path [odb::dbWirePath]
     set path_shape [odb::dbWirePathShape]

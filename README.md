@@ -10,18 +10,22 @@ SG13G2, so flat timing is the sign-off timing. Four levels are built from one
 set of sources: the base `nsg` with one shaper section and six SRAMs, its ECO
 revision `nsg_eco` with rounding state write-back, the derivative `nsg_s2`
 with two sections and seven SRAMs, and the derivative's rounding revision
-`nsg_s2_eco`.
+`nsg_s2_eco`. Work toward release 1.4 adds clusters of spare cells to the base
+layers of every level, so that a later change can be made in metal alone.
 
 | base `nsg` | derivative `nsg_s2` | derivative rounding `nsg_s2_eco` |
 |---|---|---|
 | ![placed cells of the base by unit, macros by role](doc/nsg_layout.png) | ![placed cells of the derivative by unit, macros by role](doc/nsg_s2_layout.png) | ![placed cells of the derivative's rounding revision, the patch ringed](doc/nsg_s2_eco_layout.png) |
 
 The red rings mark the cells of the band-step window change of release 1.2
-(first two pictures) and of the rounding patch of `nsg_s2_eco` (third).
+(first two pictures) and of the rounding patch of `nsg_s2_eco` (third). The
+blue frames in the first two mark the spare clusters of the release 1.4 work
+(development build of commit `6192bef` and later, runs/27 and runs/28); the
+third picture is still that of release 1.3.
 
 ## Targets and results
 
-**Release 1.3, commit `73eff42`, is the signed-off release of `nsg`, `nsg_eco`, `nsg_s2` and `nsg_s2_eco`.** From an empty build folder on that commit, `make signoff SIGNOFF_FLAGS=--release` gave SIGNOFF PASS at all four levels with the release bars and nothing pending, every own check and view check passed, and the final DEFs of `nsg`, `nsg_eco` and `nsg_s2` came out equal to their release 1.2 digests (runs/25, 176.1 minutes). Release 1.2 is commit `d8350c3` (runs/23) and release 1.1 commit `39fdf9e` (runs/17).
+**Release 1.3, commit `73eff42`, is the signed-off release of `nsg`, `nsg_eco`, `nsg_s2` and `nsg_s2_eco`. Release 1.4 (spare cells) is not signed off: its layouts are built in the development build, and sign-off's `routing` check still fails on them (see Release 1.4 work below).** The table below is that of release 1.3. From an empty build folder on that commit, `make signoff SIGNOFF_FLAGS=--release` gave SIGNOFF PASS at all four levels with the release bars and nothing pending, every own check and view check passed, and the final DEFs of `nsg`, `nsg_eco` and `nsg_s2` came out equal to their release 1.2 digests (runs/25, 176.1 minutes). Release 1.2 is commit `d8350c3` (runs/23) and release 1.1 commit `39fdf9e` (runs/17).
 
 Release 1.2 takes the band-step window fix (design review row G1) into `rtl/`
 and makes it as a functional ECO on the routed database of each released level.
@@ -69,13 +73,38 @@ The first three columns come from the release 1.2 run of commit `d8350c3` and it
 | hand-off SDC read back | port slacks within 10 ps | 1144 within 0.0 ps | 1144 within 0.0 ps | 1144 within 0.1 ps | 1144 within 0.0 ps | `check-handoff-sdc` |
 | Liberty views read back | port setup within 20 ps | within 1.8 ps at every corner | within 1.8 ps | within 2.3 ps at every corner | within 2.3 ps at every corner | `check-timing-model` |
 
+## Release 1.4 work
+
+Release 1.4 puts spare cells into the base layers of all four levels
+(specification, section Spare cells). `make spare-place` and `spare-route`
+add them to the release 1.2 layouts of `nsg` and `nsg_s2`, and each rounding
+revision is made again on its base's spare database. The figures below are
+the flow's own from the development build (runs/27, runs/28), with sign-off's
+where a row says so.
+
+| figure | `nsg` | `nsg_s2` | from |
+|---|---|---|---|
+| grid, clusters | 9 by 7, 43 | 8 by 8, 47 | spare place log |
+| spare cells, spare flops | 726, 38 | 790, 38 | spare place log, `check-spares` |
+| clusters without a flop | 06, 20, 37, 40, 41 (no qualifying leaf) | 06, 09, 18, 20, 34, 35, 45, 46 (no leaf), 25 (no reachable site) | spare place log |
+| farthest logic cell from a cluster point | 176.3 um (at most 200) | 186.8 um | spare place log |
+| nets routed, nets held with their wires | 81, 38,590 | 85, 46,078 | `compare_nets` |
+| decaps | none | 45,309 of 46,283 (974 displaced) | spare place log |
+| worst setup slack before, after | +0.014, +0.028 ns (sign-off +0.0145, +0.0279 on the layout of commit `05647b5`) | +0.414, +0.413 ns | spare final log, trial sign-off |
+| worst hold slack before, after | +0.019, +0.019 ns | +0.023, +0.022 ns | spare final log |
+| leaf clock slew, insertion delay change | -1 to +15 ps, -1 to +11 ps | -6 to +9 ps, -1 to +15 ps | `leaves.tsv` |
+| sign-off `structure`, `equiv`, `frozen`, `slack`, `electrical`, `parasitics`, `placement`, `grid`, `antenna` | pass (layout of commit `05647b5`) | not run | runs/27 |
+| sign-off `routing` | 2 Metal2 spacings | 1 Metal2 spacing | runs/28 |
+| `nsg_eco` remade on the spare base | 126 cells added, 9 removed, nothing to repair, setup +0.028 ns, hold +0.020 ns | | eco logs |
+
 ## Status
 
 Closed at every level: the specification, interface and review table, the
 reference model, the RTL (one section in the base and ECO, two in the
 derivative), the testbench, the constraints for both modes, the flow from
 synthesis to GDS, the whole sign-off, the hand-off views with the checks of
-the SDC and Liberty views, and releases 1.0, 1.1, 1.2 and 1.3: release 1.2
+the SDC and Liberty views, and releases 1.0, 1.1, 1.2 and 1.3 (release 1.4,
+spare cells in the base layers, is open): release 1.2
 with the band-step window change (design review rows G1 and W1 to W5), and
 release 1.3 with the derivative's rounding revision `nsg_s2_eco` (rows R1 to
 R4). RTL freeze of the
@@ -97,7 +126,10 @@ repairs only the patch's nets.
 
 Open:
 
-- Two builds of `nsg_s2_eco` from equal start DEFs gave final DEFs that differ in the wires of the repair buffer's output net (runs/25). The start databases already differed in their bytes, and the cause of the different route was not found, so the rounding revision's DEF is not pinned by a digest.
+- Release 1.4 is not signed off. Sign-off's `routing` check finds Metal2 spacings of 0.17 um (rule 0.21 um) between a rerouted spare flop leaf and a released wire patch that the router did not count: 2 at `nsg`, 1 at `nsg_s2` (runs/28). Four trials did not clear them. The whole sign-off of the four spare layouts, the recording run, the release run, two builds from an empty build folder compared DEF for DEF, and the release 1.4 digests are still to come.
+- The start databases of two release 1.3 builds of `nsg_s2_eco` differed in the numbering of four nets' wires, which the router's threads set (runs/26). The spare and rounding stages now start from the DEF of the stage before them with its global-route guides. The window stages keep their database start, since from the DEF they did not give the release 1.2 layout; their DEF has been equal in every build and is checked against its digest.
+- `load_routed` still offers a fresh global route of every net in place of a guide file, which no stage uses since the guides replaced it (runs/26).
+- The spare flop of a cluster is placed only where all five of its connected pins are clear of released Metal2; cluster 25 of the derivative found no such site within 75 um and has no flop.
 - Sign-off's `eco_cells_changed` at `nsg_s2_eco` reads 243 and leaves out the 2 antenna diodes of the incremental route, which count as added cells here: 245 of the 300.
 - The rounding patch at `nsg_s2_eco` is the patch tool's result (ABC `&deepsyn` and an area map, four registers rebuilt, the fewest the proof accepted). No other mapping of the patch was tried.
 - The window and base ECO stages take the list of touched nets straight from the patch script, which can hold the handle of a net that the patch destroyed (runs/24). They passed as released, and only the rounding stages of the derivative filter the list.
@@ -120,10 +152,12 @@ SG13G2 kit in `$PDK_ROOT`.
 | command | what it does |
 |---|---|
 | `make ci` | the landing test that `.ci/run` calls: lock, design, bench, coverage and mutants at every level, the flow through global placement with the floorplan and constraint checks at the base and the derivative, the early sign-off of the placed base and of the synthesized derivative and both rounding revisions, the four levels side by side |
-| `make signoff` | every level from a clean checkout to GDS and the hand-off views, the base with its ECO beside the derivative with its rounding revision, the whole sign-off run of each, the project's own checks on each final netlist, the view checks, and the three unchanged levels against their release 1.2 digests; 176.1 minutes for release 1.3 (`SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` and `RECORD_LEVELS=nsg_s2` one level's rows, in a run without `--release`, which compares with the record and refuses to write it) |
+| `make signoff` | every level from a clean checkout to GDS and the hand-off views, the base with its ECO beside the derivative with its rounding revision, the whole sign-off run of each, the project's own checks on each final netlist, the view checks, and the two window layouts against their release 1.2 digests; 176.1 minutes for release 1.3, before the spare stages (`SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` and `RECORD_LEVELS=nsg_s2` one level's rows, in a run without `--release`, which compares with the record and refuses to write it) |
 | `make dplace`, `make route`, `make timing-eco` | the release 1.1 layout up to a stage, from the released RTL that the outer make step writes to `build/released`, in `build/nsg`; each stage is redone only when the content of its inputs changes |
-| `make window-patch`, `window-place`, `window-check`, `window-route`, `window-repair`, `window-views` | the band-step window change on the released layout, in `build/nsg_window`: digest check and patch, placement, sign-off `equiv` and gate-level `test=band_window` before routing, incremental route, repair of the change's nets, GDS and views |
-| `make eco` | the ECO revision: the patched copy of the RTL and bench, its fresh synthesis, the patch on the changed base's final netlist, placement and incremental routing, repair, GDS and views in `build/nsg_eco` |
+| `make window-patch`, `window-place`, `window-check`, `window-route`, `window-repair` | the band-step window change on the released layout, in `build/nsg_window`: digest check and patch, placement, sign-off `equiv` and gate-level `test=band_window` before routing, incremental route, repair of the change's nets; the spare stages start from its DEF |
+| `make spare-place`, `spare-route`, `spare-views` | the spare cells on the window layout, in `build/nsg_spare`: digest check, grid, leaves and placement, routing of the tie nets and leaves with every other net held (passes until no routed net is open), extraction and leaf table, GDS and views with `nsg_spares.csv` (`make s2-spare-views` for the derivative) |
+| `make spare-name-case` | the spare insertion run on its own result, which must refuse the names that it finds |
+| `make eco` | the ECO revision: the patched copy of the RTL and bench, its fresh synthesis, the patch on the spare base's final netlist, placement and incremental routing, repair, GDS and views in `build/nsg_eco` |
 | `make s2-window-views` and so on | the same stages of the derivative (`LEVEL=nsg_s2`), in `build/nsg_s2` and `build/nsg_s2_window` |
 | `make s2-rounding-patch`, `s2-rounding-place`, `s2-rounding-check`, `s2-rounding-route`, `s2-rounding-repair`, `s2-rounding-views` | the derivative's rounding revision in `build/nsg_s2_eco`: digest check against release 1.2 and patch, placement with the decaps kept, sign-off `equiv` and gate-level `test=lanes` before routing, incremental route, repair of the patch's nets, GDS and views; `make s2-rounding-final-checks` runs its own checks |
 | `make tie-mutant-case` | the rounding copy at two sections with a mutant that rounds section 1's ties half up, which only `lanes.write_back_ties_section1` must catch |
@@ -131,14 +165,15 @@ SG13G2 kit in `$PDK_ROOT`.
 | `make window-proof-case`, `make eco-name-case` | the patch tool's proof of clock gate enables on a swapped enable, and its refusal of a clashing name |
 | `make rounding-trial LEVEL=nsg_s2` | the ECO's rounding patch computed on the derivative's routed netlist and timed without a layout (runs/15) |
 | `make handoff-sdc`, `make check-handoff-sdc`, `make check-timing-model` | the hand-off SDC and the read-back checks of the views, for the base, with `BUILD=build/nsg_eco`, or at `LEVEL=nsg_s2` |
-| `make checks` | the project's own checks (scan shift, four-state run, power ratio, gated flops, latencies, outline, TopMetal2), with `check-decaps` and `check-digest` for the change |
+| `make checks` | the project's own checks (scan shift, four-state run, power ratio, gated flops, latencies, outline, TopMetal2), with `check-decaps`, `check-spares` and `check-digest` for the changes |
 | `make check-cases`, `make check-views-cases` | each own check and each view check on its bad and clean inputs |
 | `make image`, `make s2-rounding-image` | the pictures above, from each level's final database (`LEVEL=nsg_s2` for the derivative) |
 
 `build/` holds every generated file and is never committed. The hand-off
 views (GDS, LEF, Liberty at three corners, netlist, SPEF, SDC for each mode
-and corner) are written to `build/nsg_window/views/`, `build/nsg_eco/views/`,
-`build/nsg_s2_window/views/` and `build/nsg_s2_eco/views/`. The layout stages
+and corner, and the spare list) are written to `build/nsg_spare/views/`,
+`build/nsg_eco/views/`, `build/nsg_s2_spare/views/` and
+`build/nsg_s2_eco/views/`. The layout stages
 read the released RTL, which is `rtl/` with `flow/released/band_window.patch`
 applied. The release 1.1 DEFs are pinned by `flow/released/final_def.sha256`,
 and the release 1.2 DEFs, keyed by build folder, by
