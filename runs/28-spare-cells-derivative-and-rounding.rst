@@ -106,3 +106,570 @@ Each remaining one sits under a Via2 landing whose patch (``RECT ( -100 -570
 100 0 )``) reaches down on Metal2 toward the leaf's new wire. The stages keep
 the patches as special shapes at their drawn size, and these spacings stay
 open (README, Open).
+
+Leaf tables
+-----------
+
+Base
+~~~~
+
+From ``build/nsg_spare/leaves.tsv`` of the final stage: sinks after the flop joined, clock pin slew at the slow corner, latest clock arrival at the sinks, worst hold slack at their inputs and worst setup slack through them, before and after (ns).
+
+.. list-table::
+   :header-rows: 1
+
+   * - cluster
+     - leaf
+     - sinks
+     - slew
+     - insertion
+     - hold
+     - setup
+   * - 00
+     - ``clknet_3_4_0_u_classa.u_table.data_clk``
+     - 6
+     - 0.090 / 0.090
+     - 2.976 / 2.977
+     - 0.150 / 0.152
+     - 2.319 / 2.311
+   * - 01
+     - ``clknet_3_5__leaf_u_markov.u_table.data_clk``
+     - 5
+     - 0.033 / 0.034
+     - 2.906 / 2.907
+     - 0.177 / 0.177
+     - 4.152 / 4.154
+   * - 02
+     - ``clknet_3_7__leaf_u_markov.u_table.capture_clk``
+     - 5
+     - 0.041 / 0.040
+     - 2.943 / 2.943
+     - 0.205 / 0.205
+     - 3.398 / 3.395
+   * - 03
+     - ``clknet_3_6_0_u_classa.u_table.capture_clk``
+     - 7
+     - 0.040 / 0.042
+     - 2.908 / 2.912
+     - 0.168 / 0.166
+     - 1.131 / 1.130
+   * - 04
+     - ``clknet_3_5_0_u_classa.u_table.capture_clk``
+     - 7
+     - 0.037 / 0.041
+     - 2.914 / 2.919
+     - 0.155 / 0.154
+     - 2.477 / 2.472
+   * - 05
+     - ``clknet_3_1_0_u_cdc.request_clk``
+     - 7
+     - 0.047 / 0.062
+     - 3.119 / 3.130
+     - 0.103 / 0.095
+     - 4.354 / 4.365
+   * - 07
+     - ``clknet_3_5_0_u_cdc.request_clk``
+     - 7
+     - 0.074 / 0.083
+     - 3.141 / 3.149
+     - 0.056 / 0.052
+     - 3.046 / 3.040
+   * - 08
+     - ``clknet_leaf_64_g_lane\[0\].u_lane.clk``
+     - 6
+     - 0.031 / 0.034
+     - 3.029 / 3.034
+     - 0.064 / 0.061
+     - 0.505 / 0.509
+   * - 09
+     - ``clknet_2_0__leaf_u_envelope.u_table.capture_clk``
+     - 5
+     - 0.045 / 0.044
+     - 2.916 / 2.915
+     - 0.185 / 0.186
+     - 1.473 / 1.471
+   * - 10
+     - ``clknet_2_1__leaf_u_envelope.u_table.data_clk``
+     - 5
+     - 0.031 / 0.034
+     - 2.862 / 2.867
+     - 0.171 / 0.171
+     - 4.250 / 4.263
+   * - 11
+     - ``clknet_2_2__leaf_u_envelope.u_table.capture_clk``
+     - 5
+     - 0.035 / 0.039
+     - 2.911 / 2.915
+     - 0.126 / 0.124
+     - 1.366 / 1.377
+   * - 12
+     - ``clknet_3_1__leaf_u_burst.u_table0.capture_clk``
+     - 5
+     - 0.031 / 0.034
+     - 2.958 / 2.961
+     - 0.187 / 0.185
+     - 1.674 / 1.677
+   * - 13
+     - ``clknet_3_7__leaf_u_burst.u_table0.data_clk``
+     - 5
+     - 0.030 / 0.032
+     - 2.923 / 2.925
+     - 0.169 / 0.168
+     - 3.770 / 3.781
+   * - 14
+     - ``clknet_1_1__leaf_u_ahb.g_state\[11\].state_clk``
+     - 6
+     - 0.039 / 0.041
+     - 1.216 / 1.219
+     - 0.160 / 0.160
+     - 1.082 / 1.093
+   * - 15
+     - ``clknet_3_4__leaf_u_cdc.hold_clk``
+     - 7
+     - 0.045 / 0.053
+     - 3.201 / 3.210
+     - 0.061 / 0.057
+     - 3.849 / 3.858
+   * - 16
+     - ``clknet_3_0__leaf_u_cdc.answer_clk``
+     - 6
+     - 0.052 / 0.055
+     - 3.072 / 3.074
+     - 0.159 / 0.159
+     - 3.885 / 3.900
+   * - 17
+     - ``clknet_3_0__leaf_u_ctrl.table_clk``
+     - 6
+     - 0.037 / 0.039
+     - 3.145 / 3.148
+     - 0.047 / 0.046
+     - 1.540 / 1.537
+   * - 18
+     - ``clknet_3_2__leaf_u_ctrl.table_clk``
+     - 6
+     - 0.034 / 0.043
+     - 3.144 / 3.155
+     - 0.126 / 0.123
+     - 1.967 / 1.977
+   * - 19
+     - ``clknet_leaf_24_impulse_clk_regs``
+     - 8
+     - 0.035 / 0.041
+     - 2.994 / 3.001
+     - 0.206 / 0.207
+     - 0.659 / 0.646
+   * - 21
+     - ``clknet_3_0__leaf_u_cdc.hold_clk``
+     - 7
+     - 0.035 / 0.039
+     - 3.181 / 3.185
+     - 0.066 / 0.064
+     - 3.948 / 3.965
+   * - 22
+     - ``clknet_3_0__leaf_u_ahb.gain_clk``
+     - 5
+     - 0.037 / 0.040
+     - 1.300 / 1.304
+     - 0.141 / 0.139
+     - 0.849 / 0.863
+   * - 23
+     - ``clknet_leaf_14_g_lane\[0\].u_lane.clk``
+     - 8
+     - 0.037 / 0.041
+     - 3.050 / 3.055
+     - 0.131 / 0.128
+     - 0.977 / 0.969
+   * - 24
+     - ``clknet_3_6__leaf_u_cdc.answer_clk``
+     - 5
+     - 0.035 / 0.037
+     - 3.055 / 3.057
+     - 0.116 / 0.115
+     - 2.166 / 2.175
+   * - 25
+     - ``clknet_4_8_0_u_shaper.active_clk``
+     - 7
+     - 0.037 / 0.043
+     - 2.977 / 2.985
+     - 0.171 / 0.166
+     - 1.587 / 1.578
+   * - 26
+     - ``clknet_5_0_0_u_mixer.mixer_clk``
+     - 8
+     - 0.039 / 0.045
+     - 3.014 / 3.020
+     - 0.174 / 0.170
+     - 1.554 / 1.572
+   * - 27
+     - ``clknet_5_8_0_u_mixer.mixer_clk``
+     - 8
+     - 0.041 / 0.051
+     - 3.019 / 3.030
+     - 0.168 / 0.162
+     - 1.905 / 1.892
+   * - 28
+     - ``clknet_3_6__leaf_u_ctrl.count_clk``
+     - 5
+     - 0.034 / 0.039
+     - 3.129 / 3.135
+     - 0.170 / 0.168
+     - 2.296 / 2.297
+   * - 29
+     - ``clknet_4_6_0_u_shaper.active_clk``
+     - 7
+     - 0.035 / 0.036
+     - 2.966 / 2.970
+     - 0.186 / 0.183
+     - 1.892 / 1.888
+   * - 30
+     - ``clknet_3_0__leaf_u_shaper.g_section\[0\].section_clk``
+     - 5
+     - 0.035 / 0.035
+     - 3.212 / 3.211
+     - 0.180 / 0.181
+     - 0.732 / 0.727
+   * - 31
+     - ``clknet_4_13_0_u_shaper.active_clk``
+     - 7
+     - 0.043 / 0.044
+     - 2.986 / 2.990
+     - 0.166 / 0.165
+     - 1.635 / 1.632
+   * - 32
+     - ``clknet_4_9_0_u_shaper.active_clk``
+     - 7
+     - 0.037 / 0.039
+     - 2.974 / 2.978
+     - 0.213 / 0.211
+     - 1.320 / 1.314
+   * - 33
+     - ``clknet_4_12__leaf_u_shaper.g_section\[0\].u_coef.capture_clk``
+     - 5
+     - 0.037 / 0.040
+     - 2.943 / 2.948
+     - 0.141 / 0.138
+     - 3.738 / 3.742
+   * - 34
+     - ``clknet_4_13__leaf_u_shaper.g_section\[0\].u_coef.capture_clk``
+     - 5
+     - 0.035 / 0.043
+     - 2.942 / 2.952
+     - 0.146 / 0.143
+     - 3.693 / 3.673
+   * - 35
+     - ``clknet_5_12_0_u_mixer.mixer_clk``
+     - 8
+     - 0.063 / 0.068
+     - 3.040 / 3.047
+     - 0.150 / 0.146
+     - 0.577 / 0.583
+   * - 36
+     - ``clknet_5_20_0_u_mixer.mixer_clk``
+     - 8
+     - 0.034 / 0.038
+     - 3.008 / 3.013
+     - 0.157 / 0.155
+     - 1.369 / 1.370
+   * - 38
+     - ``clknet_4_6__leaf_u_shaper.feed_clk``
+     - 6
+     - 0.035 / 0.040
+     - 3.121 / 3.128
+     - 0.099 / 0.101
+     - 0.567 / 0.571
+   * - 39
+     - ``clknet_4_14__leaf_u_shaper.feed_clk``
+     - 6
+     - 0.034 / 0.035
+     - 3.127 / 3.129
+     - 0.164 / 0.163
+     - 0.451 / 0.448
+   * - 42
+     - ``clknet_5_28_0_u_mixer.mixer_clk``
+     - 7
+     - 0.041 / 0.042
+     - 3.006 / 3.007
+     - 0.173 / 0.173
+     - 0.765 / 0.797
+
+Derivative
+~~~~~~~~~~
+
+From ``build/nsg_s2_spare/leaves.tsv`` of the final stage: sinks after the flop joined, clock pin slew at the slow corner, latest clock arrival at the sinks, worst hold slack at their inputs and worst setup slack through them, before and after (ns).
+
+.. list-table::
+   :header-rows: 1
+
+   * - cluster
+     - leaf
+     - sinks
+     - slew
+     - insertion
+     - hold
+     - setup
+   * - 00
+     - ``clknet_3_1__leaf_u_markov.u_table.data_clk``
+     - 5
+     - 0.033 / 0.037
+     - 2.801 / 2.810
+     - 0.167 / 0.165
+     - 4.035 / 4.041
+   * - 01
+     - ``clknet_3_5__leaf_u_markov.u_table.capture_clk``
+     - 5
+     - 0.034 / 0.037
+     - 2.745 / 2.754
+     - 0.235 / 0.236
+     - 3.042 / 3.061
+   * - 02
+     - ``clknet_3_3__leaf_u_markov.u_table.data_clk``
+     - 5
+     - 0.032 / 0.034
+     - 2.798 / 2.805
+     - 0.171 / 0.171
+     - 4.032 / 4.036
+   * - 03
+     - ``clknet_3_6__leaf_u_markov.u_table.data_clk``
+     - 5
+     - 0.032 / 0.034
+     - 2.800 / 2.808
+     - 0.165 / 0.164
+     - 3.475 / 3.483
+   * - 04
+     - ``clknet_3_0__leaf_u_classa.u_table.capture_clk``
+     - 7
+     - 0.041 / 0.044
+     - 2.755 / 2.763
+     - 0.147 / 0.146
+     - 0.792 / 0.800
+   * - 05
+     - ``clknet_3_6__leaf_u_classa.u_table.capture_clk``
+     - 7
+     - 0.034 / 0.036
+     - 2.752 / 2.759
+     - 0.152 / 0.150
+     - 2.204 / 2.201
+   * - 07
+     - ``clknet_3_1__leaf_u_cdc.request_clk``
+     - 7
+     - 0.036 / 0.044
+     - 2.934 / 2.948
+     - 0.047 / 0.041
+     - 4.231 / 4.242
+   * - 08
+     - ``clknet_3_4__leaf_u_cdc.request_clk``
+     - 7
+     - 0.042 / 0.048
+     - 2.933 / 2.943
+     - 0.097 / 0.095
+     - 3.390 / 3.396
+   * - 10
+     - ``clknet_2_0__leaf_u_envelope.u_table.capture_clk``
+     - 5
+     - 0.046 / 0.040
+     - 2.787 / 2.786
+     - 0.187 / 0.185
+     - 1.336 / 1.331
+   * - 11
+     - ``clknet_2_2__leaf_u_envelope.u_table.capture_clk``
+     - 5
+     - 0.032 / 0.033
+     - 2.775 / 2.780
+     - 0.191 / 0.191
+     - 1.322 / 1.311
+   * - 12
+     - ``clknet_2_3__leaf_u_envelope.u_table.data_clk``
+     - 5
+     - 0.032 / 0.039
+     - 2.866 / 2.879
+     - 0.123 / 0.119
+     - 3.354 / 3.363
+   * - 13
+     - ``clknet_3_1__leaf_u_burst.u_table0.capture_clk``
+     - 5
+     - 0.032 / 0.034
+     - 2.848 / 2.853
+     - 0.130 / 0.129
+     - 1.436 / 1.437
+   * - 14
+     - ``clknet_3_5__leaf_u_burst.u_table0.data_clk``
+     - 5
+     - 0.033 / 0.034
+     - 2.813 / 2.819
+     - 0.138 / 0.137
+     - 3.849 / 3.853
+   * - 15
+     - ``clknet_1_0_0_u_ahb.g_state\[10\].state_clk``
+     - 6
+     - 0.039 / 0.041
+     - 1.371 / 1.373
+     - 0.160 / 0.159
+     - 0.914 / 0.913
+   * - 16
+     - ``clknet_3_5__leaf_u_cdc.hold_clk``
+     - 7
+     - 0.043 / 0.050
+     - 3.037 / 3.048
+     - 0.142 / 0.140
+     - 3.113 / 3.128
+   * - 17
+     - ``clknet_3_4_0_u_ctrl.table_clk``
+     - 6
+     - 0.043 / 0.047
+     - 3.010 / 3.019
+     - 0.121 / 0.118
+     - 2.289 / 2.297
+   * - 19
+     - ``clknet_2_1__leaf_u_envelope.u_table.capture_clk``
+     - 5
+     - 0.034 / 0.038
+     - 2.774 / 2.784
+     - 0.253 / 0.250
+     - 1.201 / 1.183
+   * - 21
+     - ``clknet_3_2__leaf_u_burst.u_table1.data_clk``
+     - 5
+     - 0.032 / 0.034
+     - 2.807 / 2.814
+     - 0.171 / 0.171
+     - 2.990 / 2.995
+   * - 22
+     - ``clknet_3_4__leaf_u_burst.u_table1.data_clk``
+     - 5
+     - 0.031 / 0.032
+     - 2.802 / 2.807
+     - 0.172 / 0.171
+     - 3.569 / 3.572
+   * - 23
+     - ``clknet_leaf_17_u_cdc.config_clk``
+     - 8
+     - 0.040 / 0.044
+     - 2.944 / 2.953
+     - 0.197 / 0.198
+     - 2.312 / 2.306
+   * - 24
+     - ``clknet_2_2__leaf_u_ahb.band_clk``
+     - 5
+     - 0.031 / 0.034
+     - 1.283 / 1.286
+     - 0.199 / 0.198
+     - 1.087 / 1.084
+   * - 26
+     - ``clknet_3_2_0_u_ctrl.table_clk``
+     - 6
+     - 0.038 / 0.040
+     - 3.028 / 3.034
+     - 0.084 / 0.084
+     - 2.685 / 2.688
+   * - 27
+     - ``clknet_5_4_0_u_mixer.mixer_clk``
+     - 8
+     - 0.038 / 0.039
+     - 2.916 / 2.921
+     - 0.161 / 0.162
+     - 1.743 / 1.747
+   * - 28
+     - ``clknet_5_12_0_u_mixer.mixer_clk``
+     - 8
+     - 0.036 / 0.039
+     - 2.908 / 2.915
+     - 0.176 / 0.175
+     - 1.770 / 1.772
+   * - 29
+     - ``clknet_3_2__leaf_u_ctrl.count_clk``
+     - 5
+     - 0.032 / 0.038
+     - 2.936 / 2.946
+     - 0.200 / 0.200
+     - 1.687 / 1.676
+   * - 30
+     - ``clknet_3_4__leaf_u_cdc.hold_clk``
+     - 7
+     - 0.034 / 0.042
+     - 3.027 / 3.040
+     - 0.118 / 0.114
+     - 3.778 / 3.786
+   * - 31
+     - ``clknet_3_2__leaf_u_cdc.answer_clk``
+     - 5
+     - 0.031 / 0.034
+     - 3.081 / 3.089
+     - 0.091 / 0.089
+     - 3.582 / 3.588
+   * - 32
+     - ``clknet_4_12__leaf_u_shaper.g_section\[0\].g_feed.u_gate.gated_clk``
+     - 6
+     - 0.034 / 0.038
+     - 3.067 / 3.076
+     - 0.184 / 0.182
+     - 0.835 / 0.839
+   * - 33
+     - ``clknet_4_4__leaf_u_shaper.g_section\[1\].g_feed.u_gate.gated_clk``
+     - 6
+     - 0.032 / 0.035
+     - 3.111 / 3.117
+     - 0.226 / 0.225
+     - 0.791 / 0.793
+   * - 36
+     - ``clknet_5_24_0_u_mixer.mixer_clk``
+     - 8
+     - 0.037 / 0.038
+     - 2.915 / 2.921
+     - 0.185 / 0.183
+     - 1.155 / 1.152
+   * - 37
+     - ``clknet_4_4__leaf_u_shaper.g_section\[0\].u_coef.capture_clk``
+     - 5
+     - 0.032 / 0.041
+     - 2.904 / 2.919
+     - 0.287 / 0.283
+     - 2.918 / 2.930
+   * - 38
+     - ``clknet_5_14_0_u_shaper.active_clk``
+     - 7
+     - 0.037 / 0.041
+     - 2.821 / 2.829
+     - 0.200 / 0.197
+     - 2.082 / 2.075
+   * - 39
+     - ``clknet_5_3_0_u_shaper.active_clk``
+     - 7
+     - 0.034 / 0.037
+     - 2.821 / 2.829
+     - 0.201 / 0.199
+     - 2.223 / 2.218
+   * - 40
+     - ``clknet_5_5_0_u_shaper.active_clk``
+     - 7
+     - 0.034 / 0.036
+     - 2.818 / 2.822
+     - 0.172 / 0.173
+     - 2.330 / 2.329
+   * - 41
+     - ``clknet_5_21_0_u_shaper.active_clk``
+     - 7
+     - 0.037 / 0.040
+     - 2.829 / 2.836
+     - 0.197 / 0.195
+     - 2.069 / 2.076
+   * - 42
+     - ``clknet_5_25_0_u_shaper.active_clk``
+     - 7
+     - 0.034 / 0.035
+     - 2.828 / 2.833
+     - 0.220 / 0.218
+     - 2.286 / 2.278
+   * - 43
+     - ``clknet_4_10__leaf_u_shaper.g_section\[1\].u_coef.capture_clk``
+     - 5
+     - 0.030 / 0.031
+     - 2.879 / 2.884
+     - 0.146 / 0.145
+     - 2.824 / 2.828
+   * - 44
+     - ``clknet_5_31_0_u_mixer.mixer_clk``
+     - 7
+     - 0.038 / 0.041
+     - 2.919 / 2.927
+     - 0.171 / 0.168
+     - 2.596 / 2.597

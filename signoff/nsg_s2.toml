@@ -23,12 +23,13 @@ reason = "spare cells are added to the released layout without changing its func
 # cell or other sink changes.
 except = ["spare_*_sdfrbpq_1_0"]
 
-# The specification's spare plan, section Spare cells
+# The specification's spare plan, section Spare cells: 47 clusters, 790 spare cells with their flops. Sign-off's
+# count of added cells leaves out each cluster's tiehi and antenna cell, the two spares with no pin connected.
 [[goal]]
 figure = "spare_cells_added"
 value = "cells_added"
-min = 0
-max = 0
+min = 696
+max = 696
 
 # RESET AND GATE GUARDS
 # The design's bench with the checker that every macro is disabled before the sample reset clears the table
