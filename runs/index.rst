@@ -625,3 +625,12 @@ names sign-off.
      - 0 (router)
      - 
      - 28-spare-cells-derivative-and-rounding
+   * - whole sign-off of ``nsg`` with spares (commit e384391)
+     - whole sign-off (SIGNOFF FAIL: routing, drc, goals, record)
+     - +0.0278 (sign-off)
+     - 0
+     - +0.0192 (sign-off)
+     - 
+     - 2 (KLayout deck, M2.b)
+     - 578,569
+     - 28-spare-cells-derivative-and-rounding
