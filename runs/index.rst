@@ -634,3 +634,12 @@ names sign-off.
      - 2 (KLayout deck, M2.b)
      - 578,569
      - 28-spare-cells-derivative-and-rounding
+   * - whole sign-off of ``nsg_s2`` with spares (commit d2d78d6)
+     - whole sign-off (SIGNOFF FAIL: routing, drc, record)
+     - +0.4625 (sign-off)
+     - 0
+     - +0.0223 (sign-off)
+     - 
+     - 1 (KLayout deck, M2.b)
+     - 689,557
+     - 28-spare-cells-derivative-and-rounding

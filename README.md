@@ -93,9 +93,9 @@ where a row says so.
 | worst setup slack before, after | +0.014, +0.028 ns (sign-off +0.0145, +0.0279 on the layout of commit `05647b5`) | +0.414, +0.413 ns | spare final log, trial sign-off |
 | worst hold slack before, after | +0.019, +0.019 ns | +0.023, +0.022 ns | spare final log |
 | leaf clock slew, insertion delay change | -1 to +15 ps, -1 to +11 ps | -6 to +9 ps, -1 to +15 ps | `leaves.tsv` |
-| whole sign-off (commit `e384391`) | SIGNOFF FAIL: `routing` and `drc` (the same 2 Metal2 spacings), `goals` (run with the former bound, since corrected to sign-off's count of 640), `record` (rows not yet renewed); the 27 other checks pass | `routing` fails on 1 Metal2 spacing; the run did not finish in this session | runs/28 |
-| sign-off setup, hold | +0.0278 ns, +0.0192 ns | | sign-off `slack` |
-| power, static IR drop | 37.1 mW, 2.60% | | sign-off `power`, `ir` |
+| whole sign-off (commit `e384391`) | SIGNOFF FAIL: `routing` and `drc` (the same 2 Metal2 spacings), `goals` (run with the former bound, since corrected to sign-off's count of 640), `record` (rows not yet renewed); the 27 other checks pass | SIGNOFF FAIL: `routing` and `drc` (the same Metal2 spacing), `record` (rows not yet renewed); the 28 other checks pass, `goals` among them | runs/28 |
+| sign-off setup, hold | +0.0278 ns, +0.0192 ns | +0.4625 ns, +0.0223 ns | sign-off `slack` |
+| power, static IR drop | 37.1 mW, 2.60% | 42.6 mW, 0.20% | sign-off `power`, `ir` |
 | own checks | `check-spares`, `check-scan` (38 spare flops off the chains), `check-gating` (2921 of 3059, 95.5%), `check-decaps`, `check-outline`, `check-topmetal2` pass | not run | runs/28 |
 | rounding revision remade on the spare base | `nsg_eco`: 126 cells added, 9 removed, nothing to repair, setup +0.028 ns, hold +0.020 ns; sign-off `routing` passes | `nsg_s2_eco`: patch proved (four registers rebuilt), layout not finished in this session | eco logs, runs/28 |
 
