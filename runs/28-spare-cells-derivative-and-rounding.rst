@@ -107,6 +107,87 @@ Each remaining one sits under a Via2 landing whose patch (``RECT ( -100 -570
 the patches as special shapes at their drawn size, and these spacings stay
 open (README, Open).
 
+Whole sign-off
+--------------
+
+The spare layouts of both levels (commit ``e384391``) and the remade
+``nsg_eco`` were signed off in the development build at four and three jobs.
+
+``nsg``: 27 checks pass, among them ``equiv``, ``rtl``, ``frozen``, ``lvs``,
+``slack``, ``electrical``, ``power``, ``ir``, ``bench``, ``gatesim``,
+``coverage`` and ``mutants``. The kit's deck finds the two spacings of the
+route as ``M2.b``::
+
+    FAIL  drc          3 of 4 items passed, 1312 s
+            fail rule/M2.b: 2 of '5.17. M2.b: Min. Metal2 space or notch: 0.21 μm.' at (443.10, 678.90) in nsg, (667.74, ...
+    FAIL  goals        3 of 4 items passed, 0 s
+            fail spare_cells_added/min: 640 (at least 725)
+    FAIL  record       21 of 23 items passed, 0 s
+    SIGNOFF FAIL nsg (not signed off): 27 passed; failed: routing, drc, goals, record; ...
+
+The goal had been set to the planned cell count. Sign-off counts 640 of the
+726 spares: 86 fewer, the number of tiehi and antenna cells, the two spares
+with no pin connected. The goal now holds that count. ``record`` fails until
+the recording run writes ``spare_cells_added`` and drops
+``window_cells_changed``, which the window change's own record keeps.
+
+``nsg_s2``: 28 checks pass, ``goals`` (696) among them; ``routing`` and
+``drc`` fail on the one spacing, and ``record`` as at the base::
+
+    SIGNOFF FAIL nsg_s2 (not signed off): 28 passed; failed: routing, drc, record; ...
+
+.. list-table::
+   :header-rows: 1
+
+   * - sign-off figure
+     - ``nsg`` release 1.3
+     - ``nsg`` with spares
+     - ``nsg_s2`` release 1.3
+     - ``nsg_s2`` with spares
+   * - setup slack
+     - +0.0145 ns
+     - +0.0278 ns
+     - +0.463 ns
+     - +0.4625 ns
+   * - hold slack
+     - +0.0192 ns
+     - +0.0192 ns
+     - +0.022 ns
+     - +0.0223 ns
+   * - power on the workload
+     - 37.0 mW
+     - 37.1 mW
+     - 42.5 mW
+     - 42.6 mW
+   * - static IR drop
+     - 2.60%
+     - 2.60%
+     - 0.20%
+     - 0.20%
+   * - cell area
+     - 569,836 um2
+     - 578,569 um2
+     - 
+     - 689,557 um2
+
+The own checks at ``nsg`` pass on the spare layout: ``check-spares`` (43
+clusters, 726 spares, 38 flops, every logic cell within 176.3 um),
+``check-scan`` (8 chains, 38 spare flops off the chains), ``check-gating``
+(2921 of 3059 flops, 95.5%), ``check-decaps``, ``check-outline`` and
+``check-topmetal2``. ``check-power``, ``check-xprop``, ``check-latency``, the
+view checks and the own checks of the other levels were not run in this
+session, nor were the bad cases of ``make check-cases``.
+
+``nsg_eco``, remade on the spare base: the patch is that of release 1.3 (126
+cells added, 9 removed, ``u_shaper`` states proved after two rounds), routed
+with no violation, with nothing to repair (setup +0.028 ns, hold +0.020 ns in
+the flow). Its incremental route, which reroutes neighbours as regular nets,
+cleared the base's two spacings: sign-off's ``routing`` passes there, as do
+``frozen`` (the spare base as its start, the nine removed cells named),
+``equiv`` and ``slack``. ``nsg_s2_eco``'s patch was proved again on the
+spare derivative (four registers rebuilt, as in release 1.3); its layout
+stages did not finish in this session.
+
 Leaf tables
 -----------
 
