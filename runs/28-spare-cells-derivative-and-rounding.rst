@@ -182,9 +182,14 @@ session, nor were the bad cases of ``make check-cases``.
 cells added, 9 removed, ``u_shaper`` states proved after two rounds), routed
 with no violation, with nothing to repair (setup +0.028 ns, hold +0.020 ns in
 the flow). Its incremental route, which reroutes neighbours as regular nets,
-cleared the base's two spacings: sign-off's ``routing`` passes there, as do
-``frozen`` (the spare base as its start, the nine removed cells named),
-``equiv`` and ``slack``. ``nsg_s2_eco``'s patch was proved again on the
+cleared the base's two spacings. Its whole sign-off passed::
+
+    SIGNOFF PASS nsg_eco: 31 passed; not applicable: rebuilt, levels, faults
+
+with ``frozen`` taking the spare base as its start and the nine removed cells
+named, ``eco_cells_changed`` 126 against 300, setup +0.0276 ns, hold
++0.0197 ns, 37.2 mW and 2.60% of drop, and ``record`` within its bounds of
+the release 1.3 rows. ``nsg_s2_eco``'s patch was proved again on the
 spare derivative (four registers rebuilt, as in release 1.3); its layout
 stages did not finish in this session.
 

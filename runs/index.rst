@@ -643,3 +643,12 @@ names sign-off.
      - 1 (KLayout deck, M2.b)
      - 689,557
      - 28-spare-cells-derivative-and-rounding
+   * - whole sign-off of ``nsg_eco`` remade on the spare base (commit d2d78d6)
+     - whole sign-off (SIGNOFF PASS)
+     - +0.0276 (sign-off)
+     - 0
+     - +0.0197 (sign-off)
+     - 
+     - 0 (KLayout deck)
+     - 579,672
+     - 28-spare-cells-derivative-and-rounding

@@ -97,7 +97,7 @@ where a row says so.
 | sign-off setup, hold | +0.0278 ns, +0.0192 ns | +0.4625 ns, +0.0223 ns | sign-off `slack` |
 | power, static IR drop | 37.1 mW, 2.60% | 42.6 mW, 0.20% | sign-off `power`, `ir` |
 | own checks | `check-spares`, `check-scan` (38 spare flops off the chains), `check-gating` (2921 of 3059, 95.5%), `check-decaps`, `check-outline`, `check-topmetal2` pass | not run | runs/28 |
-| rounding revision remade on the spare base | `nsg_eco`: 126 cells added, 9 removed, nothing to repair, setup +0.028 ns, hold +0.020 ns; sign-off `routing` passes | `nsg_s2_eco`: patch proved (four registers rebuilt), layout not finished in this session | eco logs, runs/28 |
+| rounding revision remade on the spare base | `nsg_eco`: 126 cells added, 9 removed, nothing to repair; whole sign-off SIGNOFF PASS, 31 checks (`eco_cells_changed` 126, setup +0.0276 ns, hold +0.0197 ns, 37.2 mW, IR 2.60%) | `nsg_s2_eco`: patch proved (four registers rebuilt), layout not finished in this session | eco logs, runs/28 |
 
 ## Status
 
@@ -128,7 +128,7 @@ repairs only the patch's nets.
 
 Open:
 
-- Release 1.4 is not signed off. Sign-off's `routing` check finds Metal2 spacings of 0.17 um (rule 0.21 um) between a rerouted spare flop leaf and a released wire patch that the router did not count: 2 at `nsg`, 1 at `nsg_s2` (runs/28). Four trials did not clear them. The whole sign-off of the four spare layouts, the recording run, the release run, two builds from an empty build folder compared DEF for DEF, and the release 1.4 digests are still to come.
+- Release 1.4 is not signed off. Sign-off's `routing` check and the kit's deck (`M2.b`) find Metal2 spacings of 0.17 um (rule 0.21 um) between a rerouted spare flop leaf and a released Via2 patch that the router did not count: 2 at `nsg`, 1 at `nsg_s2` (runs/28). Four trials in the spare route did not clear them; `nsg_eco`'s incremental route, which reroutes neighbours as regular nets, did. `record` fails at both spare layouts until the recording run. `nsg_eco` remade on the spare base passed the whole sign-off in the development build (31 checks, not a release run). `nsg_s2_eco` was not remade to the end, and the own checks but those of `nsg` listed above, the view checks, `make check-cases`, the recording run, the release run, two builds from an empty build folder compared DEF for DEF, and the release 1.4 digests are still to come.
 - The start databases of two release 1.3 builds of `nsg_s2_eco` differed in the numbering of four nets' wires, which the router's threads set (runs/26). The spare and rounding stages now start from the DEF of the stage before them with its global-route guides. The window stages keep their database start, since from the DEF they did not give the release 1.2 layout; their DEF has been equal in every build and is checked against its digest.
 - `load_routed` still offers a fresh global route of every net in place of a guide file, which no stage uses since the guides replaced it (runs/26).
 - The spare flop of a cluster is placed only where all five of its connected pins are clear of released Metal2; cluster 25 of the derivative found no such site within 75 um and has no flop.
