@@ -193,6 +193,19 @@ the release 1.3 rows. ``nsg_s2_eco``'s patch was proved again on the
 spare derivative (four registers rebuilt, as in release 1.3); its layout
 stages did not finish in this session.
 
+CI
+--
+
+A fresh clone of commit ``1eb6046`` with an empty home folder and an empty
+build folder ran ``.ci/run`` in 12 minutes 55 seconds, with nothing else
+running on the machine::
+
+    ci: 775 s
+    CI PASS: function at every level, flow through global placement at both layouts, early sign-off
+
+The pending rows of the spare layouts' ``routing``, ``drc`` and ``record``
+are not among the checks that CI runs.
+
 Leaf tables
 -----------
 
