@@ -41,9 +41,7 @@ proc load_routed {start parasitics {guides ""}} {
   foreach {layer adjustment} $::layer_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
   }
-  if {$guides eq "global"} {
-    global_route
-  } elseif {$guides ne ""} {
+  if {$guides ne ""} {
     read_guides $guides
   }
 }

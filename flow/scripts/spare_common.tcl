@@ -117,10 +117,12 @@ proc spare_name {cluster master index} {
 proc read_patches {def} {
   set patches {}
   foreach line [split [exec python3 scripts/def_patches.py $def 2> /dev/null] \n] {
-    if {[llength $line] != 6} {
+    # Matched as text rather than read as a Tcl list, which would drop the DEF's escapes from a bus bit's name
+    # (config_seed\[30\]) and so miss the name that the database gives.
+    if {![regexp {^(\S+) (\S+) (-?\d+) (-?\d+) (-?\d+) (-?\d+)$} $line -> net layer x1 y1 x2 y2]} {
       error "spare: bad patch line '$line' from $def"
     }
-    dict lappend patches [lindex $line 0] [lrange $line 1 end]
+    dict lappend patches $net [list $layer $x1 $y1 $x2 $y2]
   }
   return $patches
 }

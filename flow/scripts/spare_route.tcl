@@ -59,6 +59,19 @@ foreach net [$block getNets] {
 
 # The router takes a net's existing wires as finished, so each net to route loses its wires and is routed whole:
 # a leaf with the flop's clock pin, a net left open by an earlier pass afresh.
+# Every patch must belong to a held or a routed net, or the router would not see it.
+set unheld 0
+foreach name [dict keys $patches] {
+  set net [$block findNet $name]
+  if {$net eq "NULL" || (![$net isSpecial] && $name ni $routed)} {
+    incr unheld
+  }
+}
+if {$unheld != 0} {
+  error "spare route: the patches of $unheld nets belong to no held or routed net"
+}
+puts "spare route: patches of [dict size $patches] nets held or routed"
+
 foreach name $routed {
   set wire [[$block findNet $name] getWire]
   if {$wire ne "NULL"} {
