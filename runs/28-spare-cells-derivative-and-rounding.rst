@@ -105,7 +105,9 @@ Four trials followed, none of which cleared them:
 Each remaining one sits under a Via2 landing whose patch (``RECT ( -100 -570
 100 0 )``) reaches down on Metal2 toward the leaf's new wire. The stages keep
 the patches as special shapes at their drawn size, and these spacings stay
-open (README, Open).
+open (README, Open). runs/29 found the cause: no patch of a bus bit's net was
+held in any of these trials, since the names were keyed without the DEF's
+escapes.
 
 Whole sign-off
 --------------

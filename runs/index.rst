@@ -652,3 +652,21 @@ names sign-off.
      - 0 (KLayout deck)
      - 579,672
      - 28-spare-cells-derivative-and-rounding
+   * - spare route with every net's patches held (commit c925ce6), ``nsg``
+     - spare route; sign-off ``routing`` alone
+     - +0.028
+     - 0
+     - +0.019
+     - 
+     - 0 (router and sign-off ``routing``)
+     - 
+     - 29-spare-route-patches
+   * - spare route with every net's patches held (commit c925ce6), ``nsg_s2``
+     - spare route; sign-off ``routing`` alone
+     - +0.462 (worst path +0.413)
+     - 0
+     - +0.022
+     - 
+     - 0 (router and sign-off ``routing``)
+     - 
+     - 29-spare-route-patches
