@@ -7,20 +7,20 @@ nsg,bench_load_start_ns,111365
 nsg,bench_mains_latency,8
 nsg,bench_start_latency,10
 nsg,bench_stream_msps,200
-nsg,cell_area_um2,569836
+nsg,cell_area_um2,578569
 nsg,core_area_um2,1.86052e+06
 nsg,die_area_um2,1.9213e+06
 nsg,excepted_endpoints,2221
 nsg,exceptions,15
-nsg,hold_slack_ns,0.019164
+nsg,hold_slack_ns,0.019214
 nsg,max_delays_ns,31
 nsg,period_ns,10
-nsg,power_mw,37.0197
-nsg,setup_slack_ns,0.014484
+nsg,power_mw,37.1167
+nsg,setup_slack_ns,0.027793
+nsg,spare_cells_added,640
 nsg,synth_cells,38252
 nsg,timed_endpoints,15144
-nsg,window_cells_changed,1
-nsg,wire_length_um,1.8987e+06
+nsg,wire_length_um,1.90464e+06
 nsg_eco,bench_band_step_latency,6
 nsg_eco,bench_idle_end_ns,110686
 nsg_eco,bench_idle_start_ns,107666
@@ -29,20 +29,20 @@ nsg_eco,bench_load_start_ns,111365
 nsg_eco,bench_mains_latency,8
 nsg_eco,bench_start_latency,10
 nsg_eco,bench_stream_msps,200
-nsg_eco,cell_area_um2,570939
+nsg_eco,cell_area_um2,579672
 nsg_eco,core_area_um2,1.86052e+06
 nsg_eco,die_area_um2,1.9213e+06
 nsg_eco,eco_cells_changed,126
 nsg_eco,excepted_endpoints,2221
 nsg_eco,exceptions,15
-nsg_eco,hold_slack_ns,0.019589
+nsg_eco,hold_slack_ns,0.019651
 nsg_eco,max_delays_ns,31
 nsg_eco,period_ns,10
-nsg_eco,power_mw,37.0702
-nsg_eco,setup_slack_ns,0.01425
+nsg_eco,power_mw,37.1673
+nsg_eco,setup_slack_ns,0.027559
 nsg_eco,synth_cells,38577
 nsg_eco,timed_endpoints,15144
-nsg_eco,wire_length_um,1.90376e+06
+nsg_eco,wire_length_um,1.90974e+06
 nsg_s2,bench_band_step_latency,6
 nsg_s2,bench_idle_end_ns,117726
 nsg_s2,bench_idle_start_ns,114706
@@ -51,20 +51,20 @@ nsg_s2,bench_load_start_ns,118425
 nsg_s2,bench_mains_latency,8
 nsg_s2,bench_start_latency,12
 nsg_s2,bench_stream_msps,200
-nsg_s2,cell_area_um2,680237
+nsg_s2,cell_area_um2,689557
 nsg_s2,core_area_um2,2.19412e+06
 nsg_s2,die_area_um2,2.2601e+06
 nsg_s2,excepted_endpoints,2221
 nsg_s2,exceptions,15
-nsg_s2,hold_slack_ns,0.02203
+nsg_s2,hold_slack_ns,0.022319
 nsg_s2,max_delays_ns,31
 nsg_s2,period_ns,10
-nsg_s2,power_mw,42.4857
-nsg_s2,setup_slack_ns,0.463394
+nsg_s2,power_mw,42.5552
+nsg_s2,setup_slack_ns,0.462537
+nsg_s2,spare_cells_added,696
 nsg_s2,synth_cells,75997
 nsg_s2,timed_endpoints,17076
-nsg_s2,window_cells_changed,2
-nsg_s2,wire_length_um,2.20986e+06
+nsg_s2,wire_length_um,2.21634e+06
 nsg_s2_eco,bench_band_step_latency,6
 nsg_s2_eco,bench_idle_end_ns,117726
 nsg_s2_eco,bench_idle_start_ns,114706
@@ -73,17 +73,17 @@ nsg_s2_eco,bench_load_start_ns,118425
 nsg_s2_eco,bench_mains_latency,8
 nsg_s2_eco,bench_start_latency,12
 nsg_s2_eco,bench_stream_msps,200
-nsg_s2_eco,cell_area_um2,682392
+nsg_s2_eco,cell_area_um2,691733
 nsg_s2_eco,core_area_um2,2.19412e+06
 nsg_s2_eco,die_area_um2,2.2601e+06
-nsg_s2_eco,eco_cells_changed,243
+nsg_s2_eco,eco_cells_changed,244
 nsg_s2_eco,excepted_endpoints,2221
 nsg_s2_eco,exceptions,15
-nsg_s2_eco,hold_slack_ns,0.022743
+nsg_s2_eco,hold_slack_ns,0.022812
 nsg_s2_eco,max_delays_ns,31
 nsg_s2_eco,period_ns,10
-nsg_s2_eco,power_mw,42.6042
-nsg_s2_eco,setup_slack_ns,0.463533
+nsg_s2_eco,power_mw,42.6725
+nsg_s2_eco,setup_slack_ns,0.46376
 nsg_s2_eco,synth_cells,77162
 nsg_s2_eco,timed_endpoints,17076
-nsg_s2_eco,wire_length_um,2.22175e+06
+nsg_s2_eco,wire_length_um,2.22837e+06
