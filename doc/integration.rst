@@ -200,6 +200,50 @@ A metal change uses a spare by cutting its inputs from the cluster's tie net
 and wiring it in Metal1 to Metal5. A spare flop needs its ``RESET_B`` on its
 domain's reset and a place in a scan chain of its clock domain.
 
+.. list-table:: Release 1.4 figures that moved (recording run of commit ``c925ce6``, runs/30)
+   :header-rows: 1
+
+   * - figure
+     - ``nsg``
+     - ``nsg_eco``
+     - ``nsg_s2``
+     - ``nsg_s2_eco``
+   * - spare clusters, cells, flops
+     - 43, 726, 38
+     - the base's
+     - 47, 790, 38
+     - the derivative's
+   * - rounding cells added (sign-off's count, with diodes)
+     - 
+     - 126
+     - 
+     - 244, 247
+   * - setup slack, slow corner
+     - +0.028 ns (release 1.3: +0.014)
+     - +0.028 ns (+0.014)
+     - +0.463 ns (+0.463)
+     - +0.464 ns (+0.464)
+   * - hold slack, slow and fast
+     - +0.019 ns (+0.019)
+     - +0.020 ns (+0.020)
+     - +0.022 ns (+0.022)
+     - +0.023 ns (+0.023)
+   * - power on the workload
+     - 37.1 mW (37.0)
+     - 37.2 mW (37.1)
+     - 42.6 mW (42.5)
+     - 42.7 mW (42.6)
+   * - static IR drop, worse rail
+     - 2.60% (2.60%)
+     - 2.60% (2.60%)
+     - 0.20% (0.20%)
+     - 0.20% (0.20%)
+   * - decap cells
+     - none
+     - none
+     - 45,309, 527,816 um2 (974 displaced by spares)
+     - 44,989, 524,122 um2 (320 more displaced by the patch and its diodes)
+
 
 Clocks
 ------

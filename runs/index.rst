@@ -670,3 +670,39 @@ names sign-off.
      - 0 (router and sign-off ``routing``)
      - 
      - 29-spare-route-patches
+   * - recording run of release 1.4, ``nsg`` (commit c925ce6)
+     - whole sign-off with --record (SIGNOFF PASS)
+     - +0.0278 (sign-off)
+     - 0
+     - +0.0192 (sign-off)
+     - 
+     - 0 (KLayout deck)
+     - 578,569
+     - 30-recording-run-1.4
+   * - recording run of release 1.4, ``nsg_eco`` (commit c925ce6)
+     - whole sign-off with --record (SIGNOFF PASS)
+     - +0.0276 (sign-off)
+     - 0
+     - +0.0197 (sign-off)
+     - 
+     - 0 (KLayout deck)
+     - 579,672
+     - 30-recording-run-1.4
+   * - recording run of release 1.4, ``nsg_s2`` (commit c925ce6)
+     - whole sign-off with --record (SIGNOFF PASS)
+     - +0.4625 (sign-off)
+     - 0
+     - +0.0223 (sign-off)
+     - 
+     - 0 (KLayout deck)
+     - 689,557
+     - 30-recording-run-1.4
+   * - recording run of release 1.4, ``nsg_s2_eco`` (commit c925ce6)
+     - whole sign-off with --record (SIGNOFF PASS)
+     - +0.4638 (sign-off)
+     - 0
+     - +0.0228 (sign-off)
+     - 
+     - 0 (KLayout deck)
+     - 691,733
+     - 30-recording-run-1.4

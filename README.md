@@ -10,8 +10,8 @@ SG13G2, so flat timing is the sign-off timing. Four levels are built from one
 set of sources: the base `nsg` with one shaper section and six SRAMs, its ECO
 revision `nsg_eco` with rounding state write-back, the derivative `nsg_s2`
 with two sections and seven SRAMs, and the derivative's rounding revision
-`nsg_s2_eco`. Work toward release 1.4 adds clusters of spare cells to the base
-layers of every level, so that a later change can be made in metal alone.
+`nsg_s2_eco`. Release 1.4 adds clusters of spare cells to the base layers of
+every level, so that a later change can be made in metal alone.
 
 | base `nsg` | derivative `nsg_s2` | derivative rounding `nsg_s2_eco` |
 |---|---|---|
@@ -19,26 +19,32 @@ layers of every level, so that a later change can be made in metal alone.
 
 The red rings mark the cells of the band-step window change of release 1.2
 (first two pictures) and of the rounding patch of `nsg_s2_eco` (third). The
-blue frames in the first two mark the spare clusters of the release 1.4 work
-(development build of commit `6192bef` and later, runs/27 and runs/28); the
-third picture is still that of release 1.3.
+blue frames mark the spare clusters of release 1.4. The pictures were drawn
+from the development build of commit `c925ce6` by `make image`,
+`make s2-image` and `make s2-rounding-image` (runs/30).
 
 ## Targets and results
 
-**Release 1.3, commit `73eff42`, is the signed-off release of `nsg`, `nsg_eco`, `nsg_s2` and `nsg_s2_eco`. Release 1.4 (spare cells) is not signed off: its layouts are built in the development build, and sign-off's `routing` check still fails on them (see Release 1.4 work below).** The table below is that of release 1.3. From an empty build folder on that commit, `make signoff SIGNOFF_FLAGS=--release` gave SIGNOFF PASS at all four levels with the release bars and nothing pending, every own check and view check passed, and the final DEFs of `nsg`, `nsg_eco` and `nsg_s2` came out equal to their release 1.2 digests (runs/25, 176.1 minutes). Release 1.2 is commit `d8350c3` (runs/23) and release 1.1 commit `39fdf9e` (runs/17).
+**RESULT_BANNER**
 
-Release 1.2 takes the band-step window fix (design review row G1) into `rtl/`
-and makes it as a functional ECO on the routed database of each released level.
-No layout is implemented again: the release 1.1 layouts are rebuilt from the
-released RTL, checked against their committed SHA-256 digests, and patched with
-one gate (two at `nsg_s2`). The rounding ECO `nsg_eco` is made again on the
-changed base, so its final DEF is no longer that of releases 1.0 and 1.1.
-Release 1.3 adds the derivative's rounding revision `nsg_s2_eco`, made the
-same way on the derivative's release 1.2 database (245 cells added with two
-antenna diodes, 20 removed, every decap kept that no new cell displaced), and
-leaves the other three levels byte for byte as released.
+Release 1.4 puts clusters of spare cells into the base layers of all four
+levels (specification, section Spare cells). `make spare-place` and
+`spare-route` add them to the release 1.2 layouts of `nsg` and `nsg_s2`, with
+every released cell, wire and decap kept but the decaps whose sites a spare
+takes at the derivative. Only the tie nets and the clock leaves that took a
+spare flop are routed. Each rounding revision is then made again on its
+base's spare database, so that both revisions of a pair carry one spare map
+and the rounding ECO keeps its bound. No port, register, timing rule or
+output sample changes.
 
-The first three columns come from the release 1.2 run of commit `d8350c3` and its own checks (runs/23), unless a row says otherwise. Release 1.3 rebuilt those three layouts byte for byte, and its run gave the same figures. The `nsg_s2_eco` column comes from the release 1.3 run of commit `73eff42` and its own checks (runs/25). Its final DEF differs from that of the recorded sign-off (runs/24) in the wires of one net, and every sign-off figure is the same to six significant digits.
+Release 1.2 took the band-step window fix (design review row G1) into `rtl/`
+as a functional ECO on the routed database of each released level, and
+release 1.3 added the derivative's rounding revision `nsg_s2_eco`. Every
+layout stage still starts from the release 1.1 layouts, rebuilt from the
+released RTL, and the window layouts of both bases are checked against their
+release 1.2 digests before the spares go in.
+
+FIGURE_SOURCE
 
 | target | specification | base `nsg` | ECO `nsg_eco` | derivative `nsg_s2` | derivative rounding `nsg_s2_eco` | from |
 |---|---|---|---|---|---|---|
@@ -48,56 +54,39 @@ The first three columns come from the release 1.2 run of commit `d8350c3` and it
 | start / band-step / mains latency | at most 12, fixed | 10 / 6 / 8 clocks | 10 / 6 / 8 clocks | 12 / 6 / 8 clocks | 12 / 6 / 8 clocks | bench `test=latency`, `check-latency` |
 | output against the reference model | bit-exact | 12 of 12 runs, RTL and both netlists | 12 of 12 runs, RTL and both netlists | 12 of 12 runs, RTL and both netlists | 12 of 12 runs, RTL and both netlists | sign-off `bench`, `gatesim` |
 | band-step window | steps outside `c0 + 3 + D` to `c0 + 1 + D + N` ignored | ignored, `test=band_window` passes | the same | the same | the same | bench and gate-level `test=band_window` |
-| layout against its RTL | equivalent | patched netlist equivalent to `rtl/` synthesized afresh | equivalent to the ECO RTL synthesized afresh | as the base | equivalent to the rounding copy synthesized afresh | sign-off `equiv`, `rtl` |
-| released layout rebuilt | equal to release 1.1 | DEF equals its digest | built again on the changed base | DEF equals its digest | the derivative's release 1.2 DEF equals its digest | `check-digest` in the change's stage, from an empty build folder |
+| layout against its RTL | equivalent | spare layout equivalent to `rtl/` synthesized afresh | equivalent to the ECO RTL synthesized afresh | as the base | equivalent to the rounding copy synthesized afresh | sign-off `equiv`, `rtl` |
+| released layout under the change | release 1.2 DEF | window DEF equals its release 1.2 digest | built again on the spare base | window DEF equals its release 1.2 digest | built again on the spare base | `check-digest` in the spare stage, from an empty build folder |
+| spare clusters, cells, flops | about 40 at the base, a few more at the derivative, 17 cells each | 43, 726, 38 | the base's | 47, 790, 38 | the derivative's | `check-spares` |
+| spare cells added | the planned count | 640 (726 with the 43 unconnected tiehi and antenna cells that sign-off's count leaves out) | | 696 (790) | | sign-off `frozen`, goal `spare_cells_added` |
+| farthest logic cell from a cluster | at most 200 um | 176.3 um | 176.3 um | 186.8 um | 186.8 um | `check-spares` |
+| ECO cells added, resized or moved | at most 300 | | 126 + 0 + 0 (9 removed) | | 244 + 0 + 0 (20 removed), 247 with the 3 antenna diodes that sign-off's count leaves out | sign-off `frozen`, goal `eco_cells_changed` |
 | coverage | 90% of lines and branches | 99.4% / 97.5% | 99.4% / 97.5% | 99.4% / 97.5% | 99.4% / 97.5% | sign-off `coverage` |
-| mutants caught | 85% and 70% | 93.3% / 95.0% at the release; 96.7% / 95.0% with the guard benches (runs/22) | 93.3% / 95.0% at the release | 90.0% / 95.0% at the release; 96.7% / 95.0% with the guard benches (runs/22) | 90.0% / 90.0% by the design's own bench | sign-off `mutants` |
+| mutants caught | 85% and 70% | MUT_NSG | MUT_ECO | MUT_S2 | MUT_S2E | sign-off `mutants` |
 | the two surviving mutants | | proved equivalent at the ports | not run | proved equivalent at the ports | not run | `make mutant-proofs` (runs/21) |
 | logic cells | about 30,000; derivative at most 74,000 | 31,226 | 31,416 | 37,406 | 37,988 | sign-off `size` |
-| window change: cells added, resized or moved | at most 4 (the change's size) | 1 + 0 + 0 (1 removed) | | 2 + 0 + 0 (1 removed) | | sign-off `frozen`, goal `window_cells_changed` |
-| ECO cells added, resized or moved | at most 300 | | 126 + 0 + 0 (9 removed) | | 243 + 0 + 0 (20 removed), 245 with the 2 antenna diodes that sign-off's count leaves out | sign-off `frozen`, goal `eco_cells_changed` |
 | outline | 54% start, 1.5:1 | 54.00%, 1.496, die 1688.64 x 1137.78 um | the same | 53.99%, 1.4996, die 1834.08 x 1232.28 um | as the derivative | `check-outline`, goal `die_area_um2` |
-| setup, slow corner, both modes | slack at least 0 | +0.014 ns | +0.014 ns | +0.463 ns | +0.463 ns | sign-off `slack` |
+| setup, slow corner, both modes | slack at least 0 | +0.028 ns | +0.028 ns | +0.463 ns | +0.464 ns | sign-off `slack` |
 | hold, slow and fast, both modes | slack at least 0 | +0.019 ns | +0.020 ns | +0.022 ns | +0.023 ns | sign-off `slack` |
-| logic into the section states, routed | 7.0 ns, 1.5 ns kept for the ECO | loop 6.89 ns, slack +1.76 ns as released | loop 7.83 ns | 6.83 ns (section 0), 6.62 ns (section 1), every start point | 7.71 ns (section 0), 7.40 ns (section 1), every start point | the stage logs of the changes and ECOs (runs/19, runs/20, runs/24) |
+| logic into the section states, routed | 7.0 ns, 1.5 ns kept for the ECO | loop 6.90 ns, slack +1.76 ns | loop 7.85 ns | 6.83 ns (section 0), 6.62 ns (section 1), every start point | 7.73 ns (section 0), 7.41 ns (section 1), every start point | the spare and ECO stage logs |
 | slew, capacitance, fanout | Liberty and SDC limits | no pin over | no pin over | no pin over | no pin over | sign-off `electrical` |
-| DRC, LVS, antenna | clean | clean | clean | clean | clean | sign-off `drc`, `lvs`, `antenna` |
+| DRC, LVS, antenna | clean | clean | clean | clean | clean | sign-off `drc`, `lvs`, `antenna`, `routing` |
 | static IR drop | at most 3% per rail | 2.60% (31.2 mV) | 2.60% (31.2 mV) | 0.20% (2.4 mV) | 0.20% (2.4 mV) | sign-off `ir` |
-| power on the workload | | 37.0 mW | 37.1 mW | 42.5 mW | 42.6 mW | sign-off `power` |
-| idle / full-load standard-cell power | at most 15% | 12.6% (3.848 / 30.452 mW) | 12.6% (3.848 / 30.503 mW) | 11.8% (4.235 / 35.952 mW) | 11.7% (4.236 / 36.070 mW) | `check-power` |
-| flops behind clock gates | at least 90% | 95.4% (2883 of 3021) | 95.4% (2883 of 3021) | 95.8% (3256 of 3399) | 95.8% (3256 of 3399) | `check-gating` |
-| decap cells | kept through the change | none | none | 46,283 of the released 46,284, 539,403 um2 (one displaced) | 45,964 of the released 46,283, 535,722 um2 (319 displaced) | `check-decaps` |
-| scan shift through 8 chains | every chain | pass, 294 to 406 flops a chain | pass | pass, 294 to 469 flops a chain | pass, 294 to 469 flops a chain | `check-scan` |
+| power on the workload | | 37.1 mW | 37.2 mW | 42.6 mW | 42.7 mW | sign-off `power` |
+| idle / full-load standard-cell power | at most 15% | 12.6% (3.850 / 30.550 mW) | 12.6% (3.850 / 30.601 mW) | 11.8% (4.237 / 36.022 mW) | 11.7% (4.236 / 36.139 mW) | `check-power` |
+| flops behind clock gates, spare flops counted | at least 90% | 95.5% (2921 of 3059) | 95.5% (2921 of 3059) | 95.8% (3294 of 3437) | 95.8% (3294 of 3437) | `check-gating` |
+| decap cells | kept but where a spare takes the site | none | none | 45,309 of the released 46,283, 527,816 um2 (974 displaced by spares) | 44,989 of the spare base's 45,309, 524,122 um2 (320 displaced by the patch and its diodes) | `check-decaps` |
+| scan shift through 8 chains | every chain; spare flops off the chains | pass, 294 to 406 flops a chain, 38 spare flops off | pass, the same | pass, 294 to 469 flops a chain, 38 spare flops off | pass, 294 to 469 flops a chain, 38 spare flops off | `check-scan` |
 | control outputs after reset | never unknown | pass | pass | pass | pass | `check-xprop` |
 | TopMetal2 | nothing drawn | nothing | nothing | nothing | nothing | `check-topmetal2` |
-| hand-off SDC read back | port slacks within 10 ps | 1144 within 0.0 ps | 1144 within 0.0 ps | 1144 within 0.1 ps | 1144 within 0.0 ps | `check-handoff-sdc` |
+| hand-off SDC read back | port slacks within 10 ps | 1144 within 0.0 ps | 1144 within 0.0 ps | 1144 within 0.0 ps | 1144 within 0.0 ps | `check-handoff-sdc` |
 | Liberty views read back | port setup within 20 ps | within 1.8 ps at every corner | within 1.8 ps | within 2.3 ps at every corner | within 2.3 ps at every corner | `check-timing-model` |
 
-## Release 1.4 work
-
-Release 1.4 puts spare cells into the base layers of all four levels
-(specification, section Spare cells). `make spare-place` and `spare-route`
-add them to the release 1.2 layouts of `nsg` and `nsg_s2`, and each rounding
-revision is made again on its base's spare database. The figures below are
-the flow's own from the development build (runs/27, runs/28), with sign-off's
-where a row says so.
-
-| figure | `nsg` | `nsg_s2` | from |
-|---|---|---|---|
-| grid, clusters | 9 by 7, 43 | 8 by 8, 47 | spare place log |
-| spare cells, spare flops | 726, 38 | 790, 38 | spare place log, `check-spares` |
-| clusters without a flop | 06, 20, 37, 40, 41 (no qualifying leaf) | 06, 09, 18, 20, 34, 35, 45, 46 (no leaf), 25 (no reachable site) | spare place log |
-| farthest logic cell from a cluster point | 176.3 um (at most 200) | 186.8 um | spare place log |
-| nets routed, nets held with their wires | 81, 38,590 | 85, 46,078 | `compare_nets` |
-| decaps | none | 45,309 of 46,283 (974 displaced) | spare place log |
-| worst setup slack before, after | +0.014, +0.028 ns (sign-off +0.0145, +0.0279 on the layout of commit `05647b5`) | +0.414, +0.413 ns | spare final log, trial sign-off |
-| worst hold slack before, after | +0.019, +0.019 ns | +0.023, +0.022 ns | spare final log |
-| leaf clock slew, insertion delay change | -1 to +15 ps, -1 to +11 ps | -6 to +9 ps, -1 to +15 ps | `leaves.tsv` |
-| whole sign-off (commit `e384391`) | SIGNOFF FAIL: `routing` and `drc` (the same 2 Metal2 spacings), `goals` (run with the former bound, since corrected to sign-off's count of 640), `record` (rows not yet renewed); the 27 other checks pass | SIGNOFF FAIL: `routing` and `drc` (the same Metal2 spacing), `record` (rows not yet renewed); the 28 other checks pass, `goals` among them | runs/28 |
-| sign-off setup, hold | +0.0278 ns, +0.0192 ns | +0.4625 ns, +0.0223 ns | sign-off `slack` |
-| power, static IR drop | 37.1 mW, 2.60% | 42.6 mW, 0.20% | sign-off `power`, `ir` |
-| own checks | `check-spares`, `check-scan` (38 spare flops off the chains), `check-gating` (2921 of 3059, 95.5%), `check-decaps`, `check-outline`, `check-topmetal2` pass | not run | runs/28 |
-| rounding revision remade on the spare base | `nsg_eco`: 126 cells added, 9 removed, nothing to repair; whole sign-off SIGNOFF PASS, 31 checks (`eco_cells_changed` 126, setup +0.0276 ns, hold +0.0197 ns, 37.2 mW, IR 2.60%) | `nsg_s2_eco`: patch proved (four registers rebuilt), layout not finished in this session | eco logs, runs/28 |
+The spare map of each level is in its pictures above (blue frames) and in
+`nsg_spares.csv` among its views. Clusters without a flop: 06, 20, 37, 40
+and 41 at the base, which have no qualifying clock leaf within 120 um, and
+06, 09, 18, 20, 34, 35, 45 and 46 at the derivative for the same reason,
+with 25, where no free site left the flop's connected pins clear of released
+Metal2 (runs/27, runs/28).
 
 ## Status
 
@@ -128,11 +117,12 @@ repairs only the patch's nets.
 
 Open:
 
-- Release 1.4 is not signed off. Sign-off's `routing` check and the kit's deck (`M2.b`) find Metal2 spacings of 0.17 um (rule 0.21 um) between a rerouted spare flop leaf and a released Via2 patch that the router did not count: 2 at `nsg`, 1 at `nsg_s2` (runs/28). Four trials in the spare route did not clear them; `nsg_eco`'s incremental route, which reroutes neighbours as regular nets, did. `record` fails at both spare layouts until the recording run. `nsg_eco` remade on the spare base passed the whole sign-off in the development build (31 checks, not a release run). `nsg_s2_eco` was not remade to the end, and the own checks but those of `nsg` listed above, the view checks, `make check-cases`, the recording run, the release run, two builds from an empty build folder compared DEF for DEF, and the release 1.4 digests are still to come.
-- The start databases of two release 1.3 builds of `nsg_s2_eco` differed in the numbering of four nets' wires, which the router's threads set (runs/26). The spare and rounding stages now start from the DEF of the stage before them with its global-route guides. The window stages keep their database start, since from the DEF they did not give the release 1.2 layout; their DEF has been equal in every build and is checked against its digest.
-- `load_routed` still offers a fresh global route of every net in place of a guide file, which no stage uses since the guides replaced it (runs/26).
-- The spare flop of a cluster is placed only where all five of its connected pins are clear of released Metal2; cluster 25 of the derivative found no such site within 75 um and has no flop.
-- Sign-off's `eco_cells_changed` at `nsg_s2_eco` reads 243 and leaves out the 2 antenna diodes of the incremental route, which count as added cells here: 245 of the 300.
+OPEN_RELEASE
+- The window stages keep their database start, since from the DEF they did not give the release 1.2 layout (runs/26); their DEF is checked against its release 1.2 digest in every build. The spare and rounding stages start from the DEF of the stage before them with its global-route guides.
+- The spare flop of a cluster is placed only where all five of its connected pins are clear of released Metal2; cluster 25 of the derivative found no such site within 75 um and has no flop. Thirteen other clusters (5 at the base, 8 at the derivative) have no qualifying clock leaf within 120 um and no flop.
+- Sign-off's `eco_cells_changed` leaves out the antenna diodes of the incremental route, which count as added cells here: at `nsg_s2_eco` it reads 244, and 247 with the 3 diodes, of the 300.
+- The next release's `REVISION` register must be kept out of this release's stage rebuilds: the change stages read the RTL through `STAGE_RTL_ROOT`, and the copy of this release's `rtl/` that it will name is for that release to make (design review row P3).
+- The two stage logs of passes that the spare route did not need stay in a reused build folder beside the current one, since the stage empties only its pass folders; a clean build has only the passes it ran.
 - The rounding patch at `nsg_s2_eco` is the patch tool's result (ABC `&deepsyn` and an area map, four registers rebuilt, the fewest the proof accepted). No other mapping of the patch was tried.
 - The window and base ECO stages take the list of touched nets straight from the patch script, which can hold the handle of a net that the patch destroyed (runs/24). They passed as released, and only the rounding stages of the derivative filter the list.
 - The rounding stages of the derivative repeat code of stages that are frozen with the released layouts: the incremental route of the base ECO (with the decap clearance added), the decap clearance of the derivative's own route, and the loading, placement check and repair of the window stages. `duplicates --change` lists the pairs.
