@@ -25,7 +25,7 @@ from the development build of commit `c925ce6` by `make image`,
 
 ## Targets and results
 
-**RESULT_BANNER**
+**Release 1.3, commit `73eff42`, is the signed-off release of all four levels. Release 1.4 (spare cells) is not yet signed off: its recording run gave SIGNOFF PASS at all four levels in the development build of commit `c925ce6` (runs/30), and its release run from an empty build folder has not yet been recorded.**
 
 Release 1.4 puts clusters of spare cells into the base layers of all four
 levels (specification, section Spare cells). `make spare-place` and
@@ -44,7 +44,7 @@ layout stage still starts from the release 1.1 layouts, rebuilt from the
 released RTL, and the window layouts of both bases are checked against their
 release 1.2 digests before the spares go in.
 
-FIGURE_SOURCE
+The figures below come from the release 1.4 recording run of commit `c925ce6` and its own and view checks (runs/30), unless a row says otherwise. Coverage and mutants in that run count the guard benches; the release figures, which leave them out, are those of release 1.3 until the release run.
 
 | target | specification | base `nsg` | ECO `nsg_eco` | derivative `nsg_s2` | derivative rounding `nsg_s2_eco` | from |
 |---|---|---|---|---|---|---|
@@ -61,7 +61,7 @@ FIGURE_SOURCE
 | farthest logic cell from a cluster | at most 200 um | 176.3 um | 176.3 um | 186.8 um | 186.8 um | `check-spares` |
 | ECO cells added, resized or moved | at most 300 | | 126 + 0 + 0 (9 removed) | | 244 + 0 + 0 (20 removed), 247 with the 3 antenna diodes that sign-off's count leaves out | sign-off `frozen`, goal `eco_cells_changed` |
 | coverage | 90% of lines and branches | 99.4% / 97.5% | 99.4% / 97.5% | 99.4% / 97.5% | 99.4% / 97.5% | sign-off `coverage` |
-| mutants caught | 85% and 70% | MUT_NSG | MUT_ECO | MUT_S2 | MUT_S2E | sign-off `mutants` |
+| mutants caught | 85% and 70% | 96.7% / 95.0% with the guard benches; 93.3% / 95.0% at release 1.3 | 96.7% / 95.0%; 93.3% / 95.0% at release 1.3 | 96.7% / 95.0%; 90.0% / 95.0% at release 1.3 | 96.7% / 95.0%; 90.0% / 90.0% at release 1.3 | sign-off `mutants` |
 | the two surviving mutants | | proved equivalent at the ports | not run | proved equivalent at the ports | not run | `make mutant-proofs` (runs/21) |
 | logic cells | about 30,000; derivative at most 74,000 | 31,226 | 31,416 | 37,406 | 37,988 | sign-off `size` |
 | outline | 54% start, 1.5:1 | 54.00%, 1.496, die 1688.64 x 1137.78 um | the same | 53.99%, 1.4996, die 1834.08 x 1232.28 um | as the derivative | `check-outline`, goal `die_area_um2` |
@@ -95,7 +95,7 @@ reference model, the RTL (one section in the base and ECO, two in the
 derivative), the testbench, the constraints for both modes, the flow from
 synthesis to GDS, the whole sign-off, the hand-off views with the checks of
 the SDC and Liberty views, and releases 1.0, 1.1, 1.2 and 1.3 (release 1.4,
-spare cells in the base layers, is open): release 1.2
+spare cells in the base layers, awaits its release run): release 1.2
 with the band-step window change (design review rows G1 and W1 to W5), and
 release 1.3 with the derivative's rounding revision `nsg_s2_eco` (rows R1 to
 R4). RTL freeze of the
@@ -113,11 +113,15 @@ The derivative's rounding revision patches the derivative's release 1.2
 database the same way (`make s2-rounding-views`, runs/24), after its DEF is
 compared with the release 1.2 digest, keeps every decap that no new cell
 displaces, clears the decaps beside the gates of a net that needs a diode, and
-repairs only the patch's nets.
+repairs only the patch's nets. The spare stages (`make spare-views`, runs/27
+to runs/29) check each window DEF against its release 1.2 digest, place the
+spares into free sites with every cell locked, route only the tie nets and the
+chosen leaves with every other net held as it is, and compare every held net's
+wires with the start DEF.
 
 Open:
 
-OPEN_RELEASE
+- Release 1.4 is not yet signed off by a release run: `make signoff SIGNOFF_FLAGS=--release` from an empty build folder, two such builds compared DEF for DEF at the four levels, and the release 1.4 digests are still to come.
 - The window stages keep their database start, since from the DEF they did not give the release 1.2 layout (runs/26); their DEF is checked against its release 1.2 digest in every build. The spare and rounding stages start from the DEF of the stage before them with its global-route guides.
 - The spare flop of a cluster is placed only where all five of its connected pins are clear of released Metal2; cluster 25 of the derivative found no such site within 75 um and has no flop. Thirteen other clusters (5 at the base, 8 at the derivative) have no qualifying clock leaf within 120 um and no flop.
 - Sign-off's `eco_cells_changed` leaves out the antenna diodes of the incremental route, which count as added cells here: at `nsg_s2_eco` it reads 244, and 247 with the 3 diodes, of the 300.
