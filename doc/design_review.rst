@@ -718,7 +718,7 @@ changed.
        which is its ``[frozen]`` start, so that ``eco_cells_changed`` counts
        the rounding alone. Both revisions of a pair carry one spare map.
      - ``goals`` and ``frozen`` at ``nsg_eco`` and ``nsg_s2_eco``, and
-       ``check-spares`` at both (runs/28)
+       ``check-spares`` at both (runs/30, runs/31)
    * - P2
      - A flop's clock pin added to a leaf that already has 8 sinks breaks
        the fanout limit of the SDC and Liberty. One added to a leaf driven
@@ -754,8 +754,9 @@ changed.
        written beside that DEF. The window stages keep their
        database start, since read from the DEF they no longer give the
        release 1.2 layout, and their DEF is held to its digest.
-     - runs/26, and two builds from an empty build folder compared DEF for
-       DEF at the four levels in the release record
+     - runs/26, and two builds from an empty build folder (the release run
+       and a second clean build) equal DEF for DEF at the four levels
+       (runs/31)
    * - P5
      - A plain flop as the spare register would leave any metal change that
        uses it with an unscannable flop, and full scan would be lost.

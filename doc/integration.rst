@@ -200,7 +200,7 @@ A metal change uses a spare by cutting its inputs from the cluster's tie net
 and wiring it in Metal1 to Metal5. A spare flop needs its ``RESET_B`` on its
 domain's reset and a place in a scan chain of its clock domain.
 
-.. list-table:: Release 1.4 figures that moved (recording run of commit ``c925ce6``, runs/30)
+.. list-table:: Release 1.4 figures that moved (recording run of commit ``c925ce6``, runs/30; the release run of commit ``8b9af47``, runs/31, built the same DEFs and gave the same figures)
    :header-rows: 1
 
    * - figure

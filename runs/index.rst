@@ -706,3 +706,39 @@ names sign-off.
      - 0 (KLayout deck)
      - 691,733
      - 30-recording-run-1.4
+   * - release 1.4 run, ``nsg`` (commit 8b9af47, empty build folder)
+     - whole sign-off with --release (SIGNOFF PASS); final DEF equal in two clean builds
+     - +0.0278 (sign-off)
+     - 0
+     - +0.0192 (sign-off)
+     - 
+     - 0 (KLayout deck)
+     - 578,569
+     - 31-release-1.4
+   * - release 1.4 run, ``nsg_eco`` (commit 8b9af47, empty build folder)
+     - whole sign-off with --release (SIGNOFF PASS); final DEF equal in two clean builds
+     - +0.0276 (sign-off)
+     - 0
+     - +0.0197 (sign-off)
+     - 
+     - 0 (KLayout deck)
+     - 579,672
+     - 31-release-1.4
+   * - release 1.4 run, ``nsg_s2`` (commit 8b9af47, empty build folder)
+     - whole sign-off with --release (SIGNOFF PASS); final DEF equal in two clean builds
+     - +0.4625 (sign-off)
+     - 0
+     - +0.0223 (sign-off)
+     - 
+     - 0 (KLayout deck)
+     - 689,557
+     - 31-release-1.4
+   * - release 1.4 run, ``nsg_s2_eco`` (commit 8b9af47, empty build folder)
+     - whole sign-off with --release (SIGNOFF PASS); final DEF equal in two clean builds
+     - +0.4638 (sign-off)
+     - 0
+     - +0.0228 (sign-off)
+     - 
+     - 0 (KLayout deck)
+     - 691,733
+     - 31-release-1.4

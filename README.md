@@ -25,7 +25,7 @@ from the development build of commit `c925ce6` by `make image`,
 
 ## Targets and results
 
-**Release 1.3, commit `73eff42`, is the signed-off release of all four levels. Release 1.4 (spare cells) is not yet signed off: its recording run gave SIGNOFF PASS at all four levels in the development build of commit `c925ce6` (runs/30), and its release run from an empty build folder has not yet been recorded.**
+**Release 1.4, commit `8b9af47`, is the signed-off release of `nsg`, `nsg_eco`, `nsg_s2` and `nsg_s2_eco`.** From an empty build folder on that commit, `make signoff SIGNOFF_FLAGS=--release` gave SIGNOFF PASS at all four levels with the release bars and nothing pending, every own check and view check passed, and both window layouts came out equal to their release 1.2 digests (runs/31, 187.9 minutes). A second build from an empty folder gave the same final DEF at every level, and `flow/released/final_def_1.4.sha256` holds their digests. Release 1.3 is commit `73eff42` (runs/25), release 1.2 commit `d8350c3` (runs/23) and release 1.1 commit `39fdf9e` (runs/17).
 
 Release 1.4 puts clusters of spare cells into the base layers of all four
 levels (specification, section Spare cells). `make spare-place` and
@@ -44,7 +44,7 @@ layout stage still starts from the release 1.1 layouts, rebuilt from the
 released RTL, and the window layouts of both bases are checked against their
 release 1.2 digests before the spares go in.
 
-The figures below come from the release 1.4 recording run of commit `c925ce6` and its own and view checks (runs/30), unless a row says otherwise. Coverage and mutants in that run count the guard benches; the release figures, which leave them out, are those of release 1.3 until the release run.
+The figures below come from the release run of commit `8b9af47` and its own and view checks (runs/31), unless a row says otherwise. Its layouts are byte for byte those of the recording run (runs/30), and every figure that both runs measure is the same.
 
 | target | specification | base `nsg` | ECO `nsg_eco` | derivative `nsg_s2` | derivative rounding `nsg_s2_eco` | from |
 |---|---|---|---|---|---|---|
@@ -61,7 +61,7 @@ The figures below come from the release 1.4 recording run of commit `c925ce6` an
 | farthest logic cell from a cluster | at most 200 um | 176.3 um | 176.3 um | 186.8 um | 186.8 um | `check-spares` |
 | ECO cells added, resized or moved | at most 300 | | 126 + 0 + 0 (9 removed) | | 244 + 0 + 0 (20 removed), 247 with the 3 antenna diodes that sign-off's count leaves out | sign-off `frozen`, goal `eco_cells_changed` |
 | coverage | 90% of lines and branches | 99.4% / 97.5% | 99.4% / 97.5% | 99.4% / 97.5% | 99.4% / 97.5% | sign-off `coverage` |
-| mutants caught | 85% and 70% | 96.7% / 95.0% with the guard benches; 93.3% / 95.0% at release 1.3 | 96.7% / 95.0%; 93.3% / 95.0% at release 1.3 | 96.7% / 95.0%; 90.0% / 95.0% at release 1.3 | 96.7% / 95.0%; 90.0% / 90.0% at release 1.3 | sign-off `mutants` |
+| mutants caught | 85% and 70% | 93.3% / 95.0% at the release; 96.7% / 95.0% with the guard benches (runs/30) | 93.3% / 95.0% at the release | 90.0% / 95.0% at the release; 96.7% / 95.0% with the guard benches (runs/30) | 90.0% / 95.0% at the release; 96.7% / 95.0% with the guard benches (runs/30) | sign-off `mutants` |
 | the two surviving mutants | | proved equivalent at the ports | not run | proved equivalent at the ports | not run | `make mutant-proofs` (runs/21) |
 | logic cells | about 30,000; derivative at most 74,000 | 31,226 | 31,416 | 37,406 | 37,988 | sign-off `size` |
 | outline | 54% start, 1.5:1 | 54.00%, 1.496, die 1688.64 x 1137.78 um | the same | 53.99%, 1.4996, die 1834.08 x 1232.28 um | as the derivative | `check-outline`, goal `die_area_um2` |
@@ -94,11 +94,11 @@ Closed at every level: the specification, interface and review table, the
 reference model, the RTL (one section in the base and ECO, two in the
 derivative), the testbench, the constraints for both modes, the flow from
 synthesis to GDS, the whole sign-off, the hand-off views with the checks of
-the SDC and Liberty views, and releases 1.0, 1.1, 1.2 and 1.3 (release 1.4,
-spare cells in the base layers, awaits its release run): release 1.2
+the SDC and Liberty views, and releases 1.0 to 1.4: release 1.2
 with the band-step window change (design review rows G1 and W1 to W5), and
 release 1.3 with the derivative's rounding revision `nsg_s2_eco` (rows R1 to
-R4). RTL freeze of the
+R4), and release 1.4 with spare cells in the base layers of every level (rows
+P1 to P5). RTL freeze of the
 base is at commit `ec9eaeb`, with a core of 1668.48 x 1115.10 um and a die of
 1688.64 x 1137.78 um (1,921,301 um2). The derivative's outline is fixed at its
 first floorplan (runs/12) and is now a locked limit.
@@ -121,7 +121,6 @@ wires with the start DEF.
 
 Open:
 
-- Release 1.4 is not yet signed off by a release run: `make signoff SIGNOFF_FLAGS=--release` from an empty build folder, two such builds compared DEF for DEF at the four levels, and the release 1.4 digests are still to come.
 - The window stages keep their database start, since from the DEF they did not give the release 1.2 layout (runs/26); their DEF is checked against its release 1.2 digest in every build. The spare and rounding stages start from the DEF of the stage before them with its global-route guides.
 - The spare flop of a cluster is placed only where all five of its connected pins are clear of released Metal2; cluster 25 of the derivative found no such site within 75 um and has no flop. Thirteen other clusters (5 at the base, 8 at the derivative) have no qualifying clock leaf within 120 um and no flop.
 - Sign-off's `eco_cells_changed` leaves out the antenna diodes of the incremental route, which count as added cells here: at `nsg_s2_eco` it reads 244, and 247 with the 3 diodes, of the 300.
@@ -148,7 +147,7 @@ SG13G2 kit in `$PDK_ROOT`.
 | command | what it does |
 |---|---|
 | `make ci` | the landing test that `.ci/run` calls: lock, design, bench, coverage and mutants at every level, the flow through global placement with the floorplan and constraint checks at the base and the derivative, the early sign-off of the placed base and of the synthesized derivative and both rounding revisions, the four levels side by side |
-| `make signoff` | every level from a clean checkout to GDS and the hand-off views, the base with its ECO beside the derivative with its rounding revision, the whole sign-off run of each, the project's own checks on each final netlist, the view checks, and the two window layouts against their release 1.2 digests; 176.1 minutes for release 1.3, before the spare stages (`SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` and `RECORD_LEVELS=nsg_s2` one level's rows, in a run without `--release`, which compares with the record and refuses to write it) |
+| `make signoff` | every level from a clean checkout to GDS and the hand-off views, the base with its ECO beside the derivative with its rounding revision, the whole sign-off run of each, the project's own checks on each final netlist, the view checks, and the two window layouts against their release 1.2 digests; 187.9 minutes for release 1.4 (`SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` and `RECORD_LEVELS=nsg_s2` one level's rows, in a run without `--release`, which compares with the record and refuses to write it) |
 | `make dplace`, `make route`, `make timing-eco` | the release 1.1 layout up to a stage, from the released RTL that the outer make step writes to `build/released`, in `build/nsg`; each stage is redone only when the content of its inputs changes |
 | `make window-patch`, `window-place`, `window-check`, `window-route`, `window-repair` | the band-step window change on the released layout, in `build/nsg_window`: digest check and patch, placement, sign-off `equiv` and gate-level `test=band_window` before routing, incremental route, repair of the change's nets; the spare stages start from its DEF |
 | `make spare-place`, `spare-route`, `spare-views` | the spare cells on the window layout, in `build/nsg_spare`: digest check, grid, leaves and placement, routing of the tie nets and leaves with every other net held (passes until no routed net is open), extraction and leaf table, GDS and views with `nsg_spares.csv` (`make s2-spare-views` for the derivative) |
@@ -173,7 +172,9 @@ and corner, and the spare list) are written to `build/nsg_spare/views/`,
 read the released RTL, which is `rtl/` with `flow/released/band_window.patch`
 applied. The release 1.1 DEFs are pinned by `flow/released/final_def.sha256`,
 and the release 1.2 DEFs, keyed by build folder, by
-`flow/released/final_def_1.2.sha256`. The ECO's RTL and bench changes are the
+`flow/released/final_def_1.2.sha256`, and the release 1.4 DEFs of the four
+levels by `flow/released/final_def_1.4.sha256` (written by `make
+release-1.4-digests` from the release build). The ECO's RTL and bench changes are the
 patches in `eco/`, which make applies to a copy in `build/nsg_eco/tree` and
 `build/nsg_s2_eco/tree`. The derivative's
 section count comes from `designs/nsg_s2.json` and `flow/nsg_s2/config.mk`
