@@ -34,7 +34,7 @@ Two builds from an empty build folder
 -------------------------------------
 
 A second clean clone, of commit ``c925ce6`` (the same stage scripts and
-settings; ``8b9af47`` adds only the recorded rows and a picture), built every
+settings; the commits up to ``8b9af47`` add only records and a picture), built every
 layout from an empty build folder with ``make spare-route eco`` and ``make
 s2-spare-route s2-rounding``, at a lower priority beside the recording run
 and the release run, from 13:10. The development build, which made the
