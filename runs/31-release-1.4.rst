@@ -90,3 +90,12 @@ Release 1.4 digests
 ``make release-1.4-digests DIGEST_BUILD=...`` wrote
 ``flow/released/final_def_1.4.sha256`` from the release build, keyed by build
 folder, with the tool versions.
+
+CI
+--
+
+A fresh clone of commit ``96b3a4c`` with an empty build folder ran
+``.ci/run`` with an empty home folder on an otherwise idle machine::
+
+    ci: 760 s
+    CI PASS: function at every level, flow through global placement at both layouts, early sign-off

@@ -135,7 +135,7 @@ Open:
 - The base's worst setup path (envelope phase to macro address) lost 1.0 ps to the coupling of the change's rerouted nets (+0.0155 to +0.0145 ns at sign-off, runs/19). No cell of it moved.
 - The two surviving mutants are proved equivalent only with every reset held for its specified minimum length, and the `config_arm` proof rests on one connection read from `rtl/nsg.sv` rather than checked by a tool (runs/21). Sign-off still counts them as survivors. `u_burst.ram_rst_n` stuck at 1 and section 1's stage gate enable stuck at 1 at `nsg_s2` are caught only by the guard benches, which do not count at a release.
 - The patch tooling's rebuild of a register kept inverted was written for this change but not exercised, since the change reached every register through one entry point.
-- CI with four levels took 12.9 minutes on a fresh clone of commit `1eb6046` with an empty home folder on an idle machine (runs/28), inside the 20-minute aim.
+- CI with four levels took 12.7 minutes (761 s) on a fresh clone of commit `96b3a4c` with an empty home folder on an otherwise idle machine (runs/31), inside the 20-minute aim.
 
 ## Using the repository
 
