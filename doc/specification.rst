@@ -48,6 +48,8 @@ Conventions
 - Cycle ``c`` of a clock is the period that ends with rising edge ``c``. An
   input is *in cycle c* when it is sampled by edge ``c``. A register written
   by edge ``c`` is *visible in cycle c + 1*.
+- A commit is *applied in cycle a* when the sample domain first uses its
+  words in cycle ``a``.
 - A latency of ``L`` clocks means that a strobe in cycle ``c`` first changes
   the outputs that are visible in cycle ``c + L``. It equals the number of
   registers on the path, counting the input and output registers.
@@ -123,7 +125,8 @@ A reset of one domain alone does the following.
        synchronizer shows the release, then the next status snapshot arrives
    * - ``rst_fab_n`` asserted
      - disarms, so a run stops as it does on a disarm commit. A table request
-       already seen is completed or dropped as a whole
+       already seen is completed or dropped as a whole, and an open commit is
+       applied with its words as committed or dropped
      - every register at its reset value, bus outputs ``ahb_hreadyout = 1``,
        ``ahb_hresp = 0``, ``irq = 0``
    * - ``rst_fab_n`` released
@@ -502,18 +505,30 @@ The sample domain has four states.
      - pairs are generated
      - the run ends (ready again after the end, or idle on a disarm)
 
-A commit with ``CTRL.ARM = 1`` in state idle arms: it loads the lane seeds and
-starts the preload. ``STATUS.READY`` is reported once the preload is done,
-which is 4 cycles after the commit is applied. A commit with ``CTRL.ARM = 0``
-disarms from any state. A commit that leaves ``CTRL.ARM`` as it is changes only
-the other configuration words, at a cycle that the crossing decides, so
-software changes the words that shape the stream while disarmed.
+A commit with ``CTRL.ARM = 1`` applied in cycle ``a`` in state idle arms: it
+loads the lane seeds and starts the preload. ``STATUS.READY`` is reported from
+cycle ``a + 4``, and a start strobe in cycle ``a + 3`` or later is accepted. A
+commit with ``CTRL.ARM = 0`` disarms from any state. A commit that leaves
+``CTRL.ARM`` as it is changes only the other configuration words, at a cycle
+that the crossing decides, so software changes the words that shape the
+stream while disarmed.
+
+A commit applied in cycle ``a`` that changes ``BAND.FIRST`` after a fetch of
+``BAND.FIRST`` has started (the preload, or the one at the end of a run) and
+before the next start is accepted preloads the new ``BAND.FIRST`` as arming
+does, without seeding the lanes. The state is loading from cycle ``a + 1``,
+``STATUS.READY`` is reported again from cycle ``a + 4``, start strobes in
+cycles ``a`` to ``a + 2`` are ignored, and a start strobe in cycle ``a + 3`` or
+later uses the new ``BAND.FIRST``. A start strobe in cycle ``a - 1`` that is
+accepted keeps the old preload.
 
 Start
 ~~~~~
 
 ``seq_start`` in cycle ``c0`` is accepted in state ready. The run then generates
-``LENGTH`` pairs, or pairs until a disarm when ``LENGTH = 0``. Pair ``k`` is
+``LENGTH`` pairs, or pairs until a disarm when ``LENGTH = 0``. A run keeps the
+``LENGTH`` applied by cycle ``c0 + 1``, so a commit during the run changes
+only the length of the next run. Pair ``k`` is
 visible at the outputs in cycle ``c0 + 8 + D + k``, which is a start
 latency of 10 clocks in the base and 12 in ``nsg_s2``. The lanes take their steps
 for the pairs in cycles ``c0 + 2`` to ``c0 + 1 + LENGTH``.
@@ -522,7 +537,8 @@ A start strobe that is not accepted is ignored and sets
 ``EVENTS.START_IGNORED``. After a run of ``N = LENGTH`` pairs started in cycle
 ``c0``, strobes in cycles ``c0 + 1`` to ``c0 + N + 5 + D`` are ignored and a strobe
 in cycle ``c0 + N + 6 + D`` or later is accepted, because the end of a run
-preloads ``BAND.FIRST`` again. That is cycle ``c0 + N + 8`` in the base and
+preloads ``BAND.FIRST`` again, unless a commit preloads once more (section
+Control). That is cycle ``c0 + N + 8`` in the base and
 ``c0 + N + 10`` in ``nsg_s2``. The Markov chain restarts in ``IMP.STATE``, the burst
 position restarts and the shaper states are zero for every run. The lanes go
 on from where the last run left them.
@@ -656,9 +672,11 @@ Crossings
      - scheme
    * - configuration commit
      - fabric to sample
-     - request and acknowledge toggles. The fabric holds the committed words
-       until the acknowledge returns, and a write to a committed register waits
-       while ``COMMIT_BUSY`` is set
+     - request and acknowledge toggles. The fabric copies the committed
+       registers into launch registers in the edge that toggles the request,
+       and the sample side captures the launch registers. They have no reset
+       and are loaded again only by the next launch, which waits for the
+       acknowledge
    * - status snapshot
      - sample to fabric
      - request and acknowledge toggles. The sample side holds each snapshot
@@ -676,6 +694,12 @@ Crossings
 Every receiver loads its edge detector from its synchronizer output on its
 first clock after its own reset and in every cycle in which the sender's
 domain is in reset, so a toggle left standing is never taken as an event.
+A fabric reset clears the commit request toggle, which is an edge when the
+toggle stood at 1. The sample side passes the request through one register
+more than the fabric reset (three against two), so that edge reaches the
+capture no earlier than the sample side's view of the reset and is absorbed.
+A commit whose request edge arrived before the reset is captured with its
+launch registers, which the reset leaves as they are.
 Every sender holds its toggle at 0 and cancels its transfer while it sees the
 receiver's domain in reset. When the fabric sees the sample domain leave reset
 (after either reset), it sends the whole configuration, and the sample side

@@ -134,6 +134,7 @@ module nsg_cdc (
   logic commit_ack_sync;
   logic commit_launch;
   logic commit_launch_q;
+  logic launch_clk;
 
   nsg_sync u_commit_ack_sync (
     .clk   (clk_fab),
@@ -154,6 +155,45 @@ module nsg_cdc (
       commit_launch_q <= commit_launch;
       commit_req_q    <= (commit_req_q ^ commit_launch_q) & sample_running;
     end
+  end
+
+  // LAUNCHED WORDS
+  // The sample side captures this copy, loaded with the request edge. It
+  // has no reset, so a fabric reset during an open commit cannot change
+  // the words while the sample side may be taking them.
+  logic         launch_arm_q;
+  logic [31:0]  launch_length_q;
+  logic [7:0]   launch_band_first_q;
+  logic [7:0]   launch_band_last_q;
+  logic [15:0]  launch_gain_shaped_q;
+  logic [15:0]  launch_gain_impulse_q;
+  logic [31:0]  launch_phase_inc_q;
+  logic [3:0]   launch_imp_state_q;
+  logic [11:0]  launch_imp_dwell_q;
+  logic [3:0]   launch_imp_shift_q;
+  logic [127:0] launch_seed_q;
+  logic [159:0] launch_state_q;
+
+  nsg_clock_gate u_launch_gate (
+    .clk       (clk_fab),
+    .enable    (commit_launch_q),
+    .scan_en   (scan_en),
+    .gated_clk (launch_clk)
+  );
+
+  always_ff @(posedge launch_clk) begin
+    launch_arm_q          <= reg_arm;
+    launch_length_q       <= reg_length;
+    launch_band_first_q   <= reg_band_first;
+    launch_band_last_q    <= reg_band_last;
+    launch_gain_shaped_q  <= reg_gain_shaped;
+    launch_gain_impulse_q <= reg_gain_impulse;
+    launch_phase_inc_q    <= reg_phase_inc;
+    launch_imp_state_q    <= reg_imp_state;
+    launch_imp_dwell_q    <= reg_imp_dwell;
+    launch_imp_shift_q    <= reg_imp_shift;
+    launch_seed_q         <= reg_seed;
+    launch_state_q        <= reg_state;
   end
 
   // STATUS CAPTURE
@@ -291,7 +331,12 @@ module nsg_cdc (
   assign fabric_in_reset = ~fabric_running;
 
   // CONFIGURATION CAPTURE
+  // A fabric reset clears the request toggle, which is an edge whenever
+  // the toggle stood at 1. The request passes one stage more than the
+  // fabric reset, so that edge reaches the capture no earlier than the
+  // reset itself and is absorbed without a capture.
   logic commit_req_sync;
+  logic commit_req_late_q;
   logic commit_capture;
   logic config_clk;
 
@@ -302,15 +347,17 @@ module nsg_cdc (
     .q     (commit_req_sync)
   );
 
-  assign commit_capture = (commit_req_sync ^ commit_ack_q) & fabric_running;
+  assign commit_capture = (commit_req_late_q ^ commit_ack_q) & fabric_running;
 
   always_ff @(posedge clk_smp or negedge rst_smp_internal_n) begin
     if (!rst_smp_internal_n) begin
-      commit_ack_q  <= 1'b0;
-      config_update <= 1'b0;
+      commit_req_late_q <= 1'b0;
+      commit_ack_q      <= 1'b0;
+      config_update     <= 1'b0;
     end else begin
-      commit_ack_q  <= commit_req_sync;
-      config_update <= commit_capture;
+      commit_req_late_q <= commit_req_sync;
+      commit_ack_q      <= commit_req_late_q;
+      config_update     <= commit_capture;
     end
   end
 
@@ -336,18 +383,18 @@ module nsg_cdc (
       config_seed         <= 128'd0;
       config_state        <= 160'd0;
     end else begin
-      config_arm          <= reg_arm;
-      config_length       <= reg_length;
-      config_band_first   <= reg_band_first;
-      config_band_last    <= reg_band_last;
-      config_gain_shaped  <= reg_gain_shaped;
-      config_gain_impulse <= reg_gain_impulse;
-      config_phase_inc    <= reg_phase_inc;
-      config_imp_state    <= reg_imp_state;
-      config_imp_dwell    <= reg_imp_dwell;
-      config_imp_shift    <= reg_imp_shift;
-      config_seed         <= reg_seed;
-      config_state        <= reg_state;
+      config_arm          <= launch_arm_q;
+      config_length       <= launch_length_q;
+      config_band_first   <= launch_band_first_q;
+      config_band_last    <= launch_band_last_q;
+      config_gain_shaped  <= launch_gain_shaped_q;
+      config_gain_impulse <= launch_gain_impulse_q;
+      config_phase_inc    <= launch_phase_inc_q;
+      config_imp_state    <= launch_imp_state_q;
+      config_imp_dwell    <= launch_imp_dwell_q;
+      config_imp_shift    <= launch_imp_shift_q;
+      config_seed         <= launch_seed_q;
+      config_state        <= launch_state_q;
     end
   end
 

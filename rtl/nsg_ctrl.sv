@@ -111,6 +111,8 @@ module nsg_ctrl #(
   state_t      state_next;
   logic [1:0]  load_count_q;
   logic        arm_q;
+  logic        refetch_q;
+  logic        preloaded_q;
   logic        stepping_q;
   logic        stepping_delay_q;
   logic        first_q;
@@ -118,8 +120,12 @@ module nsg_ctrl #(
   logic [DRAIN_BITS-1:0] drain_count_q;
   logic [31:0] run_count_q;
   logic [31:0] run_count_next;
+  logic [31:0] run_length_q;
   logic        disarm;
   logic        arm;
+  logic        refetch;
+  logic [7:0]  band_q;
+  logic        first_band;
   logic        start_accept;
   logic        band_accept;
   logic        last_step;
@@ -144,10 +150,15 @@ module nsg_ctrl #(
   assign disarm       = (config_update & ~config_arm) | fabric_in_reset;
   assign arm          = config_update & config_arm & ~fabric_in_reset & (state_q == IDLE);
   assign start_accept = start_q & (state_q == READY) & ~disarm;
+
+  // A commit that moves BAND.FIRST away from the preloaded band preloads
+  // again, as arming does. A start accepted in the same cycle keeps the
+  // old preload.
+  assign refetch = config_update & preloaded_q & (config_band_first != band_q) & ~disarm & ~start_accept;
   assign band_accept  = band_step_q & band_window_q[DEPTH] & band_window_q[DEPTH+1] & (state_q == RUNNING);
 
   assign run_count_next = first_q ? 32'd1 : run_count_q + 32'd1;
-  assign last_step      = stepping_q & (disarm | ((config_length != 32'd0) & (run_count_next == config_length)));
+  assign last_step      = stepping_q & (disarm | ((run_length_q != 32'd0) & (run_count_next == run_length_q)));
   assign drain_end      = draining_q & (drain_count_q == DRAIN_BITS'(0));
 
   // The end of a run fetches BAND.FIRST again in cycle c0+N+4+DEPTH, after
@@ -166,17 +177,23 @@ module nsg_ctrl #(
           end
         end
         LOADING: begin
-          if (load_count_q == 2'd0) begin
+          if (refetch) begin
+            state_next = LOADING;
+          end else if (load_count_q == 2'd0) begin
             state_next = READY;
           end
         end
         READY: begin
           if (start_accept) begin
             state_next = RUNNING;
+          end else if (refetch) begin
+            state_next = LOADING;
           end
         end
         RUNNING: begin
-          if (drain_end) begin
+          if (refetch) begin
+            state_next = LOADING;
+          end else if (drain_end) begin
             state_next = READY;
           end
         end
@@ -196,6 +213,8 @@ module nsg_ctrl #(
       state_q          <= IDLE;
       load_count_q     <= 2'd0;
       arm_q            <= 1'b0;
+      refetch_q        <= 1'b0;
+      preloaded_q      <= 1'b0;
       stepping_q       <= 1'b0;
       stepping_delay_q <= 1'b0;
       first_q          <= 1'b0;
@@ -204,13 +223,20 @@ module nsg_ctrl #(
     end else begin
       state_q          <= state_next;
       arm_q            <= arm;
+      refetch_q        <= refetch;
       stepping_delay_q <= stepping_q;
       first_q          <= start_accept;
 
-      if (arm) begin
+      if (arm | refetch) begin
         load_count_q <= 2'd2;
       end else if (load_count_q != 2'd0) begin
         load_count_q <= load_count_q - 2'd1;
+      end
+
+      if (disarm | start_accept | arm | refetch) begin
+        preloaded_q <= 1'b0;
+      end else if (first_band) begin
+        preloaded_q <= 1'b1;
       end
 
       if (start_accept) begin
@@ -252,15 +278,33 @@ module nsg_ctrl #(
     end
   end
 
+  // RUN LENGTH
+  // A run keeps the LENGTH of its start, so a commit during the run cannot
+  // move its end below the pairs already stepped.
+  logic length_clk;
+
+  nsg_clock_gate u_length_gate (
+    .clk       (clk),
+    .enable    (start_accept),
+    .scan_en   (scan_en),
+    .gated_clk (length_clk)
+  );
+
+  always_ff @(posedge length_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      run_length_q <= 32'd0;
+    end else begin
+      run_length_q <= config_length;
+    end
+  end
+
   // BAND COUNTER
-  logic [7:0] band_q;
   logic [7:0] active_band_q;
   logic [1:0] swap_history_q;
   logic       fetch_delay_q;
-  logic       first_band;
 
   assign swap       = start_accept | band_accept;
-  assign first_band = arm_q | reload;
+  assign first_band = arm_q | refetch_q | reload;
   assign fetch      = first_band | swap;
 
   always_comb begin
