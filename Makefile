@@ -2,34 +2,6 @@ SHELL := /bin/bash
 .SHELLFLAGS := -eu -o pipefail -c
 .DEFAULT_GOAL := ci-flow
 
-# RELEASED RTL
-# Release 1.1 was laid out from the RTL before the band-step window change, and every layout stage still reads
-# that RTL: a copy of rtl/ with flow/released/band_window.patch applied, under build/released. Make fixes its
-# file lists and stage hashes when it parses the Makefile, so the copy is written in this outer step and every
-# goal then runs in a sub-make that reads it.
-ifndef NSG_STAGES
-RELEASED_RTL := build/released
-GOALS := $(filter-out released-rtl,$(or $(MAKECMDGOALS),$(.DEFAULT_GOAL)))
-
-.PHONY: released-rtl $(GOALS)
-
-# The copy is made in a folder of its own and replaces the old one only when it differs, so that two makes
-# started side by side do not meet in it.
-released-rtl:
-	@mkdir -p $(RELEASED_RTL)
-	@next=$$(mktemp -d $(RELEASED_RTL)/next.XXXXXX); \
-	cp -r rtl $$next; \
-	patch -d $$next -p1 --no-backup-if-mismatch -F0 -s < flow/released/band_window.patch || { rm -rf $$next; exit 1; }; \
-	if ! diff -r -q $$next/rtl $(RELEASED_RTL)/rtl > /dev/null 2>&1; then \
-	  rm -rf $(RELEASED_RTL)/rtl; mv $$next/rtl $(RELEASED_RTL)/rtl; \
-	fi; \
-	rm -rf $$next
-
-$(GOALS): released-rtl
-	@$(MAKE) --no-print-directory NSG_STAGES=1 $@
-
-else
-
 # LEVELS
 # LEVEL=nsg_s2 builds the two-section derivative from the same sources. Its flow configuration and settings
 # lie in flow/nsg_s2 and start from the base's, which they include, so the base's stages never see them.
@@ -45,12 +17,11 @@ NSG_ROOT := $(CURDIR)
 BUILD := build/$(LEVEL)
 STAMPS := $(BUILD)/stamps
 RTL_LIST ?= rtl/files.f
-RELEASED_RTL := build/released
-RTL_ROOT ?= $(RELEASED_RTL)
+RTL_ROOT ?= .
 NSG_RTL_FILES := $(foreach file,$(shell cat $(RTL_LIST) 2>/dev/null),$(abspath $(RTL_ROOT)/$(file)))
-# The design's own RTL as the change stages read it: the window change, the spares and both rounding revisions.
-# It is rtl/ itself until a later change to rtl/ must stay out of these stages' rebuild. STAGE_RTL_ROOT then names
-# a copy of the release's RTL, made like build/released, which holds rtl/ with its own files.f.
+# The design's own RTL as the change stages read it: the spares and both rounding revisions. It is rtl/ itself
+# until a later change to rtl/ must stay out of these stages' rebuild. STAGE_RTL_ROOT then names a copy of the
+# release's RTL, which holds rtl/ with its own files.f.
 STAGE_RTL_ROOT ?= .
 DESIGN_RTL_FILES := $(foreach file,$(shell cat $(STAGE_RTL_ROOT)/rtl/files.f),$(abspath $(STAGE_RTL_ROOT)/$(file)))
 
@@ -157,8 +128,8 @@ congestion: dplace
 
 # PICTURES
 # The README's pictures, doc/nsg_layout.png and doc/nsg_s2_layout.png, show the placed cells of the level's final
-# database coloured by unit, the macros by role, a ring round each cell of the band-step window change and a frame
-# round each spare cluster. They are written by this target (LEVEL=nsg_s2 for the derivative) and committed.
+# database coloured by unit, the macros by role and a frame round each spare cluster. They are written by this
+# target (LEVEL=nsg_s2 for the derivative) and committed.
 image: spare-route
 	IMAGE_DB=$(BUILD)_spare/final.odb IMAGE_OUT=doc/$(LEVEL)_layout.png \
 	  openroad -no_init -no_splash -threads 2 -exit -log $(BUILD)_spare/logs/image.log flow/scripts/image.tcl
@@ -234,9 +205,8 @@ check-outline:
 check-topmetal2:
 	@$(CHECK_RUN) topmetal2 $(CHECK_LOGS)/topmetal2.log $(PYTHON_EXE) scripts/check_topmetal2.py $(CHECK_GDS) $(CHECK_LAYERS)
 
-# Every decap of the released layout stands in the final one, unless the change's stage names it as displaced.
-CHECK_DIGEST_DEF ?= $(BUILD)/final.def
-CHECK_DECAP_START ?= $(BUILD)_window/final.odb
+# Every decap of the routed layout stands in the final one, unless the change's stage names it as displaced.
+CHECK_DECAP_START ?= $(BUILD)/final.odb
 CHECK_DECAP_FINAL ?= $(BUILD)_spare/final.odb
 CHECK_DECAP_DISPLACED ?= $(BUILD)_spare/displaced_decaps.txt
 
@@ -271,16 +241,6 @@ $(CASES)/outline_%.odb: tests/cases/outline_core.tcl $(BUILD)/2_floorplan.odb
 	CASE_DB=$(BUILD)/2_floorplan.odb CASE_OUT=$@ CASE_SCALE_X=$(if $(filter wide,$*),1.012,1.006) \
 	  CASE_SCALE_Y=$(if $(filter wide,$*),0.988,1.006) $(CHECK_OPENROAD) -log $(CASES)/outline_$*.log tests/cases/outline_core.tcl > /dev/null
 
-# One cell of the released DEF moved by one database unit
-$(CASES)/changed_final.def: $(BUILD)/final.def
-	@mkdir -p $(@D)
-	awk '!done && /\+ PLACED \( [0-9]+ / {for (i = 1; i < NF; i++) if ($$i == "(") {$$(i + 1) += 1; break}; done = 1} 1' $< > $@
-
-# The window build's name is set further down, so the rule spells it out.
-$(CASES)/changed_window_final.def: $(BUILD)_window/final.def
-	@mkdir -p $(@D)
-	awk '!done && /\+ PLACED \( [0-9]+ / {for (i = 1; i < NF; i++) if ($$i == "(") {$$(i + 1) += 1; break}; done = 1} 1' $< > $@
-
 # One spare gate destroyed, and one spare gate input moved from its tie net onto the nearest logic cell's output
 $(CASES)/spare_removed.odb $(CASES)/spare_input_on_logic.odb: $(CASES)/%.odb: tests/cases/spare_faults.tcl $(CHECK_SPARE_DB)
 	@mkdir -p $(@D)
@@ -299,8 +259,7 @@ expect = { $(MAKE) --no-print-directory $(2) $(4) CHECK_LOGS=$(CASES)/$(3) 2>&1 
 
 check-cases: $(CASES)/chain_cut.v $(CASES)/scan_enable_lost.v $(CASES)/unreset_output.v $(CASES)/gates_replaced.v \
   $(CASES)/skewed_clocks.v $(CASES)/flop_off_chain.v $(CASES)/spare_removed.odb $(CASES)/spare_input_on_logic.odb \
-  $(CASES)/outline_wide.odb $(CASES)/outline_large.odb $(CASES)/gating_all_gated.v $(CHECK_CELL_MODELS) \
-  $(CASES)/changed_final.def $(CASES)/changed_window_final.def
+  $(CASES)/outline_wide.odb $(CASES)/outline_large.odb $(CASES)/gating_all_gated.v $(CHECK_CELL_MODELS)
 	@rm -f $(CASES)/misses.txt
 	@$(call expect,FAIL,check-scan,chain_cut,CHECK_NETLIST=$(CASES)/chain_cut.v)
 	@$(call expect,FAIL,check-scan,scan_enable_lost,CHECK_NETLIST=$(CASES)/scan_enable_lost.v)
@@ -317,12 +276,6 @@ check-cases: $(CASES)/chain_cut.v $(CASES)/scan_enable_lost.v $(CASES)/unreset_o
 	@$(call expect,FAIL,check-outline,outline_large,CHECK_FLOORPLAN_DB=$(CASES)/outline_large.odb)
 	@$(call expect,PASS,check-topmetal2,topmetal2_clean,CHECK_GDS=tests/cases/topmetal2_clean.gds)
 	@$(call expect,FAIL,check-topmetal2,topmetal2_one_rect,CHECK_GDS=tests/cases/topmetal2_one_rect.gds)
-	@$(call expect,PASS,check-digest,def_released,CHECK_DIGEST_DEF=$(BUILD)/final.def)
-	@$(call expect,FAIL,check-digest,def_changed,CHECK_DIGEST_DEF=$(CASES)/changed_final.def)
-	@$(call expect,PASS,check-digest,window_def_released,CHECK_DIGEST_KEY=$(notdir $(WINDOW_BUILD)) \
-	  CHECK_DIGEST_DEF=$(WINDOW_BUILD)/final.def CHECK_DIGEST_FILE=$(RELEASE_DIGESTS))
-	@$(call expect,FAIL,check-digest,window_def_changed,CHECK_DIGEST_KEY=$(notdir $(WINDOW_BUILD)) \
-	  CHECK_DIGEST_DEF=$(CASES)/changed_window_final.def CHECK_DIGEST_FILE=$(RELEASE_DIGESTS))
 	@$(call expect,PASS,check-decaps,decaps_kept,)
 	@$(if $(filter nsg_s2,$(LEVEL)),$(call expect,FAIL,check-decaps,no_decaps,CHECK_DECAP_FINAL=$(BUILD)/9_grt.odb))
 	@$(call expect,PASS,check-spares,spares_placed,)
@@ -434,150 +387,14 @@ include flow/views.mk
 clean-flow:
 	rm -rf $(BUILD)
 
-# BAND-STEP WINDOW CHANGE
-# A level's signed-off layout is its release 1.1 layout, built above from the released RTL, with the band-step
-# window change patched into the routed database. The released final DEF must equal its committed digest first.
-# The patch is computed over the whole design on the netlist of that database, against the design's RTL read with
-# the level's defines, and proved on every register and clock gate enable. Its cells are placed with every other
-# cell locked, sign-off proves the placed netlist and runs the change's gate-level case, and only then are the
-# changed nets routed. Everything goes to WINDOW_BUILD, whose final.odb is the level's final database.
-WINDOW_BUILD := $(BUILD)_window
-WINDOW_STAMPS := $(WINDOW_BUILD)/stamps
-WINDOW_DIGESTS := flow/released/final_def.sha256
-WINDOW_PREFIX := window_
-WINDOW_DEFINES := $(patsubst -D%,--define %,$(filter -D%,$(VERILOG_DEFINES)))
-WINDOW_OPENROAD := env NSG_BUILD=$(WINDOW_BUILD) NSG_BASE=$(BUILD) $(OPENROAD)
-WINDOW_TIMED = /usr/bin/time -f '$(notdir $(basename $@)) %e s' -a -o $(WINDOW_BUILD)/logs/runtimes.txt
-WINDOW_CHECK := $(WINDOW_BUILD)/check
-
-WINDOW_PATCH_HASH := $(call stage_hash,$(ECO_HASH) $(VERILOG_DEFINES),$(STAGE_RTL_ROOT)/rtl/files.f $(DESIGN_RTL_FILES) $(WINDOW_DIGESTS) \
-  scripts/check_digest.sh eco/netlist_patch.py eco/netlist_tools.py eco/netlist_equiv.py eco/netlist_edits.py \
-  scripts/write_netlist.tcl)
-WINDOW_PLACE_HASH := $(call stage_hash,$(WINDOW_PATCH_HASH),flow/scripts/window_place.tcl flow/scripts/eco_patch.tcl \
-  flow/scripts/eco_round.tcl flow/eco_settings.tcl $(BACK_END_COMMON))
-WINDOW_CHECK_HASH := $(call stage_hash,$(WINDOW_PLACE_HASH),eco/window_check.py signoff/$(LEVEL).toml \
-  signoff/$(LEVEL).limits.toml signoff/nsg.common.toml design.json designs/nsg_s2.json $(wildcard tb/*.sv model/*.sv))
-WINDOW_ROUTE_HASH := $(call stage_hash,$(WINDOW_PLACE_HASH),flow/scripts/window_route.tcl)
-WINDOW_REPAIR_HASH := $(call stage_hash,$(WINDOW_ROUTE_HASH),flow/scripts/window_repair.tcl)
-WINDOW_GDS_HASH := $(call stage_hash,$(WINDOW_REPAIR_HASH),$(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.lyt \
-  $(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.map)
-WINDOW_VIEWS_HASH := $(call stage_hash,$(WINDOW_GDS_HASH),$(VIEW_SCRIPTS) $(BACK_END_COMMON))
-
-.PHONY: window-synth window-patch window-place window-check window-route window-repair window-gds window-views check-digest \
-  released-digests window-proof-case
-
-# The design's RTL synthesized by the level's flow: sign-off's files.synth, against which it proves the patch.
-window-synth:
-	$(MAKE) --no-print-directory synth BUILD=$(WINDOW_BUILD)/synth RTL_LIST=$(STAGE_RTL_ROOT)/rtl/files.f \
-	  RTL_ROOT=$(STAGE_RTL_ROOT)
-
-CHECK_DIGEST_KEY ?= $(LEVEL)
-CHECK_DIGEST_FILE ?= $(WINDOW_DIGESTS)
-
-check-digest:
-	@$(CHECK_RUN) digest $(CHECK_LOGS)/digest.log scripts/check_digest.sh $(CHECK_DIGEST_KEY) $(CHECK_DIGEST_DEF) \
-	  $(CHECK_DIGEST_FILE)
-
-# Written once, from the build folder that made release 1.1, and committed.
-released-digests:
-	{ echo "# SHA-256 of each level's final DEF in release 1.1, written by make released-digests"; \
-	  echo "# tools: $$(yosys -V); $$(openroad -version 2>&1 | tail -1)"; \
-	  for level in nsg nsg_eco nsg_s2; do echo "$$level $$(sha256sum build/$$level/final.def | cut -d' ' -f1)"; done; \
-	} > $(WINDOW_DIGESTS)
-
-window-patch: $(WINDOW_STAMPS)/patch.$(WINDOW_PATCH_HASH)
-# The fresh synthesis of the design's RTL runs beside the patch, which takes longer.
-$(WINDOW_STAMPS)/patch.$(WINDOW_PATCH_HASH): | $(STAMPS)/eco.$(ECO_HASH)
-	rm -rf $(WINDOW_STAMPS)/patch.* $(WINDOW_BUILD)/patch
-	mkdir -p $(WINDOW_BUILD)/patch $(WINDOW_BUILD)/logs $(WINDOW_STAMPS)
-	$(MAKE) --no-print-directory check-digest CHECK_DIGEST_DEF=$(BUILD)/final.def CHECK_LOGS=$(WINDOW_BUILD)/logs
-	cp $(WINDOW_BUILD)/logs/digest.log $(WINDOW_BUILD)/logs/window_patch.log
-	sed 's|^|$(NSG_ROOT)/$(RELEASED_RTL)/|' rtl/files.f > $(WINDOW_BUILD)/patch/released_rtl.f
-	sed 's|^|$(abspath $(STAGE_RTL_ROOT))/|' $(STAGE_RTL_ROOT)/rtl/files.f > $(WINDOW_BUILD)/patch/design_rtl.f
-	CHECK_ODB=$(BUILD)/final.odb CHECK_OUT=$(WINDOW_BUILD)/patch/base.v \
-	  $(CHECK_OPENROAD) -log $(WINDOW_BUILD)/logs/window_base_netlist.log scripts/write_netlist.tcl > /dev/null
-	$(MAKE) --no-print-directory window-synth > $(WINDOW_BUILD)/logs/window_synth.log 2>&1 & synth=$$!; \
-	$(WINDOW_TIMED) python3 eco/netlist_patch.py --netlist $(WINDOW_BUILD)/patch/base.v \
-	  --base-rtl $(WINDOW_BUILD)/patch/released_rtl.f --eco-rtl $(WINDOW_BUILD)/patch/design_rtl.f --scope '' \
-	  --prefix $(WINDOW_PREFIX) $(WINDOW_DEFINES) --out $(WINDOW_BUILD)/patch 2>&1 | tee -a $(WINDOW_BUILD)/logs/window_patch.log; \
-	wait $$synth || { tail -20 $(WINDOW_BUILD)/logs/window_synth.log; exit 1; }
-	python3 eco/netlist_edits.py --prefix $(WINDOW_PREFIX) $(WINDOW_BUILD)/patch/base.json \
-	  $(WINDOW_BUILD)/patch/patched.json $(WINDOW_BUILD)/patch/edits.tcl | tee -a $(WINDOW_BUILD)/logs/window_patch.log
-	touch $@
-
-window-place: $(WINDOW_STAMPS)/place.$(WINDOW_PLACE_HASH)
-$(WINDOW_STAMPS)/place.$(WINDOW_PLACE_HASH): | $(WINDOW_STAMPS)/patch.$(WINDOW_PATCH_HASH)
-	rm -f $(WINDOW_STAMPS)/place.*
-	$(WINDOW_TIMED) $(WINDOW_OPENROAD) -log $(WINDOW_BUILD)/logs/10_window_place.log flow/scripts/window_place.tcl
-	touch $@
-
-# Sign-off's equivalence proof and the change's gate-level run, on the placed netlist and the fresh synthesis
-window-check: $(WINDOW_STAMPS)/check.$(WINDOW_CHECK_HASH)
-$(WINDOW_STAMPS)/check.$(WINDOW_CHECK_HASH): | $(WINDOW_STAMPS)/place.$(WINDOW_PLACE_HASH)
-	rm -rf $(WINDOW_STAMPS)/check.* $(WINDOW_CHECK)
-	mkdir -p $(WINDOW_CHECK)
-	$(MAKE) --no-print-directory window-synth > $(WINDOW_BUILD)/logs/window_synth.log 2>&1 \
-	  || { tail -20 $(WINDOW_BUILD)/logs/window_synth.log; exit 1; }
-	python3 eco/window_check.py signoff/$(LEVEL).toml test=band_window $(WINDOW_CHECK)/design.json \
-	  $(WINDOW_CHECK)/$(LEVEL).toml
-	signoff run $(WINDOW_CHECK)/$(LEVEL).toml -j 4 --only equiv,gatesim -D layout=$(WINDOW_BUILD) -D stage=10_window_place \
-	  --out $(WINDOW_CHECK)/signoff > $(WINDOW_BUILD)/logs/window_check.log 2>&1 || true
-	grep -E '^(PASS|FAIL|SIGNOFF) ' $(WINDOW_BUILD)/logs/window_check.log
-	grep -q '^PASS  equiv ' $(WINDOW_BUILD)/logs/window_check.log
-	grep -q '^PASS  gatesim ' $(WINDOW_BUILD)/logs/window_check.log
-	touch $@
-
-window-route: $(WINDOW_STAMPS)/route.$(WINDOW_ROUTE_HASH)
-$(WINDOW_STAMPS)/route.$(WINDOW_ROUTE_HASH): | $(WINDOW_STAMPS)/check.$(WINDOW_CHECK_HASH)
-	rm -f $(WINDOW_STAMPS)/route.*
-	$(WINDOW_TIMED) $(WINDOW_OPENROAD) -log $(WINDOW_BUILD)/logs/11_window_route.log flow/scripts/window_route.tcl
-	touch $@
-
-# PROOF CASE
-# The patch tooling's proof of the clock gate enables must hold on the patched netlist, and fail once the active
-# coefficient gate takes the coefficient gate's enable.
-PROOF_CASE := $(WINDOW_BUILD)/proof-case
-
-window-proof-case: | $(WINDOW_STAMPS)/patch.$(WINDOW_PATCH_HASH)
-	rm -rf $(PROOF_CASE)
-	mkdir -p $(PROOF_CASE)
-	awk '/u_shaper\.u_active_gate\.u_cell/ {gate = 1} gate && /\.GATE\(/ {sub(/\.GATE\([^)]*\)/, ".GATE(coef_enable)"); gate = 0} 1' \
-	  $(WINDOW_BUILD)/patch/patched.v > $(PROOF_CASE)/enable_swapped.v
-	! cmp -s $(WINDOW_BUILD)/patch/patched.v $(PROOF_CASE)/enable_swapped.v
-	python3 eco/netlist_equiv.py --rtl $(WINDOW_BUILD)/patch/design_rtl.f --netlist $(WINDOW_BUILD)/patch/patched.v \
-	  --scope gate: $(WINDOW_DEFINES) --out $(PROOF_CASE)/patched > $(PROOF_CASE)/patched.log 2>&1 \
-	  || { tail -3 $(PROOF_CASE)/patched.log; echo "FAIL proof case: the patched netlist's gate enables were not proved"; exit 1; }
-	if python3 eco/netlist_equiv.py --rtl $(WINDOW_BUILD)/patch/design_rtl.f --netlist $(PROOF_CASE)/enable_swapped.v \
-	  --scope gate: $(WINDOW_DEFINES) --out $(PROOF_CASE)/swapped > $(PROOF_CASE)/swapped.log 2>&1; then \
-	  echo "FAIL proof case: a swapped gate enable was proved equivalent"; exit 1; fi
-	grep -E '^(EQUIVALENCE|[0-9]+ registers)' $(PROOF_CASE)/patched.log $(PROOF_CASE)/swapped.log
-	grep -q '^EQUIVALENCE FAIL (NOT EQUIVALENT)' $(PROOF_CASE)/swapped.log
-	@echo "PASS proof case: the gate enables of the patched netlist are proved, and a swapped enable is refuted"
-
-# Setup, hold and the electrical limits of the change's nets. Only the new cells and nets may be repaired.
-window-repair: $(WINDOW_STAMPS)/repair.$(WINDOW_REPAIR_HASH)
-$(WINDOW_STAMPS)/repair.$(WINDOW_REPAIR_HASH): | $(WINDOW_STAMPS)/route.$(WINDOW_ROUTE_HASH)
-	rm -f $(WINDOW_STAMPS)/repair.*
-	$(WINDOW_TIMED) $(WINDOW_OPENROAD) -log $(WINDOW_BUILD)/logs/12_window_repair.log flow/scripts/window_repair.tcl
-	touch $@
-
-window-gds: $(WINDOW_STAMPS)/gds.$(WINDOW_GDS_HASH)
-$(WINDOW_STAMPS)/gds.$(WINDOW_GDS_HASH): | $(WINDOW_STAMPS)/repair.$(WINDOW_REPAIR_HASH)
-	rm -f $(WINDOW_STAMPS)/gds.*
-	$(call stream_gds,$(WINDOW_BUILD))
-	touch $@
-
-window-views: $(WINDOW_STAMPS)/views.$(WINDOW_VIEWS_HASH)
-$(WINDOW_STAMPS)/views.$(WINDOW_VIEWS_HASH): | $(WINDOW_STAMPS)/gds.$(WINDOW_GDS_HASH)
-	rm -f $(WINDOW_STAMPS)/views.*
-	$(call write_views,$(WINDOW_BUILD))
-	touch $@
+# PATCH TOOLING
+# The patch tooling reads the design's RTL with the level's defines.
+PATCH_DEFINES := $(patsubst -D%,--define %,$(filter -D%,$(VERILOG_DEFINES)))
 
 include flow/spares.mk
 
 # ECO REVISION
-# nsg_eco is the base's final database, which carries the band-step window change and the spare cells, with the
-# rounding write-back patched in. The ECO's RTL and bench are the committed ones with the patches in eco/ applied to a copy, which is
+# nsg_eco is the base's final database, which carries the spare cells, with the rounding write-back patched in. The ECO's RTL and bench are the committed ones with the patches in eco/ applied to a copy, which is
 # synthesized afresh for the proof.
 ECO_BUILD := build/nsg_eco
 ECO_TREE := $(ECO_BUILD)/tree
@@ -598,7 +415,7 @@ ECO_REPAIR_HASH := $(call stage_hash,$(ECO_ROUTE_HASH),flow/scripts/eco_repair.t
 ECO_GDS_HASH := $(call stage_hash,$(ECO_REPAIR_HASH),$(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.lyt \
   $(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.map)
 
-.PHONY: eco-tree eco-synth eco-patch eco-route eco-repair eco-gds eco-views eco eco-name-case
+.PHONY: eco-tree eco-synth eco-patch eco-route eco-repair eco-gds eco-views eco
 
 # Patched copy of the RTL, bench and model, with its own design description and files list
 eco-tree: $(ECO_STAMPS)/tree.$(ECO_TREE_HASH)
@@ -660,19 +477,6 @@ $(ECO_STAMPS)/views.$(ECO_VIEWS_HASH): | $(ECO_STAMPS)/gds.$(ECO_GDS_HASH)
 
 eco: eco-synth eco-views
 
-# NAME CASE
-# The rounding patch computed on the changed base but named with the window change's prefix must be refused
-# before any database is touched, since its first cell would take the name of the window change's gate.
-eco-name-case: | $(ECO_STAMPS)/tree.$(ECO_TREE_HASH) $(WINDOW_STAMPS)/patch.$(WINDOW_PATCH_HASH)
-	rm -rf $(ECO_BUILD)/name-case
-	mkdir -p $(ECO_BUILD)/name-case
-	if python3 eco/netlist_patch.py --netlist $(WINDOW_BUILD)/patch/patched.v --base-rtl $(ECO_BUILD)/base_rtl.f \
-	  --eco-rtl $(ECO_BUILD)/eco_rtl.f --prefix $(WINDOW_PREFIX) --out $(ECO_BUILD)/name-case \
-	  > $(ECO_BUILD)/name-case/patch.log 2>&1; then \
-	  echo "FAIL name case: the rounding patch took names that the window change holds"; exit 1; fi
-	grep '^FAIL: .* already in the netlist' $(ECO_BUILD)/name-case/patch.log
-	@echo "PASS name case: the rounding patch refused names that the window change holds"
-
 # DERIVATIVE
 # nsg_s2 is the two-section shaper with seven macros, built by the base's stages with LEVEL=nsg_s2: make s2-place,
 # s2-views and so on. The rounding trial computes the ECO's patch on its routed netlist, without a layout.
@@ -685,8 +489,7 @@ s2-%:
 # Every level to GDS with its hand-off views, the whole sign-off run of each, the project's own checks on each
 # final netlist with its typical-corner SPEF, and the checks of each level's hand-off SDC and Liberty views. Each
 # part runs even when an earlier one misses, and the target fails if any did. The sign-off runs share the machine,
-# five threads each. The three levels that the derivative's rounding revision leaves unchanged are compared with
-# their release 1.2 digests at the end.
+# five threads each.
 SPARE_CHECKS := $(CHECKS)/spare
 LEVEL_CHECKS := CHECK_NETLIST=$(SPARE_CHECKS)/final.v CHECK_SPEF=$(SPARE_BUILD)/views/nsg_typ.spef \
   CHECK_GATING_INPUT=$(SPARE_BUILD)/final.odb CHECK_GDS=$(SPARE_BUILD)/final.gds CHECK_LOGS=$(SPARE_CHECKS)
@@ -777,10 +580,8 @@ signoff:
 	$(S2_MAKE) signoff-derivative > build/signoff/checks_nsg_s2.log 2>&1 & derivative=$$!; \
 	wait $$base || status=1; \
 	wait $$derivative || status=1; \
-	$(MAKE) --no-print-directory check-release-digests > build/signoff/release_digests.log 2>&1 || status=1; \
 	cat build/signoff/nsg.log build/signoff/nsg_eco.log build/signoff/nsg_s2.log build/signoff/nsg_s2_eco.log \
-	  build/signoff/checks_nsg.log build/signoff/checks_nsg_s2.log build/signoff/checks_nsg_s2_eco.log \
-	  build/signoff/release_digests.log; \
+	  build/signoff/checks_nsg.log build/signoff/checks_nsg_s2.log build/signoff/checks_nsg_s2_eco.log; \
 	exit $$status
 
 # CI
@@ -837,5 +638,3 @@ include flow/rounding.mk
 include flow/derivative_eco.mk
 include eco/tie_case.mk
 include formal/mutants.mk
-
-endif

@@ -1,6 +1,6 @@
 # DERIVATIVE ROUNDING REVISION
-# nsg_s2_eco is the derivative's final database, build/nsg_s2_spare/final.odb, which is its release 1.2 layout with
-# the spare cells, with the rounding write-back of eco/ patched in. Its stages run with LEVEL=nsg_s2 (make
+# nsg_s2_eco is the derivative's final database, build/nsg_s2_spare/final.odb, which is its routed layout with the
+# spare cells, with the rounding write-back of eco/ patched in. Its stages run with LEVEL=nsg_s2 (make
 # s2-rounding-views and so on) and write only into build/nsg_s2_eco. The patch is computed over the whole
 # design on the netlist of that database and proved on every register and clock gate enable. Its cells are placed
 # with every other cell locked and the decaps kept, sign-off proves the placed netlist and runs the rounding cases
@@ -11,10 +11,7 @@ ROUNDING_STAMPS := $(ROUNDING_BUILD)/stamps
 ROUNDING_LOGS := $(ROUNDING_BUILD)/logs
 ROUNDING_CHECK := $(ROUNDING_BUILD)/check
 ROUNDING_LEVEL := $(LEVEL)_eco
-RELEASE_DIGESTS := flow/released/final_def_1.2.sha256
-RELEASE_FOLDERS := nsg_window nsg_eco nsg_s2_window
-RELEASE_1_4_DIGESTS := flow/released/final_def_1.4.sha256
-RELEASE_1_4_FOLDERS := nsg_spare nsg_eco nsg_s2_spare nsg_s2_eco
+RELEASE_FOLDERS := nsg_spare nsg_eco nsg_s2_spare nsg_s2_eco
 ROUNDING_OPENROAD := env NSG_BUILD=$(ROUNDING_BUILD) NSG_BASE=$(SPARE_BUILD) $(OPENROAD)
 ROUNDING_TIMED = /usr/bin/time -f '$(notdir $(basename $@)) %e s' -a -o $(ROUNDING_LOGS)/runtimes.txt
 ROUNDING_SOURCES := $(ECO_PATCHES) $(ECO_SOURCES) designs/$(LEVEL).json
@@ -36,29 +33,17 @@ ROUNDING_GDS_HASH := $(call stage_hash,$(ROUNDING_REPAIR_HASH),$(FLOW_HOME)/plat
 ROUNDING_VIEWS_HASH := $(call stage_hash,$(ROUNDING_GDS_HASH),$(VIEW_SCRIPTS) $(BACK_END_COMMON))
 
 .PHONY: rounding-tree rounding-synth rounding-patch rounding-place rounding-check rounding-route rounding-repair \
-  rounding-gds rounding-views rounding release-digests release-1.4-digests check-release-digests rounding-image
+  rounding-gds rounding-views rounding release-digests rounding-image
 
-# Written once, from the build folder that made release 1.2 (DIGEST_BUILD), and committed.
+# Written once, from the build folder that made a release (DIGEST_BUILD), and committed:
+# make release-digests RELEASE=N.N
 DIGEST_BUILD ?= build
 release-digests:
-	{ echo "# SHA-256 of each level's final DEF in release 1.2, keyed by build folder, written by make release-digests"; \
+	test -n "$(RELEASE)"
+	{ echo "# SHA-256 of each level's final DEF in release $(RELEASE), keyed by build folder, written by make release-digests"; \
 	  echo "# tools: $$(yosys -V); $$(openroad -version 2>&1 | tail -1)"; \
 	  for folder in $(RELEASE_FOLDERS); do echo "$$folder $$(sha256sum $(DIGEST_BUILD)/$$folder/final.def | cut -d' ' -f1)"; done; \
-	} > $(RELEASE_DIGESTS)
-
-# Written once, from the build folder that made release 1.4 (DIGEST_BUILD), and committed.
-release-1.4-digests:
-	{ echo "# SHA-256 of each level's final DEF in release 1.4, keyed by build folder, written by make release-1.4-digests"; \
-	  echo "# tools: $$(yosys -V); $$(openroad -version 2>&1 | tail -1)"; \
-	  for folder in $(RELEASE_1_4_FOLDERS); do echo "$$folder $$(sha256sum $(DIGEST_BUILD)/$$folder/final.def | cut -d' ' -f1)"; done; \
-	} > $(RELEASE_1_4_DIGESTS)
-
-# The two window layouts that the spare stages start from, against their release 1.2 digests
-check-release-digests:
-	@status=0; for folder in $(filter %_window,$(RELEASE_FOLDERS)); do \
-	  $(MAKE) --no-print-directory check-digest CHECK_DIGEST_KEY=$$folder CHECK_DIGEST_DEF=build/$$folder/final.def \
-	    CHECK_DIGEST_FILE=$(RELEASE_DIGESTS) CHECK_LOGS=build/checks/release-digests/$$folder || status=1; \
-	done; exit $$status
+	} > flow/released/final_def_$(RELEASE).sha256
 
 # Patched copy of the RTL, bench and model at the level's design description
 rounding-tree: $(ROUNDING_STAMPS)/tree.$(ROUNDING_TREE_HASH)
@@ -87,7 +72,7 @@ $(ROUNDING_STAMPS)/patch.$(ROUNDING_PATCH_HASH): | $(ROUNDING_STAMPS)/tree.$(ROU
 	  $(CHECK_OPENROAD) -log $(ROUNDING_LOGS)/rounding_base_netlist.log scripts/write_netlist.tcl > /dev/null
 	$(MAKE) --no-print-directory rounding-synth > $(ROUNDING_LOGS)/rounding_synth.log 2>&1 & synth=$$!; \
 	$(ROUNDING_TIMED) python3 eco/netlist_patch.py --netlist $(ROUNDING_BUILD)/patch/base.v \
-	  --base-rtl $(ROUNDING_BUILD)/base_rtl.f --eco-rtl $(ROUNDING_BUILD)/eco_rtl.f --scope '' $(WINDOW_DEFINES) \
+	  --base-rtl $(ROUNDING_BUILD)/base_rtl.f --eco-rtl $(ROUNDING_BUILD)/eco_rtl.f --scope '' $(PATCH_DEFINES) \
 	  --out $(ROUNDING_BUILD)/patch 2>&1 | tee $(ROUNDING_LOGS)/rounding_patch.log; \
 	wait $$synth || { tail -20 $(ROUNDING_LOGS)/rounding_synth.log; exit 1; }
 	python3 eco/netlist_edits.py $(ROUNDING_BUILD)/patch/base.json $(ROUNDING_BUILD)/patch/patched.json \

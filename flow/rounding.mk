@@ -8,7 +8,7 @@ ROUND_STAMPS := $(ROUND)/stamps
 ROUND_LOGS := $(ROUND)/logs
 ROUND_PATCHES := $(sort $(wildcard eco/*.patch))
 ROUND_DEFINES := $(patsubst -D%,--define %,$(filter -D%,$(VERILOG_DEFINES)))
-ROUND_OPENROAD := env NSG_BUILD=$(ROUND) NSG_BASE=$(WINDOW_BUILD) TRIAL_THREADS=$(CHECK_THREADS) $(CHECK_OPENROAD)
+ROUND_OPENROAD := env NSG_BUILD=$(ROUND) NSG_BASE=$(BUILD) TRIAL_THREADS=$(CHECK_THREADS) $(CHECK_OPENROAD)
 
 # Logic cells of a synthesis report, with buffers, delay cells, ties and macros aside
 logic_cells = awk '/^ +[0-9]+ +[0-9.E+]+ +(sg13g2_|RM_)/ && $$3 !~ /^(sg13g2_(buf|dlygate|tie)|RM_)/ {n += $$1} END {print n}' $(1)
@@ -20,10 +20,10 @@ ROUND_TREE_HASH := $(call stage_hash,$(TOOL_VERSIONS),$(ROUND_PATCHES) $(STAGE_R
 ROUND_RTL_HASH := $(call stage_hash,$(TOOL_VERSIONS) $(VERILOG_DEFINES),$(shell grep -l '^+++ b/rtl/' /dev/null $(ROUND_PATCHES)) \
   $(STAGE_RTL_ROOT)/rtl/files.f $(DESIGN_RTL_FILES))
 ROUND_PATCH_HASH := $(call stage_hash,$(ROUND_RTL_HASH),eco/netlist_patch.py eco/netlist_tools.py eco/netlist_equiv.py \
-  eco/netlist_edits.py scripts/write_netlist.tcl $(WINDOW_BUILD)/final.odb)
+  eco/netlist_edits.py scripts/write_netlist.tcl $(BUILD)/final.odb)
 ROUND_TIMING_HASH := $(call stage_hash,$(ROUND_PATCH_HASH),flow/scripts/eco_trial.tcl flow/scripts/eco_round.tcl \
-  flow/eco_settings.tcl $(BACK_END_COMMON) $(WINDOW_BUILD)/objects/final/nsg_slow.spef \
-  $(WINDOW_BUILD)/objects/final/nsg_fast.spef)
+  flow/eco_settings.tcl $(BACK_END_COMMON) $(BUILD)/objects/final/nsg_slow.spef \
+  $(BUILD)/objects/final/nsg_fast.spef)
 endif
 
 .PHONY: rounding-trial round-synth
@@ -47,16 +47,16 @@ round-synth: $(ROUND_STAMPS)/tree.$(ROUND_TREE_HASH)
 	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) synth BUILD=$(ROUND)/synth RTL_LIST=$(ROUND)/rtl.f RTL_ROOT=. \
 	  LEVEL=$(LEVEL) NUM_CORES=$(CHECK_THREADS) > $(ROUND_LOGS)/synth.log 2>&1 || { tail -20 $(ROUND_LOGS)/synth.log; exit 1; }
 	@echo "synthesis: $$($(call logic_cells,$(ROUND)/synth/reports/synth_stat.txt)) logic cells with the patch," \
-	  "$$($(call logic_cells,$(WINDOW_BUILD)/synth/reports/synth_stat.txt)) in the level's own synthesis" > $(ROUND_LOGS)/synth_cells.txt
+	  "$$($(call logic_cells,$(BUILD)/reports/synth_stat.txt)) in the level's own synthesis" > $(ROUND_LOGS)/synth_cells.txt
 
 # The patch is computed on the netlist of the routed database, as for the ECO revision, and proved against the
 # patched RTL read with the level's defines.
 $(ROUND_STAMPS)/patch.$(ROUND_PATCH_HASH): | $(ROUND_STAMPS)/tree.$(ROUND_TREE_HASH)
-	@test -s $(WINDOW_BUILD)/final.odb || { echo "rounding-trial: $(WINDOW_BUILD)/final.odb is missing"; exit 1; }
+	@test -s $(BUILD)/final.odb || { echo "rounding-trial: $(BUILD)/final.odb is missing"; exit 1; }
 	@echo "rounding-trial: netlist patch in $(ROUND)/patch"
 	@rm -rf $(ROUND_STAMPS)/patch.* $(ROUND)/patch
 	@mkdir -p $(ROUND)/patch
-	@CHECK_ODB=$(WINDOW_BUILD)/final.odb CHECK_OUT=$(ROUND)/patch/base.v \
+	@CHECK_ODB=$(BUILD)/final.odb CHECK_OUT=$(ROUND)/patch/base.v \
 	  $(CHECK_OPENROAD) -log $(ROUND_LOGS)/base_netlist.log scripts/write_netlist.tcl > /dev/null
 	@python3 eco/netlist_patch.py --netlist $(ROUND)/patch/base.v --base-rtl $(ROUND)/base_rtl.f \
 	  --eco-rtl $(ROUND)/eco_rtl.f --out $(ROUND)/patch $(ROUND_DEFINES) > $(ROUND_LOGS)/patch.log 2>&1 \
@@ -73,7 +73,7 @@ $(ROUND_STAMPS)/timing.$(ROUND_TIMING_HASH): | $(ROUND_STAMPS)/patch.$(ROUND_PAT
 	@touch $@
 
 rounding-trial: $(ROUND_STAMPS)/timing.$(ROUND_TIMING_HASH) round-synth
-	@{ echo "rounding trial of $(LEVEL) on $(WINDOW_BUILD)/final.odb"; \
+	@{ echo "rounding trial of $(LEVEL) on $(BUILD)/final.odb"; \
 	  cat $(ROUND_LOGS)/synth_cells.txt; \
 	  grep -E '^(cells added|edits:)' $(ROUND_LOGS)/patch.log; \
 	  grep -E '^trial( base| patched)?: ' $(ROUND_LOGS)/trial.log | grep -v -E ' (clk_fab|asynchronous|path delay) '; \

@@ -1,21 +1,19 @@
 # SPARE CELLS
-# A level's final layout is its release 1.2 layout, the band-step window change included, with clusters of spare
-# cells in its base layers. The window DEF must equal its release 1.2 digest. The spares go into free sites near
-# the points of a grid, tied low, each cluster's flop on a clock leaf, and only their tie nets and the leaves are
-# routed. Everything goes to SPARE_BUILD, whose final.odb is the level's final database and the start of its
-# rounding revision. Each stage starts from the DEF that the one before it wrote.
+# A level's final layout is its routed layout with clusters of spare cells in its base layers. The spares go into
+# free sites near the points of a grid, tied low, each cluster's flop on a clock leaf, and only their tie nets and
+# the leaves are routed. Everything goes to SPARE_BUILD, whose final.odb is the level's final database and the
+# start of its rounding revision. Each stage starts from the DEF that the one before it wrote.
 SPARE_BUILD := $(BUILD)_spare
 SPARE_STAMPS := $(SPARE_BUILD)/stamps
 SPARE_LOGS := $(SPARE_BUILD)/logs
 SPARE_SETTINGS := $(LEVEL_DIR)/spare_settings.tcl
-SPARE_OPENROAD := env NSG_BUILD=$(SPARE_BUILD) NSG_BASE=$(WINDOW_BUILD) NSG_SPARE_SETTINGS=$(SPARE_SETTINGS) $(OPENROAD)
+SPARE_OPENROAD := env NSG_BUILD=$(SPARE_BUILD) NSG_BASE=$(BUILD) NSG_SPARE_SETTINGS=$(SPARE_SETTINGS) $(OPENROAD)
 SPARE_TIMED = /usr/bin/time -f '$(notdir $(basename $@)) %e s' -a -o $(SPARE_LOGS)/runtimes.txt
-SPARE_DIGESTS := flow/released/final_def_1.2.sha256
 SPARE_SCRIPTS := flow/scripts/spare_common.tcl scripts/def_patches.py flow/scripts/eco_round.tcl flow/eco_settings.tcl \
   $(sort flow/spare_settings.tcl $(SPARE_SETTINGS)) $(BACK_END_COMMON)
 
-SPARE_PLACE_HASH := $(call stage_hash,$(WINDOW_REPAIR_HASH),flow/scripts/spare_place.tcl $(SPARE_SCRIPTS) \
-  $(SPARE_DIGESTS) scripts/check_digest.sh scripts/write_guides.tcl)
+SPARE_PLACE_HASH := $(call stage_hash,$(ECO_HASH),flow/scripts/spare_place.tcl $(SPARE_SCRIPTS) \
+  scripts/write_guides.tcl)
 SPARE_ROUTE_HASH := $(call stage_hash,$(SPARE_PLACE_HASH),flow/scripts/spare_route.tcl flow/scripts/spare_connect.tcl \
   flow/scripts/spare_final.tcl flow/scripts/rounding_round.tcl scripts/splice_nets.py scripts/compare_nets.py \
   scripts/merge_guides.py)
@@ -25,30 +23,27 @@ SPARE_VIEWS_HASH := $(call stage_hash,$(SPARE_GDS_HASH),$(VIEW_SCRIPTS) $(BACK_E
 
 .PHONY: spare-place spare-route spare-gds spare-views spare spare-name-case
 
-# The window DEF is held to its release 1.2 digest before anything is read from it.
 spare-place: $(SPARE_STAMPS)/place.$(SPARE_PLACE_HASH)
-$(SPARE_STAMPS)/place.$(SPARE_PLACE_HASH): | $(WINDOW_STAMPS)/repair.$(WINDOW_REPAIR_HASH)
+$(SPARE_STAMPS)/place.$(SPARE_PLACE_HASH): | $(STAMPS)/eco.$(ECO_HASH)
 	rm -rf $(SPARE_STAMPS)/place.* $(SPARE_BUILD)/10_spare_place.* $(SPARE_BUILD)/spare_plan.tsv
 	mkdir -p $(SPARE_STAMPS) $(SPARE_LOGS)
-	$(MAKE) --no-print-directory check-digest CHECK_DIGEST_KEY=$(notdir $(WINDOW_BUILD)) \
-	  CHECK_DIGEST_DEF=$(WINDOW_BUILD)/final.def CHECK_DIGEST_FILE=$(SPARE_DIGESTS) CHECK_LOGS=$(SPARE_LOGS)
 	$(SPARE_TIMED) $(SPARE_OPENROAD) -log $(SPARE_LOGS)/10_spare_place.log flow/scripts/spare_place.tcl
-	GUIDES_ODB=$(WINDOW_BUILD)/final.odb GUIDES_OUT=$(SPARE_BUILD)/window.guides \
-	  $(OPENROAD) -log $(SPARE_LOGS)/window_guides.log scripts/write_guides.tcl
+	GUIDES_ODB=$(BUILD)/final.odb GUIDES_OUT=$(SPARE_BUILD)/base.guides \
+	  $(OPENROAD) -log $(SPARE_LOGS)/base_guides.log scripts/write_guides.tcl
 	touch $@
 
 # Every net but the tie nets and the flops' leaves is held while they are routed. The router drops the held nets'
 # wires from its database, so each pass's DEF is the one before with the routed nets' wiring spliced in, and every
 # other section of the routing session's DEF must equal it. The router counts no open pin, so each pass ends with
 # an extraction of the routed nets, and those left open are routed again, in at most SPARE_PASSES passes. The
-# final guides are the window layout's with each routed net's from its last pass, for the rounding stages, whose
+# final guides are the routed layout's with each routed net's from its last pass, for the rounding stages, whose
 # router reroutes a neighbour only inside its guides.
 SPARE_PASSES := 3
 
 spare-route: $(SPARE_STAMPS)/route.$(SPARE_ROUTE_HASH)
 $(SPARE_STAMPS)/route.$(SPARE_ROUTE_HASH): | $(SPARE_STAMPS)/place.$(SPARE_PLACE_HASH)
 	rm -rf $(SPARE_STAMPS)/route.* $(SPARE_BUILD)/final.* $(SPARE_BUILD)/objects/final $(SPARE_BUILD)/pass_*
-	start=$(SPARE_BUILD)/10_spare_place.def; nets=$(SPARE_BUILD)/routed_nets.txt; guides=$(SPARE_BUILD)/window.guides; \
+	start=$(SPARE_BUILD)/10_spare_place.def; nets=$(SPARE_BUILD)/routed_nets.txt; guides=$(SPARE_BUILD)/base.guides; \
 	for pass in $$(seq 1 $(SPARE_PASSES)); do \
 	  folder=$(SPARE_BUILD)/pass_$$pass; mkdir -p $$folder; \
 	  SPARE_ROUTE_IN=$$start SPARE_ROUTE_NETS=$$nets SPARE_ROUTE_OUT=$$folder/route.def \

@@ -1,27 +1,24 @@
 include = ["signoff/nsg.limits.toml", "signoff/nsg.common.toml"]
 design = "design.json"
 
-# The layout that is judged is the release 1.2 layout, the band-step window change included, with the spare
-# cells in its base layers. The released stages can be given with -D layout=build/nsg -D stage=7_dplace, and a
-# copy of the build with -D layout=build/FOLDER.
+# The layout that is judged is the routed layout with the spare cells in its base layers. The earlier stages can be
+# given with -D layout=build/nsg -D stage=7_dplace, and a copy of the build with -D layout=build/FOLDER.
 [vars]
 stage = "final"
 layout = "build/nsg_spare"
 
-# The design's RTL synthesized afresh, so that equiv proves the spare-equipped netlist against the RTL
+# The flow's own synthesis, against which equiv proves the spare-equipped netlist
 [files]
-synth = "build/nsg_window/synth/1_2_yosys.v"
+synth = "build/nsg/1_2_yosys.v"
 odb = "$layout/$stage.odb"
 gds = "$layout/final.gds"
 
-# FROZEN RELEASE 1.2 LAYOUT
-# The spares go into the routed database of release 1.2, which make rebuilds and holds to its committed digest.
-# The band-step window change was judged against the release 1.1 layout in release 1.2, with its size goal and
-# its one removed cell (runs/22).
+# FROZEN ROUTED LAYOUT
+# The spares go into the routed database, after its timing repair.
 [frozen]
-start = "build/nsg_window/final.odb"
+start = "build/nsg/final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
-reason = "spare cells are added to the released layout without changing its function, so ports, pins, outline, clock tree and every placed cell stay as delivered"
+reason = "spare cells are added to the routed layout without changing its function, so ports, pins, outline, clock tree and every placed cell stay as delivered"
 # Each spare flop's clock pin joins a leaf of the tree, which the tool counts as an added clock sink. No clock tree
 # cell or other sink changes.
 except = ["spare_*_sdfrbpq_1_0"]

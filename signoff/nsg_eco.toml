@@ -13,9 +13,8 @@ odb = "$layout/$stage.odb"
 gds = "$layout/final.gds"
 
 # FROZEN BASE
-# The rounding is patched into the base's final database, which carries the band-step window change and the spare
-# cells. Only the patch's cells and any repair may differ, and every other cell, each spare included, keeps its
-# master and its place.
+# The rounding is patched into the base's final database, which carries the spare cells. Only the patch's cells and
+# any repair may differ, and every other cell, each spare included, keeps its master and its place.
 [frozen]
 start = "build/nsg_spare/final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]

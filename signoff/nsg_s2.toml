@@ -1,24 +1,22 @@
 include = ["signoff/nsg_s2.limits.toml", "signoff/nsg.common.toml"]
 design = "designs/nsg_s2.json"
 
-# The release 1.2 layout with the spare cells, as at the base
+# The routed layout with the spare cells, as at the base
 [vars]
 stage = "final"
 layout = "build/nsg_s2_spare"
 
 [files]
-synth = "build/nsg_s2_window/synth/1_2_yosys.v"
+synth = "build/nsg_s2/1_2_yosys.v"
 odb = "$layout/$stage.odb"
 gds = "$layout/final.gds"
 
-# FROZEN RELEASE 1.2 LAYOUT
-# The decaps are spacers, which the frozen placement does not compare: the own check of decaps does. The band-step
-# window change was judged against the release 1.1 layout in release 1.2, with its size goal and its one removed
-# cell (runs/22).
+# FROZEN ROUTED LAYOUT
+# The decaps are spacers, which the frozen placement does not compare: the own check of decaps does.
 [frozen]
-start = "build/nsg_s2_window/final.odb"
+start = "build/nsg_s2/final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
-reason = "spare cells are added to the released layout without changing its function, so ports, pins, outline, clock tree and every placed cell stay as delivered"
+reason = "spare cells are added to the routed layout without changing its function, so ports, pins, outline, clock tree and every placed cell stay as delivered"
 # Each spare flop's clock pin joins a leaf of the tree, which the tool counts as an added clock sink. No clock tree
 # cell or other sink changes.
 except = ["spare_*_sdfrbpq_1_0"]

@@ -13,8 +13,8 @@ odb = "$layout/$stage.odb"
 gds = "$layout/final.gds"
 
 # FROZEN DERIVATIVE
-# The rounding is patched into the derivative's final database, which carries the band-step window change and the
-# spare cells. The decaps are spacers, which the frozen placement does not compare: the own check of decaps does.
+# The rounding is patched into the derivative's final database, which carries the spare cells. The decaps are
+# spacers, which the frozen placement does not compare: the own check of decaps does.
 [frozen]
 start = "build/nsg_s2_spare/final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]

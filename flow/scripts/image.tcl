@@ -11,8 +11,8 @@ set unit_prefixes {
   u_mixer mixer u_ctrl control u_reset control u_lane_gate control u_impulse_gate control u_cdc cdc u_ahb ahb
 }
 set clock_prefixes {clkbuf_ clkload delaybuf_}
-set change_prefix [expr {[info exists ::env(IMAGE_CHANGE)] ? $::env(IMAGE_CHANGE) : "window_"}]
-set change_label [expr {[info exists ::env(IMAGE_CHANGE_LABEL)] ? $::env(IMAGE_CHANGE_LABEL) : "window change"}]
+set change_prefix [expr {[info exists ::env(IMAGE_CHANGE)] ? $::env(IMAGE_CHANGE) : ""}]
+set change_label [expr {[info exists ::env(IMAGE_CHANGE_LABEL)] ? $::env(IMAGE_CHANGE_LABEL) : ""}]
 set change_ring [expr {[info exists ::env(IMAGE_RING)] ? $::env(IMAGE_RING) : 25.0}]
 set macro_roles {
   *u_coef.u_macro coef u_markov.* markov u_classa.* alias u_burst.u_table0.* {burst 0}
@@ -67,12 +67,12 @@ foreach inst [$block getInsts] {
       set kind($inst) clock
     }
   }
-  if {[regexp {^(_[0-9]+_|eco_cell_.*|window_cell_.*)$} $name]} {
+  if {[regexp {^(_[0-9]+_|eco_cell_.*)$} $name]} {
     set kind($inst) logic
   }
 
   # The cells of a change are too small to see, so each gets a ring of change_ring um.
-  if {[string match $change_prefix* $name]} {
+  if {$change_prefix ne "" && [string match $change_prefix* $name]} {
     set ring [ord::microns_to_dbu $change_ring]
     set box [$inst getBBox]
     lappend boxes "change window [expr {[$box xMin] - $ring}] [expr {[$box yMin] - $ring}] \
