@@ -91,7 +91,10 @@ length covers the other domain's two-stage synchronizer (40 ns on the fabric
 side), the cancellation of a crossing transfer, and the end of a table access
 in flight.
 
-- The fabric domain uses ``rst_fab_n`` directly, for assertion and release.
+- The fabric domain uses ``rst_fab_n`` directly, for assertion and release,
+  but for the committed registers, the commit request and the fabric's
+  synchronizer of the sample reset. These assert through a three-stage shift
+  of ``rst_fab_n`` on ``clk_fab`` and release with it (section Crossings).
   The first AHB transfer can start in the first ``clk_fab`` cycle after the
   release.
 - The sample domain releases directly on ``rst_smp_n`` but asserts through a
@@ -114,7 +117,8 @@ A reset of one domain alone does the following.
      - fabric domain
    * - ``rst_smp_n`` asserted
      - the generator runs on for two edges and stops at the third, from which
-       the output is zero with ``dac_valid`` low and strobes are ignored. The
+       the output is zero with ``dac_valid`` low and strobes are ignored and
+       set no event. The
        tables keep their contents
      - registers stay accessible. ``CTRL.ARM`` is cleared, ``EVENTS.SMP_RESET``
        is set, an open commit is cancelled (``COMMIT_BUSY`` falls), and a table
@@ -304,6 +308,9 @@ section's table).
   ``a - 1``, and starts the fetch of the next band in cycle ``a``.
 - The next band after ``b`` is ``b + 1``, or ``BAND.FIRST`` after
   ``BAND.LAST``. When ``BAND.LAST < BAND.FIRST`` the index wraps from 255 to 0.
+  During a run the next band follows ``BAND`` as it stands, so after a commit
+  that moves the range a band outside it steps up, through 255 and 0, until it
+  meets the new ``BAND.LAST``.
 
 Arming sets ``band = BAND.FIRST`` and fetches it (the preload). The start of a
 run swaps, so the first pair of every run uses ``BAND.FIRST``. Every swap
@@ -354,8 +361,9 @@ transition from a state to itself), it takes ``w[k]`` and picks the entry::
     D(dwell) = max(dwell << IMP.SHIFT, 24)
 
 The first state's dwell is ``max(IMP.DWELL << IMP.SHIFT, 24)`` by the same
-rule. The chain stays in ``X`` for ``D`` pairs, from pair ``k`` to pair ``k + D - 1``,
-and enters ``next[X][j]`` with the dwell of entry ``j`` at pair ``k + D``. Entry
+rule. Each entry takes ``IMP.SHIFT`` as it stands at that entry. The chain
+stays in ``X`` for ``D`` pairs, from pair ``k`` to pair ``k + D - 1``, and
+enters ``next[X][j]`` with the dwell of entry ``j`` at pair ``k + D``. Entry
 15 is taken whenever entries 0 to 14 all fail, so a row of zeros, or
 ``w = 0xFFFF``, always leads to entry 15. The minimum dwell of 24 pairs covers
 the scan of up to 16 table words that runs in parallel with the dwell. The
@@ -481,6 +489,10 @@ Mixer
 cycle of the pair. In every other cycle ``dac_data0``, ``dac_data1`` and
 ``dac_valid`` are 0.
 
+``GAIN.SHAPED`` and ``GAIN.IMPULSE`` act in different stages, so a ``GAIN``
+commit during a run may give one pair with the new ``GAIN.SHAPED`` and the old
+``GAIN.IMPULSE``.
+
 Control
 -------
 
@@ -552,14 +564,14 @@ Band step
 ~~~~~~~~~
 
 ``seq_band_step`` in cycle ``c`` is accepted in cycles ``c0 + 3 + D`` to
-``c0 + 1 + D + N`` of a run of ``N`` pairs (``N`` counts the pairs up to the
-disarm when ``LENGTH = 0``). Its swap is visible in cycle ``c + 2``, and the
+``c0 + 1 + D + N`` of a run of ``N`` pairs. Its swap is visible in cycle ``c + 2``, and the
 first output that it changes is visible in cycle ``c + 6`` for any number of
 sections. That output is the last section's result for pair ``c - c0 - 2 - D``,
 so every accepted band step changes one of pairs 1 to ``N - 1`` with the same
 latency, and pair 0 always uses ``BAND.FIRST``. A band step in any other cycle,
-including the cycle of the start strobe, is ignored, and so is a band step
-after a disarm has been applied. The end of a run fetches
+including the cycle of the start strobe, is ignored. A band step in or after
+the cycle in which a disarm is applied is ignored, so a run ended by a disarm
+takes steps up to cycle ``c0 + N``. The end of a run fetches
 ``BAND.FIRST`` again in cycle ``c0 + N + 4 + D``, after the last accepted swap has
 started its fetch.
 
@@ -672,11 +684,9 @@ Crossings
      - scheme
    * - configuration commit
      - fabric to sample
-     - request and acknowledge toggles. The fabric copies the committed
-       registers into launch registers in the edge that toggles the request,
-       and the sample side captures the launch registers. They have no reset
-       and are loaded again only by the next launch, which waits for the
-       acknowledge
+     - request and acknowledge toggles. The fabric holds the committed words
+       until the acknowledge returns, and a write to a committed register waits
+       while ``COMMIT_BUSY`` is set
    * - status snapshot
      - sample to fabric
      - request and acknowledge toggles. The sample side holds each snapshot
@@ -694,12 +704,13 @@ Crossings
 Every receiver loads its edge detector from its synchronizer output on its
 first clock after its own reset and in every cycle in which the sender's
 domain is in reset, so a toggle left standing is never taken as an event.
-A fabric reset clears the commit request toggle, which is an edge when the
-toggle stood at 1. The sample side passes the request through one register
-more than the fabric reset (three against two), so that edge reaches the
-capture no earlier than the sample side's view of the reset and is absorbed.
-A commit whose request edge arrived before the reset is captured with its
-launch registers, which the reset leaves as they are.
+A fabric reset clears the committed registers and the commit request toggle,
+which is an edge when the toggle stood at 1. Both take the reset from the
+third ``clk_fab`` edge after its assertion, at least 40 ns later (section
+Resets). The sample side sees the reset through its synchronizer within 30 ns,
+one late edge included, and takes neither words nor request edges from then
+on. A commit whose request edge arrived before that is captured with its
+words as committed, and the edge of the cleared toggle is absorbed.
 Every sender holds its toggle at 0 and cancels its transfer while it sees the
 receiver's domain in reset. When the fabric sees the sample domain leave reset
 (after either reset), it sends the whole configuration, and the sample side

@@ -48,6 +48,7 @@ module nsg #(
   );
 
   // BUS AND CROSSINGS
+  logic         rst_commit_n;
   logic         commit_request;
   logic         commit_busy;
   logic         commit_hold;
@@ -89,6 +90,7 @@ module nsg #(
   ) u_ahb (
     .clk_fab                (clk_fab),
     .rst_fab_n              (rst_fab_n),
+    .rst_commit_n           (rst_commit_n),
     .scan_en                (scan_en),
     .ahb_hsel               (ahb_hsel),
     .ahb_haddr              (ahb_haddr),
@@ -173,6 +175,7 @@ module nsg #(
   nsg_cdc u_cdc (
     .clk_fab                (clk_fab),
     .rst_fab_n              (rst_fab_n),
+    .rst_commit_n           (rst_commit_n),
     .clk_smp                (clk_smp),
     .rst_smp_n              (rst_smp_n),
     .rst_smp_internal_n     (rst_n),

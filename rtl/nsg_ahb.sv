@@ -4,6 +4,7 @@ module nsg_ahb #(
 ) (
   input  logic         clk_fab,
   input  logic         rst_fab_n,
+  input  logic         rst_commit_n,   // committed registers
   input  logic         scan_en,
 
   // BUS
@@ -253,8 +254,8 @@ module nsg_ahb #(
     .gated_clk (ctrl_clk)
   );
 
-  always_ff @(posedge ctrl_clk or negedge rst_fab_n) begin
-    if (!rst_fab_n) begin
+  always_ff @(posedge ctrl_clk or negedge rst_commit_n) begin
+    if (!rst_commit_n) begin
       reg_arm <= 1'b0;
     end else begin
       reg_arm <= ahb_hwdata[0] & ~sample_reset_entered;
@@ -347,8 +348,8 @@ module nsg_ahb #(
     .gated_clk (length_clk)
   );
 
-  always_ff @(posedge length_clk or negedge rst_fab_n) begin
-    if (!rst_fab_n) begin
+  always_ff @(posedge length_clk or negedge rst_commit_n) begin
+    if (!rst_commit_n) begin
       reg_length <= 32'd0;
     end else begin
       reg_length <= ahb_hwdata;
@@ -362,8 +363,8 @@ module nsg_ahb #(
     .gated_clk (band_clk)
   );
 
-  always_ff @(posedge band_clk or negedge rst_fab_n) begin
-    if (!rst_fab_n) begin
+  always_ff @(posedge band_clk or negedge rst_commit_n) begin
+    if (!rst_commit_n) begin
       band_q <= 16'd0;
     end else begin
       band_q <= ahb_hwdata[15:0];
@@ -377,8 +378,8 @@ module nsg_ahb #(
     .gated_clk (gain_clk)
   );
 
-  always_ff @(posedge gain_clk or negedge rst_fab_n) begin
-    if (!rst_fab_n) begin
+  always_ff @(posedge gain_clk or negedge rst_commit_n) begin
+    if (!rst_commit_n) begin
       gain_q <= 32'd0;
     end else begin
       gain_q <= ahb_hwdata;
@@ -392,8 +393,8 @@ module nsg_ahb #(
     .gated_clk (phase_inc_clk)
   );
 
-  always_ff @(posedge phase_inc_clk or negedge rst_fab_n) begin
-    if (!rst_fab_n) begin
+  always_ff @(posedge phase_inc_clk or negedge rst_commit_n) begin
+    if (!rst_commit_n) begin
       reg_phase_inc <= 32'd0;
     end else begin
       reg_phase_inc <= ahb_hwdata;
@@ -407,8 +408,8 @@ module nsg_ahb #(
     .gated_clk (imp_clk)
   );
 
-  always_ff @(posedge imp_clk or negedge rst_fab_n) begin
-    if (!rst_fab_n) begin
+  always_ff @(posedge imp_clk or negedge rst_commit_n) begin
+    if (!rst_commit_n) begin
       imp_q <= 20'd0;
     end else begin
       imp_q <= ahb_hwdata[19:0];
@@ -435,8 +436,8 @@ module nsg_ahb #(
       .gated_clk (seed_clk)
     );
 
-    always_ff @(posedge seed_clk or negedge rst_fab_n) begin
-      if (!rst_fab_n) begin
+    always_ff @(posedge seed_clk or negedge rst_commit_n) begin
+      if (!rst_commit_n) begin
         seed_q <= 32'd0;
       end else begin
         seed_q <= ahb_hwdata;
@@ -459,8 +460,8 @@ module nsg_ahb #(
       .gated_clk (state_clk)
     );
 
-    always_ff @(posedge state_clk or negedge rst_fab_n) begin
-      if (!rst_fab_n) begin
+    always_ff @(posedge state_clk or negedge rst_commit_n) begin
+      if (!rst_commit_n) begin
         state_q <= 10'd0;
       end else begin
         state_q <= {ahb_hwdata[14:8], ahb_hwdata[2:0]};

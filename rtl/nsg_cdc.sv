@@ -2,6 +2,7 @@
 module nsg_cdc (
   input  logic         clk_fab,
   input  logic         rst_fab_n,
+  output logic         rst_commit_n,         // committed registers, asynchronous
   input  logic         clk_smp,
   input  logic         rst_smp_n,            // raw port
   input  logic         rst_smp_internal_n,
@@ -100,16 +101,32 @@ module nsg_cdc (
   logic        answer_refused_q;   // sample
   logic [31:0] answer_rdata_q;
 
+  // COMMIT RESET
+  // The committed registers and the commit request assert their reset
+  // through a three-stage shift of rst_fab_n and release with the port.
+  // The sample side sees the fabric reset within 30 ns and then takes
+  // neither words nor request edges, and the shift holds both for at
+  // least 40 ns. The stages have no reset of their own, and the reset
+  // lasts 8 cycles, so the shift is flushed long before the release.
+  logic [2:0] commit_reset_q;
+
+  always_ff @(posedge clk_fab) begin
+    commit_reset_q <= {commit_reset_q[1:0], rst_fab_n};
+  end
+
+  assign rst_commit_n = rst_fab_n | commit_reset_q[2];
+
   // SAMPLE RESET SEEN BY THE FABRIC
   // The synchronizer resets to "sample in reset", so after its own reset
-  // the fabric treats the sample domain as just released and commits.
+  // the fabric treats the sample domain as just released and commits. It
+  // resets with the commit request, which it clears.
   logic sample_running;
   logic sample_reset_q;
   logic sample_reset_left;
 
   nsg_sync #(.RESET_VALUE(1'b0)) u_sample_reset_sync (
     .clk   (clk_fab),
-    .rst_n (rst_fab_n),
+    .rst_n (rst_commit_n),
     .d     (rst_smp_n),
     .q     (sample_running)
   );
@@ -134,7 +151,6 @@ module nsg_cdc (
   logic commit_ack_sync;
   logic commit_launch;
   logic commit_launch_q;
-  logic launch_clk;
 
   nsg_sync u_commit_ack_sync (
     .clk   (clk_fab),
@@ -150,50 +166,17 @@ module nsg_cdc (
   always_ff @(posedge clk_fab or negedge rst_fab_n) begin
     if (!rst_fab_n) begin
       commit_launch_q <= 1'b0;
-      commit_req_q    <= 1'b0;
     end else begin
       commit_launch_q <= commit_launch;
-      commit_req_q    <= (commit_req_q ^ commit_launch_q) & sample_running;
     end
   end
 
-  // LAUNCHED WORDS
-  // The sample side captures this copy, loaded with the request edge. It
-  // has no reset, so a fabric reset during an open commit cannot change
-  // the words while the sample side may be taking them.
-  logic         launch_arm_q;
-  logic [31:0]  launch_length_q;
-  logic [7:0]   launch_band_first_q;
-  logic [7:0]   launch_band_last_q;
-  logic [15:0]  launch_gain_shaped_q;
-  logic [15:0]  launch_gain_impulse_q;
-  logic [31:0]  launch_phase_inc_q;
-  logic [3:0]   launch_imp_state_q;
-  logic [11:0]  launch_imp_dwell_q;
-  logic [3:0]   launch_imp_shift_q;
-  logic [127:0] launch_seed_q;
-  logic [159:0] launch_state_q;
-
-  nsg_clock_gate u_launch_gate (
-    .clk       (clk_fab),
-    .enable    (commit_launch_q),
-    .scan_en   (scan_en),
-    .gated_clk (launch_clk)
-  );
-
-  always_ff @(posedge launch_clk) begin
-    launch_arm_q          <= reg_arm;
-    launch_length_q       <= reg_length;
-    launch_band_first_q   <= reg_band_first;
-    launch_band_last_q    <= reg_band_last;
-    launch_gain_shaped_q  <= reg_gain_shaped;
-    launch_gain_impulse_q <= reg_gain_impulse;
-    launch_phase_inc_q    <= reg_phase_inc;
-    launch_imp_state_q    <= reg_imp_state;
-    launch_imp_dwell_q    <= reg_imp_dwell;
-    launch_imp_shift_q    <= reg_imp_shift;
-    launch_seed_q         <= reg_seed;
-    launch_state_q        <= reg_state;
+  always_ff @(posedge clk_fab or negedge rst_commit_n) begin
+    if (!rst_commit_n) begin
+      commit_req_q <= 1'b0;
+    end else begin
+      commit_req_q <= (commit_req_q ^ commit_launch_q) & sample_running;
+    end
   end
 
   // STATUS CAPTURE
@@ -331,12 +314,7 @@ module nsg_cdc (
   assign fabric_in_reset = ~fabric_running;
 
   // CONFIGURATION CAPTURE
-  // A fabric reset clears the request toggle, which is an edge whenever
-  // the toggle stood at 1. The request passes one stage more than the
-  // fabric reset, so that edge reaches the capture no earlier than the
-  // reset itself and is absorbed without a capture.
   logic commit_req_sync;
-  logic commit_req_late_q;
   logic commit_capture;
   logic config_clk;
 
@@ -347,17 +325,15 @@ module nsg_cdc (
     .q     (commit_req_sync)
   );
 
-  assign commit_capture = (commit_req_late_q ^ commit_ack_q) & fabric_running;
+  assign commit_capture = (commit_req_sync ^ commit_ack_q) & fabric_running;
 
   always_ff @(posedge clk_smp or negedge rst_smp_internal_n) begin
     if (!rst_smp_internal_n) begin
-      commit_req_late_q <= 1'b0;
-      commit_ack_q      <= 1'b0;
-      config_update     <= 1'b0;
+      commit_ack_q  <= 1'b0;
+      config_update <= 1'b0;
     end else begin
-      commit_req_late_q <= commit_req_sync;
-      commit_ack_q      <= commit_req_late_q;
-      config_update     <= commit_capture;
+      commit_ack_q  <= commit_req_sync;
+      config_update <= commit_capture;
     end
   end
 
@@ -383,18 +359,18 @@ module nsg_cdc (
       config_seed         <= 128'd0;
       config_state        <= 160'd0;
     end else begin
-      config_arm          <= launch_arm_q;
-      config_length       <= launch_length_q;
-      config_band_first   <= launch_band_first_q;
-      config_band_last    <= launch_band_last_q;
-      config_gain_shaped  <= launch_gain_shaped_q;
-      config_gain_impulse <= launch_gain_impulse_q;
-      config_phase_inc    <= launch_phase_inc_q;
-      config_imp_state    <= launch_imp_state_q;
-      config_imp_dwell    <= launch_imp_dwell_q;
-      config_imp_shift    <= launch_imp_shift_q;
-      config_seed         <= launch_seed_q;
-      config_state        <= launch_state_q;
+      config_arm          <= reg_arm;
+      config_length       <= reg_length;
+      config_band_first   <= reg_band_first;
+      config_band_last    <= reg_band_last;
+      config_gain_shaped  <= reg_gain_shaped;
+      config_gain_impulse <= reg_gain_impulse;
+      config_phase_inc    <= reg_phase_inc;
+      config_imp_state    <= reg_imp_state;
+      config_imp_dwell    <= reg_imp_dwell;
+      config_imp_shift    <= reg_imp_shift;
+      config_seed         <= reg_seed;
+      config_state        <= reg_state;
     end
   end
 

@@ -90,7 +90,7 @@ reason = "scan flops are swapped in at the floorplan and stitched after global p
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_cdc.commit_ack_q", "u_cdc.commit_req_q", "u_cdc.status_ack_q", "u_cdc.status_req_q", "u_cdc.table_ack_q", "u_cdc.table_req_q"]
-reason = "request and acknowledge toggles and the table handshake levels, each through a two-stage nsg_sync, the commit request followed by one more register so that a fabric reset reaches the capture first"
+reason = "request and acknowledge toggles and the table handshake levels, each through a two-stage nsg_sync"
 
 [[crossing]]
 scheme = "reset"
@@ -108,8 +108,9 @@ reason = "the sample domain sees the fabric reset only through its two-stage syn
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_cdc.launch_*_q"]
-reason = "committed words, copied into launch registers without reset in the edge that toggles the commit request, loaded again only by the next launch, which waits for the acknowledge, so a fabric reset leaves them as they are; captured on the gate that the synchronized commit request opens"
+from = ["u_ahb.reg_arm", "u_ahb.reg_length", "u_ahb.band_q", "u_ahb.gain_q", "u_ahb.reg_phase_inc", "u_ahb.imp_q",
+        "u_ahb.g_seed[*].seed_q", "u_ahb.g_state[*].state_q"]
+reason = "committed words, held by wait states while the commit is open and captured on the gate that the synchronized commit request opens; a fabric reset clears them only from the third clk_fab edge of its assertion, 40 ns or more, when the sample side has seen the reset through its synchronizer within 30 ns and takes no word"
 
 [[crossing]]
 scheme = "qualified"
