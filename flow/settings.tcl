@@ -5,6 +5,8 @@ set dont_use_cells {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2} 
 set core_utilization 0.54
 set core_aspect 1.5                  ;# width over height
 set core_margin {10.08 11.34}        ;# die edge to core edge in x and y, whole sites and rows
+# The outline is fixed at RTL freeze, where the rule above gave this core.
+set core_size {1668.48 1115.10}
 set macro_halo 40.0
 set macro_gap 40.0                   ;# between neighbours in a macro row
 set burst_channel 150.0
