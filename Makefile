@@ -586,8 +586,8 @@ signoff:
 
 # CI
 # The landing test, with the levels side by side: the function checks of the sign-off command at every level,
-# the flow through global placement with its own checks at both layouts, and the early sign-off of the placed
-# base and of the synthesized derivative and both rounding revisions.
+# the flow through global placement with its own checks at both layouts, the early sign-off of the placed
+# base and of the synthesized derivative and both rounding revisions, and the four-state crossing order test.
 CI_LOGS := build/ci
 
 ci-function:
@@ -613,7 +613,7 @@ ci-rounding-early: rounding-synth
 	signoff run signoff/$(ROUNDING_LEVEL).toml -j 4 --early $(ROUNDING_BUILD)/synth/1_2_yosys.v \
 	  --out build/signoff/ci-$(ROUNDING_LEVEL)-early
 
-ci-base: ci-function ci-flow ci-early
+ci-base: ci-function ci-flow ci-early cdc-order-test
 ci-eco: ci-eco-function ci-eco-early
 ci-s2: ci-function ci-flow ci-synth-early
 ci-s2-eco: ci-rounding-function ci-rounding-early
@@ -629,12 +629,13 @@ ci:
 	for level in nsg nsg_eco nsg_s2 nsg_s2_eco; do echo "== $$level"; grep -E '^(SIGNOFF|PASS|FAIL|make.*Error)' $(CI_LOGS)/$$level.log || true; done; \
 	echo "ci: $$(( $$(date +%s) - start )) s"; \
 	[ $$status = 0 ] || { echo "CI FAIL: see $(CI_LOGS)/*.log"; exit 1; }; \
-	echo "CI PASS: function at every level, flow through global placement at both layouts, early sign-off"
+	echo "CI PASS: function at every level, flow through global placement at both layouts, early sign-off, crossing order"
 
 .PHONY: ci ci-base ci-eco ci-s2 ci-s2-eco ci-function ci-early ci-synth-early ci-eco-function ci-eco-early \
   ci-rounding-function ci-rounding-early
 
 include flow/rounding.mk
 include flow/derivative_eco.mk
+include tb/cdc_order.mk
 include eco/tie_case.mk
 include formal/mutants.mk

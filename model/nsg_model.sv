@@ -155,6 +155,7 @@ module nsg_model #(parameter int SECTIONS = 1, parameter bit ROUND_EVEN = 1'b0) 
   logic [15:0] envelope_history [16];                        // word read with the phase of each cycle
   logic        mains_strobe;
 
+  longint refetch_ready;                                     // edge from which a start is taken again, or -1
   logic   run_exists;
   logic   run_open;                                          // lanes still to take steps
   logic   run_cut;
@@ -451,6 +452,7 @@ module nsg_model #(parameter int SECTIONS = 1, parameter bit ROUND_EVEN = 1'b0) 
     run_start = 0;
     run_pairs = 0;
     run_disarm = UNBOUNDED;
+    refetch_ready = -1;
     steps_done = 0;
     output_queue.delete();
     shown_out0 = '0;
@@ -500,6 +502,10 @@ module nsg_model #(parameter int SECTIONS = 1, parameter bit ROUND_EVEN = 1'b0) 
     envelope_history[int'(edge_now % 16)] = envelope_table[phase[31:22]];
 
     // strobes
+    if (control == LOADING && refetch_ready >= 0 && edge_now >= refetch_ready) begin
+      control = READY;
+      refetch_ready = -1;
+    end
     start_taken = 1'b0;
     if (seq_start) begin
       if (control == READY)
@@ -597,7 +603,7 @@ module nsg_model #(parameter int SECTIONS = 1, parameter bit ROUND_EVEN = 1'b0) 
       if (control == RUNNING)
         control = LOADING;
     end
-    if (control == LOADING && edge_now >= run_start + run_pairs + RESTART) begin
+    if (control == LOADING && refetch_ready < 0 && edge_now >= run_start + run_pairs + RESTART) begin
       control = READY;
       preload();
     end
@@ -652,12 +658,35 @@ module nsg_model #(parameter int SECTIONS = 1, parameter bit ROUND_EVEN = 1'b0) 
   endfunction
 
   // BENCH ACCESS
+  // A commit applied in the cycle after the call comes after the preload, or after the end-of-run fetch
+  // in cycle run_start + run_pairs + RESTART - 1.
+  function automatic logic first_band_fetched();
+    if (control == READY)
+      return 1'b1;
+    return control == LOADING && refetch_ready < 0 && run_exists && edge_count + 1 >= run_start + run_pairs + RESTART;
+  endfunction
+
+  // A commit that moves BAND.FIRST after its fetch preloads the new band. The bench hands a commit over
+  // once it is acknowledged, which is later than the cycle in which it was applied, so the cycle after
+  // the call stands for that one, and starts in it and the two after it are ignored.
+  task automatic refetch();
+    preload();
+    control = LOADING;
+    refetch_ready = edge_count + 4;
+  endtask
+
   task automatic set_register(input logic [11:0] offset, input logic [31:0] value);
+    logic first_moved;
     if (held_in_reset())
       return;
     case (offset)
       12'h018: length_reg = value;
-      12'h01C: band_reg = {16'd0, value[15:0]};
+      12'h01C: begin
+        first_moved = value[7:0] != band_reg[7:0] && first_band_fetched();
+        band_reg = {16'd0, value[15:0]};
+        if (first_moved)
+          refetch();
+      end
       12'h020: gain_reg = value;
       12'h024: phase_inc_reg = value;
       12'h028: imp_reg = {12'd0, value[19:0]};
@@ -689,6 +718,7 @@ module nsg_model #(parameter int SECTIONS = 1, parameter bit ROUND_EVEN = 1'b0) 
     if (run_open && !run_cut && edge_count - run_start < run_pairs)
       end_run(int'(edge_count - run_start));
     control = IDLE;
+    refetch_ready = -1;
   endtask
 
   // Pairs at and beyond the cut are dropped wherever they stand, the lanes are wound back to the
@@ -750,7 +780,7 @@ module nsg_model #(parameter int SECTIONS = 1, parameter bit ROUND_EVEN = 1'b0) 
       if (control == RUNNING)
         control = LOADING;
     end
-    if (control == LOADING && edge_count >= run_start + cut + RESTART) begin
+    if (control == LOADING && refetch_ready < 0 && edge_count >= run_start + cut + RESTART) begin
       control = READY;
       preload();
     end

@@ -2788,6 +2788,184 @@ module nsg_tb;
       reset_during(kind, 2, offset, offset + seed);
   endtask
 
+  // TEST FABRIC RESET AFTER A COMMIT
+  // A COMMIT with every word unchanged while a run streams, and rst_fab_n falling a given time after
+  // the end of its data phase. The run must stop as on a disarm with every pair that leaves it whole.
+  task automatic fab_reset_after_commit(input real delay);
+    int      c0;
+    realtime data_end;
+    begin_case($sformatf("commit_fab_reset.after_%0.1f_ns", delay));
+    arm_generator();
+    start_after_mains(c0);
+    wait_cycle(c0 + 40);
+
+    // commit and fabric reset
+    cut_pending = 1'b1;
+    commit_snapshot();
+    fab_sync();
+    x_count = 0;
+    xfer_add(REG_COMMIT, 1'b1, 32'h1);
+    ahb_run();
+    data_end = x_end_time[0];
+    if (x_resp[0] != OKAY || x_waits[0] != 0)
+      fail($sformatf("COMMIT during the run took %0d wait states, response %0b", x_waits[0], x_resp[0]));
+    #(data_end + delay - $realtime);
+    reset_pulse(1'b0, 1'b1, 160.0);
+    smp_cycles(40);
+    resolve_cut();
+    model.disarm();
+    armed = 1'b0;
+
+    // state after the reset
+    settle_after_reset();
+    for (int i = 0; i < 33; i++)
+      shadow[i] = 32'h0;
+    commit_snapshot();
+    model_load_committed();
+    status_check("after the fabric reset");
+    reg_expect(REG_EVENTS, 32'h0);
+    run_count_check(last_run_pairs);
+    events_rebase();
+
+    // configuration again
+    for (int offset = 'h18; offset <= 'h7C; offset += 4)
+      if (offset != 'h2C)
+        reg_write(16'(offset), saved[offset / 4]);
+  endtask
+
+  task automatic test_commit_fab_reset();
+    begin_case("commit_fab_reset.setup");
+    setup_resets();
+    for (int b = 2; b < 8; b++) begin
+      coef_load(0, b, coef_word(-4500 + 400 * b, 1300 + 150 * b, b % 3));
+      coef_load(1, b, coef_word(2458 - 300 * b, 1229 + 100 * b, 1));
+    end
+    reg_write(REG_BAND, 32'h0000_0700);
+    reg_write(REG_GAIN, 32'h4000_4000);
+    reg_write(REG_LENGTH, 32'd0);
+    commit();
+    for (int i = 0; i < 33; i++)
+      saved[i] = shadow[i];
+    for (int step = 1; step <= 24; step++)
+      fab_reset_after_commit(2.5 * real'(step));
+  endtask
+
+  // TEST BAND COMMITTED WHILE ARMED
+  // Bands BAND_LOW to BAND_HIGH each have their own coefficients, and every band that a run below can
+  // step to lies in that range.
+  localparam int BAND_LOW = 'h38;
+  localparam int BAND_HIGH = 'h5F;
+  localparam int BAND_PAIRS = 100;
+
+  function automatic logic [31:0] band_word(input int band);
+    return {16'h0, 8'(band), 8'(band)};
+  endfunction
+
+  // run with a band step every 10 cycles inside the band-step window, then STATUS.BAND
+  task automatic band_run(input string what);
+    int c0;
+    start_after_mains(c0);
+    for (int cycle = c0 + 3 + DEPTH; cycle <= c0 + 1 + DEPTH + BAND_PAIRS; cycle += 10)
+      pulse_at(cycle, 1'b0, 1'b1, 1'b0);
+    run_finish(c0, BAND_PAIRS);
+    status_check(what);
+  endtask
+
+  task automatic band_rearm(input int first);
+    if (armed)
+      disarm_generator();
+    reg_write(REG_BAND, band_word(first));
+    arm_generator();
+  endtask
+
+  task automatic test_commit_band();
+    int c0;
+    begin_case("commit_band.setup");
+    setup_basic(BAND_PAIRS);
+    for (int b = BAND_LOW; b <= BAND_HIGH; b++) begin
+      coef_load(0, b, coef_word(-4500 + 31 * b, 1300 + 6 * b, b % 3));
+      coef_load(1, b, coef_word(2458 - 17 * b, 1229 + 3 * b, 1));
+    end
+    reg_write(REG_GAIN, 32'h0000_4000);
+    commit();
+
+    // commit right behind the arm
+    begin_case("commit_band.after_arm");
+    reg_write(REG_BAND, band_word('h40));
+    reg_write(REG_CTRL, 32'h1);
+    commit_snapshot();
+    x_count = 0;
+    xfer_add(REG_COMMIT, 1'b1, 32'h1);
+    xfer_add(REG_BAND, 1'b1, band_word('h3C));
+    xfer_add(REG_COMMIT, 1'b1, 32'h1);
+    ahb_run();
+    if (x_resp[0] != OKAY || x_resp[1] != OKAY || x_resp[2] != OKAY)
+      fail("arm commit, BAND write or second commit got ERROR");
+    commit_wait();
+    commit_finish();
+    shadow[word_index(REG_BAND)] = band_word('h3C);
+    commit_snapshot();
+    commit_finish();
+    smp_cycles(20);
+    band_run("after a BAND commit behind the arm");
+
+    // commit in state ready
+    begin_case("commit_band.ready");
+    band_rearm('h44);
+    reg_write(REG_BAND, band_word('h50));
+    commit();
+    smp_cycles(20);
+    band_run("after a BAND commit in state ready");
+
+    // commit around the end of a run, from before the end-of-run fetch to after it
+    for (int offset = -10; offset <= 6; offset += 2) begin
+      begin_case($sformatf("commit_band.run_end_%0d", offset));
+      band_rearm('h48);
+      reg_write(REG_BAND, band_word('h40));
+      start_after_mains(c0);
+      for (int cycle = c0 + 3 + DEPTH; cycle <= c0 + 1 + DEPTH + BAND_PAIRS; cycle += 10)
+        pulse_at(cycle, 1'b0, 1'b1, 1'b0);
+      wait_cycle(c0 + BAND_PAIRS + DEPTH + offset);
+      commit_snapshot();
+      x_count = 0;
+      xfer_add(REG_COMMIT, 1'b1, 32'h1);
+      ahb_run();
+      run_finish(c0, BAND_PAIRS);
+      commit_wait();
+      commit_finish();
+      smp_cycles(20);
+      band_run("after a BAND commit at the end of a run");
+    end
+    disarm_generator();
+  endtask
+
+  // TEST LENGTH COMMITTED DURING A RUN
+  task automatic test_commit_length();
+    int c0;
+    begin_case("commit_length.setup");
+    setup_basic(600);
+    arm_generator();
+
+    // LENGTH below the pairs already generated
+    begin_case("commit_length.below_count");
+    events_clear();
+    start_after_mains(c0);
+    wait_cycle(c0 + 200);
+    reg_write(REG_LENGTH, 32'd50);
+    commit();
+    run_finish(c0, 600);
+    events_check(5'h1F, "after a run whose LENGTH was lowered");
+    run_count_check(600);
+
+    // next run takes the new LENGTH
+    begin_case("commit_length.next_run");
+    events_clear();
+    run_checked(50, c0);
+    events_check(5'h1F, "after the run of the new LENGTH");
+    run_count_check(50);
+    disarm_generator();
+  endtask
+
   // TEST WORKLOAD
   task automatic test_workload();
     localparam int PAIRS = 1100;
@@ -3154,7 +3332,12 @@ module nsg_tb;
       "band_window": test_band_window();
       "markov":      test_markov();
       "envelope":    test_envelope();
-      "commit":      test_commit();
+      "commit": begin
+        test_commit();
+        test_commit_band();
+        test_commit_length();
+        test_commit_fab_reset();
+      end
       "resets_smp":  test_resets(0);
       "resets_fab":  test_resets(1);
       "resets_both": test_resets(2);
