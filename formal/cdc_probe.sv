@@ -78,6 +78,7 @@ module nsg_cdc_probe (
   // of the bench has ended, and free after that.
   logic power_up_n;
   logic rst_fab_n;
+  logic rst_commit_n;
   logic rst_smp_n;
   logic rst_smp_internal_n;
 
