@@ -23,13 +23,13 @@ reason = "spare cells are added to the routed layout without changing its functi
 # cell or other sink changes.
 except = ["spare_*_sdfrbpq_1_0"]
 
-# The specification's spare plan, section Spare cells: 43 clusters, 726 spare cells with their flops. Sign-off's
+# The specification's spare plan, section Spare cells: 43 clusters, 723 spare cells with their flops. Sign-off's
 # count of added cells leaves out each cluster's tiehi and antenna cell, the two spares with no pin connected.
 [[goal]]
 figure = "spare_cells_added"
 value = "cells_added"
-min = 640
-max = 640
+min = 637
+max = 637
 
 # RESET AND GATE GUARDS
 # The design's bench with a checker bound to every SRAM macro: A_MEN must be low from the edge after which

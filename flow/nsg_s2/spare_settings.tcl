@@ -4,6 +4,10 @@ source flow/spare_settings.tcl
 # The derivative's core is 9% wider and taller, and its second coefficient macro takes the north edge.
 set spare_grid {8 8}
 
+# FLOP LEAVES
+# The base's excluded leaf is a name of the base's tree.
+set spare_leaf_excluded {}
+
 
 # TIMING
 # The derivative's worst path, the sample reset's recovery at a configuration register, keeps 0.40 ns. The new tie

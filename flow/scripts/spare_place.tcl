@@ -140,7 +140,7 @@ set reach [expr {$spare_leaf_reach * $dbu}]
 set leaves {}
 dict for {name info} $clock_net_info {
   lassign $info domain gate kind sinks
-  if {$kind ne "leaf" || $gate eq "-" || $sinks > $spare_leaf_sinks} continue
+  if {$kind ne "leaf" || $gate eq "-" || $sinks > $spare_leaf_sinks || $name in $spare_leaf_excluded} continue
   set pins {}
   foreach iterm [[$block findNet $name] getITerms] {
     lappend pins [inst_centre [$iterm getInst]]
