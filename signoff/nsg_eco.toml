@@ -19,10 +19,11 @@ gds = "$layout/final.gds"
 start = "build/nsg_spare/final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
 reason = "the specification freezes the clock tree, macros, pins and all flops for the rounding ECO"
-# Cells that the patch leaves without loads are removed: the last gates of the old next-state logic of y0[0]
-# and y1[0] and the placement buffer in front of y1[0], whose rebuilt logic takes the tie test, and two gates
-# whose values the rounded feed-stage terms replace.
-except = ["_53504_", "_53505_", "_53506_", "_55611_", "_56398_", "_56399_", "_56400_", "_66306_", "place8358"]
+# Cells that the patch leaves without loads are removed: eight gates of the old next-state logic of y0[0] and y1[0]
+# and of the feed-stage terms that the rounded ones replace, and three placement buffers in front of them, as the
+# patch stage lists them (eco_removed in build/nsg_eco/patch/edits.tcl).
+except = ["_53528_", "_53529_", "_53530_", "_55369_", "_56470_", "_56471_", "_56472_", "_66299_", "place8384", "place8533",
+          "place8547"]
 
 # The specification's bound on the ECO: at most 300 cells added, resized or moved.
 [[goal]]
