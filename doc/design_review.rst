@@ -766,3 +766,64 @@ changed.
        the spare flops as the only flops outside a chain.
      - ``check-scan`` at every level, and its case with a logic flop taken
        off a chain (``make check-cases``)
+
+Crossing and run-control mends
+------------------------------
+
+Three faults were found at the ports of all four levels after release 1.4.
+Their mends change the commit crossing and the run control, and every level
+is laid out again from ``rtl/``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - X1
+     - A fabric reset 20 to 50 ns after a ``COMMIT`` during a run clears the
+       committed registers while the sample side, which sees the reset only
+       two or three edges later, captures them. The run stops and the pairs in
+       the pipeline leave as ``0 0`` with ``dac_valid = 1``. With the request
+       toggle at 1, the reset's clear of it is a request edge that can reach
+       the capture one edge before the reset does, and the reset words are
+       applied with no commit open.
+     - high
+     - The committed registers, the request toggle and the fabric's
+       synchronizer of the sample reset take the fabric reset from the third
+       ``clk_fab`` edge of its assertion (40 ns or more), while the sample side
+       sees it within 30 ns and takes nothing after that.
+     - ``commit_fab_reset.*`` in the commit run (the reset swept from 2.5 to
+       60 ns after the commit) and ``make cdc-order-test`` (the crossing in a
+       four-state run with the reset's synchronizer one edge late), both
+       failing on the RTL before the mend (runs/32)
+   * - X2
+     - A commit that changes ``BAND.FIRST`` after the preload and before the
+       next start leaves the old preload: pair 0 uses the old first band, and
+       the band steps walk up from it, through 255 and 0, to the new range.
+     - medium
+     - Such a commit preloads the new ``BAND.FIRST`` as arming does, and a
+       start strobe from 3 cycles after it uses the new band.
+     - ``commit_band.*`` in the commit run, with the commit behind the arm,
+       in state ready and around the end of a run, failing on the RTL before
+       the mend (runs/32)
+   * - X3
+     - A ``LENGTH`` committed during a run below the pairs already stepped is
+       never matched, so the run goes on until a disarm.
+     - high
+     - A run keeps the ``LENGTH`` of its start.
+     - ``commit_length.*`` in the commit run, failing on the RTL before the
+       mend (runs/32)
+   * - X4
+     - Launch registers without reset as the mend of X1 add 421 flops. At the
+       outline fixed at RTL freeze the base then starts at 55.4% utilization
+       against the specified 54%, and a floorplan that sizes the core from the
+       rule exceeds the locked die area.
+     - medium
+     - The mend of X1 is made on the reset, at the cost of three flops, and
+       the base's settings hold the frozen core as the derivative's do.
+     - ``check-outline``: 54.11% at the base, 53.90% at the derivative
+       (runs/32)

@@ -206,9 +206,10 @@ get a zero-wait OKAY.
   register and ``STATUS.COMMIT_BUSY`` is set, when it waits until the commit's
   acknowledge returns.
 - A register read has one wait state.
-- A table access waits for the sample domain's acknowledge, about ten
-  ``clk_fab`` cycles. It ends with OKAY, or with ERROR when the sample domain
-  refuses it or is in reset.
+- A table access waits for the sample domain's acknowledge, with at most 14
+  wait states. Of these, 3 are spent only when the last table access ended
+  in the cycle before, while its acknowledge falls. It ends with OKAY, or
+  with ERROR when the sample domain refuses it or is in reset.
 - A write to ``COMMIT`` while a commit is open completes at once and adds
   nothing, because the open commit carries every word. ``COMMIT`` reads 0.
   Writes to read-only registers are ignored with OKAY.
@@ -247,8 +248,10 @@ not listed read 0 and ignore writes. Every register resets to 0 but ``ID``.
      - ``STATUS``
      - RO
      - 
-     - 0 ``COMMIT_BUSY``, 1 ``ARMED``, 2 ``READY``, 3 ``RUNNING``, 4
-       ``SMP_RESET`` (the sample domain is in reset), 15:8 ``BAND`` (active band)
+     - 0 ``COMMIT_BUSY`` (a commit is open, the automatic commit after a
+       reset included), 1 ``ARMED``, 2 ``READY``, 3 ``RUNNING``, 4
+       ``SMP_RESET`` (the sample domain is in reset), 15:8 ``BAND`` (band index
+       of the last swap; after an early swap, the skipped band)
    * - 0x010
      - ``EVENTS``
      - RW1C
@@ -301,13 +304,35 @@ not listed read 0 and ignore writes. Every register resets to 0 but ``ID``.
      - ``RUN_COUNT``
      - RO
      - 
-     - 31:0 pairs generated in the current or last run
+     - 31:0 pairs stepped in the current run, or in the last run until the
+       current run steps its first pair
 
 ``irq`` is high while ``EVENTS & IRQ_ENABLE`` is not zero. ``EVENTS.REFUSED`` is
 set by a table access that the sample domain refused, and ``EVENTS.SMP_RESET``
-when the fabric sees the sample domain enter reset. The other events come with
+when the fabric, out of its own reset, sees the sample domain enter reset. The other events come with
 the status snapshots. ``STATUS`` and ``RUN_COUNT`` show the last snapshot, which
-is at most about 200 ns old. ``STATUS.COMMIT_BUSY`` is the fabric's own bit.
+is at most 260 ns old when a read of them completes. From the fabric's sight of
+a sample reset until the first snapshot after it, ``STATUS`` bits 3:1 and 15:8
+and ``RUN_COUNT`` read 0. ``STATUS.COMMIT_BUSY`` is the fabric's own bit. A
+commit is applied at most 60 ns after the ``clk_fab`` edge that ends its
+``COMMIT`` write, and ``COMMIT_BUSY`` falls at most 60 ns after that.
+
+These bounds hold at 100 MHz on ``clk_smp`` and 50 MHz on ``clk_fab``. They
+count one late edge at the first stage of every synchronizer that a crossing
+passes:
+
+- commit: 1 ``clk_fab`` cycle to launch, then 2 ``clk_smp`` stages, the late
+  edge and the capture (60 ns). The acknowledge returns through 2 ``clk_fab``
+  stages and the late edge (60 ns).
+- snapshot: a snapshot arrives at most 90 ns after it is taken (the request
+  toggles one ``clk_smp`` cycle after, then 2 ``clk_fab`` stages, the late
+  edge and the load), the next one is taken at most 40 ns after that arrival,
+  and a register read takes 40 ns.
+- table access: 2 ``clk_fab`` cycles to raise the request, the request
+  synchronizer (30 ns), 8 ``clk_smp`` cycles of service and acknowledge, and
+  the acknowledge synchronizer and the response (4 ``clk_fab`` cycles with the
+  late edge). A request waits for the last access's acknowledge to fall,
+  which takes 3 more ``clk_fab`` cycles at most.
 
 Tables
 ~~~~~~
@@ -366,11 +391,7 @@ Outcome of colliding requests
    * - a band step outside cycles ``c0 + 3 + D`` to ``c0 + 1 + D + N`` of a
        run of ``N`` pairs started in cycle ``c0`` (``D`` is the shaper depth,
        2 in the base and 4 in ``nsg_s2``)
-     - ignored, so that every accepted band step has the latency of 6 clocks.
-       Release 1.1 also took a step in ``c0 + 2 + D + N``, which moved
-       ``STATUS.BAND`` and could set ``EVENTS.OVERRUN``. Release 1.2 ignores
-       it at every level (Noise synthesizer specification, section Band-step
-       window change)
+     - ignored, so that every accepted band step has the latency of 6 clocks
    * - ``seq_start`` while not ready, including the ``5 + D`` cycles after a
        run ends (7 in the base, 9 in ``nsg_s2``)
      - ignored, ``EVENTS.START_IGNORED`` set
@@ -403,6 +424,19 @@ Outcome of colliding requests
    * - ``rst_smp_n`` during a commit
      - the commit is cancelled and ``COMMIT_BUSY`` falls. The automatic commit
        after the reset sends every word, with ``CTRL.ARM`` cleared
+   * - ``rst_fab_n`` during a commit
+     - the sample domain applies the commit with every word as it was at the
+       commit, or drops it, and then disarms. A run ends as on a disarm, with
+       every pair in the pipeline output with its generated value
+   * - a commit that changes ``BAND.FIRST`` while the generator is ready, or
+       loading after its preload has started, or draining after the end of a
+       run has fetched ``BAND.FIRST``
+     - the new ``BAND.FIRST`` is preloaded as on arming, ``STATUS.READY``
+       drops for 3 cycles and a start strobe in those cycles is ignored with
+       ``EVENTS.START_IGNORED`` (specification, section Control)
+   * - a commit of ``LENGTH`` during a run
+     - the run keeps the ``LENGTH`` of its start, and the next run takes the
+       new one
    * - ``rst_fab_n`` during a status transfer
      - the transfer is cancelled, and a fresh snapshot is sent after the reset
    * - both resets together

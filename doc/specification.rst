@@ -872,43 +872,6 @@ patch in ``eco/`` applied to a copy of the RTL, and the ECO is a script on the
 routed base database with the clock tree, macros, pins and every flop frozen.
 At most 300 cells may be added, resized or moved.
 
-Band-step window change
------------------------
-
-Release 1.1 took a band step in cycle ``c0 + 2 + D + N`` too, one cycle after
-the window of the section Band step. Its acceptance term read only the last
-tap of the window register, which stays set for ``N`` cycles where the window
-has ``N - 1``. Release 1.2 ANDs that tap with the one before it
-(``band_window_q[DEPTH]``), which exists at every level: synthesis merged it
-with a shaper busy register at both section counts. The function of the
-sections above is unchanged. A step in that cycle is now ignored, so
-``STATUS.BAND``, ``EVENTS.OVERRUN``, the coefficient swap and fetch and the
-coefficient clock enables no longer follow it. No output sample changes.
-
-``rtl/`` carries the change at every level. The layouts of release 1.1 are
-not implemented again. Each level's routed database takes the change as a
-functional ECO, with its ports, pins, outline, clock tree and the place of
-every cell kept. The change is one more input on one gate. We expect the
-patch to add at most two cells and remove one at each level, and to resize
-or move none. The sign-off goal ``window_cells_changed`` allows four cells
-added, resized or moved, which leaves room for one repair buffer on each new
-net.
-
-.. list-table::
-   :header-rows: 1
-
-   * - level
-     - patch (from the change's ECO stage)
-   * - ``nsg``
-     - one ``sg13g2_nand4_1`` in place of a ``sg13g2_nand3_1``: 1 cell added,
-       1 removed
-   * - ``nsg_s2``
-     - one ``sg13g2_nand4_1`` and one ``sg13g2_inv_1`` in place of a
-       ``sg13g2_nand4_1``: 2 cells added, 1 removed
-
-The rounding ECO (section ECO) is made on the base's final database, which
-carries this change. Its bound of 300 cells counts the rounding alone.
-
 Derivative nsg_s2
 -----------------
 
@@ -951,10 +914,9 @@ Derivative rounding revision nsg_s2_eco
 sections: each section's states round half to even at 16 bits, with
 saturation unchanged. Nothing else changes, so ports, registers, latencies
 (12, 6 and 8 clocks) and the band-step window are those of ``nsg_s2``. The
-change is made as a functional ECO on the derivative's release 1.2 routed
-database, which carries the band-step window change, under the freeze of the
-section ECO. Its bound of 300 cells added, resized or moved counts the
-rounding alone.
+change is made as a functional ECO on the derivative's final database, which
+carries the spare cells, under the freeze of the section ECO. Its bound of 300
+cells added, resized or moved counts the rounding alone.
 
 The patch is the base's: both sums of a section take half an output LSB in
 the feed-stage constant rows, and the write-back clears the LSB of an exact
@@ -1018,9 +980,9 @@ Every level carries clusters of spare cells in its base layers, so that a
 later change can be made in the metal layers alone. The spares add no
 function: every input is tied, every output is open, and ``equiv`` proves
 each level's netlist equal to its RTL with them in place. They are added to
-the release 1.2 layouts of ``nsg`` and ``nsg_s2``, and each rounding
-revision is made again on its base's spare layout, so that a pair of
-revisions shares one spare map.
+the routed layouts of ``nsg`` and ``nsg_s2``, and each rounding revision is
+made on its base's spare layout, so that a pair of revisions shares one spare
+map.
 
 .. list-table:: Cluster
    :header-rows: 1
@@ -1061,9 +1023,9 @@ revisions shares one spare map.
 A cluster has 17 cells, or 16 where it has no flop. Each spare is named
 ``spare_<cluster>_<type>_<n>``, with the cluster number in two digits, the
 cell name without ``sg13g2_`` and a count from 0 per type, for example
-``spare_07_nand2_1_1``. The prefix is distinct from the ``window_`` and
-``eco_`` cells of the earlier changes, and the insertion stops on a name that
-the netlist already holds.
+``spare_07_nand2_1_1``. The prefix is distinct from the ``eco_`` cells of the
+rounding revisions, and the insertion stops on a name that the netlist
+already holds.
 
 Grid
 ~~~~
