@@ -46,7 +46,8 @@ remove_fillers
 global_route -start_incremental
 
 # A net that the detailed router took round a macro can carry several times the load that the global route
-# estimated. Each net whose extracted slew or load is over its limit gets a buffer beside its driver.
+# estimated. Each net whose extracted slew or load is over its limit gets a buffer beside its driver. A macro's
+# buffer is put at its output pin, and legalization takes it out of the macro's keep-out.
 utl::teeStringBegin
 report_check_types -max_slew -max_capacitance -violators
 set violations [utl::teeStringEnd]
@@ -55,12 +56,21 @@ foreach line [split $violations \n] {
   if {![regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+\s+\(VIOLATED\)} $line -> name]} continue
   set net [[sta::sta_to_db_pin [get_pins $name]] getNet]
   set source [driver $net]
-  if {$source eq "" || [[$source getMaster] isBlock]} continue
-  dict set overloaded [$net getName] $source
+  if {$source eq ""} continue
+  set location [$source getLocation]
+  if {[[$source getMaster] isBlock]} {
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set box [$iterm getBBox]
+        set location [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+      }
+    }
+  }
+  dict set overloaded [$net getName] $location
 }
-dict for {name source} $overloaded {
+dict for {name location} $overloaded {
   insert_buffer -buffer_cell $eco_electrical_buffer -net [get_nets $name] \
-    -location [lmap value [$source getLocation] {ord::dbu_to_microns $value}] -buffer_name overload
+    -location [lmap value $location {ord::dbu_to_microns $value}] -buffer_name overload
 }
 puts "eco: [dict size $overloaded] overloaded nets buffered at their drivers"
 
