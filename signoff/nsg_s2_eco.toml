@@ -19,13 +19,12 @@ gds = "$layout/final.gds"
 start = "build/nsg_s2_spare/final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
 reason = "the specification freezes the clock tree, macros, pins and all flops for the rounding ECO"
-# Cells that the patch leaves without loads are removed. The last gates of the old next-state logic of y0[0] and
-# y1[0] in both sections, with the placement buffer in front of section 0's y0[0] and the repair buffer in front
-# of one of its gates, give way to the rebuilt logic that takes the tie test. In each section the gate into bit 44
-# of the feed register and one gate of the sum 0 logic of y0 give way to the rounded feed-stage terms.
-except = ["_101528_", "_101530_", "_101532_", "_105127_", "_106597_", "_106599_", "_106601_", "_112766_", "_112768_",
-          "_112770_", "_112772_", "_112774_", "_115096_", "_117649_", "_117651_", "_117653_", "_136874_", "_137200_",
-          "place10145", "rebuffer14850"]
+# Cells that the patch leaves without loads are removed: nineteen gates of the old next-state logic of y0[0] and
+# y1[0] and of the feed-stage terms that the rounded ones replace in both sections, and the placement and repair
+# buffers in front of them, as the patch stage lists them (eco_removed in build/nsg_s2_eco/patch/edits.tcl).
+except = ["_101017_", "_101019_", "_101021_", "_104684_", "_106101_", "_106103_", "_106105_", "_106106_", "_106108_",
+          "_115658_", "_115660_", "_115661_", "_115663_", "_118775_", "_120524_", "_120526_", "_120528_", "_136246_",
+          "_136571_", "place10638", "place10721", "place10744", "place11491", "place11539", "rebuffer16277"]
 
 # The specification's bound on the ECO: at most 300 cells added, resized or moved.
 [[goal]]

@@ -13,6 +13,8 @@ set strap_rail_stacks 1
 # The two sections stand side by side about the core's centre line, with room for each tree between them.
 set section_spacing 300.0            ;# between the sections' register blocks, centre to centre
 set section_block_columns 6          ;# registers in each row of a block
+# Left free, lane 1 landed 4 um east of section 0, where the plan has both lanes west of the shaper.
+set lane_spacing 150.0               ;# lane 1's block west of section 0's, and lane 0's west of lane 1's
 
 # CLOCK TREE
 # Every path into a section's states keeps the ECO's reserve, the lanes' path into section 0 included.
