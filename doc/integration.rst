@@ -13,7 +13,8 @@ of commit ``c48b564`` (release 1.0) and the views written from it. Release 1.2
 changes one gate of that layout and nothing that these figures describe,
 except where section Release 1.2 says so. Release 1.3 adds the derivative's
 rounding revision ``nsg_s2_eco`` and changes nothing at the other three
-levels (section Release 1.3).
+levels (section Release 1.3). The layouts from ``rtl/`` after release 1.4 are
+new at every level (section Layouts from rtl/).
 
 Revisions and views
 -------------------
@@ -606,3 +607,35 @@ s2-window-views``, and those of its rounding revision to
   alone.
 - The derivative's views passed the same read-back checks as the base's:
   1144 port slacks of the hand-off SDC within 0.1 ps, and port setup of the Liberty views within 2.3 ps at every corner.
+
+Layouts from rtl/
+-----------------
+
+Every level is laid out again from ``rtl/``, which holds three mends of the
+register behaviour (Noise synthesizer interface, section Outcome of colliding
+requests):
+
+- A fabric reset during a commit no longer hands the sample domain the
+  reset words. The committed registers and the commit request take
+  ``rst_fab_n`` from its third ``clk_fab`` edge, so a run cut by a fabric
+  reset ends as on a disarm, with every pair in the pipeline output.
+- A commit that moves ``BAND.FIRST`` while the generator is ready preloads
+  the new band. ``STATUS.READY`` drops for 3 cycles after it, and a start
+  strobe in those cycles is ignored with ``EVENTS.START_IGNORED``.
+- A run keeps the ``LENGTH`` of its start.
+
+Ports, pin order, pin sides, outline, clocks, modes, constraints and port
+budgets are those of release 1.4. Everything inside the outline is new: the
+placement, the clock tree, the scan chains, the spare clusters and both
+rounding patches, so every view is written again and none of the release 1.4
+digests applies.
+
+.. list-table:: Figures of the new layouts (@@RUNDESC@@)
+   :header-rows: 1
+
+   * - figure
+     - ``nsg``
+     - ``nsg_eco``
+     - ``nsg_s2``
+     - ``nsg_s2_eco``
+@@ROWS@@

@@ -932,46 +932,15 @@ takes its own copy of the change.
    * - section 0: tie test and rebuilt ``y0[0]``, ``y1[0]`` logic, rounded
        feed terms
      - 124
-     - 12
+     - 14
    * - section 1: the same
-     - 118
-     - 8
-   * - diodes of the incremental route
-     - 2
-     - 0
-   * - buffer that takes the patch's two loads of section 0's clear register,
-       which the patch brought to a fanout of 9
-     - 1
-     - 0
+     - 123
+     - 11
 
-The logic into each section's states stays within 8.5 ns at the slow corner
-without the derate, which is the 7.0 ns budget of the section Timing budget
-with the 1.5 ns kept for this change.
-
-.. list-table::
-   :header-rows: 1
-
-   * - logic into the states, routed, without the derate (ns)
-     - ``nsg_s2``
-     - ``nsg_s2_eco``
-   * - section 0, from its states
-     - 6.83
-     - 7.71
-   * - section 0, from its coefficients
-     - 6.68
-     - 7.34
-   * - section 0, from its feed stage
-     - 5.77
-     - 6.29
-   * - section 1, from its states
-     - 6.62
-     - 7.40
-   * - section 1, from its coefficients
-     - 6.48
-     - 7.28
-   * - section 1, from its feed stage
-     - 5.64
-     - 6.36
+The logic into each section's states must stay within 8.5 ns at the slow
+corner without the derate, which is the 7.0 ns budget of the section Timing
+budget with the 1.5 ns kept for this change. The routed figures are in the
+run records.
 
 Spare cells
 -----------
@@ -1052,12 +1021,12 @@ took their sites.
      - 9 by 7
      - 185.4 by 159.3
      - 43
-     - 176.3
+     - 176.1
    * - ``nsg_s2``, ``nsg_s2_eco``
      - 8 by 8
      - 226.7 by 151.2
      - 47
-     - 186.8
+     - 187.0
 
 A spare may take only free sites where the released wires leave its
 connected pins reachable, since no released wire moves: no Metal1 shape over
@@ -1086,11 +1055,12 @@ within 120 um of the cluster point, that
 - has 0.3 ns more setup slack on the paths from and to its sinks than the
   design's worst path, so that the worst path loses nothing.
 
-A cluster with no such leaf has no flop: clusters 06, 20, 37, 40 and 41 at
-the base, and 06, 09, 18, 20, 34, 35, 45 and 46 at the derivative. Cluster
-25 of the derivative has no flop either, since no free site within its
-radius left the flop's pins reachable. That leaves 38 spare flops at each
-level. The spare flops stay off the scan chains.
+A cluster with no such leaf has no flop, and neither has one where no free
+site within its radius leaves the flop's pins reachable. A leaf whose
+rerouted wires broke a rule in a spare route is excluded by name in the
+level's spare settings. The spare flops stay off the scan chains. The
+clusters without a flop are listed in the spare stage's log and plan
+(``spare_plan.tsv``).
 
 Only the tie nets and the chosen leaves are routed, on Metal1 to Metal5.
 Every other net keeps its released wires, which the route stage holds as

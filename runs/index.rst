@@ -742,3 +742,86 @@ names sign-off.
      - 0 (KLayout deck)
      - 691,733
      - 31-release-1.4
+
+Crossing and run-control mends
+------------------------------
+
+Layouts of every level from ``rtl/`` after the mends of design review rows X1
+to X4 (runs/32). Setup and hold are the flow's own figures with the scan
+enable free, unless the row names sign-off.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - stage reached
+     - WNS ``clk_smp`` (ns)
+     - TNS (ns)
+     - worst hold (ns)
+     - overflow
+     - DRC
+     - cell area (um2)
+     - record
+   * - both levels, mended RTL, old Makefile
+     - stopped at once: the release 1.1 patch no longer applied to ``rtl/``
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 32-crossing-mends
+   * - both levels, launch registers (commit ``14b7c1d``)
+     - stopped in global placement: the rule-sized base core was larger than the frozen outline, 55.42% at the frozen core
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 32-crossing-mends
+   * - ``nsg``, delayed commit reset (commit ``5ad6cae``)
+     - timing ECO
+     - +0.142
+     - 0
+     - +0.002
+     - 0
+     - 0 (router)
+     - 1,148,413
+     - 32-crossing-mends
+   * - ``nsg`` spares, first and second
+     - stopped: antenna ratio 201.65 on a rerouted leaf; then 1 ps of setup lost to the spare wires
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 32-crossing-mends
+   * - ``nsg`` sign-off of that layout, with ``--record``
+     - SIGNOFF FAIL, ``electrical``: ``A_DOUT[16]`` of the Markov macro at 79.13 fF against 64
+     - +0.236 (sign-off)
+     - 0
+     - +0.031 (sign-off)
+     - 
+     - 
+     - 
+     - 32-crossing-mends
+   * - ``nsg``, timing ECO buffering the macro's net (commit ``965f43a``)
+     - timing ECO, spares, rounding ECO
+     - +0.142
+     - 0
+     - +0.017
+     - 0
+     - 0 (router)
+     - 
+     - 32-crossing-mends
+   * - ``nsg_s2`` (stage scripts of commit ``acb6f70``)
+     - timing ECO, spares (one leaf excluded after a Metal2 spacing violation)
+     - -0.122 against the loop reserve
+     - -0.162
+     - -0.023 (from ``scan_en``)
+     - 0
+     - 0 (router)
+     - 1,345,707
+     - 32-crossing-mends
