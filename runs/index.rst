@@ -825,3 +825,39 @@ enable free, unless the row names sign-off.
      - 0 (router)
      - 1,345,707
      - 32-crossing-mends
+   * - ``nsg`` sign-off with ``--record`` (commit ``965f43a``)
+     - SIGNOFF PASS, every own and view check passing
+     - +0.233 (sign-off)
+     - 0
+     - +0.031 (sign-off)
+     - 
+     - 0 (KLayout deck)
+     - 583,397
+     - 32-crossing-mends
+   * - ``nsg_eco`` (commit ``965f43a``)
+     - rounding ECO routed and repaired; sign-off not finished in this record
+     - +0.233
+     - 0
+     - +0.016
+     - 
+     - 0 (router)
+     - 
+     - 32-crossing-mends
+   * - ``nsg_s2`` sign-off with ``--record`` (commit ``acb6f70``)
+     - SIGNOFF PASS; own and view checks not run
+     - +0.257 (sign-off)
+     - 0
+     - +0.028 (sign-off)
+     - 
+     - 0 (KLayout deck)
+     - 
+     - 32-crossing-mends
+   * - ``nsg_s2_eco`` (commit ``acb6f70``)
+     - patch, placement and its check; stopped before routing
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 32-crossing-mends

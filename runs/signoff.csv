@@ -7,20 +7,20 @@ nsg,bench_load_start_ns,111365
 nsg,bench_mains_latency,8
 nsg,bench_start_latency,10
 nsg,bench_stream_msps,200
-nsg,cell_area_um2,578569
+nsg,cell_area_um2,583397
 nsg,core_area_um2,1.86052e+06
 nsg,die_area_um2,1.9213e+06
 nsg,excepted_endpoints,2221
 nsg,exceptions,15
-nsg,hold_slack_ns,0.019214
+nsg,hold_slack_ns,0.031256
 nsg,max_delays_ns,31
 nsg,period_ns,10
-nsg,power_mw,37.1167
-nsg,setup_slack_ns,0.027793
-nsg,spare_cells_added,640
-nsg,synth_cells,38252
-nsg,timed_endpoints,15144
-nsg,wire_length_um,1.90464e+06
+nsg,power_mw,37.1115
+nsg,setup_slack_ns,0.233034
+nsg,spare_cells_added,637
+nsg,synth_cells,38448
+nsg,timed_endpoints,15327
+nsg,wire_length_um,1.91363e+06
 nsg_eco,bench_band_step_latency,6
 nsg_eco,bench_idle_end_ns,110686
 nsg_eco,bench_idle_start_ns,107666
@@ -51,20 +51,20 @@ nsg_s2,bench_load_start_ns,118425
 nsg_s2,bench_mains_latency,8
 nsg_s2,bench_start_latency,12
 nsg_s2,bench_stream_msps,200
-nsg_s2,cell_area_um2,689557
+nsg_s2,cell_area_um2,687908
 nsg_s2,core_area_um2,2.19412e+06
 nsg_s2,die_area_um2,2.2601e+06
 nsg_s2,excepted_endpoints,2221
 nsg_s2,exceptions,15
-nsg_s2,hold_slack_ns,0.022319
+nsg_s2,hold_slack_ns,0.027562
 nsg_s2,max_delays_ns,31
 nsg_s2,period_ns,10
-nsg_s2,power_mw,42.5552
-nsg_s2,setup_slack_ns,0.462537
-nsg_s2,spare_cells_added,696
-nsg_s2,synth_cells,75997
-nsg_s2,timed_endpoints,17076
-nsg_s2,wire_length_um,2.21634e+06
+nsg_s2,power_mw,42.6581
+nsg_s2,setup_slack_ns,0.25651
+nsg_s2,spare_cells_added,690
+nsg_s2,synth_cells,75983
+nsg_s2,timed_endpoints,17259
+nsg_s2,wire_length_um,2.1937e+06
 nsg_s2_eco,bench_band_step_latency,6
 nsg_s2_eco,bench_idle_end_ns,117726
 nsg_s2_eco,bench_idle_start_ns,114706
