@@ -246,7 +246,7 @@ checks with ``make view-checks BUILD=build/nsg_spare``::
 
     SIGNOFF PASS nsg: 30 passed; not applicable: rebuilt, levels, faults, record
     SIGNOFF PASS nsg_s2: 30 passed; not applicable: rebuilt, levels, faults, record
-    nsg_eco: 27 checks passed, drc, lvs, ir, gatesim, macros, rtl, mutants and goals still running
+    SIGNOFF PASS nsg_eco: 30 passed; not applicable: rebuilt, levels, faults, record
 
 .. list-table::
    :header-rows: 1
@@ -257,35 +257,37 @@ checks with ``make view-checks BUILD=build/nsg_spare``::
      - ``nsg_s2`` (commit ``acb6f70``)
    * - setup / hold slack (sign-off)
      - +0.233 / +0.031 ns
-     - ``slack`` passes
+     - +0.233 / +0.031 ns
      - +0.257 / +0.028 ns
    * - power, IR drop
      - 37.1 mW, 2.72% (32.7 mV)
-     - ``power`` passes, ``ir`` not finished
+     - 37.2 mW, 2.74% (32.9 mV)
      - 42.7 mW, 0.15% (1.8 mV)
    * - synthesized cells
      - 38,448
-     - ``size`` passes
+     - 39,027; ``eco_cells_changed`` 143 + 0 + 0 of 300
      - 75,983
    * - coverage, mutants by the design's own bench
      - 99.2% / 97.3%, 93.3% / 90.0%
-     - ``coverage`` passes, ``mutants`` not finished
+     - 99.2% / 97.3%, 93.3% / 90.0%
      - 99.2% / 97.3%, 90.0% / 85.0%
    * - own checks
      - every one passes: idle 13.2% (4.025 / 30.550 mW), 95.4% of flops
        gated (2950 of 3093), 8 chains of 296 to 411 flops, latencies
        10 / 6 / 8, outline 54.11% and 1.4963
-     - scan and four-state run pass, the rest not finished
+     - every one passes (``make eco-final-checks``; ``check-latency`` run again once the report existed): idle 13.2% (4.025 / 30.607 mW), 95.4% gated, latencies 10 / 6 / 8
      - not run
    * - view checks
      - 1144 port slacks within 0.0 ps, Liberty setup within 2.1 ps
-     - not run
+     - 1144 port slacks within 0.1 ps, Liberty setup within 2.0 ps
      - not run
 
 The base's record rows in ``runs/signoff.csv`` moved with the new layout:
 setup slack from +0.028 to +0.233 ns, hold from +0.019 to +0.031 ns, 637
 spare cells added in place of 640, 38,448 synthesized cells in place of
-38,252. The derivative's rows come from its layout of commit ``acb6f70``.
+38,252. The ECO's rows moved the same way (setup +0.233 ns, 143 rounding cells
+in place of 126), and the derivative's rows come from its layout of commit
+``acb6f70``.
 
 
 Not run
@@ -299,7 +301,6 @@ Not run
 - The rounding revision of the derivative past its placement check, and its
   sign-off, own checks and view checks.
 - The own checks and view checks of ``nsg_s2`` (its sign-off run passed).
-- The view checks of ``nsg_eco``.
 - ``make check-cases``, ``make check-views-cases``, ``make spare-name-case``
   and ``make tie-mutant-case`` on the new layouts.
 - A release run from an empty build folder, and a second clean build for the

@@ -834,13 +834,13 @@ enable free, unless the row names sign-off.
      - 0 (KLayout deck)
      - 583,397
      - 32-crossing-mends
-   * - ``nsg_eco`` (commit ``965f43a``)
-     - rounding ECO routed and repaired; sign-off not finished in this record
-     - +0.233
+   * - ``nsg_eco`` sign-off with ``--record`` (commit ``965f43a``)
+     - SIGNOFF PASS, every own and view check passing
+     - +0.233 (sign-off)
      - 0
-     - +0.016
+     - +0.031 (sign-off)
      - 
-     - 0 (router)
+     - 0 (KLayout deck)
      - 
      - 32-crossing-mends
    * - ``nsg_s2`` sign-off with ``--record`` (commit ``acb6f70``)

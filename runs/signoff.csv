@@ -29,20 +29,20 @@ nsg_eco,bench_load_start_ns,111365
 nsg_eco,bench_mains_latency,8
 nsg_eco,bench_start_latency,10
 nsg_eco,bench_stream_msps,200
-nsg_eco,cell_area_um2,579672
+nsg_eco,cell_area_um2,584627
 nsg_eco,core_area_um2,1.86052e+06
 nsg_eco,die_area_um2,1.9213e+06
-nsg_eco,eco_cells_changed,126
+nsg_eco,eco_cells_changed,143
 nsg_eco,excepted_endpoints,2221
 nsg_eco,exceptions,15
-nsg_eco,hold_slack_ns,0.019651
+nsg_eco,hold_slack_ns,0.030505
 nsg_eco,max_delays_ns,31
 nsg_eco,period_ns,10
-nsg_eco,power_mw,37.1673
-nsg_eco,setup_slack_ns,0.027559
-nsg_eco,synth_cells,38577
-nsg_eco,timed_endpoints,15144
-nsg_eco,wire_length_um,1.90974e+06
+nsg_eco,power_mw,37.1683
+nsg_eco,setup_slack_ns,0.232593
+nsg_eco,synth_cells,39027
+nsg_eco,timed_endpoints,15327
+nsg_eco,wire_length_um,1.91959e+06
 nsg_s2,bench_band_step_latency,6
 nsg_s2,bench_idle_end_ns,117726
 nsg_s2,bench_idle_start_ns,114706

@@ -25,7 +25,7 @@ commit lays out again (section Status).
 
 ## Targets and results
 
-**`nsg` is signed off on its layout of commit `965f43a`: `signoff run signoff/nsg.toml --record` gave SIGNOFF PASS with 30 checks, and every own check and view check passed (runs/32). The current commit changes only placement code that the base does not run.** `nsg_eco`, the rounding ECO on that base, passed 27 of its checks, among them `equiv`, `frozen`, `slack`, `electrical`, `bench`, `power` and `routing`, with `drc`, `lvs`, `ir`, `gatesim`, `macros`, `rtl`, `mutants` and the goals still running when these records were written, so it is not signed off. `nsg_s2`'s layout of commit `acb6f70` also gave SIGNOFF PASS with 30 checks (`--record`), but the current commit lays the derivative out again, so neither derivative level is signed off at it. The last release, 1.4, is commit `8b9af47` (runs/31), laid out from the RTL before the mends of design review rows X1 to X3.
+**`nsg` and `nsg_eco` are signed off on their layouts of commit `965f43a`. `nsg`: `signoff run signoff/nsg.toml --record` gave SIGNOFF PASS with 30 checks, and every own check and view check passed (runs/32). `nsg_eco`, the rounding ECO on that base, gave SIGNOFF PASS with 30 checks (`--record`), and every own check and view check passed. The current commit changes only placement code that the base does not run.** `nsg_s2`'s layout of commit `acb6f70` also gave SIGNOFF PASS with 30 checks (`--record`), but the current commit lays the derivative out again, so neither derivative level is signed off at it. The last release, 1.4, is commit `8b9af47` (runs/31), laid out from the RTL before the mends of design review rows X1 to X3.
 
 The figures below come from those runs and the own and view checks of the same layouts (runs/32). The derivative's columns describe its layout of commit `acb6f70`, which the current commit lays out again (section Status), and `nsg_s2_eco` has no routed layout at this commit.
 
@@ -35,34 +35,34 @@ The figures below come from those runs and the own and view checks of the same l
 | state write-back | truncation (base, derivative), round half to even (rounding revisions) | truncation | round half to even | truncation | bench, `lanes.write_back_ties*` |
 | stream rate | 200 MS/s | 200.0 MS/s | 200.0 MS/s | 200.0 MS/s | bench `test=workload` |
 | start / band-step / mains latency | at most 12, fixed | 10 / 6 / 8 clocks | 10 / 6 / 8 clocks | 12 / 6 / 8 clocks | bench `test=latency`, `check-latency` |
-| output against the reference model | bit-exact | 12 of 12 runs, RTL and both netlists | 12 of 12 runs on the RTL, `gatesim` not finished | 12 of 12 runs, RTL and both netlists | sign-off `bench`, `gatesim` |
+| output against the reference model | bit-exact | 12 of 12 runs, RTL and both netlists | 12 of 12 runs, RTL and both netlists | 12 of 12 runs, RTL and both netlists | sign-off `bench`, `gatesim` |
 | fabric reset during a commit, BAND and LENGTH commits while armed | run ends as on a disarm with whole pairs; new `BAND.FIRST` from 3 cycles after the commit; a run keeps its `LENGTH` | pass | pass | pass | bench `commit` run (`commit_fab_reset.*`, `commit_band.*`, `commit_length.*`), `make cdc-order-test` |
 | band-step window | steps outside `c0 + 3 + D` to `c0 + 1 + D + N` ignored | `test=band_window` passes | the same | the same | bench and gate-level `test=band_window` |
 | layout against its RTL | equivalent | equivalent to the flow's synthesis of `rtl/` | equivalent to the ECO RTL synthesized afresh | as the base | sign-off `equiv`, `rtl` |
 | spare clusters, cells, flops | about 40 at the base, a few more at the derivative, 17 cells each | 43, 723, 35 | the base's | 47, 784, 32 | `check-spares`, spare stage |
 | spare cells added | the planned count | 637 (723 with the 43 unconnected tiehi and antenna cells that sign-off's count leaves out) | | 690 (784) | sign-off `frozen`, goal `spare_cells_added` |
 | farthest logic cell from a cluster | at most 200 um | 176.1 um | 176.1 um | 187.0 um | `check-spares`, spare stage |
-| ECO cells added, resized or moved | at most 300 | | 143 added by the patch and 1 resized by the repair (the stages' count); sign-off's `frozen` passes, and its goal had not run | | sign-off `frozen`, goal `eco_cells_changed` |
-| coverage | 90% of lines and branches | 99.2% / 97.3% | 99.2% / 97.3% (CI run) | 99.2% / 97.3% | sign-off `coverage`, the design's own bench |
-| mutants caught | 85% and 70% | 93.3% / 90.0% (96.7% / 90.0% with the guard benches) | not finished | 90.0% / 85.0% (96.7% / 90.0% with the guard benches) | sign-off `mutants` |
-| cells of the synthesized netlist | about 30,000 standard cells planned; sign-off's `size` bar is 1.5 times the limits' `cells` setting: 90,000 at the base, 111,000 at the derivative | 38,448 | passes (sign-off `size`) | 75,983 | sign-off `size`, figure `synth_cells` |
+| ECO cells added, resized or moved | at most 300 | | 143 + 0 + 0 (11 removed) | | sign-off `frozen`, goal `eco_cells_changed` |
+| coverage | 90% of lines and branches | 99.2% / 97.3% | 99.2% / 97.3% | 99.2% / 97.3% | sign-off `coverage`, the design's own bench |
+| mutants caught | 85% and 70% | 93.3% / 90.0% (96.7% / 90.0% with the guard benches) | 93.3% / 90.0% (96.7% / 90.0% with the guard benches) | 90.0% / 85.0% (96.7% / 90.0% with the guard benches) | sign-off `mutants` |
+| cells of the synthesized netlist | about 30,000 standard cells planned; sign-off's `size` bar is 1.5 times the limits' `cells` setting: 90,000 at the base, 111,000 at the derivative | 38,448 | 39,027 | 75,983 | sign-off `size`, figure `synth_cells` |
 | logic cells | | 31,306 | 31,719 | 37,415 | the synthesis report without buffers, delay cells, ties and macros (`logic_cells` in `flow/rounding.mk`) |
 | outline | 54% start, 1.5:1 | 54.11%, 1.496, die 1688.64 x 1137.78 um | the same | 53.90%, 1.4996, die 1834.08 x 1232.28 um | `check-outline`, floorplan stage, goal `die_area_um2` |
-| setup, slow corner, both modes | slack at least 0 | +0.233 ns | passes (sign-off `slack`) | +0.257 ns | sign-off `slack` |
-| hold, slow and fast, both modes | slack at least 0 | +0.031 ns | passes (sign-off `slack`) | +0.028 ns | sign-off `slack` |
+| setup, slow corner, both modes | slack at least 0 | +0.233 ns | +0.233 ns | +0.257 ns | sign-off `slack` |
+| hold, slow and fast, both modes | slack at least 0 | +0.031 ns | +0.031 ns | +0.028 ns | sign-off `slack` |
 | logic into the section states, routed, without the derate | 7.0 ns, 1.5 ns kept for the ECO | loop 6.59 ns, from the coefficients 6.75 ns | loop 7.60 ns, from the coefficients 8.19 ns | 6.93 ns (section 0), 6.63 ns (section 1) | timing ECO and ECO repair logs |
 | slew, capacitance, fanout | Liberty and SDC limits | no pin over | no pin over | no pin over | sign-off `electrical` |
-| DRC, LVS, antenna | clean | clean | routing and antenna clean, `drc` and `lvs` not finished | clean | sign-off `drc`, `lvs`, `antenna`, `routing` |
-| static IR drop | at most 3% per rail | 2.72% (32.7 mV) | not finished | 0.15% (1.8 mV) | sign-off `ir` |
-| power on the workload | | 37.1 mW | passes (sign-off `power`) | 42.7 mW | sign-off `power` |
-| idle / full-load standard-cell power | at most 15% | 13.2% (4.025 / 30.550 mW) | not finished | not run | `check-power` |
-| flops behind clock gates, spare flops counted | at least 90% | 95.4% (2950 of 3093) | not finished | not run | `check-gating` |
+| DRC, LVS, antenna | clean | clean | clean | clean | sign-off `drc`, `lvs`, `antenna`, `routing` |
+| static IR drop | at most 3% per rail | 2.72% (32.7 mV) | 2.74% (32.9 mV) | 0.15% (1.8 mV) | sign-off `ir` |
+| power on the workload | | 37.1 mW | 37.2 mW | 42.7 mW | sign-off `power` |
+| idle / full-load standard-cell power | at most 15% | 13.2% (4.025 / 30.550 mW) | 13.2% (4.025 / 30.607 mW) | not run | `check-power` |
+| flops behind clock gates, spare flops counted | at least 90% | 95.4% (2950 of 3093) | 95.4% (2950 of 3093) | not run | `check-gating` |
 | decap cells | kept but where a spare takes the site | none | none | 948 displaced by spares | `check-decaps`, spare stage |
 | scan shift through 8 chains | every chain; spare flops off the chains | pass, 296 to 411 flops a chain, 35 spare flops off | pass, 296 to 411 flops a chain, 35 spare flops off | not run | `check-scan` |
 | control outputs after reset | never unknown | pass | pass | not run | `check-xprop` |
-| TopMetal2 | nothing drawn | nothing | not finished | not run | `check-topmetal2` |
-| hand-off SDC read back | port slacks within 10 ps | 1144 within 0.0 ps | not run | not run | `check-handoff-sdc` |
-| Liberty views read back | port setup within 20 ps | within 2.1 ps at every corner | not run | not run | `check-timing-model` |
+| TopMetal2 | nothing drawn | nothing | nothing | not run | `check-topmetal2` |
+| hand-off SDC read back | port slacks within 10 ps | 1144 within 0.0 ps | 1144 within 0.1 ps | not run | `check-handoff-sdc` |
+| Liberty views read back | port setup within 20 ps | within 2.1 ps at every corner | within 2.0 ps at every corner | not run | `check-timing-model` |
 
 ## Status
 
@@ -70,9 +70,10 @@ Closed: the specification, interface and review table, the reference model,
 the RTL (one section in the base and ECO, two in the derivative) with the
 mends of design review rows X1 to X4, the testbench, the constraints for both
 modes, the flow from synthesis to GDS with the spare cells and both rounding
-ECOs, and the base's sign-off with its own checks and view checks. Open: the
+ECOs, and the sign-off of the base and its ECO with their own checks and view
+checks. Open: the
 derivative's layouts at the current commit and everything judged on them
-(see Open below), and the sign-off of `nsg_eco`, whose run had not ended. RTL freeze of the base is at commit
+(see Open below). RTL freeze of the base is at commit
 `ec9eaeb`, with a core of 1668.48 x 1115.10 um and a die of 1688.64 x
 1137.78 um (1,921,301 um2), which the base's settings now hold. The
 derivative's outline is fixed at its first floorplan (runs/12) and is a
@@ -105,7 +106,7 @@ Open:
 - The rounding stages of the derivative repeat code of the base ECO's incremental route (with the decap clearance added) and of the derivative's own route. `duplicates` lists the pairs.
 - The base's grid joins each rail under a Metal5 strap at one point. Only the derivative's grid adds the stacks.
 - The patch tooling's rebuild of a register kept inverted was written but not exercised, since the rounding reaches every register through one entry point.
-- `runs/signoff.csv` holds the rows of `nsg` from its layout of commit `965f43a` and of `nsg_s2` from its layout of commit `acb6f70`. The rows of `nsg_eco` and `nsg_s2_eco` are still those of release 1.4, so sign-off's `record` check at those levels compares with release 1.4 until their runs record again.
+- `runs/signoff.csv` holds the rows of `nsg` and `nsg_eco` from their layouts of commit `965f43a` and of `nsg_s2` from its layout of commit `acb6f70`. The rows of `nsg_s2_eco` are still those of release 1.4, so sign-off's `record` check there compares with release 1.4 until its run records again.
 - CI took 37 minutes (2221 s) on a fresh clone of commit `215069b` with an empty home folder, while three sign-off runs shared the machine (runs/32); on an idle machine it took 12.7 minutes at release 1.4.
 
 ## Using the repository
