@@ -630,7 +630,7 @@ placement, the clock tree, the scan chains, the spare clusters and both
 rounding patches, so every view is written again and none of the release 1.4
 digests applies.
 
-.. list-table:: Figures of the new layouts (@@RUNDESC@@)
+.. list-table:: Figures of the new layouts (sign-off runs and own checks of runs/32)
    :header-rows: 1
 
    * - figure
@@ -638,4 +638,28 @@ digests applies.
      - ``nsg_eco``
      - ``nsg_s2``
      - ``nsg_s2_eco``
-@@ROWS@@
+   * - setup / hold slack, sign-off
+     - +0.233 / +0.031 ns
+     - +0.233 / +0.031 ns
+     - not yet laid out at the current commit
+     - not yet laid out at the current commit
+   * - power on the workload, static IR drop
+     - 37.1 mW, 2.72%
+     - 37.2 mW, 2.74%
+     -
+     -
+   * - spare clusters, cells, flops
+     - 43, 723, 35
+     - the base's
+     -
+     -
+   * - rounding cells added, removed
+     -
+     - 143, 11
+     -
+     -
+   * - hand-off SDC port slacks, Liberty port setup
+     - within 0.0 ps, within 2.1 ps
+     - within 0.1 ps, within 2.0 ps
+     -
+     -
