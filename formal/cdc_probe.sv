@@ -70,28 +70,77 @@ module nsg_cdc_probe (
   input  logic         table_done,
   input  logic         table_refused,
   input  logic [31:0]  table_rdata,
-  output logic         config_arm_update
+  output logic         config_arm_update,
+  output logic         rst_commit_n
 );
 
   // RESETS
   // Every reset is asserted from the first step until the power-up reset
-  // of the bench has ended, and free after that.
+  // of the bench has ended, and free after that, unless MUTANT_HELD_RESETS
+  // is defined.
+  // CLOCKS
+  // With MUTANT_RATED_CLOCKS the probe's clock inputs only propose steps,
+  // and the clocks keep the ratio of their rated frequencies
+  // (nsg_mutant_clocks); otherwise every order of edges is allowed.
+  logic clock_smp;
+  logic clock_fab;
+
+`ifdef MUTANT_RATED_CLOCKS
+  nsg_mutant_clocks u_clocks (
+    .smp_step (clk_smp),
+    .fab_step (clk_fab),
+    .clk_smp  (clock_smp),
+    .clk_fab  (clock_fab)
+  );
+`else
+  assign clock_smp = clk_smp;
+  assign clock_fab = clk_fab;
+`endif
+
   logic power_up_n;
   logic rst_fab_n;
-  logic rst_commit_n;
   logic rst_smp_n;
   logic rst_smp_internal_n;
 
   nsg_mutant_reset u_power_up (
-    .clk_smp   (clk_smp),
-    .clk_fab   (clk_fab),
+    .clk_smp   (clock_smp),
+    .clk_fab   (clock_fab),
     .request_n (1'b1),
     .reset_n   (power_up_n)
   );
 
+`ifdef MUTANT_HELD_RESETS
+  // Both resets as the chip's reset controller drives them: asserted at
+  // power-up and on any fall of the request, and released only after their
+  // specified length (nsg_mutant_reset). The sample domain's internal reset
+  // comes from the block's own assertion shift, as in nsg.
+  nsg_mutant_reset u_fab_reset (
+    .clk_smp   (clock_smp),
+    .clk_fab   (clock_fab),
+    .request_n (rst_fab_request_n),
+    .reset_n   (rst_fab_n)
+  );
+
+  nsg_mutant_reset u_smp_reset (
+    .clk_smp   (clock_smp),
+    .clk_fab   (clock_fab),
+    .request_n (rst_smp_request_n),
+    .reset_n   (rst_smp_n)
+  );
+
+  logic ram_rst_n;
+
+  nsg_reset_smp u_reset (
+    .clk       (clock_smp),
+    .rst_smp_n (rst_smp_n),
+    .rst_n     (rst_smp_internal_n),
+    .ram_rst_n (ram_rst_n)
+  );
+`else
   assign rst_fab_n          = rst_fab_request_n & power_up_n;
   assign rst_smp_n          = rst_smp_request_n & power_up_n;
   assign rst_smp_internal_n = rst_smp_internal_request_n & power_up_n;
+`endif
 
   // UNIT
   // The control reads config_arm only as config_update & config_arm and
@@ -99,6 +148,8 @@ module nsg_cdc_probe (
   logic config_arm;
 
   nsg_cdc u_cdc (
+    .clk_smp (clock_smp),
+    .clk_fab (clock_fab),
     .scan_en (1'b0),
     .*
   );

@@ -19,10 +19,17 @@ proc read_copy {rtl_dir name} {
   foreach line [split [string trim [read [open $rtl_dir/files.f]]] "\n"] {
     lappend files $rtl_dir/[file tail $line]
   }
-  if {$::env(MUTANT_UNIT) eq "cdc"} {
+  set unit_defines $defines
+  if {$::env(MUTANT_UNIT) in {cdc cdc_held cdc_rated}} {
     set top nsg_cdc_probe
+    if {$::env(MUTANT_UNIT) in {cdc_held cdc_rated}} {
+      lappend unit_defines -D MUTANT_HELD_RESETS
+    }
+    if {$::env(MUTANT_UNIT) eq "cdc_rated"} {
+      lappend unit_defines -D MUTANT_RATED_CLOCKS
+    }
     yosys read_verilog -formal $formal_dir/mutant_bench.v
-    yosys read_slang {*}$defines --threads 1 --compat=vcs --ignore-assertions --top $top {*}$files $formal_dir/cdc_probe.sv
+    yosys read_slang {*}$unit_defines --threads 1 --compat=vcs --ignore-assertions --top $top {*}$files $formal_dir/cdc_probe.sv
   } else {
     set top nsg_mutant_bench
     yosys read_slang {*}$defines --threads 1 --compat=vcs --ignore-assertions --top nsg {*}$files

@@ -6,11 +6,17 @@ level=$2
 work=$3
 shift 3
 # MUTANT_BASE is applied to both copies before the mutant, and
-# MUTANT_UNIT=cdc compares nsg_cdc_probe instead of the whole block.
+# MUTANT_UNIT=cdc compares nsg_cdc_probe instead of the whole block, with
+# every reset free after power-up, and MUTANT_UNIT=cdc_held the same probe
+# with both resets held to their specified length and the sample domain's
+# internal reset made by the block's own assertion shift, and
+# MUTANT_UNIT=cdc_rated that probe with the clocks at their rated ratio.
 name=${MUTANT_NAME:-$(basename "$patch_file" .patch)}
 unit=${MUTANT_UNIT:-block}
 base=${MUTANT_BASE:-}
 timeout_seconds=${MUTANT_PROOF_TIMEOUT:-1800}
+# MUTANT_DPROVE_FLAGS adds options to dprove, such as a lower induction depth.
+dprove_flags=${MUTANT_DPROVE_FLAGS:-}
 
 case $level in
   1) defines="" ;;
@@ -51,7 +57,7 @@ fi
 # dprove merges the registers that both copies share by induction, retimes,
 # and hands the rest to PDR. Interpolation is left out because it only
 # delayed PDR on these miters.
-timeout "$timeout_seconds" yosys-abc -c "read_aiger $work/miter.aig; print_stats; dprove -v -j -T $timeout_seconds; write_cex -a $work/counterexample.aiw" \
+timeout "$timeout_seconds" yosys-abc -c "read_aiger $work/miter.aig; print_stats; dprove -v -j $dprove_flags -T $timeout_seconds; write_cex -a $work/counterexample.aiw" \
   > "$work/abc.log" 2>&1
 status=$?
 seconds=$(( $(date +%s) - start ))
@@ -64,7 +70,11 @@ elif [ $status -ne 0 ]; then
   echo "FAIL mutant $name level $level: ABC stopped with status $status (see $work/abc.log)"
   exit 1
 elif [ "$verdict" = "Networks are equivalent" ]; then
-  echo "PASS mutant $name level $level: equivalent at the ports (ABC dprove, $unit miter, $seconds s)"
+  if [ "$unit" = block ]; then
+    echo "PASS mutant $name level $level: equivalent at the ports (ABC dprove, block miter, $seconds s)"
+  else
+    echo "PASS mutant $name level $level: equivalent at the outputs of nsg_cdc (ABC dprove, $unit miter, $seconds s)"
+  fi
 elif grep -qi '^Networks are not equivalent' "$work/abc.log"; then
   echo "FAIL mutant $name level $level: counterexample, $(grep -m1 'was asserted in frame' "$work/abc.log") ($seconds s, $work/counterexample.aiw)"
   exit 1
