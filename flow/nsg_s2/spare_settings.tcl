@@ -5,9 +5,8 @@ source flow/spare_settings.tcl
 set spare_grid {8 8}
 
 # FLOP LEAVES
-# The base's excluded leaf is a name of the base's tree. Rerouted with cluster 44's flop, this leaf kept one
-# Metal2 spacing violation against a held net at (1749.32, 958.03) um after every router iteration.
-set spare_leaf_excluded {clknet_5_29_0_u_mixer.mixer_clk}
+# The base's excluded leaf is a name of the base's tree, so no leaf is excluded here.
+set spare_leaf_excluded {}
 
 
 # TIMING
