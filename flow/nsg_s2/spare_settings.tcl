@@ -8,8 +8,8 @@ set spare_grid {8 8}
 # The base's excluded leaf is a name of the base's tree, so no leaf is excluded here.
 set spare_leaf_excluded {}
 
-
 # TIMING
-# The derivative's worst path, the sample reset's recovery at a configuration register, keeps 0.40 ns. The new tie
-# wires beside its reset net cost it 10 ps of coupling.
+# The new tie wires run beside the sample reset's net, whose recovery at the configuration registers is the
+# derivative's worst path there. On the layout before the lane anchors they cost it 10 ps of coupling, so 15 ps are
+# allowed.
 set spare_setup_loss 0.015
