@@ -288,7 +288,7 @@ check-cases: $(CASES)/chain_cut.v $(CASES)/scan_enable_lost.v $(CASES)/unreset_o
 # Clock tree, routing, stream-out and hand-off views, keyed by content hashes like the stages above.
 BACK_END_COMMON := $(STAGE_COMMON)
 CTS_HASH := $(call stage_hash,$(DPLACE_HASH),flow/scripts/cts.tcl $(BACK_END_COMMON))
-GRT_HASH := $(call stage_hash,$(CTS_HASH),flow/scripts/grt.tcl $(BACK_END_COMMON))
+GRT_HASH := $(call stage_hash,$(CTS_HASH),flow/scripts/grt.tcl flow/scripts/grt_finish.tcl $(BACK_END_COMMON))
 ROUTE_HASH := $(call stage_hash,$(GRT_HASH),flow/scripts/route.tcl $(BACK_END_COMMON))
 ECO_HASH := $(call stage_hash,$(ROUTE_HASH),flow/scripts/timing_eco.tcl $(BACK_END_COMMON))
 GDS_HASH := $(call stage_hash,$(ECO_HASH),$(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.lyt \
@@ -300,7 +300,7 @@ VIEWS_HASH := $(call stage_hash,$(GDS_HASH),$(VIEW_SCRIPTS) $(BACK_END_COMMON))
 VIEWS := $(BUILD)/views
 VIEW_CORNERS := slow typ fast
 
-.PHONY: cts grt route timing-eco gds views
+.PHONY: cts grt grt-resume route timing-eco gds views
 
 cts: $(STAMPS)/cts.$(CTS_HASH)
 $(STAMPS)/cts.$(CTS_HASH): | $(STAMPS)/dplace.$(DPLACE_HASH)
@@ -313,6 +313,15 @@ $(STAMPS)/grt.$(GRT_HASH): | $(STAMPS)/cts.$(CTS_HASH)
 	rm -f $(STAMPS)/grt.*
 	$(TIMED) $(OPENROAD) -log $(BUILD)/logs/9_grt.log flow/scripts/grt.tcl
 	touch $@
+
+# A global-route stage that stopped after its checkpoint (9_grt_repaired.odb) is finished from it, with the
+# placement routed whole, as the stage itself does when its incremental route fails.
+grt-resume: | $(STAMPS)/cts.$(CTS_HASH)
+	@test -f $(BUILD)/9_grt_repaired.odb || { echo "grt-resume: no checkpoint $(BUILD)/9_grt_repaired.odb"; exit 1; }
+	rm -f $(STAMPS)/grt.*
+	/usr/bin/time -f 'grt-resume %e s' -a -o $(BUILD)/logs/runtimes.txt \
+	  $(OPENROAD) -log $(BUILD)/logs/9_grt_resume.log flow/scripts/grt_resume.tcl
+	touch $(STAMPS)/grt.$(GRT_HASH)
 
 route: $(STAMPS)/route.$(ROUTE_HASH)
 $(STAMPS)/route.$(ROUTE_HASH): | $(STAMPS)/grt.$(GRT_HASH)
