@@ -3,6 +3,9 @@
 # sequential miters (formal/mutant_miter.tcl) that ABC's dprove decides. A
 # proof that finds a counterexample, runs past MUTANT_PROOF_TIMEOUT seconds
 # or ends undecided fails. The six proofs run four at a time, one core each.
+# ABC's default global conflict limit of induction (5,000,000) left the
+# two-section table_access_stuck proof undecided after its second induction
+# step, so every proof runs with ten times that limit.
 #
 # commit_request_no_reset differs from the RTL only in nsg_cdc, so its miter
 # compares nsg_cdc's outputs, rst_commit_n included, with every other input
@@ -13,7 +16,8 @@
 # after the commit reset, so the mutant's request stays high while the
 # sample domain runs, which the rated clocks exclude.
 MUTANT_PROOF_DIR := build/mutant-proofs
-MUTANT_PROOF_TIMEOUT ?= 1800
+MUTANT_PROOF_TIMEOUT ?= 3600
+export MUTANT_DPROVE_FLAGS ?= -G 50000000
 MUTANT_PATCHES := tests/cases/mutants
 
 # The sample reset's assertion shift powers up as if rst_smp_n had already
