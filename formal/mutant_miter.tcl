@@ -29,6 +29,9 @@ proc read_copy {rtl_dir name} {
       lappend unit_defines -D MUTANT_RATED_CLOCKS
     }
     yosys read_verilog -formal $formal_dir/mutant_bench.v
+    if {$::env(MUTANT_UNIT) eq "cdc_rated"} {
+      yosys read_verilog -formal $formal_dir/mutant_clocks.v
+    }
     yosys read_slang {*}$unit_defines --threads 1 --compat=vcs --ignore-assertions --top $top {*}$files $formal_dir/cdc_probe.sv
   } else {
     set top nsg_mutant_bench
