@@ -861,3 +861,30 @@ enable free, unless the row names sign-off.
      - 
      - 
      - 32-crossing-mends
+   * - ``nsg_s2`` global route with the lane anchors (commit ``cdb1eb4``)
+     - incremental route after repair stopped with GRT-0116; finished by ``make s2-grt-resume``
+     - -0.555 (flow)
+     - -18.5
+     - +0.013
+     - 0 after the full route
+     - 
+     - 
+     - 33-derivative-layouts
+   * - ``nsg_s2`` route, timing ECO and spares (commit ``2efdc35``)
+     - spare views; sign-off started and stopped
+     - -0.133 (flow, scan free)
+     - 
+     - +0.036 (flow)
+     - 0
+     - 
+     - 
+     - 33-derivative-layouts
+   * - ``nsg_s2_eco`` rounding patch
+     - patch (247 added, 21 removed); not placed
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 33-derivative-layouts

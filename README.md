@@ -25,7 +25,7 @@ commit lays out again (section Status).
 
 ## Targets and results
 
-**`nsg` and `nsg_eco` are signed off on their layouts of commit `965f43a`. `nsg`: `signoff run signoff/nsg.toml --record` gave SIGNOFF PASS with 30 checks, and every own check and view check passed (runs/32). `nsg_eco`, the rounding ECO on that base, gave SIGNOFF PASS with 30 checks (`--record`), and every own check and view check passed. The current commit changes only placement code that the base does not run.** `nsg_s2`'s layout of commit `acb6f70` also gave SIGNOFF PASS with 30 checks (`--record`), but the current commit lays the derivative out again, so neither derivative level is signed off at it. The last release, 1.4, is commit `8b9af47` (runs/31), laid out from the RTL before the mends of design review rows X1 to X3.
+**`nsg` and `nsg_eco` are signed off on their layouts of commit `965f43a`. `nsg`: `signoff run signoff/nsg.toml --record` gave SIGNOFF PASS with 30 checks, and every own check and view check passed (runs/32). `nsg_eco`, the rounding ECO on that base, gave SIGNOFF PASS with 30 checks (`--record`), and every own check and view check passed. A build of the current commit gave the same base layout (runs/33).** `nsg_s2`'s layout of commit `acb6f70` also gave SIGNOFF PASS with 30 checks (`--record`), but the current commit lays the derivative out again, so neither derivative level is signed off at it. The last release, 1.4, is commit `8b9af47` (runs/31), laid out from the RTL before the mends of design review rows X1 to X3.
 
 The figures below come from those runs and the own and view checks of the same layouts (runs/32). The derivative's columns describe its layout of commit `acb6f70`, which the current commit lays out again (section Status), and `nsg_s2_eco` has no routed layout at this commit.
 
@@ -92,9 +92,9 @@ and the decaps kept, checked by sign-off's `equiv` and the gate-level
 
 Open:
 
-- **The derivative must be laid out again.** Its layouts in runs/32 were built with the stage scripts of commit `acb6f70`. Global placement of the mended RTL put lane 1 4 um east of section 0 (761.66 against 757.59 um), where the plan has both lanes west of the shaper, and the floorplan check that CI runs failed on it. Commit `215069b` anchors lanes 0 and 1 west of section 0 in the derivative's placement (lane 1 at 607.95 um in a trial placement, every floorplan item passing), which changes every later stage of `nsg_s2` and `nsg_s2_eco`. Their layouts, sign-off runs, own checks and view checks at the current commit are still to be made, so neither derivative level is signed off. Before the anchors, the derivative's layout of commit `acb6f70` gave SIGNOFF PASS at `nsg_s2` with 30 checks (runs/32); its rounding revision was stopped after its patch's placement, `equiv` and gate-level check had passed.
-- **The base's stages were built at commit `965f43a`.** Commit `215069b` changes the placement script, whose new code runs only when `section_spacing` is set, which the base does not set. The base's stages were not run again after it, so a build of the current commit repeats them from placement on.
-- **Mutants.** Sign-off counts `u_cdc.commit_req_q is never reset` as a new control survivor. While the fabric reset is held for its specified length the toggle is cleared through its `sample_running` term, so no test at the ports can tell it, and its proof in `make mutant-proofs` gave no verdict within 1800 s at either section count. The two-section proof of `table_access_stuck`, which passed on the release 1.2 RTL (runs/21), ended undecided (ABC's conflict limit, 1257 s) on the mended RTL, so `make mutant-proofs` fails. The `config_arm` proofs pass at both section counts and rest on one connection read from `rtl/nsg.sv` rather than checked by a tool. `u_burst.ram_rst_n` stuck at 1 and section 1's stage gate enable stuck at 1 at `nsg_s2` are caught only by the guard benches, which do not count at a release.
+- **The derivative is laid out again but not signed off.** With the lane anchors, `nsg_s2`'s global route after repair stopped with GRT-0116 in the incremental router, while a full route of the same placement had no overflow. The stage now keeps a checkpoint and routes every net again where the incremental route fails, and `make s2-grt-resume` finished it (runs/33). Route, timing ECO (flow: setup -0.133 ns with the scan enable free, hold +0.036 ns) and the spare stage (47 clusters, 783 cells, 31 flops) followed, with views written. Its sign-off run was stopped before its end, and its own and view checks were not run. The rounding patch on it (247 cells added, 21 removed) was computed; `signoff/nsg_s2_eco.toml`'s frozen exceptions must be renewed from it before its placement check, and the rest of `nsg_s2_eco` was not run. The derivative's figures in the table above are still those of its layout of commit `acb6f70`.
+- **The base at the current commit.** Its stages were run again at commit `cdb1eb4` and every compared database, the final DEFs included, equals that of commit `965f43a` (runs/33). The global-route script changed after that only in a branch that the base does not take.
+- **Mutants.** `u_cdc.commit_req_q is never reset` is now proved equivalent at the outputs of `nsg_cdc` with both resets held to their length and the clocks at their rated ratio (about 90 s); with the clock ratio free a counterexample exists in which `clk_fab` stalls for ten `clk_smp` edges (runs/33). `make mutant-proofs` still fails: the two-section `table_access_stuck` proof gave no verdict within 3600 s, though it passed twice on a miter built in another order. The `config_arm` proofs pass at both section counts and rest on one connection read from `rtl/nsg.sv` rather than checked by a tool. `u_burst.ram_rst_n` stuck at 1 and section 1's stage gate enable stuck at 1 at `nsg_s2` are caught only by the guard benches, which do not count at a release.
 - **Fabric reset margin.** The committed registers and the commit request take the fabric reset from its third `clk_fab` edge (40 ns or more), and the sample side stops taking words within 30 ns. The margin holds at the rated clocks of mode func only.
 - **Bench reach.** A commit that moves `BAND.FIRST` in state loading right after an arm cannot be reached at the ports at 100 and 50 MHz (a second commit lands about 14 cycles after the arm), so that case rests on the RTL. The model learns a commit when `COMMIT_BUSY` falls, so start strobes within 3 cycles of such a commit are not checked against the specified cycles. The crossing order bench reads two internal names and clears its words at the fall of the reset, ahead of the register file.
 - **Derived figures.** The worst cases of the interface (a snapshot 260 ns old, 14 wait states for a table access, a commit applied within 60 ns and `COMMIT_BUSY` down 60 ns later) are derived from the synchronizer stages. The bench measured 8 to 9 wait states for a table access and does not reach the worst cases.
@@ -107,7 +107,7 @@ Open:
 - The base's grid joins each rail under a Metal5 strap at one point. Only the derivative's grid adds the stacks.
 - The patch tooling's rebuild of a register kept inverted was written but not exercised, since the rounding reaches every register through one entry point.
 - `runs/signoff.csv` holds the rows of `nsg` and `nsg_eco` from their layouts of commit `965f43a` and of `nsg_s2` from its layout of commit `acb6f70`. The rows of `nsg_s2_eco` are still those of release 1.4, so sign-off's `record` check there compares with release 1.4 until its run records again.
-- CI took 37 minutes (2221 s) on a fresh clone of commit `215069b` with an empty home folder, while three sign-off runs shared the machine (runs/32); on an idle machine it took 12.7 minutes at release 1.4.
+- CI passed in 1731 s on a fresh clone of commit `1741b58` with an empty home folder, at a lower priority beside the derivative's layout runs (runs/33); on an idle machine it took 12.7 minutes at release 1.4.
 
 ## Using the repository
 
@@ -121,6 +121,7 @@ SG13G2 kit in `$PDK_ROOT`.
 | `make ci` | the landing test that `.ci/run` calls: lock, design, bench, coverage and mutants at every level, the flow through global placement with the floorplan and constraint checks at the base and the derivative, the early sign-off of the placed base and of the synthesized derivative and both rounding revisions, and the four-state crossing order test, the four levels side by side |
 | `make signoff` | every level from a clean checkout to GDS and the hand-off views, the base with its ECO beside the derivative with its rounding revision, the whole sign-off run of each, the project's own checks on each final netlist and the view checks (`SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` and `RECORD_LEVELS=nsg_s2` one level's rows, in a run without `--release`, which compares with the record and refuses to write it) |
 | `make dplace`, `make route`, `make timing-eco` | the layout from `rtl/` up to a stage, in `build/nsg`; each stage is redone only when the content of its inputs changes |
+| `make grt-resume` | finishes a global-route stage from its checkpoint `9_grt_repaired.odb`, routing every net again (`s2-grt-resume` at the derivative) |
 | `make spare-place`, `spare-route`, `spare-views` | the spare cells on the routed layout, in `build/nsg_spare`: grid, leaves and placement, routing of the tie nets and leaves with every other net held (passes until no routed net is open), extraction and leaf table, GDS and views with `nsg_spares.csv` (`make s2-spare-views` for the derivative) |
 | `make spare-name-case` | the spare insertion run on its own result, which must refuse the names that it finds |
 | `make eco` | the ECO revision: the patched copy of the RTL and bench, its fresh synthesis, the patch on the spare base's final netlist, placement and incremental routing, repair, GDS and views in `build/nsg_eco` |
