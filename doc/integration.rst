@@ -82,7 +82,7 @@ Release 1.2
 -----------
 
 Release 1.2 makes the band-step window change of the Noise synthesizer
-specification (section Band-step window change) at every level. The chip sees
+specification (section Band step) at every level. The chip sees
 it only in two registers: ``STATUS.BAND`` and ``EVENTS.OVERRUN`` (and ``irq``
 through it, where enabled) no longer follow a band step in cycle
 ``c0 + 2 + D + N`` of a run, one cycle after the specified window. Every output
@@ -94,10 +94,11 @@ sample and every other register behaves as in release 1.1.
   ``nsg_s2``, and removes one at each.
 - ``nsg_eco`` is the rounding ECO made again on the changed base. Its final
   DEF is not that of release 1.0 or 1.1.
-- Every view is written again, since the netlist, parasitics and GDS change:
-  ``build/nsg_window/views``, ``build/nsg_eco/views`` and
-  ``build/nsg_s2_window/views``, under the file names of section Revisions
-  and views.
+- Every view was written again in the release's build, since the netlist,
+  parasitics and GDS change: ``build/nsg_window/views``,
+  ``build/nsg_eco/views`` and ``build/nsg_s2_window/views``, under the file
+  names of section Revisions and views. Those folders and their make targets
+  belong to the releases up to 1.4 (commit ``8b9af47``).
 
 .. list-table:: Release 1.2 figures that moved (release run of commit ``d8350c3``, runs/23)
    :header-rows: 1
@@ -324,7 +325,7 @@ Sequencer strobes
   specification, section Band step. Release 1.1 also took one in cycle
   ``c0 + 2 + D + N`` of a run of ``N`` pairs, one cycle after the window. From
   release 1.2 every level ignores it, so the sequencer need not keep its steps
-  away from that cycle (section Band-step window change).
+  away from that cycle (section Release 1.2).
 
 Software sequence
 -----------------
@@ -556,13 +557,14 @@ Derivative nsg_s2
 and coefficient SRAM, so it holds seven SRAMs. Its ports, port order and
 sides, clocks, modes, constraints, port budgets, resets, scan chains and
 registers are the base's, and the rules of these notes apply to it as they
-stand, with the differences below. Its figures come from the release 1.1 run
-of commit ``39fdf9e`` (runs/17), and those that release 1.2 moved are given in
-section Release 1.2. Its
-views are written to
-``build/nsg_s2_window/views`` under the same file names by ``make
-s2-window-views``, and those of its rounding revision to
-``build/nsg_s2_eco/views`` (section Release 1.3).
+stand, with the differences below. Its views are written to
+``build/nsg_s2_spare/views`` under the same file names by ``make
+s2-spare-views``, and those of its rounding revision to
+``build/nsg_s2_eco/views`` by ``make s2-rounding-views``. The figures of the
+table and of the last item below describe the derivative's release 1.1 layout
+of commit ``39fdf9e`` (runs/17); those that release 1.2 moved are given in
+section Release 1.2, and those of the current layout in section Layouts from
+rtl/.
 
 .. list-table::
    :header-rows: 1
