@@ -24,7 +24,7 @@ reason = "the specification freezes the clock tree, macros, pins and all flops f
 # buffers in front of them, as the patch stage lists them (eco_removed in build/nsg_s2_eco/patch/edits.tcl).
 except = ["_101017_", "_101019_", "_101021_", "_104684_", "_106101_", "_106103_", "_106105_", "_106106_", "_106108_",
           "_115658_", "_115660_", "_115661_", "_115663_", "_118775_", "_120524_", "_120526_", "_120528_", "_136246_",
-          "_136571_", "place10638", "place10721", "place10744", "place11491", "place11539", "rebuffer16277"]
+          "_136571_", "place10619", "rebuffer15989"]
 
 # The specification's bound on the ECO: at most 300 cells added, resized or moved.
 [[goal]]
