@@ -25,9 +25,9 @@ ROUNDING_PLACE_HASH := $(call stage_hash,$(ROUNDING_PATCH_HASH),flow/scripts/rou
 ROUNDING_CHECK_HASH := $(call stage_hash,$(ROUNDING_PLACE_HASH),eco/window_check.py signoff/$(ROUNDING_LEVEL).toml \
   signoff/$(LEVEL).limits.toml signoff/nsg.common.toml $(ROUNDING_SOURCES))
 ROUNDING_ROUTE_HASH := $(call stage_hash,$(ROUNDING_PLACE_HASH),flow/scripts/rounding_route.tcl \
-  flow/scripts/rounding_round.tcl)
+  flow/scripts/rounding_round.tcl flow/scripts/rounding_clocks.tcl scripts/def_patches.py)
 ROUNDING_REPAIR_HASH := $(call stage_hash,$(ROUNDING_ROUTE_HASH),flow/scripts/rounding_repair.tcl \
-  flow/scripts/rounding_round.tcl)
+  flow/scripts/rounding_round.tcl flow/scripts/rounding_clocks.tcl scripts/def_patches.py)
 ROUNDING_GDS_HASH := $(call stage_hash,$(ROUNDING_REPAIR_HASH),$(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.lyt \
   $(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.map)
 ROUNDING_VIEWS_HASH := $(call stage_hash,$(ROUNDING_GDS_HASH),$(VIEW_SCRIPTS) $(BACK_END_COMMON))

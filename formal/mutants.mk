@@ -3,9 +3,10 @@
 # sequential miters (formal/mutant_miter.tcl) that ABC's dprove decides. A
 # proof that finds a counterexample, runs past MUTANT_PROOF_TIMEOUT seconds
 # or ends undecided fails. The six proofs run four at a time, one core each.
-# ABC's default global conflict limit of induction (5,000,000) left the
-# two-section table_access_stuck proof undecided after its second induction
-# step, so every proof runs with ten times that limit.
+# ABC's default conflict limits of induction (1,000 at a node, 5,000,000 in
+# all) leave part of the two-section table_access_stuck miter unmerged at
+# the first induction step, after which PDR gives no verdict within the
+# time-out, so every proof runs with ten times both limits.
 #
 # commit_request_no_reset differs from the RTL only in nsg_cdc, so its miter
 # compares nsg_cdc's outputs, rst_commit_n included, with every other input
@@ -17,7 +18,7 @@
 # sample domain runs, which the rated clocks exclude.
 MUTANT_PROOF_DIR := build/mutant-proofs
 MUTANT_PROOF_TIMEOUT ?= 3600
-export MUTANT_DPROVE_FLAGS ?= -G 50000000
+export MUTANT_DPROVE_FLAGS ?= -C 10000 -G 50000000
 MUTANT_PATCHES := tests/cases/mutants
 
 # The sample reset's assertion shift powers up as if rst_smp_n had already

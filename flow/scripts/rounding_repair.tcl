@@ -3,14 +3,20 @@ source flow/scripts/common.tcl
 source flow/scripts/back_end.tcl
 source flow/scripts/eco_round.tcl
 source flow/scripts/rounding_round.tcl
+source flow/scripts/rounding_clocks.tcl
 source flow/eco_settings.tcl
 set rounding_prefix eco_
 load_routed $build/11_eco_route.def $build/objects/route $build/11_eco_route.guides
 set block [ord::get_db_block]
 set displaced [read_names $build/route_displaced_decaps.txt]
 
-# Misses: negative setup or hold slack anywhere, and a slew, load or fanout violation on a net of the patch. The
-# nets of the patch's violations are left in ::overloaded.
+# Misses: negative setup slack in mode func, negative hold slack with the scan enable free (which times the
+# shift paths' hold as well), and a slew, load or fanout violation on a net of the patch. The nets of the patch's
+# violations are left in ::overloaded. Setup is read with scan_en and scan_mode at 0, as the functional SDC and
+# sign-off's mode func hold them, because the free scan enable also times scan_en's own paths into the clock
+# gates and flops at 100 MHz, which no mode has: mode func holds scan_en at 0 and mode shift at 1, with a
+# 40 ns period. The derivative's own layout already misses such a path (scan_en to the coefficient clock
+# gate's SCE) with the scan enable free.
 proc patch_misses {label} {
   utl::teeStringBegin
   report_check_types -max_slew -max_capacitance -max_fanout -violators
@@ -26,9 +32,12 @@ proc patch_misses {label} {
       dict set ::overloaded [$net getName] $net
     }
   }
+  set scan_ports [get_ports {scan_en scan_mode}]
+  set_case_analysis 0 $scan_ports
   set setup [sta::worst_slack -max]
+  unset_case_analysis $scan_ports
   set hold [sta::worst_slack -min]
-  puts [format "%s: setup %.3f ns, hold %.3f ns, %d nets of the patch with a slew, load or fanout violation" \
+  puts [format "%s: setup %.3f ns in mode func, hold %.3f ns, %d nets of the patch with a slew, load or fanout violation" \
     $label $setup $hold [dict size $::overloaded]]
   expr {$setup < 0 || $hold < 0 || [dict size $::overloaded]}
 }
@@ -93,6 +102,9 @@ if {[patch_misses "eco repair before"]} {
         [$inst getName] [[$iterm getMTerm] getName] [$net getName] $slack $distance [$source getName]]
     }
   }
+  # Setup is repaired in mode func, where it is judged.
+  set scan_ports [get_ports {scan_en scan_mode}]
+  set_case_analysis 0 $scan_ports
   if {[sta::worst_slack -max] < 0} {
     set held {}
     foreach inst [$block getInsts] {
@@ -106,9 +118,12 @@ if {[patch_misses "eco repair before"]} {
       $inst setDoNotTouch 0
     }
   }
+  unset_case_analysis $scan_ports
   place_changed $before
   lappend displaced {*}[decap_restore $decaps $before]
+  set held_clocks [hold_clock_nets $build/11_eco_route.def {}]
   lappend displaced {*}[route_patch $before {} "eco repair" $build/reports]
+  release_clock_nets $held_clocks "eco repair"
 } else {
   puts "eco repair: nothing to repair, the routed patch is final"
 }

@@ -3,6 +3,7 @@ source flow/scripts/common.tcl
 source flow/scripts/back_end.tcl
 source flow/scripts/eco_round.tcl
 source flow/scripts/rounding_round.tcl
+source flow/scripts/rounding_clocks.tcl
 source flow/eco_settings.tcl
 set eco_place_at_removed 1
 set rounding_prefix eco_
@@ -39,7 +40,9 @@ if {$displaced ne [read_names $build/patch/displaced_decaps.txt]} {
 }
 
 # ROUTE
+set held_clocks [hold_clock_nets $base/final.def [lmap net $extra {$net getName}]]
 lappend displaced {*}[route_patch $before $extra "eco route" $build/reports]
+release_clock_nets $held_clocks "eco route"
 write_names $build/route_displaced_decaps.txt $displaced
 report_decaps "eco route"
 finish_stage $build/11_eco_route.odb cells

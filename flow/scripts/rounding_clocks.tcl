@@ -1,0 +1,113 @@
+# HELD CLOCK NETS
+# The specification freezes the clock tree for the rounding ECO, wires included, but the detailed router rips up
+# and reroutes neighbouring nets of any type where the patch's wires meet them, and takes the non-default rule's
+# tapers off the nets that it rewrites. So while the patch is routed, every clock net that no cell of the patch
+# touches is made special, with each of its wire shapes and patches copied as a special wire shape: the router
+# reads no regular wires of a special net and keeps its special wires as obstacles. Afterwards the copies are
+# destroyed, the nets are regular again, and each one's wires must equal those it had before.
+
+# The shapes of a net's regular wire, as text: one line a segment or via.
+proc wire_shapes {net} {
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    return {}
+  }
+  set shapes {}
+  set paths [odb::dbWirePathItr]
+  set path [odb::dbWirePath]
+  set path_shape [odb::dbWirePathShape]
+  $paths begin $wire
+  while {[$paths getNextPath $path]} {
+    while {[$paths getNextShape $path_shape]} {
+      set shape [$path_shape cget -shape]
+      set box [$shape getBox]
+      if {[$shape isVia]} {
+        set via [expr {[$shape getTechVia] ne "NULL" ? [$shape getTechVia] : [$shape getVia]}]
+        set layer [$via getName]
+      } else {
+        set layer [[$shape getTechLayer] getName]
+      }
+      lappend shapes [list $layer [$box xMin] [$box yMin] [$box xMax] [$box yMax] [$shape isVia]]
+    }
+  }
+  lsort $shapes
+}
+
+# Makes every routed clock net special but those in skip (names) and those with a pin on a cell whose name starts
+# with the patch's prefix. def is the DEF that the database was read from, for the rectangle patches, which the
+# wire's paths do not list. Returns a dictionary of each held net's name and its shapes.
+proc hold_clock_nets {def skip} {
+  set block [ord::get_db_block]
+  set tech [ord::get_db_tech]
+  set patches {}
+  foreach line [split [exec python3 scripts/def_patches.py $def 2> /dev/null] \n] {
+    if {![regexp {^(\S+) (\S+) (-?\d+) (-?\d+) (-?\d+) (-?\d+)$} $line -> name layer x1 y1 x2 y2]} {
+      error "clock hold: bad patch line '$line' from $def"
+    }
+    dict lappend patches $name [list $layer $x1 $y1 $x2 $y2]
+  }
+  set held {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK" || [$net isSpecial] || [$net getWire] eq "NULL"} continue
+    set name [$net getName]
+    if {$name in $skip} continue
+    set patched 0
+    foreach iterm [$net getITerms] {
+      if {[string match $::rounding_prefix* [[$iterm getInst] getName]]} {
+        set patched 1
+      }
+    }
+    if {$patched} continue
+    dict set held $name [wire_shapes $net]
+    set swire [odb::dbSWire_create $net ROUTED]
+    if {[dict exists $patches $name]} {
+      foreach patch [dict get $patches $name] {
+        lassign $patch layer x1 y1 x2 y2
+        odb::dbSBox_create $swire [$tech findLayer $layer] $x1 $y1 $x2 $y2 NONE
+      }
+    }
+    set paths [odb::dbWirePathItr]
+    set path [odb::dbWirePath]
+    set path_shape [odb::dbWirePathShape]
+    $paths begin [$net getWire]
+    while {[$paths getNextPath $path]} {
+      while {[$paths getNextShape $path_shape]} {
+        set shape [$path_shape cget -shape]
+        if {[$shape isVia]} {
+          set via [expr {[$shape getTechVia] ne "NULL" ? [$shape getTechVia] : [$shape getVia]}]
+          lassign [$shape getViaXY] x y
+          odb::dbSBox_create $swire $via $x $y NONE
+        } else {
+          set box [$shape getBox]
+          odb::dbSBox_create $swire [$shape getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax] NONE
+        }
+      }
+    }
+    $net setSpecial
+  }
+  puts "clock hold: [dict size $held] clock nets held with their wires"
+  return $held
+}
+
+# Undoes hold_clock_nets and stops the stage if a held net's wires changed.
+proc release_clock_nets {held label} {
+  set block [ord::get_db_block]
+  set changed {}
+  dict for {name shapes} $held {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      error "$label: held clock net $name is gone"
+    }
+    foreach swire [$net getSWires] {
+      odb::dbSWire_destroy $swire
+    }
+    $net clearSpecial
+    if {[wire_shapes $net] ne $shapes} {
+      lappend changed $name
+    }
+  }
+  if {[llength $changed] != 0} {
+    error "$label: the wires of [llength $changed] held clock nets changed: [lrange $changed 0 9]"
+  }
+  puts "$label: [dict size $held] held clock nets keep their wires"
+}
