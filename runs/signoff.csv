@@ -51,20 +51,20 @@ nsg_s2,bench_load_start_ns,118425
 nsg_s2,bench_mains_latency,8
 nsg_s2,bench_start_latency,12
 nsg_s2,bench_stream_msps,200
-nsg_s2,cell_area_um2,687908
+nsg_s2,cell_area_um2,689470
 nsg_s2,core_area_um2,2.19412e+06
 nsg_s2,die_area_um2,2.2601e+06
 nsg_s2,excepted_endpoints,2221
 nsg_s2,exceptions,15
-nsg_s2,hold_slack_ns,0.027562
+nsg_s2,hold_slack_ns,0.036045
 nsg_s2,max_delays_ns,31
 nsg_s2,period_ns,10
-nsg_s2,power_mw,42.6581
-nsg_s2,setup_slack_ns,0.25651
-nsg_s2,spare_cells_added,690
+nsg_s2,power_mw,42.5996
+nsg_s2,setup_slack_ns,0.281836
+nsg_s2,spare_cells_added,689
 nsg_s2,synth_cells,75983
 nsg_s2,timed_endpoints,17259
-nsg_s2,wire_length_um,2.1937e+06
+nsg_s2,wire_length_um,2.27223e+06
 nsg_s2_eco,bench_band_step_latency,6
 nsg_s2_eco,bench_idle_end_ns,117726
 nsg_s2_eco,bench_idle_start_ns,114706
