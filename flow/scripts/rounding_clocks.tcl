@@ -1,10 +1,14 @@
 # HELD CLOCK NETS
 # The specification freezes the clock tree for the rounding ECO, wires included, but the detailed router rips up
 # and reroutes neighbouring nets of any type where the patch's wires meet them, and takes the non-default rule's
-# tapers off the nets that it rewrites. So while the patch is routed, every clock net that no cell of the patch
-# touches is made special, with each of its wire shapes and patches copied as a special wire shape: the router
-# reads no regular wires of a special net and keeps its special wires as obstacles. Afterwards the copies are
-# destroyed, the nets are regular again, and each one's wires must equal those it had before.
+# tapers off the nets that it rewrites. So once the patch is placed, every routed clock net is made special, with
+# each of its wire shapes and patches copied as a special wire shape: the router reads no regular wires of a
+# special net and keeps its special wires as obstacles. The detailed router stops on a special net's route
+# guides (DRT-0218), and the incremental global route writes guides for every net that it held when it opened,
+# so while the nets are held, each detailed_route first clears the held nets' guides. (Held before the global
+# route opens, the special wires would move the patch's legalized cells off the place stage's sites.) Once the
+# patch is routed, the copies are destroyed, the nets are regular again without guides, and each one's wires
+# must equal those it had before.
 
 # The shapes of a net's regular wire, as text: one line a segment or via.
 proc wire_shapes {net} {
@@ -33,10 +37,10 @@ proc wire_shapes {net} {
   lsort $shapes
 }
 
-# Makes every routed clock net special but those in skip (names) and those with a pin on a cell whose name starts
-# with the patch's prefix. def is the DEF that the database was read from, for the rectangle patches, which the
-# wire's paths do not list. Returns a dictionary of each held net's name and its shapes.
-proc hold_clock_nets {def skip} {
+# Makes every routed clock net special but those with a pin on a cell whose name starts with the patch's prefix.
+# def is the DEF that the database was read from, for the rectangle patches, which the wire's paths do not list.
+# Returns a dictionary of each held net's name and its shapes.
+proc hold_clock_nets {def} {
   set block [ord::get_db_block]
   set tech [ord::get_db_tech]
   set patches {}
@@ -50,7 +54,6 @@ proc hold_clock_nets {def skip} {
   foreach net [$block getNets] {
     if {[$net getSigType] ne "CLOCK" || [$net isSpecial] || [$net getWire] eq "NULL"} continue
     set name [$net getName]
-    if {$name in $skip} continue
     set patched 0
     foreach iterm [$net getITerms] {
       if {[string match $::rounding_prefix* [[$iterm getInst] getName]]} {
@@ -83,15 +86,44 @@ proc hold_clock_nets {def skip} {
         }
       }
     }
+    $net clearGuides
     $net setSpecial
+  }
+  set ::held_clock_names [dict keys $held]
+  if {[info procs ::held_detailed_route] eq ""} {
+    rename ::detailed_route ::held_detailed_route
+    proc ::detailed_route {args} {
+      set block [ord::get_db_block]
+      foreach name $::held_clock_names {
+        [$block findNet $name] clearGuides
+      }
+      uplevel 1 [list ::held_detailed_route {*}$args]
+    }
   }
   puts "clock hold: [dict size $held] clock nets held with their wires"
   return $held
 }
 
+# Stops the stage if the patch gave a held net a pin or listed it among the nets that it changed (names in extra).
+proc check_held_clock_nets {held extra label} {
+  set block [ord::get_db_block]
+  dict for {name shapes} $held {
+    if {$name in $extra} {
+      error "$label: held clock net $name is among the patch's changed nets"
+    }
+    foreach iterm [[$block findNet $name] getITerms] {
+      if {[string match $::rounding_prefix* [[$iterm getInst] getName]]} {
+        error "$label: held clock net $name has a pin on the patch's [[$iterm getInst] getName]"
+      }
+    }
+  }
+}
+
 # Undoes hold_clock_nets and stops the stage if a held net's wires changed.
 proc release_clock_nets {held label} {
   set block [ord::get_db_block]
+  rename ::detailed_route {}
+  rename ::held_detailed_route ::detailed_route
   set changed {}
   dict for {name shapes} $held {
     set net [$block findNet $name]

@@ -121,7 +121,8 @@ if {[patch_misses "eco repair before"]} {
   unset_case_analysis $scan_ports
   place_changed $before
   lappend displaced {*}[decap_restore $decaps $before]
-  set held_clocks [hold_clock_nets $build/11_eco_route.def {}]
+  set held_clocks [hold_clock_nets $build/11_eco_route.def]
+  check_held_clock_nets $held_clocks {} "eco repair"
   lappend displaced {*}[route_patch $before {} "eco repair" $build/reports]
   release_clock_nets $held_clocks "eco repair"
 } else {

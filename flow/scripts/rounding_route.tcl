@@ -40,7 +40,8 @@ if {$displaced ne [read_names $build/patch/displaced_decaps.txt]} {
 }
 
 # ROUTE
-set held_clocks [hold_clock_nets $base/final.def [lmap net $extra {$net getName}]]
+set held_clocks [hold_clock_nets $base/final.def]
+check_held_clock_nets $held_clocks [lmap net $extra {$net getName}] "eco route"
 lappend displaced {*}[route_patch $before $extra "eco route" $build/reports]
 release_clock_nets $held_clocks "eco route"
 write_names $build/route_displaced_decaps.txt $displaced
