@@ -888,3 +888,39 @@ enable free, unless the row names sign-off.
      - 
      - 
      - 33-derivative-layouts
+   * - ``nsg_s2`` sign-off (``--record``) of the layout of runs/33
+     - sign-off, own and view checks
+     - +0.282 (sign-off)
+     - 0
+     - +0.036 (sign-off)
+     - 
+     - 0
+     - 689,470
+     - 34-derivative-signoff
+   * - ``nsg_s2_eco`` place, check, route, repair
+     - repair stopped: -0.193 (flow, scan free) on ``scan_en`` to a clock gate's ``SCE``; 98 clock nets rewritten
+     - -0.193 (flow, scan free)
+     - -0.193
+     - +0.036 (flow)
+     - 
+     - 0
+     - 
+     - 34-derivative-signoff
+   * - ``nsg_s2_eco`` route, every clock net held (two runs stopped before routing, then one)
+     - detailed route stopped in its tenth iteration at 18 violations
+     - 
+     - 
+     - 
+     - 
+     - 18
+     - 
+     - 34-derivative-signoff
+   * - ``nsg_s2_eco`` route, three clock nets beside the patch left to the router
+     - detailed route (running at this commit)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 34-derivative-signoff

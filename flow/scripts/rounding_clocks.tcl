@@ -37,9 +37,15 @@ proc wire_shapes {net} {
   lsort $shapes
 }
 
-# Makes every routed clock net special but those with a pin on a cell whose name starts with the patch's prefix.
-# def is the DEF that the database was read from, for the rectangle patches, which the wire's paths do not list.
-# Returns a dictionary of each held net's name and its shapes.
+# Makes every routed clock net special but those with a pin on a cell whose name starts with the patch's prefix,
+# and those with a shape on Metal1 or Metal2 or a via of Via1 or Via2 within clock_hold_clearance of a cell of
+# the patch: such a wire can stand over a new cell's pins, whose access the router must then be free to make, so
+# it may move those nets, which are named. With every clock net held, 18 violations on Metal2 and Metal5 stayed
+# through ten router iterations; the nets over the patch's cells are the likely cause, which was not confirmed
+# from the router's report. def is the DEF that the database was read from, for the
+# rectangle patches, which the wire's paths do not list. Returns a dictionary of each held net's name and its
+# shapes.
+set clock_hold_clearance 0.5
 proc hold_clock_nets {def} {
   set block [ord::get_db_block]
   set tech [ord::get_db_tech]
@@ -50,7 +56,16 @@ proc hold_clock_nets {def} {
     }
     dict lappend patches $name [list $layer $x1 $y1 $x2 $y2]
   }
+  set margin [ord::microns_to_dbu $::clock_hold_clearance]
+  set boxes {}
+  foreach inst [$block getInsts] {
+    if {![string match $::rounding_prefix* [$inst getName]]} continue
+    set box [$inst getBBox]
+    lappend boxes [list [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
+      [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]]
+  }
   set held {}
+  set freed {}
   foreach net [$block getNets] {
     if {[$net getSigType] ne "CLOCK" || [$net isSpecial] || [$net getWire] eq "NULL"} continue
     set name [$net getName]
@@ -61,7 +76,25 @@ proc hold_clock_nets {def} {
       }
     }
     if {$patched} continue
-    dict set held $name [wire_shapes $net]
+    set shapes [wire_shapes $net]
+    set near 0
+    foreach shape $shapes {
+      lassign $shape layer x1 y1 x2 y2
+      if {$layer ni {Metal1 Metal2} && ![regexp {^Via[12]_} $layer]} continue
+      foreach box $boxes {
+        lassign $box bx1 by1 bx2 by2
+        if {$x1 < $bx2 && $x2 > $bx1 && $y1 < $by2 && $y2 > $by1} {
+          set near 1
+          break
+        }
+      }
+      if {$near} break
+    }
+    if {$near} {
+      lappend freed $name
+      continue
+    }
+    dict set held $name $shapes
     set swire [odb::dbSWire_create $net ROUTED]
     if {[dict exists $patches $name]} {
       foreach patch [dict get $patches $name] {
@@ -100,7 +133,7 @@ proc hold_clock_nets {def} {
       uplevel 1 [list ::held_detailed_route {*}$args]
     }
   }
-  puts "clock hold: [dict size $held] clock nets held with their wires"
+  puts "clock hold: [dict size $held] clock nets held with their wires, [llength $freed] beside the patch left to the router: $freed"
   return $held
 }
 

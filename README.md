@@ -20,14 +20,13 @@ each rounding revision is a functional ECO on its base's final database.
 
 The blue frames mark the spare clusters. The pictures were drawn by `make
 image` from the base's layout of commit `965f43a` and by `make s2-image` from
-the derivative's layout of commit `acb6f70` (runs/32), which the current
-commit lays out again (section Status).
+the derivative's layout that the current commit builds (runs/33, runs/34).
 
 ## Targets and results
 
-**`nsg` and `nsg_eco` are signed off on their layouts of commit `965f43a`. `nsg`: `signoff run signoff/nsg.toml --record` gave SIGNOFF PASS with 30 checks, and every own check and view check passed (runs/32). `nsg_eco`, the rounding ECO on that base, gave SIGNOFF PASS with 30 checks (`--record`), and every own check and view check passed. A build of the current commit gave the same base layout (runs/33).** `nsg_s2`'s layout of commit `acb6f70` also gave SIGNOFF PASS with 30 checks (`--record`), but the current commit lays the derivative out again, so neither derivative level is signed off at it. The last release, 1.4, is commit `8b9af47` (runs/31), laid out from the RTL before the mends of design review rows X1 to X3.
+**`nsg` and `nsg_eco` are signed off on their layouts of commit `965f43a`. `nsg`: `signoff run signoff/nsg.toml --record` gave SIGNOFF PASS with 30 checks, and every own check and view check passed (runs/32). `nsg_eco`, the rounding ECO on that base, gave SIGNOFF PASS with 30 checks (`--record`), and every own check and view check passed. A build of the current commit gave the same base layout (runs/33). `nsg_s2`, on the layout that the current stage scripts build (runs/33), gave SIGNOFF PASS with 30 checks (`--record`), and every own check and view check passed (runs/34).** `nsg_s2_eco` is not signed off: its patch is placed and passed sign-off's `equiv` and gate-level `test=lanes`, but its route is not finished (section Status). The last release, 1.4, is commit `8b9af47` (runs/31), laid out from the RTL before the mends of design review rows X1 to X3.
 
-The figures below come from those runs and the own and view checks of the same layouts (runs/32). The derivative's columns describe its layout of commit `acb6f70`, which the current commit lays out again (section Status), and `nsg_s2_eco` has no routed layout at this commit.
+The figures below come from those runs and the own and view checks of the same layouts (runs/32 for `nsg` and `nsg_eco`, runs/34 for `nsg_s2`). `nsg_s2_eco` has no routed layout at this commit.
 
 | target | specification | base `nsg` | ECO `nsg_eco` | derivative `nsg_s2` | from |
 |---|---|---|---|---|---|
@@ -39,8 +38,8 @@ The figures below come from those runs and the own and view checks of the same l
 | fabric reset during a commit, BAND and LENGTH commits while armed | run ends as on a disarm with whole pairs; new `BAND.FIRST` from 3 cycles after the commit; a run keeps its `LENGTH` | pass | pass | pass | bench `commit` run (`commit_fab_reset.*`, `commit_band.*`, `commit_length.*`), `make cdc-order-test` |
 | band-step window | steps outside `c0 + 3 + D` to `c0 + 1 + D + N` ignored | `test=band_window` passes | the same | the same | bench and gate-level `test=band_window` |
 | layout against its RTL | equivalent | equivalent to the flow's synthesis of `rtl/` | equivalent to the ECO RTL synthesized afresh | as the base | sign-off `equiv`, `rtl` |
-| spare clusters, cells, flops | about 40 at the base, a few more at the derivative, 17 cells each | 43, 723, 35 | the base's | 47, 784, 32 | `check-spares`, spare stage |
-| spare cells added | the planned count | 637 (723 with the 43 unconnected tiehi and antenna cells that sign-off's count leaves out) | | 690 (784) | sign-off `frozen`, goal `spare_cells_added` |
+| spare clusters, cells, flops | about 40 at the base, a few more at the derivative, 17 cells each | 43, 723, 35 | the base's | 47, 783, 31 | `check-spares`, spare stage |
+| spare cells added | the planned count | 637 (723 with the 43 unconnected tiehi and antenna cells that sign-off's count leaves out) | | 689 (783) | sign-off `frozen`, goal `spare_cells_added` |
 | farthest logic cell from a cluster | at most 200 um | 176.1 um | 176.1 um | 187.0 um | `check-spares`, spare stage |
 | ECO cells added, resized or moved | at most 300 | | 143 + 0 + 0 (11 removed) | | sign-off `frozen`, goal `eco_cells_changed` |
 | coverage | 90% of lines and branches | 99.2% / 97.3% | 99.2% / 97.3% | 99.2% / 97.3% | sign-off `coverage`, the design's own bench |
@@ -48,21 +47,21 @@ The figures below come from those runs and the own and view checks of the same l
 | cells of the synthesized netlist | about 30,000 standard cells planned; sign-off's `size` bar is 1.5 times the limits' `cells` setting: 90,000 at the base, 111,000 at the derivative | 38,448 | 39,027 | 75,983 | sign-off `size`, figure `synth_cells` |
 | logic cells | | 31,306 | 31,719 | 37,415 | the synthesis report without buffers, delay cells, ties and macros (`logic_cells` in `flow/rounding.mk`) |
 | outline | 54% start, 1.5:1 | 54.11%, 1.496, die 1688.64 x 1137.78 um | the same | 53.90%, 1.4996, die 1834.08 x 1232.28 um | `check-outline`, floorplan stage, goal `die_area_um2` |
-| setup, slow corner, both modes | slack at least 0 | +0.233 ns | +0.233 ns | +0.257 ns | sign-off `slack` |
-| hold, slow and fast, both modes | slack at least 0 | +0.031 ns | +0.031 ns | +0.028 ns | sign-off `slack` |
-| logic into the section states, routed, without the derate | 7.0 ns, 1.5 ns kept for the ECO | loop 6.59 ns, from the coefficients 6.75 ns | loop 7.60 ns, from the coefficients 8.19 ns | 6.93 ns (section 0), 6.63 ns (section 1) | timing ECO and ECO repair logs |
+| setup, slow corner, both modes | slack at least 0 | +0.233 ns | +0.233 ns | +0.282 ns | sign-off `slack` |
+| hold, slow and fast, both modes | slack at least 0 | +0.031 ns | +0.031 ns | +0.036 ns | sign-off `slack` |
+| logic into the section states, routed, without the derate | 7.0 ns, 1.5 ns kept for the ECO | loop 6.59 ns, from the coefficients 6.75 ns | loop 7.60 ns, from the coefficients 8.19 ns | 6.77 ns (section 0), 6.81 ns (section 1) | timing ECO and ECO repair logs |
 | slew, capacitance, fanout | Liberty and SDC limits | no pin over | no pin over | no pin over | sign-off `electrical` |
 | DRC, LVS, antenna | clean | clean | clean | clean | sign-off `drc`, `lvs`, `antenna`, `routing` |
-| static IR drop | at most 3% per rail | 2.72% (32.7 mV) | 2.74% (32.9 mV) | 0.15% (1.8 mV) | sign-off `ir` |
-| power on the workload | | 37.1 mW | 37.2 mW | 42.7 mW | sign-off `power` |
-| idle / full-load standard-cell power | at most 15% | 13.2% (4.025 / 30.550 mW) | 13.2% (4.025 / 30.607 mW) | not run | `check-power` |
-| flops behind clock gates, spare flops counted | at least 90% | 95.4% (2950 of 3093) | 95.4% (2950 of 3093) | not run | `check-gating` |
-| decap cells | kept but where a spare takes the site | none | none | 948 displaced by spares | `check-decaps`, spare stage |
-| scan shift through 8 chains | every chain; spare flops off the chains | pass, 296 to 411 flops a chain, 35 spare flops off | pass, 296 to 411 flops a chain, 35 spare flops off | not run | `check-scan` |
-| control outputs after reset | never unknown | pass | pass | not run | `check-xprop` |
-| TopMetal2 | nothing drawn | nothing | nothing | not run | `check-topmetal2` |
-| hand-off SDC read back | port slacks within 10 ps | 1144 within 0.0 ps | 1144 within 0.1 ps | not run | `check-handoff-sdc` |
-| Liberty views read back | port setup within 20 ps | within 2.1 ps at every corner | within 2.0 ps at every corner | not run | `check-timing-model` |
+| static IR drop | at most 3% per rail | 2.72% (32.7 mV) | 2.74% (32.9 mV) | 0.22% (2.6 mV) | sign-off `ir` |
+| power on the workload | | 37.1 mW | 37.2 mW | 42.6 mW | sign-off `power` |
+| idle / full-load standard-cell power | at most 15% | 13.2% (4.025 / 30.550 mW) | 13.2% (4.025 / 30.607 mW) | 11.4% (4.113 / 36.049 mW) | `check-power` |
+| flops behind clock gates, spare flops counted | at least 90% | 95.4% (2950 of 3093) | 95.4% (2950 of 3093) | 95.7% (3319 of 3467) | `check-gating` |
+| decap cells | kept but where a spare takes the site | none | none | 945 displaced by spares | `check-decaps`, spare stage |
+| scan shift through 8 chains | every chain; spare flops off the chains | pass, 296 to 411 flops a chain, 35 spare flops off | pass, 296 to 411 flops a chain, 35 spare flops off | pass, 296 to 474 flops a chain, 31 spare flops off | `check-scan` |
+| control outputs after reset | never unknown | pass | pass | pass | `check-xprop` |
+| TopMetal2 | nothing drawn | nothing | nothing | nothing | `check-topmetal2` |
+| hand-off SDC read back | port slacks within 10 ps | 1144 within 0.0 ps | 1144 within 0.1 ps | 1144 within 0.0 ps | `check-handoff-sdc` |
+| Liberty views read back | port setup within 20 ps | within 2.1 ps at every corner | within 2.0 ps at every corner | within 2.9 ps at every corner | `check-timing-model` |
 
 ## Status
 
@@ -71,9 +70,9 @@ the RTL (one section in the base and ECO, two in the derivative) with the
 mends of design review rows X1 to X4, the testbench, the constraints for both
 modes, the flow from synthesis to GDS with the spare cells and both rounding
 ECOs, and the sign-off of the base and its ECO with their own checks and view
-checks. Open: the
-derivative's layouts at the current commit and everything judged on them
-(see Open below). RTL freeze of the base is at commit
+checks, and the sign-off of the derivative `nsg_s2` with its own checks and
+view checks. Open: the derivative's rounding revision `nsg_s2_eco` at the
+current commit (see Open below). RTL freeze of the base is at commit
 `ec9eaeb`, with a core of 1668.48 x 1115.10 um and a die of 1688.64 x
 1137.78 um (1,921,301 um2), which the base's settings now hold. The
 derivative's outline is fixed at its first floorplan (runs/12) and is a
@@ -92,9 +91,11 @@ and the decaps kept, checked by sign-off's `equiv` and the gate-level
 
 Open:
 
-- **The derivative is laid out again but not signed off.** With the lane anchors, `nsg_s2`'s global route after repair stopped with GRT-0116 in the incremental router, while a full route of the same placement had no overflow. The stage now keeps a checkpoint and routes every net again where the incremental route fails, and `make s2-grt-resume` finished it (runs/33). Route, timing ECO (flow: setup -0.133 ns with the scan enable free, hold +0.036 ns) and the spare stage (47 clusters, 783 cells, 31 flops) followed, with views written. Its sign-off run was stopped before its end, and its own and view checks were not run. The rounding patch on it (247 cells added, 21 removed) was computed; `signoff/nsg_s2_eco.toml`'s frozen exceptions must be renewed from it before its placement check, and the rest of `nsg_s2_eco` was not run. The derivative's figures in the table above are still those of its layout of commit `acb6f70`.
+- **`nsg_s2_eco` is not signed off.** The rounding patch on the derivative's layout (247 cells added, 21 removed) is placed and passed sign-off's `equiv` and gate-level `test=lanes`. Its first route rewrote 98 clock nets, the `clk_smp` root among them, although the specification freezes the clock tree; the route stage now holds the clock nets with their wires and stops if one changed. With every clock net held, the router stayed at 18 violations and was stopped; the stage now leaves the three clock nets whose wires pass within 0.5 um of a new cell to the router and names them, and that route, the repair, views, sign-off and own and view checks of `nsg_s2_eco` are not finished at this commit (runs/34). It has no column in the table above, and `runs/signoff.csv` still holds its rows of release 1.4.
+- **Derivative global route.** With the lane anchors, `nsg_s2`'s incremental global route after repair stopped with GRT-0116, while a full route of the same placement had no overflow. The stage keeps a checkpoint and routes every net again where the incremental route fails; the signed-off layout was finished from that checkpoint by `make s2-grt-resume` (runs/33), and the in-session branch of the stage has not been run.
+- **Scan enable paths at 100 MHz.** With `scan_en` free, as the flow times it, the derivative's path from `scan_en` to the coefficient clock gate's `SCE` misses by 0.108 ns. No mode has that path (mode func holds `scan_en` at 0, mode shift at 1 with a 40 ns period), and sign-off does not time it, so the rounding repair judges setup in mode func.
 - **The base at the current commit.** Its stages were run again at commit `cdb1eb4` and every compared database, the final DEFs included, equals that of commit `965f43a` (runs/33). The global-route script changed after that only in a branch that the base does not take.
-- **Mutants.** `u_cdc.commit_req_q is never reset` is now proved equivalent at the outputs of `nsg_cdc` with both resets held to their length and the clocks at their rated ratio (about 90 s); with the clock ratio free a counterexample exists in which `clk_fab` stalls for ten `clk_smp` edges (runs/33). `make mutant-proofs` still fails: the two-section `table_access_stuck` proof gave no verdict within 3600 s, though it passed twice on a miter built in another order. The `config_arm` proofs pass at both section counts and rest on one connection read from `rtl/nsg.sv` rather than checked by a tool. `u_burst.ram_rst_n` stuck at 1 and section 1's stage gate enable stuck at 1 at `nsg_s2` are caught only by the guard benches, which do not count at a release.
+- **Mutants.** `u_cdc.commit_req_q is never reset` is now proved equivalent at the outputs of `nsg_cdc` with both resets held to their length and the clocks at their rated ratio (about 90 s); with the clock ratio free a counterexample exists in which `clk_fab` stalls for ten `clk_smp` edges (runs/33). `make mutant-proofs` passes: all six proofs, with induction's conflict limits raised tenfold (at a node and in all), the slowest 2937 s of the 3600 s allowed to each step; at ABC's default limit at a node the two-section `table_access_stuck` proof gave no verdict, so the proofs depend on those limits (runs/34). `make mutant-proofs-case` fails both bad cases with a counterexample, as it must. The `config_arm` proofs pass at both section counts and rest on one connection read from `rtl/nsg.sv` rather than checked by a tool. `u_burst.ram_rst_n` stuck at 1 and section 1's stage gate enable stuck at 1 at `nsg_s2` are caught only by the guard benches, which do not count at a release.
 - **Fabric reset margin.** The committed registers and the commit request take the fabric reset from its third `clk_fab` edge (40 ns or more), and the sample side stops taking words within 30 ns. The margin holds at the rated clocks of mode func only.
 - **Bench reach.** A commit that moves `BAND.FIRST` in state loading right after an arm cannot be reached at the ports at 100 and 50 MHz (a second commit lands about 14 cycles after the arm), so that case rests on the RTL. The model learns a commit when `COMMIT_BUSY` falls, so start strobes within 3 cycles of such a commit are not checked against the specified cycles. The crossing order bench reads two internal names and clears its words at the fall of the reset, ahead of the register file.
 - **Derived figures.** The worst cases of the interface (a snapshot 260 ns old, 14 wait states for a table access, a commit applied within 60 ns and `COMMIT_BUSY` down 60 ns later) are derived from the synchronizer stages. The bench measured 8 to 9 wait states for a table access and does not reach the worst cases.
@@ -106,7 +107,7 @@ Open:
 - The rounding stages of the derivative repeat code of the base ECO's incremental route (with the decap clearance added) and of the derivative's own route. `duplicates` lists the pairs.
 - The base's grid joins each rail under a Metal5 strap at one point. Only the derivative's grid adds the stacks.
 - The patch tooling's rebuild of a register kept inverted was written but not exercised, since the rounding reaches every register through one entry point.
-- `runs/signoff.csv` holds the rows of `nsg` and `nsg_eco` from their layouts of commit `965f43a` and of `nsg_s2` from its layout of commit `acb6f70`. The rows of `nsg_s2_eco` are still those of release 1.4, so sign-off's `record` check there compares with release 1.4 until its run records again.
+- `runs/signoff.csv` holds the rows of `nsg` and `nsg_eco` from their layouts of commit `965f43a` and of `nsg_s2` from its current layout (runs/34). The rows of `nsg_s2_eco` are still those of release 1.4, so sign-off's `record` check there compares with release 1.4 until its run records again.
 - CI passed in 1731 s on a fresh clone of commit `1741b58` with an empty home folder, at a lower priority beside the derivative's layout runs (runs/33); on an idle machine it took 12.7 minutes at release 1.4.
 
 ## Using the repository
