@@ -134,8 +134,28 @@ clock nets with Metal2 wires or a Via2 within 0.5 um of a new cell
 to a new cell's pins. The stage now leaves those nets to the router and names
 them, and holds the other 1258.
 
-That route was still running when this record was written; its outcome is
-not part of it.
+That route, with 1258 clock nets held, went the same way: 1613 violations,
+then 57, then 18, 18 and 14 in iterations 3 to 5, and it was stopped after 35
+minutes. A run of the same stage script with the router's iterations limited
+to five (an ad hoc copy, whose report was read and not kept) wrote the 18
+violations that remained::
+
+    18 Metal Spacing: 16 on Metal2, 1 on Metal3, 1 on Metal5
+
+Each is between a held clock net and a regular net, and none of the regular
+nets is a net of the patch or one that the patch edits (for example
+``_066167_`` and ``net13130`` beside ``clknet_3_2__leaf_u_cdc.hold_clk``,
+``_017619_`` beside ``clknet_1_0__leaf_u_ahb.g_state[13].state_clk``, one
+against the macro ``u_classa.u_table.u_macro``). They lie all over the die,
+not beside the new cells. So the router finds spacing markers between the
+released layout's clock wires and untouched signal wires once the clock
+wires are held as special wires, and in the first route, with the clock
+nets free, it probably cleared such markers by rewriting clock nets, which
+would explain the 98 rewritten clock nets far from the patch. Whether the
+markers exist in the released layout as the router reads it, or arise from
+the special copies (merged shapes read as wider metal, or the clock nets'
+non-default rule), was not found. Sign-off's ``drc`` and ``routing`` passed
+on that layout.
 
 Mutant proofs
 -------------
@@ -162,3 +182,10 @@ mutant-proofs-case`` with the same limits::
     FAIL mutant high_select_inverted level 1: counterexample, ... was asserted in frame 62. (409 s, ...)
     FAIL mutant capture_ungated level 1: counterexample, ... was asserted in frame 47. (73 s, ...)
     mutant-proofs-case: the proofs of high_select_inverted and capture_ungated fail with a counterexample, as they must
+
+CI
+--
+
+``.ci/run`` on a fresh clone of commit ``1767c51`` with an empty home folder
+passed in 1859 s, at a lower priority while the rounding route shared the
+machine.

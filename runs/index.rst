@@ -916,11 +916,11 @@ enable free, unless the row names sign-off.
      - 
      - 34-derivative-signoff
    * - ``nsg_s2_eco`` route, three clock nets beside the patch left to the router
-     - detailed route (running at this commit)
+     - detailed route stopped after iteration 5 at 14 violations; a copy with five iterations wrote 18 spacing violations between held clock nets and untouched nets
      - 
      - 
      - 
      - 
-     - 
+     - 14
      - 
      - 34-derivative-signoff

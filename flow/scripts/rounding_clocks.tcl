@@ -40,9 +40,9 @@ proc wire_shapes {net} {
 # Makes every routed clock net special but those with a pin on a cell whose name starts with the patch's prefix,
 # and those with a shape on Metal1 or Metal2 or a via of Via1 or Via2 within clock_hold_clearance of a cell of
 # the patch: such a wire can stand over a new cell's pins, whose access the router must then be free to make, so
-# it may move those nets, which are named. With every clock net held, 18 violations on Metal2 and Metal5 stayed
-# through ten router iterations; the nets over the patch's cells are the likely cause, which was not confirmed
-# from the router's report. def is the DEF that the database was read from, for the
+# it may move those nets, which are named. With the clock nets held, with or without those three, the router
+# stops converging at 14 to 18 spacing violations between held clock nets and untouched signal nets all over the
+# die, whose cause is open. def is the DEF that the database was read from, for the
 # rectangle patches, which the wire's paths do not list. Returns a dictionary of each held net's name and its
 # shapes.
 set clock_hold_clearance 0.5

@@ -24,7 +24,7 @@ the derivative's layout that the current commit builds (runs/33, runs/34).
 
 ## Targets and results
 
-**`nsg` and `nsg_eco` are signed off on their layouts of commit `965f43a`. `nsg`: `signoff run signoff/nsg.toml --record` gave SIGNOFF PASS with 30 checks, and every own check and view check passed (runs/32). `nsg_eco`, the rounding ECO on that base, gave SIGNOFF PASS with 30 checks (`--record`), and every own check and view check passed. A build of the current commit gave the same base layout (runs/33). `nsg_s2`, on the layout that the current stage scripts build (runs/33), gave SIGNOFF PASS with 30 checks (`--record`), and every own check and view check passed (runs/34).** `nsg_s2_eco` is not signed off: its patch is placed and passed sign-off's `equiv` and gate-level `test=lanes`, but its route is not finished (section Status). The last release, 1.4, is commit `8b9af47` (runs/31), laid out from the RTL before the mends of design review rows X1 to X3.
+**`nsg` and `nsg_eco` are signed off on their layouts of commit `965f43a`. `nsg`: `signoff run signoff/nsg.toml --record` gave SIGNOFF PASS with 30 checks, and every own check and view check passed (runs/32). `nsg_eco`, the rounding ECO on that base, gave SIGNOFF PASS with 30 checks (`--record`), and every own check and view check passed. A build of the current commit gave the same base layout (runs/33). `nsg_s2`, on the layout that the current stage scripts build (runs/33), gave SIGNOFF PASS with 30 checks (`--record`), and every own check and view check passed (runs/34).** `nsg_s2_eco` is not signed off: its patch is placed and passed sign-off's `equiv` and gate-level `test=lanes`, but its route stage does not finish (section Status). The last release, 1.4, is commit `8b9af47` (runs/31), laid out from the RTL before the mends of design review rows X1 to X3.
 
 The figures below come from those runs and the own and view checks of the same layouts (runs/32 for `nsg` and `nsg_eco`, runs/34 for `nsg_s2`). `nsg_s2_eco` has no routed layout at this commit.
 
@@ -91,7 +91,7 @@ and the decaps kept, checked by sign-off's `equiv` and the gate-level
 
 Open:
 
-- **`nsg_s2_eco` is not signed off.** The rounding patch on the derivative's layout (247 cells added, 21 removed) is placed and passed sign-off's `equiv` and gate-level `test=lanes`. Its first route rewrote 98 clock nets, the `clk_smp` root among them, although the specification freezes the clock tree; the route stage now holds the clock nets with their wires and stops if one changed. With every clock net held, the router stayed at 18 violations and was stopped; the stage now leaves the three clock nets whose wires pass within 0.5 um of a new cell to the router and names them, and that route, the repair, views, sign-off and own and view checks of `nsg_s2_eco` are not finished at this commit (runs/34). It has no column in the table above, and `runs/signoff.csv` still holds its rows of release 1.4.
+- **`nsg_s2_eco` is not signed off.** The rounding patch on the derivative's layout (247 cells added, 21 removed) is placed and passed sign-off's `equiv` and gate-level `test=lanes`. Its first route rewrote 98 clock nets, the `clk_smp` root among them, although the specification freezes the clock tree; the route stage now holds the clock nets with their wires and stops if one changed. With the clock nets held (all of them, or all but the three whose wires pass within 0.5 um of a new cell), the router stops converging at 14 to 18 spacing violations between held clock nets and untouched signal nets all over the die, whose cause is not found; so the route stage of `nsg_s2_eco` does not converge at this commit (each run was stopped after five to ten router iterations of about 7 minutes, of the 64 allowed), `make signoff` does not complete, and the rounding revision's repair, views, sign-off and own and view checks were not run (runs/34). It has no column in the table above, and `runs/signoff.csv` still holds its rows of release 1.4.
 - **Derivative global route.** With the lane anchors, `nsg_s2`'s incremental global route after repair stopped with GRT-0116, while a full route of the same placement had no overflow. The stage keeps a checkpoint and routes every net again where the incremental route fails; the signed-off layout was finished from that checkpoint by `make s2-grt-resume` (runs/33), and the in-session branch of the stage has not been run.
 - **Scan enable paths at 100 MHz.** With `scan_en` free, as the flow times it, the derivative's path from `scan_en` to the coefficient clock gate's `SCE` misses by 0.108 ns. No mode has that path (mode func holds `scan_en` at 0, mode shift at 1 with a 40 ns period), and sign-off does not time it, so the rounding repair judges setup in mode func.
 - **The base at the current commit.** Its stages were run again at commit `cdb1eb4` and every compared database, the final DEFs included, equals that of commit `965f43a` (runs/33). The global-route script changed after that only in a branch that the base does not take.
@@ -108,7 +108,7 @@ Open:
 - The base's grid joins each rail under a Metal5 strap at one point. Only the derivative's grid adds the stacks.
 - The patch tooling's rebuild of a register kept inverted was written but not exercised, since the rounding reaches every register through one entry point.
 - `runs/signoff.csv` holds the rows of `nsg` and `nsg_eco` from their layouts of commit `965f43a` and of `nsg_s2` from its current layout (runs/34). The rows of `nsg_s2_eco` are still those of release 1.4, so sign-off's `record` check there compares with release 1.4 until its run records again.
-- CI passed in 1731 s on a fresh clone of commit `1741b58` with an empty home folder, at a lower priority beside the derivative's layout runs (runs/33); on an idle machine it took 12.7 minutes at release 1.4.
+- CI passed in 1859 s on a fresh clone of commit `1767c51` with an empty home folder, at a lower priority beside the derivative's rounding route (runs/34); on an idle machine it took 12.7 minutes at release 1.4.
 
 ## Using the repository
 
