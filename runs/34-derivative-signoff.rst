@@ -183,6 +183,61 @@ mutant-proofs-case`` with the same limits::
     FAIL mutant capture_ungated level 1: counterexample, ... was asserted in frame 47. (73 s, ...)
     mutant-proofs-case: the proofs of high_select_inverted and capture_ungated fail with a counterexample, as they must
 
+The router's view of the released layout
+----------------------------------------
+
+Four sessions read the derivative's final DEF (``build/nsg_s2_spare``) with
+its guides, took the fillers out, changed nothing else, and ran the detailed
+router's first iteration, which only checks (7 threads each, ad hoc copies
+of the stage's loading):
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock nets
+     - violations the router finds
+   * - regular, as released
+     - 308 spacing (206 Metal1, 93 Metal2, 9 Metal3), 286 of them on clock
+       nets, many against the ``VDD`` rails
+   * - regular, the non-default rule taken off the 247 nets that have it
+     - 0
+   * - special, with their wires copied as special wires
+     - 880 spacing (593 Metal2, 266 Metal3, 15 Metal4, 6 Metal5)
+   * - special, and without the non-default rule
+     - 880, the same
+
+So the markers that the router clears by rewriting clock nets are those of
+the tree's non-default rule (double spacing), which sign-off does not apply
+(its ``routing`` check holds such nets to the LEF's spacing) and whose DRC
+passed; and the special copies make markers of their own, whatever the rule.
+The route stage now holds the clock nets by taking off the non-default rule
+while the patch is routed and putting it back afterwards, and requires every
+clock net's wires to be unchanged, but for the nets with wires within 0.5 um
+of a new cell, which the router may move and which the stage names. A session
+showed the hold and release keep all 1261 nets' wires and stop on a net whose
+wire was destroyed.
+
+``make s2-rounding-views`` with that stage (commit ``b800304``) routed the
+patch in 1309 s: 372, then 23, then 0 violations, no antenna violation, and::
+
+    clock hold: 1261 clock nets held, 247 of them without their non-default rule, 3 beside the patch free to move: ...
+    eco route: 1258 held clock nets keep their wires, 3 beside the patch were free to move
+    eco route: setup -0.108 ns before, -0.126 ns after, hold 0.036 ns before, 0.036 ns after, 0 new electrical violations
+
+(The setup figures are the flow's, with the scan enable free.) A comparison of
+the routed DEF with the released one finds the wires of two clock nets
+changed, both beside the patch (``clknet_4_14_0_u_shaper.active_clk`` and
+``clknet_5_2_0_u_shaper.active_clk``), and every other clock net's path
+coordinates equal. But 239 clock nets now mark every segment ``TAPER`` (the
+default rule), where the released DEF marked a few: ``clk_smp`` has 131
+tapered items where it had 5. Taking the rule off and putting it back on the
+net leaves its segments encoded with the default rule, so the DEF and the
+database describe those wires without the tree's rule. The shapes that the
+stage compares are equal; whether the widths or only the rule annotation
+differ was not checked, nor how sign-off's ``frozen`` and ``routing`` checks
+read them. The repair stage was running when the session stopped and is not
+part of this record.
+
 CI
 --
 
