@@ -235,8 +235,16 @@ net leaves its segments encoded with the default rule, so the DEF and the
 database describe those wires without the tree's rule. The shapes that the
 stage compares are equal; whether the widths or only the rule annotation
 differ was not checked, nor how sign-off's ``frozen`` and ``routing`` checks
-read them. The repair stage was running when the session stopped and is not
-part of this record.
+read them. The repair stage (237 s) found nothing to repair::
+
+    eco repair before: setup 0.281 ns in mode func, hold 0.036 ns, 0 nets of the patch with a slew, load or fanout violation
+    eco repair: nothing to repair, the routed patch is final
+
+Logic into the section states, routed, without the derate: section 0 loop
+7.62 ns and 7.64 ns from the coefficients, section 1 at most 7.27 ns (the
+flow's extraction). The GDS and views stage was running when the session
+stopped; it, the sign-off run, the own checks and the view checks of
+``nsg_s2_eco`` are not part of this record.
 
 CI
 --

@@ -925,7 +925,7 @@ enable free, unless the row names sign-off.
      - 
      - 34-derivative-signoff
    * - ``nsg_s2_eco`` route, the clock nets without the non-default rule while the patch is routed (commit ``b800304``)
-     - detailed route clean in 1309 s; 1258 clock nets' wires unchanged, two beside the patch moved; repair not finished
+     - detailed route clean in 1309 s; 1258 clock nets' wires unchanged, two beside the patch moved; repair: nothing to repair (+0.281 ns in mode func, flow); views not finished
      - -0.126 (flow, scan free)
      - 
      - +0.036 (flow)

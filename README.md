@@ -24,7 +24,7 @@ the derivative's layout that the current commit builds (runs/33, runs/34).
 
 ## Targets and results
 
-**`nsg` and `nsg_eco` are signed off on their layouts of commit `965f43a`. `nsg`: `signoff run signoff/nsg.toml --record` gave SIGNOFF PASS with 30 checks, and every own check and view check passed (runs/32). `nsg_eco`, the rounding ECO on that base, gave SIGNOFF PASS with 30 checks (`--record`), and every own check and view check passed. A build of the current commit gave the same base layout (runs/33). `nsg_s2`, on the layout that the current stage scripts build (runs/33), gave SIGNOFF PASS with 30 checks (`--record`), and every own check and view check passed (runs/34).** `nsg_s2_eco` is not signed off: its patch is placed and passed sign-off's `equiv` and gate-level `test=lanes`, and routed with the clock nets' wires held, but its repair, views, sign-off and checks were not run to the end (section Status). The last release, 1.4, is commit `8b9af47` (runs/31), laid out from the RTL before the mends of design review rows X1 to X3.
+**`nsg` and `nsg_eco` are signed off on their layouts of commit `965f43a`. `nsg`: `signoff run signoff/nsg.toml --record` gave SIGNOFF PASS with 30 checks, and every own check and view check passed (runs/32). `nsg_eco`, the rounding ECO on that base, gave SIGNOFF PASS with 30 checks (`--record`), and every own check and view check passed. A build of the current commit gave the same base layout (runs/33). `nsg_s2`, on the layout that the current stage scripts build (runs/33), gave SIGNOFF PASS with 30 checks (`--record`), and every own check and view check passed (runs/34).** `nsg_s2_eco` is not signed off: its patch is placed and passed sign-off's `equiv` and gate-level `test=lanes`, and routed with the clock nets' wires held, but its views, sign-off and checks were not run to the end (section Status). The last release, 1.4, is commit `8b9af47` (runs/31), laid out from the RTL before the mends of design review rows X1 to X3.
 
 The figures below come from those runs and the own and view checks of the same layouts (runs/32 for `nsg` and `nsg_eco`, runs/34 for `nsg_s2`). `nsg_s2_eco` has no routed layout at this commit.
 
@@ -91,7 +91,7 @@ and the decaps kept, checked by sign-off's `equiv` and the gate-level
 
 Open:
 
-- **`nsg_s2_eco` is not signed off.** The rounding patch on the derivative's layout (247 cells added, 21 removed) is placed and passed sign-off's `equiv` and gate-level `test=lanes`. Its first route rewrote 98 clock nets, the `clk_smp` root among them, although the specification freezes the clock tree; the route stage now holds the clock nets with their wires and stops if one changed. The router reads the released derivative with 308 spacing markers of the tree's non-default rule, which sign-off does not apply, and cleared them by rewriting clock nets; held as special wires, the clock nets gave markers of their own and the route did not converge. The route stage now takes the rule off the clock nets while the patch is routed and requires their wires unchanged but beside the patch's cells: that route passed with no violation in 1309 s, two clock nets beside the patch changed, and 239 clock nets came back with every segment marked as the default rule (`TAPER`), which was not judged further. The repair, views, sign-off and own and view checks of `nsg_s2_eco` were not run to the end at this commit (runs/34). It has no column in the table above, and `runs/signoff.csv` still holds its rows of release 1.4.
+- **`nsg_s2_eco` is not signed off.** The rounding patch on the derivative's layout (247 cells added, 21 removed) is placed and passed sign-off's `equiv` and gate-level `test=lanes`. Its first route rewrote 98 clock nets, the `clk_smp` root among them, although the specification freezes the clock tree; the route stage now holds the clock nets with their wires and stops if one changed. The router reads the released derivative with 308 spacing markers of the tree's non-default rule, which sign-off does not apply, and cleared them by rewriting clock nets; held as special wires, the clock nets gave markers of their own and the route did not converge. The route stage now takes the rule off the clock nets while the patch is routed and requires their wires unchanged but beside the patch's cells: that route passed with no violation in 1309 s, two clock nets beside the patch changed, and 239 clock nets came back with every segment marked as the default rule (`TAPER`), which was not judged further. The repair found nothing to repair (flow: setup +0.281 ns in mode func, hold +0.036 ns); the views, sign-off and own and view checks of `nsg_s2_eco` were not run to the end at this commit (runs/34). It has no column in the table above, and `runs/signoff.csv` still holds its rows of release 1.4.
 - **Derivative global route.** With the lane anchors, `nsg_s2`'s incremental global route after repair stopped with GRT-0116, while a full route of the same placement had no overflow. The stage keeps a checkpoint and routes every net again where the incremental route fails; the signed-off layout was finished from that checkpoint by `make s2-grt-resume` (runs/33), and the in-session branch of the stage has not been run.
 - **Scan enable paths at 100 MHz.** With `scan_en` free, as the flow times it, the derivative's path from `scan_en` to the coefficient clock gate's `SCE` misses by 0.108 ns. No mode has that path (mode func holds `scan_en` at 0, mode shift at 1 with a 40 ns period), and sign-off does not time it, so the rounding repair judges setup in mode func.
 - **The base at the current commit.** Its stages were run again at commit `cdb1eb4` and every compared database, the final DEFs included, equals that of commit `965f43a` (runs/33). The global-route script changed after that only in a branch that the base does not take.
