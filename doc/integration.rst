@@ -632,7 +632,7 @@ placement, the clock tree, the scan chains, the spare clusters and both
 rounding patches, so every view is written again and none of the release 1.4
 digests applies.
 
-.. list-table:: Figures of the new layouts (sign-off runs and own checks of runs/32 for ``nsg`` and ``nsg_eco``, runs/34 for ``nsg_s2`` and ``nsg_s2_eco``)
+.. list-table:: Figures of the new layouts (sign-off runs and own checks of runs/32 for ``nsg`` and ``nsg_eco``, runs/34 for ``nsg_s2``, runs/35 for ``nsg_s2_eco``)
    :header-rows: 1
 
    * - figure
@@ -644,12 +644,12 @@ digests applies.
      - +0.233 / +0.031 ns
      - +0.233 / +0.031 ns
      - +0.282 / +0.036 ns
-     - not routed at the current commit
+     - +0.282 / +0.036 ns
    * - power on the workload, static IR drop
      - 37.1 mW, 2.72%
      - 37.2 mW, 2.74%
      - 42.6 mW, 0.22%
-     -
+     - 42.7 mW, 0.22%
    * - spare clusters, cells, flops
      - 43, 723, 35
      - the base's
@@ -659,9 +659,9 @@ digests applies.
      -
      - 143, 11
      -
-     - 247, 21 (placed)
+     - 247, 21
    * - hand-off SDC port slacks, Liberty port setup
      - within 0.0 ps, within 2.1 ps
      - within 0.1 ps, within 2.0 ps
      - within 0.0 ps, within 2.9 ps
-     -
+     - within 0.0 ps, within 2.8 ps

@@ -933,3 +933,39 @@ enable free, unless the row names sign-off.
      - 0
      - 
      - 34-derivative-signoff
+   * - ``nsg_s2_eco`` route with the held clock nets' wires put back, repair, views (commit ``0b4a7ea``)
+     - detailed route clean in 1146 s; 1259 clock nets unchanged (239 put back), two beside the patch moved; repair: nothing to repair
+     - -0.126 (flow, scan free)
+     - 
+     - +0.036 (flow)
+     - 
+     - 0
+     - 
+     - 35-rounding-revision-signoff
+   * - ``nsg_s2_eco`` sign-off with ``--record`` of the layout of commit ``b800304``
+     - stopped in ``drc`` and ``mutants``, the 27 finished checks passing; layout superseded
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 35-rounding-revision-signoff
+   * - ``nsg_s2_eco`` sign-off with ``--record`` (commit ``0b4a7ea``)
+     - SIGNOFF PASS, view checks passing
+     - +0.282 (sign-off)
+     - 0
+     - +0.036 (sign-off)
+     - 
+     - 0 (KLayout deck)
+     - 691,551
+     - 35-rounding-revision-signoff
+   * - ``nsg_s2`` global route, in-session branch (commit ``0b4a7ea``)
+     - stopped with EST-0104 after the full route and antenna repair; resumed database differs from the signed-off one
+     - 
+     - 
+     - 
+     - 0 after the full route
+     - 
+     - 
+     - 35-rounding-revision-signoff

@@ -73,17 +73,17 @@ nsg_s2_eco,bench_load_start_ns,118425
 nsg_s2_eco,bench_mains_latency,8
 nsg_s2_eco,bench_start_latency,12
 nsg_s2_eco,bench_stream_msps,200
-nsg_s2_eco,cell_area_um2,691733
+nsg_s2_eco,cell_area_um2,691551
 nsg_s2_eco,core_area_um2,2.19412e+06
 nsg_s2_eco,die_area_um2,2.2601e+06
-nsg_s2_eco,eco_cells_changed,244
+nsg_s2_eco,eco_cells_changed,247
 nsg_s2_eco,excepted_endpoints,2221
 nsg_s2_eco,exceptions,15
-nsg_s2_eco,hold_slack_ns,0.022812
+nsg_s2_eco,hold_slack_ns,0.036045
 nsg_s2_eco,max_delays_ns,31
 nsg_s2_eco,period_ns,10
-nsg_s2_eco,power_mw,42.6725
-nsg_s2_eco,setup_slack_ns,0.46376
-nsg_s2_eco,synth_cells,77162
-nsg_s2_eco,timed_endpoints,17076
-nsg_s2_eco,wire_length_um,2.22837e+06
+nsg_s2_eco,power_mw,42.7139
+nsg_s2_eco,setup_slack_ns,0.281708
+nsg_s2_eco,synth_cells,76539
+nsg_s2_eco,timed_endpoints,17259
+nsg_s2_eco,wire_length_um,2.28441e+06
