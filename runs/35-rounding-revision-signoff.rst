@@ -79,8 +79,17 @@ run directly: the make target was started once and stopped at once, because
 its prerequisites reached the derivative's global-route stage, whose stamp
 was missing in that build folder during the run below.
 
-The own checks (``make s2-rounding-final-checks``) were running when this
-record was committed.
+The own checks (``make s2-rounding-final-checks``)::
+
+    PASS scan: 8 chains of 296 to 474 flops each shift their pattern out after exactly their length, 31 spare flops off the chains
+    PASS xprop: every control output known at 29 falling clock edges, from 160 ns into both resets through 8 idle AHB cycles
+    PASS power: idle 4.113 mW over full load 36.163 mW of standard cells is 11.4%, at most 15% (...)
+    PASS gating: 3319 of 3467 flops (95.7%) behind sg13g2_slgcp_1 in build/nsg_s2_eco/final.odb, at least 90% required
+    PASS latency: start 12 (specified 12), band_step 6 (specified 6), mains 8 (specified 8) clocks, at most 12, ...
+    PASS outline: utilization 53.90% (target 54.0%) and aspect 1.4996 (target 1.50) on a 1813.92 x 1209.60 um core, ...
+    PASS topmetal2: no shape on TopMetal2 or TopVia2 (...) in build/nsg_s2_eco/final.gds, top nsg
+    PASS decaps: 44819 decaps of 522034 um2 in the final layout, 45070 of 524862 um2 at the start, 251 displaced by new cells
+    PASS spares: 47 clusters, 783 spares, 31 flops, 16 clusters without a flop, every logic cell within 187.0 um of a cluster point (reach 200.0 um) ...
 
 Derivative global route: the in-session branch
 ----------------------------------------------

@@ -952,7 +952,7 @@ enable free, unless the row names sign-off.
      - 
      - 35-rounding-revision-signoff
    * - ``nsg_s2_eco`` sign-off with ``--record`` (commit ``0b4a7ea``)
-     - SIGNOFF PASS, view checks passing
+     - SIGNOFF PASS, every own and view check passing
      - +0.282 (sign-off)
      - 0
      - +0.036 (sign-off)

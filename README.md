@@ -28,7 +28,7 @@ layout of commit `0b4a7ea` (runs/35).
 
 ## Targets and results
 
-**`nsg` and `nsg_eco` are signed off on their layouts of commit `965f43a`. `nsg`: `signoff run signoff/nsg.toml --record` gave SIGNOFF PASS with 30 checks, and every own check and view check passed (runs/32). `nsg_eco`, the rounding ECO on that base, gave SIGNOFF PASS with 30 checks (`--record`), and every own check and view check passed. A build of the current commit gave the same base layout (runs/33). `nsg_s2`, on the layout that the current stage scripts build (runs/33), gave SIGNOFF PASS with 30 checks (`--record`), and every own check and view check passed (runs/34). `nsg_s2_eco`, the rounding ECO on that layout, built by the stage scripts of commit `0b4a7ea`, gave SIGNOFF PASS with 30 checks (`--record`), and its view checks passed (runs/35).** Its own checks had not finished at this commit (runs/35). The last release, 1.4, is commit `8b9af47` (runs/31), laid out from the RTL before the mends of design review rows X1 to X3.
+**`nsg` and `nsg_eco` are signed off on their layouts of commit `965f43a`. `nsg`: `signoff run signoff/nsg.toml --record` gave SIGNOFF PASS with 30 checks, and every own check and view check passed (runs/32). `nsg_eco`, the rounding ECO on that base, gave SIGNOFF PASS with 30 checks (`--record`), and every own check and view check passed. A build of the current commit gave the same base layout (runs/33). `nsg_s2`, on the layout that the current stage scripts build (runs/33), gave SIGNOFF PASS with 30 checks (`--record`), and every own check and view check passed (runs/34). `nsg_s2_eco`, the rounding ECO on that layout, built by the stage scripts of commit `0b4a7ea`, gave SIGNOFF PASS with 30 checks (`--record`), and every own check and view check passed (runs/35).** The last release, 1.4, is commit `8b9af47` (runs/31), laid out from the RTL before the mends of design review rows X1 to X3.
 
 The figures below come from those runs and the own and view checks of the same layouts (runs/32 for `nsg` and `nsg_eco`, runs/34 for `nsg_s2`, runs/35 for `nsg_s2_eco`).
 
@@ -44,7 +44,7 @@ The figures below come from those runs and the own and view checks of the same l
 | layout against its RTL | equivalent | equivalent to the flow's synthesis of `rtl/` | equivalent to the ECO RTL synthesized afresh | as the base | equivalent to the ECO RTL synthesized afresh | sign-off `equiv`, `rtl` |
 | spare clusters, cells, flops | about 40 at the base, a few more at the derivative, 17 cells each | 43, 723, 35 | the base's | 47, 783, 31 | the derivative's | `check-spares`, spare stage |
 | spare cells added | the planned count | 637 (723 with the 43 unconnected tiehi and antenna cells that sign-off's count leaves out) | | 689 (783) |  | sign-off `frozen`, goal `spare_cells_added` |
-| farthest logic cell from a cluster | at most 200 um | 176.1 um | 176.1 um | 187.0 um | own check not finished | `check-spares`, spare stage |
+| farthest logic cell from a cluster | at most 200 um | 176.1 um | 176.1 um | 187.0 um | 187.0 um | `check-spares`, spare stage |
 | ECO cells added, resized or moved | at most 300 | | 143 + 0 + 0 (11 removed) | | 247 (21 removed) | sign-off `frozen`, goal `eco_cells_changed` |
 | coverage | 90% of lines and branches | 99.2% / 97.3% | 99.2% / 97.3% | 99.2% / 97.3% | 99.2% / 97.3% | sign-off `coverage`, the design's own bench |
 | mutants caught | 85% and 70% | 93.3% / 90.0% (96.7% / 90.0% with the guard benches) | 93.3% / 90.0% (96.7% / 90.0% with the guard benches) | 90.0% / 85.0% (96.7% / 90.0% with the guard benches) | 90.0% / 85.0% | sign-off `mutants` |
@@ -58,12 +58,12 @@ The figures below come from those runs and the own and view checks of the same l
 | DRC, LVS, antenna | clean | clean | clean | clean | clean | sign-off `drc`, `lvs`, `antenna`, `routing` |
 | static IR drop | at most 3% per rail | 2.72% (32.7 mV) | 2.74% (32.9 mV) | 0.22% (2.6 mV) | 0.22% (2.6 mV) | sign-off `ir` |
 | power on the workload | | 37.1 mW | 37.2 mW | 42.6 mW | 42.7 mW | sign-off `power` |
-| idle / full-load standard-cell power | at most 15% | 13.2% (4.025 / 30.550 mW) | 13.2% (4.025 / 30.607 mW) | 11.4% (4.113 / 36.049 mW) | own check not finished | `check-power` |
-| flops behind clock gates, spare flops counted | at least 90% | 95.4% (2950 of 3093) | 95.4% (2950 of 3093) | 95.7% (3319 of 3467) | own check not finished | `check-gating` |
-| decap cells | kept but where a spare takes the site | none | none | 945 displaced by spares | own check not finished | `check-decaps`, spare stage |
-| scan shift through 8 chains | every chain; spare flops off the chains | pass, 296 to 411 flops a chain, 35 spare flops off | pass, 296 to 411 flops a chain, 35 spare flops off | pass, 296 to 474 flops a chain, 31 spare flops off | own check not finished | `check-scan` |
-| control outputs after reset | never unknown | pass | pass | pass | own check not finished | `check-xprop` |
-| TopMetal2 | nothing drawn | nothing | nothing | nothing | own check not finished | `check-topmetal2` |
+| idle / full-load standard-cell power | at most 15% | 13.2% (4.025 / 30.550 mW) | 13.2% (4.025 / 30.607 mW) | 11.4% (4.113 / 36.049 mW) | 11.4% (4.113 / 36.163 mW) | `check-power` |
+| flops behind clock gates, spare flops counted | at least 90% | 95.4% (2950 of 3093) | 95.4% (2950 of 3093) | 95.7% (3319 of 3467) | 95.7% (3319 of 3467) | `check-gating` |
+| decap cells | kept but where a spare takes the site | none | none | 945 displaced by spares | 251 displaced by the patch | `check-decaps`, spare stage |
+| scan shift through 8 chains | every chain; spare flops off the chains | pass, 296 to 411 flops a chain, 35 spare flops off | pass, 296 to 411 flops a chain, 35 spare flops off | pass, 296 to 474 flops a chain, 31 spare flops off | pass, 296 to 474 flops a chain, 31 spare flops off | `check-scan` |
+| control outputs after reset | never unknown | pass | pass | pass | pass | `check-xprop` |
+| TopMetal2 | nothing drawn | nothing | nothing | nothing | nothing | `check-topmetal2` |
 | hand-off SDC read back | port slacks within 10 ps | 1144 within 0.0 ps | 1144 within 0.1 ps | 1144 within 0.0 ps | 1144 within 0.0 ps | `check-handoff-sdc` |
 | Liberty views read back | port setup within 20 ps | within 2.1 ps at every corner | within 2.0 ps at every corner | within 2.9 ps at every corner | within 2.8 ps at every corner | `check-timing-model` |
 
@@ -75,8 +75,8 @@ mends of design review rows X1 to X4, the testbench, the constraints for both
 modes, the flow from synthesis to GDS with the spare cells and both rounding
 ECOs, and the sign-off of the base and its ECO with their own checks and view
 checks, the sign-off of the derivative `nsg_s2` with its own checks and
-view checks, and the sign-off of its rounding revision `nsg_s2_eco` with its
-view checks (runs/35). Open: see Open below. RTL freeze of the base is at commit
+view checks, and the sign-off of its rounding revision `nsg_s2_eco` with its own
+checks and view checks (runs/35). Open: see Open below. RTL freeze of the base is at commit
 `ec9eaeb`, with a core of 1668.48 x 1115.10 um and a die of 1688.64 x
 1137.78 um (1,921,301 um2), which the base's settings now hold. The
 derivative's outline is fixed at its first floorplan (runs/12) and is a
