@@ -118,3 +118,9 @@ likely one) and of the difference were not examined, and nothing was built
 from that database. So the derivative is not shown to be rebuilt from an
 empty build folder: such a build stops at global route and needs ``make
 s2-grt-resume``, which gives another database.
+
+CI
+--
+
+``.ci/run`` on a fresh clone of commit ``4006079`` with an empty home folder
+passed in 1668 s, while the own checks of ``nsg_s2_eco`` shared the machine.

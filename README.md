@@ -112,7 +112,7 @@ Open:
 - The base's grid joins each rail under a Metal5 strap at one point. Only the derivative's grid adds the stacks.
 - The patch tooling's rebuild of a register kept inverted was written but not exercised, since the rounding reaches every register through one entry point.
 - `runs/signoff.csv` holds the rows of `nsg` and `nsg_eco` from their layouts of commit `965f43a`, of `nsg_s2` from its layout of runs/34 and of `nsg_s2_eco` from its layout of runs/35.
-- CI passed in 1859 s on a fresh clone of commit `1767c51` with an empty home folder, at a lower priority beside the derivative's rounding route (runs/34); on an idle machine it took 12.7 minutes at release 1.4.
+- CI passed in 1668 s on a fresh clone of commit `4006079` with an empty home folder, beside the own checks of `nsg_s2_eco` (runs/35); on an idle machine it took 12.7 minutes at release 1.4.
 
 ## Using the repository
 
