@@ -288,7 +288,8 @@ check-cases: $(CASES)/chain_cut.v $(CASES)/scan_enable_lost.v $(CASES)/unreset_o
 # Clock tree, routing, stream-out and hand-off views, keyed by content hashes like the stages above.
 BACK_END_COMMON := $(STAGE_COMMON)
 CTS_HASH := $(call stage_hash,$(DPLACE_HASH),flow/scripts/cts.tcl $(BACK_END_COMMON))
-GRT_HASH := $(call stage_hash,$(CTS_HASH),flow/scripts/grt.tcl flow/scripts/grt_finish.tcl $(BACK_END_COMMON))
+GRT_HASH := $(call stage_hash,$(CTS_HASH),flow/scripts/grt.tcl flow/scripts/grt_finish.tcl flow/scripts/grt_resume.tcl \
+  $(BACK_END_COMMON))
 ROUTE_HASH := $(call stage_hash,$(GRT_HASH),flow/scripts/route.tcl $(BACK_END_COMMON))
 ECO_HASH := $(call stage_hash,$(ROUTE_HASH),flow/scripts/timing_eco.tcl $(BACK_END_COMMON))
 GDS_HASH := $(call stage_hash,$(ECO_HASH),$(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.lyt \
@@ -309,18 +310,26 @@ $(STAMPS)/cts.$(CTS_HASH): | $(STAMPS)/dplace.$(DPLACE_HASH)
 	touch $@
 
 grt: $(STAMPS)/grt.$(GRT_HASH)
+
+# GRT_RESUME finishes a global-route stage from its checkpoint (9_grt_repaired.odb) in a fresh session, with the
+# placement routed whole.
+GRT_RESUME = /usr/bin/time -f 'grt-resume %e s' -a -o $(BUILD)/logs/runtimes.txt \
+  $(OPENROAD) -log $(BUILD)/logs/9_grt_resume.log flow/scripts/grt_resume.tcl
+
+# Where the incremental route after repair fails, grt.tcl ends its session after writing 9_grt_resume.txt, and
+# the stage is finished from the checkpoint.
 $(STAMPS)/grt.$(GRT_HASH): | $(STAMPS)/cts.$(CTS_HASH)
-	rm -f $(STAMPS)/grt.*
+	rm -f $(STAMPS)/grt.* $(BUILD)/9_grt.odb $(BUILD)/9_grt_repaired.odb $(BUILD)/9_grt_failed.odb $(BUILD)/9_grt_resume.txt
 	$(TIMED) $(OPENROAD) -log $(BUILD)/logs/9_grt.log flow/scripts/grt.tcl
+	if [ -f $(BUILD)/9_grt_resume.txt ]; then $(GRT_RESUME); fi
+	@test -s $(BUILD)/9_grt.odb || { echo "grt: the stage wrote no $(BUILD)/9_grt.odb"; exit 1; }
 	touch $@
 
-# A global-route stage that stopped after its checkpoint (9_grt_repaired.odb) is finished from it, with the
-# placement routed whole, as the stage itself does when its incremental route fails.
+# The same finish by hand, for a stage whose checkpoint was written by an earlier run.
 grt-resume: | $(STAMPS)/cts.$(CTS_HASH)
 	@test -f $(BUILD)/9_grt_repaired.odb || { echo "grt-resume: no checkpoint $(BUILD)/9_grt_repaired.odb"; exit 1; }
 	rm -f $(STAMPS)/grt.*
-	/usr/bin/time -f 'grt-resume %e s' -a -o $(BUILD)/logs/runtimes.txt \
-	  $(OPENROAD) -log $(BUILD)/logs/9_grt_resume.log flow/scripts/grt_resume.tcl
+	$(GRT_RESUME)
 	touch $(STAMPS)/grt.$(GRT_HASH)
 
 route: $(STAMPS)/route.$(ROUTE_HASH)

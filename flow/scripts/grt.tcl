@@ -28,8 +28,23 @@ global_route -start_incremental
 detailed_placement
 
 # CHECKPOINT
-# The repaired and legalized placement, from which make grt-resume finishes the stage.
+# The repaired and legalized placement, from which grt_resume.tcl finishes the stage when the incremental route
+# below fails.
 write_db $build/9_grt_repaired.odb
-set grt_incremental_failed [catch {global_route -end_incremental \
-  -congestion_report_file $build/reports/9_congestion_repair.rpt} grt_incremental_message]
+
+# ROUTE AFTER REPAIR
+# The incremental route reroutes only the nets that repair and legalization touched, and can leave overflow
+# where a fresh route of the same placement has none: on the derivative with its lanes anchored, the incremental
+# route stops with GRT-0116 and a full route of the same placement has no overflow. A session whose incremental
+# route has failed is not carried on: after a full route in such a session, estimate_parasitics stopped with
+# EST-0104 (inconsistent parasitics state) once the antennas were repaired. So this session then writes the
+# failure to 9_grt_resume.txt and ends, and the stage's recipe finishes the stage from the checkpoint in a fresh
+# session (grt_resume.tcl), which routes every net again.
+if {[catch {global_route -end_incremental -congestion_report_file $build/reports/9_congestion_repair.rpt} message]} {
+  set marker [open $build/9_grt_resume.txt w]
+  puts $marker $message
+  close $marker
+  puts "grt: incremental route after repair failed ($message); the stage is finished from the checkpoint"
+  exit 0
+}
 source flow/scripts/grt_finish.tcl

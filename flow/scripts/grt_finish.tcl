@@ -1,14 +1,9 @@
 # END OF THE GLOBAL-ROUTE STAGE
-# Sourced by grt.tcl after the incremental route that follows repair, and by grt_resume.tcl, which loads the
-# stage's checkpoint, with grt_incremental_failed set and grt_incremental_message holding the reason.
-
-# ROUTE AFTER REPAIR
-# The incremental route reroutes only the nets that repair and legalization touched, and can leave overflow
-# where a fresh route of the same placement has none: on the derivative with its lanes anchored, the incremental
-# route stopped with GRT-0116 and a full route of the same placement used 27.5% of the resources with no
-# overflow. Where the incremental route fails, every net is routed again, and any overflow then stops the stage.
-if {$grt_incremental_failed} {
-  puts "grt: incremental route after repair failed ($grt_incremental_message); every net is routed again"
+# Sourced by grt.tcl after the incremental route that follows repair has succeeded, with every net routed, and
+# by grt_resume.tcl, which loads the stage's checkpoint in a fresh session and sets grt_full_route, so that every
+# net is routed again here first. Any overflow of that full route stops the stage.
+if {[info exists grt_full_route] && $grt_full_route} {
+  puts "grt: every net is routed again"
   if {[catch {global_route -congestion_report_file $build/reports/9_congestion_repair.rpt -verbose} message]} {
     write_db $build/9_grt_failed.odb
     error "grt: $message, database in $build/9_grt_failed.odb"
