@@ -16,12 +16,12 @@ SPARE_PLACE_HASH := $(call stage_hash,$(ECO_HASH),flow/scripts/spare_place.tcl $
   scripts/write_guides.tcl)
 SPARE_ROUTE_HASH := $(call stage_hash,$(SPARE_PLACE_HASH),flow/scripts/spare_route.tcl flow/scripts/spare_connect.tcl \
   flow/scripts/spare_final.tcl flow/scripts/rounding_round.tcl scripts/splice_nets.py scripts/compare_nets.py \
-  scripts/merge_guides.py)
+  scripts/merge_guides.py scripts/join_segments.py)
 SPARE_GDS_HASH := $(call stage_hash,$(SPARE_ROUTE_HASH),$(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.lyt \
   $(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.map)
 SPARE_VIEWS_HASH := $(call stage_hash,$(SPARE_GDS_HASH),$(VIEW_SCRIPTS) $(BACK_END_COMMON))
 
-.PHONY: spare-place spare-route spare-gds spare-views spare spare-name-case
+.PHONY: spare-place spare-route spare-gds spare-views spare spare-name-case spare-join-case
 
 spare-place: $(SPARE_STAMPS)/place.$(SPARE_PLACE_HASH)
 $(SPARE_STAMPS)/place.$(SPARE_PLACE_HASH): | $(STAMPS)/eco.$(ECO_HASH)
@@ -37,12 +37,16 @@ $(SPARE_STAMPS)/place.$(SPARE_PLACE_HASH): | $(STAMPS)/eco.$(ECO_HASH)
 # other section of the routing session's DEF must equal it. The router counts no open pin, so each pass ends with
 # an extraction of the routed nets, and those left open are routed again, in at most SPARE_PASSES passes. The
 # final guides are the routed layout's with each routed net's from its last pass, for the rounding stages, whose
-# router reroutes a neighbour only inside its guides.
+# router reroutes a neighbour only inside its guides. A net that is still open after the last pass is written
+# with its collinear segments that meet end to end joined (scripts/join_segments.py, the same shapes), since the
+# extraction can leave part of a connected net unreached where two paths meet at a via on overlapping pin
+# rectangles, and the extraction is run again on every routed net.
 SPARE_PASSES := 3
 
 spare-route: $(SPARE_STAMPS)/route.$(SPARE_ROUTE_HASH)
 $(SPARE_STAMPS)/route.$(SPARE_ROUTE_HASH): | $(SPARE_STAMPS)/place.$(SPARE_PLACE_HASH)
-	rm -rf $(SPARE_STAMPS)/route.* $(SPARE_BUILD)/final.* $(SPARE_BUILD)/objects/final $(SPARE_BUILD)/pass_*
+	rm -rf $(SPARE_STAMPS)/route.* $(SPARE_BUILD)/final.* $(SPARE_BUILD)/objects/final $(SPARE_BUILD)/pass_* \
+	  $(SPARE_BUILD)/joined
 	start=$(SPARE_BUILD)/10_spare_place.def; nets=$(SPARE_BUILD)/routed_nets.txt; guides=$(SPARE_BUILD)/base.guides; \
 	for pass in $$(seq 1 $(SPARE_PASSES)); do \
 	  folder=$(SPARE_BUILD)/pass_$$pass; mkdir -p $$folder; \
@@ -56,7 +60,15 @@ $(SPARE_STAMPS)/route.$(SPARE_ROUTE_HASH): | $(SPARE_STAMPS)/place.$(SPARE_PLACE
 	  start=$$folder/spliced.def; nets=$$folder/open.txt; guides="$$guides $$folder/route.guides"; \
 	  [ -s $$nets ] || break; \
 	done; \
-	[ ! -s $$nets ] || { echo "spare route: $$(wc -l < $$nets) nets still open after $(SPARE_PASSES) passes"; exit 1; }; \
+	if [ -s $$nets ]; then \
+	  folder=$(SPARE_BUILD)/joined; mkdir -p $$folder; \
+	  python3 scripts/join_segments.py $$start $$nets $$folder/joined.def | tee $(SPARE_LOGS)/join_segments.log; \
+	  SPARE_CONNECT_DEF=$$folder/joined.def SPARE_ROUTE_NETS=$(SPARE_BUILD)/routed_nets.txt SPARE_CONNECT_OPEN=$$folder/open.txt \
+	    $(SPARE_OPENROAD) -log $(SPARE_LOGS)/11_spare_connect_joined.log flow/scripts/spare_connect.tcl; \
+	  grep '^spare connect:' $(SPARE_LOGS)/11_spare_connect_joined.log; \
+	  start=$$folder/joined.def; nets=$$folder/open.txt; \
+	fi; \
+	[ ! -s $$nets ] || { echo "spare route: $$(wc -l < $$nets) nets still open after $(SPARE_PASSES) passes and the join"; exit 1; }; \
 	cp $$start $(SPARE_BUILD)/final.def; \
 	python3 scripts/merge_guides.py $(SPARE_BUILD)/final.guides $$guides | tee $(SPARE_LOGS)/merge_guides.log
 	python3 scripts/compare_nets.py $(SPARE_BUILD)/10_spare_place.def $(SPARE_BUILD)/final.def \
@@ -78,6 +90,20 @@ $(SPARE_STAMPS)/views.$(SPARE_VIEWS_HASH): | $(SPARE_STAMPS)/gds.$(SPARE_GDS_HAS
 	touch $@
 
 spare: spare-views
+
+# JOIN CASE
+# The join of collinear segments must fail when its output loses a shape: here one joined segment is dropped from
+# every routed net that has a join.
+spare-join-case: | $(SPARE_STAMPS)/route.$(SPARE_ROUTE_HASH)
+	rm -rf $(SPARE_BUILD)/join-case
+	mkdir -p $(SPARE_BUILD)/join-case
+	python3 scripts/join_segments.py $(SPARE_BUILD)/final.def $(SPARE_BUILD)/routed_nets.txt \
+	  $(SPARE_BUILD)/join-case/clean.def > $(SPARE_BUILD)/join-case/clean.out
+	if JOIN_FAULT=1 python3 scripts/join_segments.py $(SPARE_BUILD)/final.def $(SPARE_BUILD)/routed_nets.txt \
+	  $(SPARE_BUILD)/join-case/fault.def > $(SPARE_BUILD)/join-case/fault.out 2>&1; \
+	  then echo "FAIL spare join case: a lost shape was not found"; exit 1; fi
+	grep '^FAIL join: the shapes of' $(SPARE_BUILD)/join-case/fault.out
+	@echo "PASS spare join case: the clean join kept every shape, and the lost one was found"
 
 # NAME CASE
 # The insertion must refuse to run on a database that already holds its names: here its own result.

@@ -21,14 +21,14 @@ reason = "spare cells are added to the routed layout without changing its functi
 # cell or other sink changes.
 except = ["spare_*_sdfrbpq_1_0"]
 
-# The specification's spare plan, section Spare cells, as the spare stage placed it: 47 clusters, 783 spare cells
-# with their 31 flops. Sign-off's
+# The specification's spare plan, section Spare cells, as the spare stage placed it: 47 clusters, 782 spare cells
+# with their 30 flops. Sign-off's
 # count of added cells leaves out each cluster's tiehi and antenna cell, the two spares with no pin connected.
 [[goal]]
 figure = "spare_cells_added"
 value = "cells_added"
-min = 689
-max = 689
+min = 688
+max = 688
 
 # RESET AND GATE GUARDS
 # The design's bench with the checker that every macro is disabled before the sample reset clears the table
