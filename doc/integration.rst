@@ -632,7 +632,7 @@ placement, the clock tree, the scan chains, the spare clusters and both
 rounding patches, so every view is written again and none of the release 1.4
 digests applies.
 
-.. list-table:: Figures of the new layouts (sign-off runs and own checks of runs/32 for ``nsg`` and ``nsg_eco``, runs/34 for ``nsg_s2``, runs/35 for ``nsg_s2_eco``)
+.. list-table:: Figures of the new layouts (sign-off runs, own checks and view checks of runs/36, a build from an empty build folder)
    :header-rows: 1
 
    * - figure
@@ -643,17 +643,17 @@ digests applies.
    * - setup / hold slack, sign-off
      - +0.233 / +0.031 ns
      - +0.233 / +0.031 ns
-     - +0.282 / +0.036 ns
-     - +0.282 / +0.036 ns
+     - +0.276 / +0.032 ns
+     - +0.276 / +0.032 ns
    * - power on the workload, static IR drop
      - 37.1 mW, 2.72%
      - 37.2 mW, 2.74%
-     - 42.6 mW, 0.22%
-     - 42.7 mW, 0.22%
+     - 42.6 mW, 0.21%
+     - 42.7 mW, 0.21%
    * - spare clusters, cells, flops
      - 43, 723, 35
      - the base's
-     - 47, 783, 31
+     - 47, 782, 30
      - the derivative's
    * - rounding cells added, removed
      -
@@ -664,4 +664,4 @@ digests applies.
      - within 0.0 ps, within 2.1 ps
      - within 0.1 ps, within 2.0 ps
      - within 0.0 ps, within 2.9 ps
-     - within 0.0 ps, within 2.8 ps
+     - within 0.0 ps, within 2.9 ps

@@ -969,3 +969,39 @@ enable free, unless the row names sign-off.
      - 
      - 
      - 35-rounding-revision-signoff
+   * - ``nsg`` and ``nsg_eco`` from an empty build folder (commit ``c53fd66``)
+     - sign-off (``--record``) SIGNOFF PASS at both, every own and view check passing; databases equal those of runs/33
+     - +0.233 (sign-off)
+     - 0
+     - +0.031 (sign-off)
+     - 0
+     - 0 (KLayout deck)
+     - 583,397 / 584,627
+     - 36-empty-build-folder
+   * - ``nsg_s2`` from an empty build folder (commit ``c53fd66``)
+     - global route finished in a fresh session after GRT-0116; spare route stopped with ``spare_28_tie_lo`` left open by the extraction in three passes
+     - -0.021 (flow, timing ECO)
+     - -0.027
+     - +0.032 (flow)
+     - 0 after the full route
+     - 
+     - 
+     - 36-empty-build-folder
+   * - ``nsg_s2`` spare route with the join of collinear segments, sign-off (``--record``, commit ``8989d6b``)
+     - SIGNOFF PASS, every own and view check passing
+     - +0.276 (sign-off)
+     - 0
+     - +0.032 (sign-off)
+     - 
+     - 0 (KLayout deck)
+     - 689,305
+     - 36-empty-build-folder
+   * - ``nsg_s2_eco`` on that derivative, sign-off (``--record``, commit ``8989d6b``)
+     - SIGNOFF PASS, every own and view check passing; route clean in 662 s, 1260 clock nets unchanged (240 put back), one beside the patch moved; repair: nothing to repair
+     - +0.276 (sign-off)
+     - 0
+     - +0.032 (sign-off)
+     - 
+     - 0 (KLayout deck)
+     - 691,386
+     - 36-empty-build-folder
