@@ -48,9 +48,9 @@ the first run, and so did not take the new step. Its results equal those that
 were signed off::
 
     72a7e1ad...04def26  build/nsg_spare/final.def  equal
-    a7082a55...b49b9e   build/nsg_spare/final.odb  equal
+    a7082a55...eb49b9e  build/nsg_spare/final.odb  equal
     e03866d9...76bfc34  build/nsg_eco/final.def    equal
-    b5a1588e...b49750   build/nsg_eco/final.odb    equal
+    b5a1588e...bb49750  build/nsg_eco/final.odb    equal
 
 Derivative: global route
 ------------------------
@@ -128,8 +128,12 @@ after, and every routed net is extracted again::
     spare connect: 0 of 77 routed nets open
     PASS nets: 46047 nets held with their wires and every other section unchanged, 77 nets routed
 
-``make spare-join-case`` drops one joined segment from every joined net of
-the spare layout's routed nets, and the comparison must then fail.
+``make spare-join-case`` joins the spare layout's routed nets once as they
+are, which must pass, and once with the last joined segment of each net that
+has a join dropped, which the comparison must find. At commit ``8989d6b``
+the bad case dropped the first plain segment of such a net rather than a
+joined one; since the next commit it drops a joined one, and the case
+passed at both levels (the comparison failed at ``spare_00_tie_lo``).
 
 Sign-off's spare goal of ``nsg_s2`` follows the new placement: 688 cells
 added (782 less each cluster's tiehi and antenna cell).
@@ -261,6 +265,19 @@ The own checks and view checks of ``nsg_s2_eco`` all passed::
 The pictures ``doc/nsg_s2_layout.png`` and ``doc/nsg_s2_eco_layout.png``
 were drawn again from these layouts by the recipes of ``make s2-image`` and
 ``make s2-rounding-image``.
+
+Spare route at the next commit
+------------------------------
+
+The change of the bad case is a change of the spare route's inputs, so the
+spare route of both levels ran again at that commit. The base's final DEF
+and database and the derivative's final database came out byte for byte
+equal to those that were signed off (the derivative's compared with the copy
+that its sign-off run had read)::
+
+    72a7e1ad...04def26  build/nsg_spare/final.def    equal
+    a7082a55...eb49b9e  build/nsg_spare/final.odb    equal
+    91505c3c...5ea24b4  build/nsg_s2_spare/final.odb equal
 
 Not run
 -------

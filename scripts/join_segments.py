@@ -60,9 +60,11 @@ def others(lines):
 
 
 def join(text):
-    """The net's text with collinear segments that meet end to end joined, and the number of joins"""
+    """The net's text with collinear segments that meet end to end joined, the number of joins, and the joined
+    segments' lines"""
     lines = text.splitlines(keepends=True)
     joins = 0
+    joined = []
     while True:
         segments = [(index, parse(line)) for index, line in enumerate(lines) if parse(line)]
         pair = None
@@ -88,7 +90,7 @@ def join(text):
             if pair:
                 break
         if not pair:
-            return ''.join(lines), joins
+            return ''.join(lines), joins, [line for line in joined if line in lines]
         first, second, far_a, far_b = pair
         prefix, layer = parse(lines[first])[:2]
         low, high = sorted([far_a, far_b])
@@ -102,6 +104,7 @@ def join(text):
             lines[first] = lines[first].replace('NEW ', '+ ROUTED ', 1)
         if dropped.rstrip().endswith(';') and not lines[first].rstrip().endswith(';'):
             lines[first] = lines[first].rstrip('\n') + ' ;\n'
+        joined.append(lines[first])
         joins += 1
 
 
@@ -113,11 +116,11 @@ def main():
     for name in names:
         if name not in nets:
             sys.exit('join: net %s is not in %s' % (name, in_path))
-        text, joins = join(nets[name])
-        if os.environ.get('JOIN_FAULT') == '1' and joins:
+        text, joins, joined_lines = join(nets[name])
+        if os.environ.get('JOIN_FAULT') == '1' and joined_lines:
             lines = text.splitlines(keepends=True)
-            index = next(i for i, line in enumerate(lines) if parse(line) and 'NEW' in line)
-            text = ''.join(lines[:index] + lines[index + 1:])
+            lines.remove(joined_lines[-1])
+            text = ''.join(lines)
         before, after = nets[name].splitlines(), text.splitlines()
         if coverage(before) != coverage(after) or others(before) != others(after):
             sys.exit('FAIL join: the shapes of %s differ after the join' % name)
