@@ -279,11 +279,13 @@ that its sign-off run had read)::
     a7082a55...eb49b9e  build/nsg_spare/final.odb    equal
     91505c3c...5ea24b4  build/nsg_s2_spare/final.odb equal
 
-The base's ECO stages ran again at that commit after the spare route, and
-gave the signed-off ``nsg_eco`` again::
+The stages after the spare route ran again at that commit at both levels,
+and gave the signed-off ``nsg_eco`` and ``nsg_s2_eco`` again::
 
-    e03866d9...76bfc34  build/nsg_eco/final.def    equal
-    b5a1588e...bb49750  build/nsg_eco/final.odb    equal
+    e03866d9...76bfc34  build/nsg_eco/final.def     equal
+    b5a1588e...bb49750  build/nsg_eco/final.odb     equal
+    ac6899f1...b816698  build/nsg_s2_eco/final.def  equal
+    124a3c67...410e25b  build/nsg_s2_eco/final.odb  equal
 
 Derivative global route, a second time
 --------------------------------------
@@ -294,8 +296,10 @@ clock tree, at eight threads beside the other runs. It again stopped its
 session at GRT-0116 and finished from the checkpoint (1830 s and 87 s). Its
 ``9_grt_repaired.odb`` and ``9_grt.odb`` differ from the first build's byte
 for byte, but written as DEF (``write_def``), the two ``9_grt.odb`` are
-byte-identical. The detailed route of that copy was stopped before its end to
-land this record, so its final DEF was not compared.
+byte-identical. Its detailed route (2182 s) gave a ``10_route.odb`` that
+is likewise byte-identical to the first build's as DEF, and its timing ECO
+(1278 s) wrote a ``final.def`` equal to the first build's (SHA-256
+``efea1338...71c7532``).
 
 Not run
 -------
@@ -305,8 +309,9 @@ Not run
   the spare route, with the stages before the spare route kept, and its
   base part is the first run's together with the rerun of the base's stages
   after the spare route's change.
-- Two builds of the derivative from empty build folders compared at their
-  final DEFs; the comparison above stops at global route.
+- Two builds of the derivative from empty build folders compared: the
+  second build above started from the first's clock-tree database and ended
+  at the timing ECO.
 
 CI
 --

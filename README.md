@@ -99,7 +99,7 @@ Open:
 - **`nsg_s2_eco` route stage.** The route of the patch takes the clock tree's non-default rule off the clock nets while it routes (the router read the released derivative of runs/34 with 308 spacing markers of that rule, which sign-off does not apply), keeps a copy of each clock net's wire, and puts the copy back where the shapes are unchanged; it stops if any clock net's wires changed, but for those within 0.5 um of a new cell. One such clock net was moved by the route (runs/36).
 - **Derivative global route.** With the lane anchors, `nsg_s2`'s incremental global route after repair stops with GRT-0116, while a full route of the same placement has no overflow. The stage then ends its session after the checkpoint, and its recipe finishes it from the checkpoint in a fresh session, which routes every net again (runs/36). A full route in the session whose incremental route had failed stopped with `EST-0104 inconsistent parasitics state` after antenna repair (runs/35); a trial on the base did not reproduce that error, and its cause was not found.
 - **Spare route and the extraction.** OpenROAD's extraction left two pins of the connected net `spare_28_tie_lo` unreached in every pass of the derivative's spare route, where the path to them starts at a via on a point that two rectangles of one pin share. A net that is still open after the last pass is now written with its collinear segments joined, which keeps its shapes, and is extracted again (runs/36). The join is taken only where the passes leave a net open; the other routed nets keep the router's paths.
-- **One `make signoff` run.** The derivative's part of `make signoff` was run a second time at commit `8989d6b` after the first run stopped at the spare route, with the stages before it kept; the base's part ran in the first run, and its stages after the spare route's change gave equal databases. The spare route's bad case changed after that; at the current commit the spare routes of both levels gave databases equal to the signed-off ones, and the stages after them were started again and are not shown here (runs/36). No single run of `make signoff` from an empty build folder at the current commit has been made.
+- **One `make signoff` run.** The derivative's part of `make signoff` was run a second time at commit `8989d6b` after the first run stopped at the spare route, with the stages before it kept; the base's part ran in the first run, and its stages after the spare route's change gave equal databases. The spare route's bad case changed after that; at the current commit the spare routes of both levels and the rounding stages after them gave databases equal to the signed-off ones (runs/36). No single run of `make signoff` from an empty build folder at the current commit has been made.
 - **Scan enable paths at 100 MHz.** With `scan_en` free, as the flow times it, the derivative's path from `scan_en` to the coefficient clock gate misses by 0.006 ns at the end of the spare stage (runs/36; 0.108 ns on the layout of runs/33). No mode has that path (mode func holds `scan_en` at 0, mode shift at 1 with a 40 ns period), and sign-off does not time it, so the rounding repair judges setup in mode func.
 - **The base at the current commit.** Built from an empty build folder, every compared database, the final DEFs and databases of `nsg_spare` and `nsg_eco` included, equals that of commit `965f43a` (runs/33, runs/36).
 - **Mutants.** `u_cdc.commit_req_q is never reset` is now proved equivalent at the outputs of `nsg_cdc` with both resets held to their length and the clocks at their rated ratio (about 90 s); with the clock ratio free a counterexample exists in which `clk_fab` stalls for ten `clk_smp` edges (runs/33). `make mutant-proofs` passes: all six proofs, with induction's conflict limits raised tenfold (at a node and in all), the slowest 2937 s of the 3600 s allowed to each step; at ABC's default limit at a node the two-section `table_access_stuck` proof gave no verdict, so the proofs depend on those limits (runs/34). `make mutant-proofs-case` fails both bad cases with a counterexample, as it must. The `config_arm` proofs pass at both section counts and rest on one connection read from `rtl/nsg.sv` rather than checked by a tool. `u_burst.ram_rst_n` stuck at 1 and section 1's stage gate enable stuck at 1 at `nsg_s2` are caught only by the guard benches, which do not count at a release.
